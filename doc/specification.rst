@@ -1,0 +1,395 @@
+Order tracker specification
+===========================
+
+The order tracker is a flat macro, ``order_tracker``, in IHP SG13G2. It takes
+FFT magnitude frames from the west, estimates the shaft speed with a harmonic
+sum and a ridge recursion, integrates the speed to shaft angle, and resamples
+the eight capture channels at fixed angle steps for the DSP on the east side.
+Every output is bit-exact against the reference model (``model/``), which
+follows this document.
+
+The core clock ``clk`` runs at 122.88 MHz (8.138 ns), 600 cycles per
+204.8 kHz sample. The register port runs on ``reg_clk`` at 40 MHz,
+asynchronous to ``clk``. Ports, registers and protocols are specified in
+*Order tracker interface*; this document covers the arithmetic, the units and
+the physical plan.
+
+Sizes
+-----
+
+=====================  =========================================  ==========
+name                   meaning                                    value
+=====================  =========================================  ==========
+``LANES``              harmonic lanes (package parameter)          32
+``PASSES``             ceil(512 / ``LANES``)                       16
+candidates             fundamentals tried per frame                512
+bins                   magnitudes per frame                        1,024
+``HARMONICS``          harmonics summed (register, 1 to 8)         8 at reset
+frame period           cycles between FFT frames in the system     38,400
+frame latency bound    ``PASSES`` x 1,024 + 1,100 cycles           17,484
+=====================  =========================================  ==========
+
+``LANES`` is the one sizing parameter. It was chosen at the first synthesis
+so that the placed design comes nearest 33,000 cells (see *Sizing* below).
+
+Units
+-----
+
+==========================  ==========  ==============================================
+unit                        clock       job
+==========================  ==========  ==============================================
+``spectrum_writer``         clk         accepts beats, fills ``u_frame0``/``u_frame1``, completes malformed frames, keeps buffer states
+``harmonic_engine``         clk         pass sequencer, frame read, bin broadcast, lanes, unload into ``u_sums``
+``harmonic_lane``           clk         one candidate: target, window, running maximum, saturating sum
+``ridge_tracker``           clk         cost recursion, renormalization, backpointers, best candidate
+``ridge_traceback``         clk         eight-frame traceback, speed output, speed queue
+``angle_integrator``        clk         40-bit phase, instants, sequential divider
+``sample_ring``             clk         capture input, eight samples of every channel, overflow flag
+``farrow_interpolator``     clk         cubic Farrow, one channel a cycle, output skid buffer
+``stall_control``           clk         the global stall register and its replicas
+``register_bridge``         reg_clk     request/acknowledge port, handshake into the core domain
+``register_file``           clk         configuration and status registers
+==========================  ==========  ==============================================
+
+``sram_512x32``, ``clock_gate``, ``sync_bit`` and ``reset_sync`` wrap the SRAM
+macro, ``sg13g2_slgcp_1``, a two-flop synchronizer and a reset synchronizer.
+
+Frames
+------
+
+A frame is 512 beats. Beat w carries bin 2w in bits 15:0 and bin 2w+1 in bits
+31:16, and ``spec_last`` marks beat 511. Frames are numbered from 0 after
+``rst_n``, and frame t is written into buffer t mod 2 (``u_frame0`` or
+``u_frame1``), word w holding beat w unchanged.
+
+Each buffer is free, filling, full or in use. The writer takes the next
+buffer when it is free, and ``spec_ready`` is low while it is not. The engine
+releases a buffer when it has read word 511 in the frame's last pass.
+
+A malformed frame is still a frame, so frame numbers never skip:
+
+* ``spec_last`` on beat b < 511 ends the frame early. The writer then writes
+  zero words b+1 to 511, one a cycle in its write slots, with ``spec_ready``
+  low, and only then marks the buffer full.
+* Beat 511 without ``spec_last`` ends the frame at beat 511. Following beats
+  are accepted and discarded up to and including the next beat with
+  ``spec_last``.
+
+Either case sets ``STATUS.FRAME_ERROR``.
+
+Configuration for a frame
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``F0_BASE``, ``HARMONICS`` and ``PENALTY`` are sampled by the writer in the
+cycle that accepts a frame's first beat and travel with the buffer, so the
+engine and the ridge use them for that frame alone. A register write that
+completes (``reg_ack`` rises) before the first beat is accepted applies to
+that frame, a write after the last beat of the previous frame and before the
+first beat of this one may apply to either, and a write during a frame
+applies from the next.
+
+Frame SRAM slots
+~~~~~~~~~~~~~~~~
+
+A free-running parity bit toggles every ``clk`` cycle from reset and is never
+stalled. While the engine follows the writer through one buffer, the engine
+reads only in even cycles and the writer writes only in odd cycles, so
+``spec_ready`` is high at most every second cycle and the single port never
+sees a read and a write together. In every other case the writer may write in
+every cycle.
+
+Harmonic sum
+------------
+
+Candidate c (0 to 511) has the fundamental f0 = ``F0_BASE`` + c in units of
+1/64 bin. Pass p loads lane i with candidate p x ``LANES`` + i. On the last
+pass a lane whose candidate would pass 511 is idle and unloads nothing.
+
+A pass streams bins 0 to 1,023 to every lane in order, one bin a cycle, and
+the next pass follows without a gap. The frame is read from its buffer one
+word in every second cycle, each word giving two bins.
+
+For harmonic h = 1 to ``HARMONICS`` the lane's target is T = h x f0 (1/64
+bin). The window of harmonic h is every bin k with \|64k - T\| <= 64, that is
+k from ceil(T/64) - 1 to floor(T/64) + 1. The lane keeps the running maximum
+of the bins in the window and, on the window's last bin, adds that maximum
+into its sum with saturation at 2^24 - 1, then moves to harmonic h + 1. The
+last bin is clamped to 1,023, so every open window is added by the end of the
+pass. A window whose first bin is above 1,023 adds nothing, and neither do the
+windows after it. ``F0_BASE`` lies from 192 to 64,961, so two windows of one
+lane never overlap and the next window starts after the previous one ends.
+
+Example: f0 = 1,056 (16.5 bins), ``HARMONICS`` = 2. Window 1 is bins 16 and
+17, window 2 (T = 2,112, 33 bins exactly) is bins 32 to 34. The sum is
+max(bin 16, bin 17) + max(bin 32, bin 33, bin 34).
+
+At the end of a pass every active lane's sum is copied into an unload
+register, which writes one sum a cycle into ``u_sums`` while the next pass
+runs. Word c of ``u_sums`` holds the 24-bit sum of candidate c in bits 23:0
+and zeros above. After the last pass the unload runs at once, and the ridge
+starts when it has ended.
+
+Starting early and abandoning pass 0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine may start frame t while its beats are still arriving, once word 0
+is written and the engine has finished the passes of frame t-1. It then
+follows the writer in pass 0. If the engine's next read would reach a word
+that the writer has not written, the engine abandons pass 0: lanes are
+cleared and nothing is unloaded, and pass 0 starts again from word 0 once the
+frame is full. The frame-buffer state therefore never stalls anything, and a
+pause in the FFT's frame never holds the resampler. A frame whose beats come
+as fast as ``spec_ready`` allows is never abandoned.
+
+Ridge recursion
+---------------
+
+For frame t the ridge steps through candidates c = 0 to 511, one a cycle:
+
+    cost_t[c] = max(-2^31, sum_t[c] + max over d in -4..4 of term(d))
+
+    term(d) = cost_t-1[c'] - M_t-1 - \|d\| x ``PENALTY``,  c' = c + d + (base_t - base_t-1)
+
+where base_t is the ``F0_BASE`` of frame t and M_t-1 is the largest cost of
+frame t-1. Reading the previous costs at c' keeps both frames on one
+frequency grid, so a change of ``F0_BASE`` neither moves nor breaks the
+ridge. Predecessors c' outside 0 to 511 are left out of the maximum. A
+candidate with no predecessor in range takes term = -M_t-1 (a predecessor of
+cost zero at d = 0). The first frame after reset has no previous frame and
+uses costs of zero with M = 0 and base_t-1 = base_t.
+
+Ties go to the d of least magnitude, and between -d and +d to -d. The sum
+and the term are computed exactly (34 bits are enough) before the lower
+clamp. Costs are 32-bit two's complement, in ``u_cost0`` (even frames) and
+``u_cost1`` (odd frames), word c holding candidate c. M_t and the best
+candidate b_t (the lowest c of cost M_t) are kept for the next frame and the
+traceback.
+
+The backpointer of candidate c is d + 4 (0 to 8; 4 where no predecessor was
+in range). ``u_backptr`` holds eight frames: frame t uses slot s = t mod 8,
+words 64s to 64s + 63, with candidate c in word 64s + c/8, bits 4(c mod 8) + 3
+down to 4(c mod 8). The ridge writes whole words. Each slot keeps the
+``F0_BASE`` of its frame in flops beside it.
+
+Traceback and speed
+-------------------
+
+After the ridge of frame t (t >= 7), the traceback starts at f_t = base_t +
+b_t and steps back through frames k = t, t-1, ..., t-6:
+
+    f_k-1 = f_k + d_k
+
+where c_k = f_k - base_k. If c_k lies in 0 to 511, d_k is the backpointer of
+candidate c_k in slot k mod 8 less 4. Otherwise (a path through a candidate
+that had no predecessor) d_k = 0. The speed of frame j = t - 7 is
+
+    speed_j = f_j x 2^15   (Q0.32 revolutions per sample)
+
+because the FFT is taken as 2,048 real points at the sample rate, a bin is
+2^-11 revolutions per sample and f is in 1/64 bin. The largest f is
+65,472, so the speed fits 32 bits. Every frame number from 0 gets exactly one
+speed, in order. It is given on ``speed_valid``/``speed_data`` and put in a
+queue of four entries for the integrator. If the queue is full, the speed is
+not queued and ``STATUS.SPEED_OVERFLOW`` is set.
+
+Frame latency
+~~~~~~~~~~~~~
+
+The latency of frame t is counted from the cycle that accepts its first beat
+to the ``speed_valid`` pulse of frame t's traceback. With no stall and the
+FFT sending beats as fast as ``spec_ready`` takes them, it is at most
+``PASSES`` x 1,024 + 1,100 cycles. The testbench prints it as ``FIGURE
+frame_cycles`` and ``PASSES`` as ``FIGURE frame_passes``.
+
+Angle integration
+-----------------
+
+Samples are numbered from 0 after ``rst_n`` on the capture stream. Speed j
+applies to samples ``SAMPLE_OFFSET`` + 64j to ``SAMPLE_OFFSET`` + 64j + 63,
+so which speed meets which sample depends on the data alone. Samples before
+``SAMPLE_OFFSET`` give no output.
+
+The phase is 40 bits, Q8.32 revolutions, and wraps modulo 2^40. At sample n0
+= ``SAMPLE_OFFSET`` the phase and the first angle target are zero. For each
+sample n from n0 on, with s the speed that applies to n:
+
+1. While D = (target - phase) mod 2^40 is less than s, an instant is issued at
+   sample n with mu = floor(D x 2^16 / s), and target = (target +
+   ``ANGLE_STEP``) mod 2^40.
+2. Then phase = (phase + s) mod 2^40 and the integrator moves to n + 1.
+
+mu is a 16-bit fraction (0 <= mu < 2^16) from a restoring divider, one
+quotient bit a cycle. ``ANGLE_STEP`` is taken at the start of each speed
+block (the first sample of a block of 64) and is a Q0.32 number of
+revolutions, never zero.
+
+The integrator works on sample n only when samples n-1 to n+2 are complete in
+the ring (n + 2 <= newest complete sample). When it reaches a sample whose
+speed has not arrived, it holds. This hold is local and never raises the
+global stall.
+
+Sample ring
+-----------
+
+A sample is eight beats, channels 0 to 7 in order. ``cap_channel`` selects
+the channel slot and the beat of channel 7 completes the sample. The ring
+keeps the newest eight samples of every channel in flops, slot n mod 8 for
+sample n. Its flops are cleared by ``rst_n``, so a sample before sample 0
+reads as zero. The capture stream cannot be held, so the ring is outside the
+stall.
+
+A beat of sample m overwrites sample m-8 of its channel. If sample m-8 is
+still needed, that is, if the oldest instant not yet interpolated, or the
+integrator's current sample, is at sample n <= m-7 (so that tap n-1 <= m-8),
+``STATUS.RING_OVERFLOW`` is set and that sample's data is lost. The integrator
+normally runs two samples behind the newest complete sample, so it may fall
+three more samples (1,800 cycles at the system sample rate) behind before a
+sample is lost. This bounds how long the DSP may hold ``res_ready`` low and
+how late a speed may be.
+
+Interpolator
+------------
+
+For an instant (n, mu) the interpolator produces eight results, channels 0
+to 7, one a cycle. With x-1, x0, x1, x2 the samples n-1 to n+2 of the channel
+(24-bit two's complement), it uses the Catmull-Rom cubic in Farrow form with
+all coefficients doubled to keep them integers:
+
+    C3 = -x-1 + 3x0 - 3x1 + x2
+    C2 = 2x-1 - 5x0 + 4x1 - x2
+    C1 = x1 - x-1
+    C0 = 2x0
+
+and evaluates it in Horner form with eight guard bits, where floor is
+rounding towards minus infinity (an arithmetic right shift):
+
+    a2 = C2 x 2^8 + floor(C3 x mu / 2^8)
+    a1 = C1 x 2^8 + floor(a2 x mu / 2^16)
+    a0 = C0 x 2^8 + floor(a1 x mu / 2^16)
+    y  = floor((a0 + 2^8) / 2^9)
+
+y is a0 / 2^9 rounded half up, and it is saturated to -2^23 .. 2^23 - 1. The
+widths are C3 27 bits, C2 28, a2 37, a1 38 and a0 39, all signed. Each
+multiply has two pipeline stages.
+
+Results leave through an output skid buffer on ``res_*``, in instant order
+and channel order.
+
+Global stall
+------------
+
+``stall`` is one register stage. It is set from the output skid buffer alone:
+its fill plus the results in flight against its depth. In the next cycle it
+reaches every pipeline register and clock-gate enable of the engine, ridge,
+traceback, integrator and interpolator. The writer, the ring's write side,
+the skid buffer's drain, the register file and the synchronizers are never
+stalled.
+
+The stall register changes state only in cycles where the free-running
+parity is even, so every stall lasts an even number of cycles and the engine
+resumes in its own read slot. The skid buffer is deep enough for the results
+in flight over the one-cycle decision, the parity wait and the stall's
+one-cycle reach.
+
+Every SRAM enable of a stalled unit is qualified by the stall, so a stalled
+SRAM keeps its last read on its output. Every event that a stalled unit sends
+to an unstalled one or to a port (a buffer release, a speed) is qualified by
+the inverted stall, so that it is given once. ``speed_*`` is driven by an
+output register outside the stall.
+
+``stall`` is built as identical replica flops, one for each region (lane
+groups, ridge and traceback, integrator, interpolator), each computing the
+same next state from the same registered sources. They carry a keep
+attribute so that synthesis does not merge them.
+
+Clocks and resets
+-----------------
+
+=============  ================  ================  ===========================
+clock          period (func)     period (shift)    source
+=============  ================  ================  ===========================
+``clk``        8.138 ns          40 ns             port ``clk``, south edge centre
+``reg_clk``    25 ns             40 ns             port ``reg_clk``, south edge
+=============  ================  ================  ===========================
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register-port domain.
+Each is asserted asynchronously and released through its own
+``reset_sync`` (two flops). Either can be asserted alone. In scan shift
+(``test_mode`` high) the internal resets follow the ports directly.
+
+Each reset must be held for at least four ``reg_clk`` cycles (100 ns, 13
+``clk`` cycles) with both clocks running. That covers the other domain's
+two-flop view of the handshake: a core reset clears the acknowledge level,
+which the bridge sees within three ``reg_clk`` edges, and a register-port
+reset clears the request level, which the core sees within three ``clk``
+edges and answers in one more.
+
+Register port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bridge captures the address, write flag and write data in ``reg_clk``
+flops when ``reg_req`` rises and raises a request level. The core sees the
+level through ``sync_bit``, carries out the access once, stores the read
+data and raises an acknowledge level. The bridge sees that through
+``sync_bit``, captures the read data into ``reg_clk`` flops, drops the
+request level and raises ``reg_ack``. The captured fields are stable
+whenever the other side reads them, so they cross as qualified data.
+
+Floorplan
+---------
+
+The core is a rectangle of about 3:2 sized so that the synthesized standard
+cells plus the six SRAMs (0.478 mm2) fill 52% of it. The figures are derived
+from the first synthesis under *Sizing*.
+
+* North row, flush with the north core edge, R0 so the pins face south:
+  ``u_frame0``, ``u_frame1``, ``u_sums`` from the west corner, 40 um apart.
+* South row, flush with the south core edge, MX so the pins face north:
+  ``u_cost0``, ``u_cost1`` from the west corner, a gap at the centre of the
+  edge for the clock and south pins, then ``u_backptr``.
+* The writer sits at the west end below ``u_frame0``, with ``spec_*`` on the
+  west edge between the rows.
+* The lanes fill the band between the rows. Two registered levels (root,
+  group of eight lanes) carry a bin from the frame read registers to every
+  lane with equal latency.
+* The ridge and traceback sit at the south centre. The read of ``u_sums``
+  crosses the band in one registered stage.
+* The ring, integrator and interpolator take the north-east corner, with
+  ``cap_*`` on the free part of the north edge and ``res_*`` on the upper
+  east edge.
+* The register bridge and file sit at the south-east, with ``reg_*``,
+  ``speed_*`` and the test pins on the free south edge.
+
+Signals route on Metal1 to Metal5. The power grid uses Metal1 rails, Metal5
+horizontal straps (which also cross the SRAMs' Metal4 supply pins) and
+TopMetal1 vertical straps, which carry the block's supply pins. TopMetal2 is
+left to the chip.
+
+Clock tree
+~~~~~~~~~~
+
+One tree for ``clk`` from the centre of the south edge, with a trunk to the
+core centre and clusters of at most eight sinks. Insertion delay must be at
+most 2.7 ns and skew at most 0.6 ns at the slow corner, over every flop and
+SRAM clock pin. ``reg_clk`` has a small tree in the south-east.
+
+The FFT and the capture buffer exchange unretimed data with us on ``clk``.
+Their port registers and ours must see the clock within one agreed arrival
+window, 2.1 to 2.7 ns at the slow corner. Port budgets count from our mean
+arrival, so the window's width (0.6 ns) is added to every ``clk`` port
+budget: ``-max`` is the budget plus 0.6 ns and ``-min`` is -0.6 ns. The
+clock-tree check measures our port registers' arrival against the window.
+
+Sizing
+------
+
+The main figures follow, each from the run named beside it.
+
+==============================  ============  ==============================
+figure                          value         run
+==============================  ============  ==============================
+synthesized cells               TBD           first synthesis
+estimated placed cells          TBD           first synthesis
+``LANES``                       32            first synthesis
+core width x height             TBD           floorplan
+==============================  ============  ==============================
