@@ -150,8 +150,8 @@ For frame t the ridge steps through candidates c = 0 to 511, one a cycle:
 
     term(d) = cost_t-1[c'] - M_t-1 - \|d\| x ``PENALTY``,  c' = c + d + (base_t - base_t-1)
 
-where base_t is the ``F0_BASE`` of frame t and M_t-1 is the largest cost of
-frame t-1. Reading the previous costs at c' keeps both frames on one
+where base_t and ``PENALTY`` are frame t's values and M_t-1 is the largest
+(clamped) cost of frame t-1. Reading the previous costs at c' keeps both frames on one
 frequency grid, so a change of ``F0_BASE`` neither moves nor breaks the
 ridge. Predecessors c' outside 0 to 511 are left out of the maximum. A
 candidate with no predecessor in range takes term = -M_t-1 (a predecessor of
@@ -188,7 +188,7 @@ that had no predecessor) d_k = 0. The speed of frame j = t - 7 is
 because the FFT is taken as 2,048 real points at the sample rate, a bin is
 2^-11 revolutions per sample and f is in 1/64 bin. The largest f is
 65,472, so the speed fits 32 bits. Every frame number from 0 gets exactly one
-speed, in order. It is given on ``speed_valid``/``speed_data`` and put in a
+speed, in order, so F frames give F - 7 speeds. It is given on ``speed_valid``/``speed_data`` and put in a
 queue of four entries for the integrator. If the queue is full, the speed is
 not queued and ``STATUS.SPEED_OVERFLOW`` is set.
 

@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL, by reading it against the
+requirements and working concrete cases through it. Each row below is a
+fault that a case showed, with its fix and the test or run that covers it.
+Bench runs are named as in ``tb/README.rst``; the status of each run is in
+the README's results table.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The engine follows the writer through one frame SRAM. At one beat a
+       cycle the engine's read of word w meets the writer's write of word
+       2w+1, so the single port sees 256 collisions.
+     - high
+     - Fixed slots while following: engine reads in even cycles, writer
+       writes in odd cycles, from a free-running parity.
+     - bench ``workload`` (frame at full rate while followed) and
+       ``fft_pauses``; assertion on each frame SRAM
+   * - DR-2
+     - The writer's SRAM writes are qualified by the stall, so beats taken
+       during ``res_ready`` low are never written.
+     - high
+     - Only stalled units' SRAM accesses are qualified by the stall.
+     - bench ``stalls`` (``res_ready`` low across a frame's arrival)
+   * - DR-3
+     - The last pass's sums reach ``u_sums`` in the next frame, or collide
+       with the ridge's first reads.
+     - high
+     - After the last pass the unload runs at once and the ridge starts when
+       it ends.
+     - bench ``top_candidates`` (best candidate at 480 or above)
+   * - DR-4
+     - With a lane count that does not divide 512, the last pass writes
+       candidates 512 and above over words 0 onwards.
+     - medium
+     - Lanes past candidate 511 are idle on the last pass and unload nothing.
+     - bench ``top_candidates`` at the chosen ``LANES``; a lint run at 40
+       lanes
+   * - DR-5
+     - An ``F0_BASE`` change labels older frames with the new base.
+     - high
+     - Each backpointer slot keeps its frame's base and the speed uses the
+       base of its own frame.
+     - bench ``base_change``
+   * - DR-6
+     - A missing speed number stops the resampled output for good.
+     - high
+     - Malformed frames are completed so frame numbers never skip, every
+       frame gets one speed, ``SAMPLE_OFFSET`` is refused after the first
+       speed.
+     - bench ``malformed`` and ``registers``
+   * - DR-7
+     - An early ``spec_last`` while the engine follows leaves the engine
+       waiting for words that never come.
+     - high
+     - The writer completes the frame with zero words.
+     - bench ``malformed``
+   * - DR-8
+     - Harmonics at the top of the band are dropped or land in the next
+       pass; a base above 64,961 overflows Q0.32.
+     - medium
+     - Window's last bin clamped to 1,023; ``F0_BASE`` range enforced.
+     - bench ``band_edges`` and ``registers``
+   * - DR-9
+     - No check holds the clock insertion and skew caps over flops and SRAM
+       clock pins.
+     - high
+     - An own script measures both after the clock tree in every run.
+     - not built yet: the clock tree comes with the first full pass
+   * - DR-10
+     - A 10 ns budget on scan pins in ``func`` exceeds the 8.138 ns period.
+     - high
+     - Test pins get 25% of the clock period in every mode.
+     - ``signoff run --early`` (sdc) in CI, both modes
+   * - DR-11
+     - The latency goal is fixed at the 32-lane figure.
+     - high
+     - The bench prints ``frame_passes`` from the package, and the goal uses
+       it.
+     - bench ``workload``; sign-off goal ``frame_latency_margin``
+   * - DR-12
+     - ``cells = 66000`` allows twice the planned size.
+     - medium
+     - Not changed: the key is a ceiling against a runaway synthesis; the
+       33,000 target is met by choosing ``LANES``.
+     - first synthesis record in ``runs/``
+   * - DR-13
+     - The ring's tolerance to back-pressure is short and not stated.
+     - medium
+     - The specification states the bound; overflow sets a sticky flag.
+     - bench ``overflow`` (just inside and just past the bound)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-14
+     - The FFT sends 100 beats and pauses for 4,000 cycles. The engine,
+       started early, catches the writer, and the frame-buffer term of the
+       global stall freezes the integrator and interpolator while the
+       capture stream goes on, so needed samples are overwritten.
+     - high
+     - The frame buffer no longer raises the stall. An engine that catches
+       the writer in pass 0 abandons the pass and restarts it when the frame
+       is full.
+     - bench ``fft_pauses``
+   * - DR-15
+     - A stall of odd length moves the engine's read into the writer's odd
+       slot while following.
+     - high
+     - The slot parity runs free, and the stall register changes only in
+       even cycles, so every stall lasts an even number of cycles.
+     - bench ``fft_pauses`` (odd ``res_ready`` gaps in the first 1,024
+       cycles of a frame) and ``stalls``; assertion on each frame SRAM
+   * - DR-16
+     - The 2.7 ns insertion cap has no minimum. An FFT register clocked at
+       1.3 ns can change data before our port register, clocked at 2.6 ns,
+       samples it, and both sign-offs pass.
+     - high
+     - An arrival window of 2.1 to 2.7 ns at the slow corner is agreed for
+       port registers; its width (0.6 ns) is added to every ``clk`` port
+       budget in the SDC.
+     - SDC and ``signoff run --early`` in CI; the window itself is measured
+       by the clock-tree script, not built yet
+   * - DR-17
+     - After an ``F0_BASE`` change the previous costs are read at the old
+       index, so the ridge stays at the old candidate for tens of frames.
+     - high
+     - Previous costs are read at c + d + (new base - old base), with a
+       stated rule for candidates without a predecessor, and the traceback
+       follows the same shift.
+     - bench ``base_change`` (steady shaft, base 1,000 to 1,200)
+   * - DR-18
+     - A stall in the cycle of ``speed_valid`` repeats the pulse, and a
+       repeated buffer release can free a buffer in use.
+     - high
+     - Every event from a stalled unit to an unstalled one or a port is
+       qualified by the inverted stall; ``speed_*`` has an output register
+       outside the stall.
+     - bench ``stalls`` (pulse count against frames) and assertions in the
+       engine and traceback

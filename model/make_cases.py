@@ -1,0 +1,305 @@
+#!/usr/bin/env python3
+import math
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import order_tracker_model as model  # noqa: E402
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+FULL_SCALE = (1 << 23) - 1
+
+
+# SPECTRA
+def machine_spectrum(rng, shaft, peak, noise, jitter=0):
+    """Magnitudes of a rotating machine with its shaft at `shaft` (1/64 bin)."""
+    bins = [rng.randrange(noise + 1) for _ in range(model.BINS)]
+    harmonic = 1
+    while harmonic * shaft // 64 - 1 < model.BINS:
+        centre = harmonic * shaft
+        amplitude = peak * 2 // (harmonic + 1)
+        if jitter:
+            amplitude = amplitude * rng.randint(100 - jitter, 100 + jitter) // 100
+        for k in range(centre // 64 - 1, centre // 64 + 3):
+            weight = 96 - abs(64 * k - centre)
+            if weight > 0 and 0 <= k < model.BINS:
+                bins[k] = min(0xFFFF, bins[k] + amplitude * weight // 96)
+        harmonic += 1
+    return bins
+
+
+def frame_beats(bins):
+    words = [bins[2 * w] | bins[2 * w + 1] << 16 for w in range(model.WORDS)]
+    return [(int(w == model.WORDS - 1), word) for w, word in enumerate(words)]
+
+
+# CAPTURE
+# (order, amplitude as a fraction of full scale, phase in revolutions)
+CHANNEL_MIX = [
+    [(1, 0.50, 0.00)],
+    [(1, 0.30, 0.10), (2, 0.20, 0.40)],
+    [(2, 0.25, 0.00), (3, 0.15, 0.70), (0.5, 0.10, 0.20)],
+    [(4, 0.20, 0.30), (6, 0.10, 0.60)],
+    [(1, 0.05, 0.50)],
+    [(8, 0.30, 0.00), (1, 0.10, 0.25)],
+    [(1, 0.70, 0.00), (3, 0.28, 0.15)],
+    [(1, 1.60, 0.35)],
+]
+CHANNEL_NOISE = [2000, 5000, 5000, 20000, 200000, 5000, 1000, 3000]
+
+
+def capture(rng, shaft_of_sample, count):
+    """Channels built from orders of the shaft angle. Channel 7 is clipped at
+    full scale so that the interpolator overshoots and saturates."""
+    samples = []
+    angle = 0.0
+    for n in range(count):
+        row = []
+        for mix, noise in zip(CHANNEL_MIX, CHANNEL_NOISE):
+            value = sum(a * math.sin(2 * math.pi * (o * angle + p)) for o, a, p in mix)
+            value = round(value * FULL_SCALE) + rng.randint(-noise, noise)
+            row.append(min(max(value, model.SAMPLE_MIN), model.SAMPLE_MAX))
+        samples.append(row)
+        angle = (angle + shaft_of_sample(n) / (1 << 17)) % 1.0
+    return samples
+
+
+# CASE ASSEMBLY
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.beats = []
+        self.frame_starts = []
+        self.writes = []
+        self.shafts = []
+
+    def write(self, frame, address, data):
+        self.writes.append((frame, address, data))
+
+    def add_frame(self, shaft, beats):
+        self.frame_starts.append(len(self.beats))
+        self.shafts.append(shaft)
+        self.beats += beats
+
+    def add_spectrum(self, shaft, peak=64000, noise=1500, jitter=0):
+        bins = machine_spectrum(self.rng, shaft, peak, noise, jitter)
+        self.add_frame(shaft, frame_beats(bins))
+
+    def finish(self):
+        """Run the model on the frames, then make samples that cover every speed."""
+        sample_offset = model.run_detailed(self.beats, self.writes, [[0] * 8] * 3).sample_offset
+        speed_count = len(self.frame_starts) - model.TRACEBACK_FRAMES
+        sample_count = sample_offset + speed_count * model.BLOCK_SAMPLES + 2
+
+        def shaft_of_sample(n):
+            frame = max(0, n - sample_offset) // model.BLOCK_SAMPLES
+            return self.shafts[min(frame, len(self.shafts) - 1)]
+
+        self.samples = capture(self.rng, shaft_of_sample, sample_count)
+        self.detail = model.run_detailed(self.beats, self.writes, self.samples)
+        assert len(self.detail.frames) == len(self.frame_starts)
+        assert [f.first_beat for f in self.detail.frames] == self.frame_starts
+        return self.detail
+
+    def save(self):
+        folder = CASES_DIR / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        detail = self.detail
+        meta = [len(self.writes), len(self.beats), len(self.frame_starts), len(self.samples),
+                len(detail.speeds), len(detail.results), detail.sample_offset, 0]
+        save_hex(folder / "meta.hex", ["%08X" % v for v in meta])
+        save_hex(folder / "config.hex",
+                 ["%04X%02X%08X" % (f, a, d & 0xFFFFFFFF) for f, a, d in self.writes])
+        save_hex(folder / "beats.hex", ["%01X%08X" % (last, data) for last, data in self.beats])
+        save_hex(folder / "frame_beat.hex", ["%08X" % i for i in self.frame_starts])
+        save_hex(folder / "samples.hex",
+                 ["%06X" % (v & 0xFFFFFF) for row in self.samples for v in row])
+        save_hex(folder / "speeds.hex", ["%08X" % s for s in detail.speeds])
+        save_hex(folder / "results.hex",
+                 ["%01X%06X" % (ch, v & 0xFFFFFF) for ch, v in detail.results])
+
+
+def save_hex(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def saturated_results(detail, samples):
+    count = 0
+    for n, mu in detail.instants:
+        for channel in range(model.CHANNELS):
+            y = model.farrow_unsaturated(model.sample_taps(samples, n, channel), mu)
+            count += not model.SAMPLE_MIN <= y <= model.SAMPLE_MAX
+    return count
+
+
+# CASES
+def ramp():
+    case = Case("ramp", 101)
+    for t in range(14):
+        shaft = 1100 + 3 * t
+        case.add_spectrum(shaft, noise=4000, jitter=15)
+    detail = case.finish()
+    assert saturated_results(detail, case.samples) > 0
+    return case
+
+
+def base_change():
+    case = Case("base_change", 202)
+    case.write(0, model.REG_F0_BASE, 1000)
+    case.write(6, model.REG_F0_BASE, 0x000204B0)  # bit 17 lies above the field, so 1,200
+    for t in range(16):
+        case.add_spectrum(1450)
+    detail = case.finish()
+    assert [c.f0_base for c in detail.configs] == [1000] * 6 + [1200] * 10
+    assert len(set(detail.speeds)) == 1
+    return case
+
+
+def malformed():
+    case = Case("malformed", 303)
+    case.write(0, model.REG_F0_BASE, 5000)
+    case.write(0, model.REG_SAMPLE_OFFSET, 100)
+    for t in range(12):
+        shaft = 5200 + 2 * t
+        beats = frame_beats(machine_spectrum(case.rng, shaft, 64000, 1500))
+
+        # Frame 3 stops after beat 299, so bins 600 up (harmonic 8) are lost
+        if t == 3:
+            beats = beats[:300]
+            beats[-1] = (1, beats[-1][1])
+
+        # Frame 5 misses its last flag, then 40 loud beats follow that must be dropped
+        if t == 5:
+            beats[-1] = (0, beats[-1][1])
+            beats += [(int(i == 39), 0xFFFFFFFF) for i in range(40)]
+        case.add_frame(shaft, beats)
+    detail = case.finish()
+    assert [f.error for f in detail.frames] == [t in (3, 5) for t in range(12)]
+    return case
+
+
+def band_edges():
+    case = Case("band_edges", 404)
+    case.write(0, model.REG_F0_BASE, 192)
+    case.write(0, model.REG_PENALTY, 0)
+    case.write(0, model.REG_ANGLE_STEP, 0x30000000)
+    case.write(0, model.REG_SAMPLE_OFFSET, 0)
+    case.write(3, model.REG_PENALTY, 256)
+    case.write(9, model.REG_F0_BASE, 64961)
+    case.write(9, model.REG_F0_BASE, 64962)  # refused, out of range
+    case.write(10, model.REG_PENALTY, 0)
+    case.write(10, model.REG_HARMONICS, 0x10)  # refused, the field reads 0
+    case.write(13, model.REG_PENALTY, 256)
+    for t in range(16):
+        shaft = 200 + 2 * t if t < 9 else 65440 + 3 * (t - 9)
+        case.add_spectrum(shaft)
+    detail = case.finish()
+    assert [c.f0_base for c in detail.configs] == [192] * 9 + [64961] * 7
+    assert all(c.harmonics == 8 for c in detail.configs)
+    assert [c.penalty for c in detail.configs] == [0] * 3 + [256] * 7 + [0] * 3 + [256] * 3
+    return case
+
+
+def top_candidates():
+    case = Case("top_candidates", 505)
+    case.write(0, model.REG_HARMONICS, 3)
+    case.write(0, model.REG_PENALTY, 1000)
+    case.write(0, model.REG_ANGLE_STEP, 0x01000000)
+    case.write(0, model.REG_SAMPLE_OFFSET, 300)
+    for t in range(12):
+        case.add_spectrum(1024 + 500 + t)
+    detail = case.finish()
+    assert all(r.best >= 480 for r in detail.ridges)
+    return case
+
+
+CASES = [ramp, base_change, malformed, band_edges, top_candidates]
+
+
+# README
+README_HEAD = """\
+Test cases
+==========
+
+Every folder here except ``floorplan`` holds one bit-exact case for the
+``order_tracker`` testbench. The files are generated by
+``model/make_cases.py`` from the reference model in
+``model/order_tracker_model.py`` and must not be edited by hand. We
+regenerate them from the repository root with::
+
+    python3 model/make_cases.py
+
+The generator uses fixed seeds, so a second run gives byte-identical files.
+It also checks that each case shows what it was made for and stops with an
+error if not.
+
+Files
+-----
+
+Every file holds one hex number a line for ``$readmemh``.
+
+==================  ==============  ==============================================================
+file                lines           contents
+==================  ==============  ==============================================================
+``meta.hex``        8               W, B, F, S, speed count, result count, ``SAMPLE_OFFSET``, 0
+``config.hex``      W               {frame[15:0], addr[7:0], data[31:0]}, a write that must complete before the first beat of that frame
+``beats.hex``       B               {3'b000, last, data[31:0]}, spectrum beats in send order, malformed frames included
+``frame_beat.hex``  F               index in ``beats.hex`` of the first beat of each frame
+``samples.hex``     8 x S           sample n, channel ch (24-bit two's complement) on line 8n + ch
+``speeds.hex``      speed count     expected ``speed_data`` in order
+``results.hex``     result count    expected res beats {1'b0, channel[2:0], data[23:0]} in order
+==================  ==============  ==============================================================
+
+The expected outputs depend on the data alone, provided that the testbench
+never lets the sample ring overflow or the speed queue fill, and completes
+each write before the first beat of its frame. A run of F frames gives
+F - 7 speeds (frames 0 to F - 8). The capture holds S = ``SAMPLE_OFFSET`` +
+64 x (F - 7) + 2 samples, so that the last speed block is interpolated in
+full. ``ANGLE_STEP`` and ``SAMPLE_OFFSET`` are only written before frame 0.
+A case without writes has an empty ``config.hex``.
+
+Cases
+-----
+
+"""
+
+CASE_NOTES = {
+    "ramp": "reset configuration, shaft ramping from 1,100 by 3 a frame, channel 7 clipped so that results saturate",
+    "base_change": "steady shaft at 1,450, ``F0_BASE`` 1,000 and then 1,200 from frame 6 (written with bit 17 set)",
+    "malformed": "frame 3 ends at beat 299, frame 5 runs on for 40 discarded beats, ``F0_BASE`` 5,000",
+    "band_edges": "``F0_BASE`` 192 and then 64,961 from frame 9, ``PENALTY`` 0 in frames 0-2 and 10-12, two refused writes",
+    "top_candidates": "``HARMONICS`` 3, ``PENALTY`` 1,000, ``ANGLE_STEP`` 0x01000000, best candidate 480 or above",
+}
+
+
+def write_readme(cases):
+    rows = [("case", "frames", "speeds", "results", "content")]
+    for case in cases:
+        detail = case.detail
+        rows.append(("``%s``" % case.name, str(len(detail.frames)), str(len(detail.speeds)),
+                     str(len(detail.results)), CASE_NOTES[case.name]))
+    widths = [max(len(row[i]) for row in rows) for i in range(5)]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(c.ljust(w) for c, w in zip(rows[0], widths)).rstrip(), rule]
+    lines += ["  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip() for row in rows[1:]]
+    lines.append(rule)
+    (CASES_DIR / "README.rst").write_text(README_HEAD + "\n".join(lines) + "\n")
+
+
+def main():
+    cases = []
+    for make in CASES:
+        case = make()
+        case.save()
+        cases.append(case)
+        detail = case.detail
+        print("%-15s frames %2d  speeds %2d  results %6d  first speeds %s" % (
+            case.name, len(detail.frames), len(detail.speeds), len(detail.results),
+            " ".join("%08X" % s for s in detail.speeds[:4])))
+    write_readme(cases)
+
+
+if __name__ == "__main__":
+    main()
