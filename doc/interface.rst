@@ -14,7 +14,7 @@ Ports
 port                   dir    width   use
 =====================  =====  ======  =====================================================
 ``clk``                in     1       core clock, 122.88 MHz
-``rst_n``              in     1       core reset, active low, asynchronous assertion
+``rst_n``              in     1       core rese   t, active low, asynchronous assertion
 ``reg_clk``            in     1       register-port clock, 40 MHz, asynchronous to ``clk``
 ``reg_rst_n``          in     1       register-port reset, active low, asynchronous assertion
 ``spec_valid``         in     1       spectrum beat valid
@@ -134,7 +134,7 @@ address      name                access  reset         contents
 0x08         ``HARMONICS``       RW      8             bits 3:0, 1 to 8, taken at each frame's first beat
 0x0C         ``PENALTY``         RW      256           bits 15:0, taken at each frame's first beat
 0x10         ``ANGLE_STEP``      RW      0x04000000    bits 31:0, Q0.32 revolutions, not 0, taken at each speed block
-0x14         ``SAMPLE_OFFSET``   RW      640           bits 15:0, refused once the first speed has reached the integrator
+0x14         ``SAMPLE_OFFSET``   RW      640           bits 13:0, refused once the first speed has reached the integrator
 0x18         ``STATUS``          R/W1C   0             sticky flags below; writing 1 clears a flag
 0x1C         ``FRAME_COUNT``     R       0             bits 31:0, frames accepted since ``rst_n``
 ===========  ==================  ======  ============  ===================================================
@@ -161,7 +161,9 @@ Either reset can be asserted alone, at any time, and must be held for at
 least 100 ns (four ``reg_clk`` cycles) with both clocks running.
 
 While ``rst_n`` is low, ``spec_ready``, ``res_valid`` and ``speed_valid``
-are low, capture beats are ignored and ``reg_ack`` stays low. All frame,
+are low, capture beats are ignored and no new transfer is acknowledged
+(only the case of the table below, an access made just before the reset,
+can still be acknowledged). All frame,
 sample and speed numbering restarts, configuration returns to its reset
 values, and the SRAM contents are not used again. While ``reg_rst_n`` is
 low, ``reg_ack`` and ``reg_rdata`` are zero and ``reg_req`` is ignored; the
@@ -179,15 +181,14 @@ channel 0.
 A register transfer in flight when a reset comes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-============================================  ===================================================================
-case                                          outcome
-============================================  ===================================================================
-``reg_rst_n`` at any step                     ``reg_ack`` falls at once. A write may or may not have taken effect. The requester starts again after the reset.
-``rst_n`` before the core has seen the request  The access is carried out once after ``rst_n`` is released, on the reset configuration, and acknowledged then.
-``rst_n`` after the core has carried it out,    The access is carried out again after the reset on the reset configuration (a write therefore takes effect), and ``reg_ack`` returns either the old or the new read data.
-but before ``reg_ack`` rises
-``rst_n`` after ``reg_ack`` has risen           The transfer completes normally. The configuration is back at reset values.
-============================================  ===================================================================
+================================================  ===================================================================
+case                                              outcome
+================================================  ===================================================================
+``reg_rst_n`` at any step                         ``reg_ack`` falls at once. A write may or may not have taken effect. The requester starts again after the reset.
+``rst_n`` before the core has seen the request    The access is carried out once after ``rst_n`` is released, on the reset configuration, and acknowledged then.
+``rst_n`` after the core has carried it out       Either the bridge had already taken the acknowledge into its synchronizer, and ``reg_ack`` rises within three ``reg_clk`` edges after ``rst_n`` falls with the read data of the access made before the reset (a write is then lost to the reset), or the access is carried out again after the reset and acknowledged then.
+``rst_n`` after ``reg_ack`` has risen             The transfer completes normally. The configuration is back at reset values.
+================================================  ===================================================================
 
 Where requests meet
 -------------------

@@ -146,7 +146,7 @@ Ridge recursion
 
 For frame t the ridge steps through candidates c = 0 to 511, one a cycle:
 
-    cost_t[c] = max(-2^31, sum_t[c] + max over d in -4..4 of term(d))
+    cost_t[c] = clamp(sum_t[c] + max over d in -4..4 of term(d), -2^31, 2^31 - 1)
 
     term(d) = cost_t-1[c'] - M_t-1 - \|d\| x ``PENALTY``,  c' = c + d + (base_t - base_t-1)
 
@@ -159,8 +159,10 @@ cost zero at d = 0). The first frame after reset has no previous frame and
 uses costs of zero with M = 0 and base_t-1 = base_t.
 
 Ties go to the d of least magnitude, and between -d and +d to -d. The sum
-and the term are computed exactly (34 bits are enough) before the lower
-clamp. Costs are 32-bit two's complement, in ``u_cost0`` (even frames) and
+and the term are computed exactly (34 bits are enough) before the clamp. The
+upper clamp is reached only when a frame's best cost M_t-1 is negative and a
+candidate without a predecessor takes -M_t-1, which a run of ``F0_BASE``
+jumps with empty spectra can cause. Costs are 32-bit two's complement, in ``u_cost0`` (even frames) and
 ``u_cost1`` (odd frames), word c holding candidate c. M_t and the best
 candidate b_t (the lowest c of cost M_t) are kept for the next frame and the
 traceback.
@@ -287,9 +289,11 @@ stalled.
 
 The stall register changes state only in cycles where the free-running
 parity is even, so every stall lasts an even number of cycles and the engine
-resumes in its own read slot. The skid buffer is deep enough for the results
-in flight over the one-cycle decision, the parity wait and the stall's
-one-cycle reach.
+resumes in its own read slot. The stall is requested as soon as
+the skid buffer holds a result, and the pipeline can deliver two more before
+the stall reaches it (the wait for an even cycle and the stall's one-cycle
+reach). Results deeper in the pipeline freeze in place, so the buffer is an
+output register plus three entries.
 
 Every SRAM enable of a stalled unit is qualified by the stall, so a stalled
 SRAM keeps its last read on its output. Every event that a stalled unit sends

@@ -9,6 +9,7 @@ BLOCK_SAMPLES = 64
 TRACEBACK_FRAMES = 7
 SUM_MAX = (1 << 24) - 1
 COST_MIN = -(1 << 31)
+COST_MAX = (1 << 31) - 1
 PHASE_MODULUS = 1 << 40
 SAMPLE_MIN = -(1 << 23)
 SAMPLE_MAX = (1 << 23) - 1
@@ -70,7 +71,7 @@ class Registers:
             if accepted:
                 self.angle_step = data
         elif address == REG_SAMPLE_OFFSET:
-            self.sample_offset = data & 0xFFFF
+            self.sample_offset = data & 0x3FFF
             accepted = True
         else:
             accepted = True
@@ -179,7 +180,7 @@ def ridge_step(sums, penalty, base, previous):
             best_term = -previous_maximum
         exact = sums[c] + best_term
         check_width(exact, 34, "cost before clamp")
-        costs.append(max(COST_MIN, exact))
+        costs.append(min(COST_MAX, max(COST_MIN, exact)))
         backpointers.append(best_shift + MAX_SHIFT)
 
     maximum = max(costs)

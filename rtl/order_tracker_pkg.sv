@@ -2,7 +2,7 @@
 package order_tracker_pkg;
 
   // SIZING
-  localparam int LANES = 32;                         // harmonic lanes, 16 to 48
+  localparam int LANES = 16;                         // harmonic lanes, 16 to 48
   localparam int CANDIDATES = 512;
   localparam int PASSES = (CANDIDATES + LANES - 1) / LANES;
   localparam int BINS = 1024;
