@@ -123,7 +123,8 @@ Registers
 ~~~~~~~~~
 
 Addresses are byte addresses. Addresses not listed read zero and ignore
-writes. A write of a value outside a register's range leaves the register
+writes, and writes to the read-only ``ID`` and ``FRAME_COUNT`` are ignored
+too, without setting a flag. A write of a value outside a register's range leaves the register
 unchanged and sets ``STATUS.WRITE_REFUSED``; ``reg_ack`` is given as usual.
 
 ===========  ==================  ======  ============  ===================================================
@@ -138,6 +139,11 @@ address      name                access  reset         contents
 0x18         ``STATUS``          R/W1C   0             sticky flags below; writing 1 clears a flag
 0x1C         ``FRAME_COUNT``     R       0             bits 31:0, frames accepted since ``rst_n``
 ===========  ==================  ======  ============  ===================================================
+
+The interpolator takes one instant every 24 ``clk`` cycles, so at the
+system sample rate (600 cycles a sample) it serves at most 25 instants a
+sample. ``ANGLE_STEP`` must therefore be at least the largest speed divided
+by 24, or the ring overflows.
 
 Unused bits read zero. Bits written above a field are ignored; the range
 check applies to the field. ``STATUS`` bits:
@@ -187,6 +193,7 @@ case                                              outcome
 ``reg_rst_n`` at any step                         ``reg_ack`` falls at once. A write may or may not have taken effect. The requester starts again after the reset.
 ``rst_n`` before the core has seen the request    The access is carried out once after ``rst_n`` is released, on the reset configuration, and acknowledged then.
 ``rst_n`` after the core has carried it out       Either the bridge had already taken the acknowledge into its synchronizer, and ``reg_ack`` rises within three ``reg_clk`` edges after ``rst_n`` falls with the read data of the access made before the reset (a write is then lost to the reset), or the access is carried out again after the reset and acknowledged then.
+both resets together                              As for ``reg_rst_n``. The configuration is back at reset values, so a write is undone either way.
 ``rst_n`` after ``reg_ack`` has risen             The transfer completes normally. The configuration is back at reset values.
 ================================================  ===================================================================
 

@@ -45,7 +45,7 @@ unit                        clock       job
 ``ridge_traceback``         clk         eight-frame traceback, speed output, speed queue
 ``angle_integrator``        clk         40-bit phase, instants, sequential divider
 ``sample_ring``             clk         capture input, eight samples of every channel, overflow flag
-``farrow_interpolator``     clk         cubic Farrow, one channel a cycle, output skid buffer
+``farrow_interpolator``     clk         cubic Farrow, one result every three cycles, output skid buffer
 ``stall_control``           clk         the global stall register and its replicas
 ``register_bridge``         reg_clk     request/acknowledge port, handshake into the core domain
 ``register_file``           clk         configuration and status registers
@@ -82,11 +82,11 @@ Configuration for a frame
 
 ``F0_BASE``, ``HARMONICS`` and ``PENALTY`` are sampled by the writer in the
 cycle that accepts a frame's first beat and travel with the buffer, so the
-engine and the ridge use them for that frame alone. A register write that
-completes (``reg_ack`` rises) before the first beat is accepted applies to
-that frame, a write after the last beat of the previous frame and before the
-first beat of this one may apply to either, and a write during a frame
-applies from the next.
+engine and the ridge use them for that frame alone. A register write whose
+``reg_ack`` rises before a frame's first beat is offered applies to that
+frame, and a write made while a frame arrives applies from the next one. A
+write that completes while a first beat is being offered may apply to either
+frame.
 
 Frame SRAM slots
 ~~~~~~~~~~~~~~~~
@@ -132,8 +132,8 @@ starts when it has ended.
 Starting early and abandoning pass 0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine may start frame t while its beats are still arriving, once word 0
-is written and the engine has finished the passes of frame t-1. It then
+The engine starts frame t while its beats are still arriving, as soon as
+word 0 is written and the engine has finished the passes of frame t-1. It then
 follows the writer in pass 0. If the engine's next read would reach a word
 that the writer has not written, the engine abandons pass 0: lanes are
 cleared and nothing is unloaded, and pass 0 starts again from word 0 once the
@@ -253,9 +253,10 @@ Interpolator
 ------------
 
 For an instant (n, mu) the interpolator produces eight results, channels 0
-to 7, one a cycle. With x-1, x0, x1, x2 the samples n-1 to n+2 of the channel
-(24-bit two's complement), it uses the Catmull-Rom cubic in Farrow form with
-all coefficients doubled to keep them integers:
+to 7, one every three cycles. An instant therefore takes 24 cycles, and at
+most 25 instants a sample can be sustained. With x-1, x0, x1, x2 the samples
+n-1 to n+2 of the channel (24-bit two's complement), it uses the Catmull-Rom
+cubic in Farrow form with all coefficients doubled to keep them integers:
 
     C3 = -x-1 + 3x0 - 3x1 + x2
     C2 = 2x-1 - 5x0 + 4x1 - x2
@@ -270,9 +271,14 @@ rounding towards minus infinity (an arithmetic right shift):
     a0 = C0 x 2^8 + floor(a1 x mu / 2^16)
     y  = floor((a0 + 2^8) / 2^9)
 
-y is a0 / 2^9 rounded half up, and it is saturated to -2^23 .. 2^23 - 1. The
-widths are C3 27 bits, C2 28, a2 37, a1 38 and a0 39, all signed. Each
-multiply has two pipeline stages.
+y is a0 / 2^9 rounded half up, and it is saturated to -2^23 .. 2^23 - 1. C3
+takes 27 bits and C2 28, both signed. a2, a1 and a0 + 2^8 stay below 2^36 in
+magnitude, so each fits 37 signed bits. The three multiplies of a result
+share one multiplier (37-bit signed by 16-bit unsigned, radix-4 Booth) with
+two pipeline stages. It takes one Horner step a cycle and interleaves the
+steps of two channels, and the taps of a channel are read from the ring again
+for each step. Step 0 computes a2 as (x-1 + x1 - 2x0) x 2^8 + floor(C3 x
+(mu - 2^16) / 2^8), which is the same value because x-1 + x1 - 2x0 - C3 = C2.
 
 Results leave through an output skid buffer on ``res_*``, in instant order
 and channel order.

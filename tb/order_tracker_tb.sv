@@ -1240,6 +1240,13 @@ module order_tracker_tb;
       if (latency > worst)
         worst = latency;
     end
+    // An idle engine starts on word 0 and follows the frame, so the writer
+    // takes a beat at most every second cycle and never abandons pass 0.
+    for (int t = 0; t < 9; t++) begin
+      if (frame_last_cycle[t] - frame_first_cycle[t] < 2 * 511 - 4)
+        fail($sformatf("frame %0d arrived in %0d cycles, so the engine did not follow it",
+                       t, frame_last_cycle[t] - frame_first_cycle[t]));
+    end
     $display("FIGURE frame_cycles %0d", worst);
     $display("FIGURE frame_passes %0d", PASSES);
     if (worst > FRAME_BOUND)
