@@ -1,0 +1,138 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+MAKEFLAGS += --no-builtin-rules
+
+THREADS ?= 8
+
+include flow/config.mk
+
+# TOOLS AND PLATFORM
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SRAM
+OPENROAD ?= openroad
+export QT_QPA_PLATFORM = offscreen
+OPENROAD_RUN = $(OPENROAD) -no_init -threads $(THREADS) -exit < /dev/null
+
+# BUILD FOLDERS
+FLOW_WORK = build/flow
+ORFS_RESULTS = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+export STAGE_DIR = $(FLOW_WORK)/stages
+export NETLIST = $(ORFS_RESULTS)/1_2_yosys.v
+LOG_DIR = $(FLOW_WORK)/logs/stages
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
+
+# Each stage has a key file that holds the hashes of its inputs. The key is
+# rewritten only when they change, so make redoes a stage only then.
+define update_key
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+SYNTH_SETTINGS = THREADS=$(THREADS) FILES=$(VERILOG_FILES)
+
+$(STAGE_DIR)/synth.key: $(VERILOG_FILES) flow/config.mk FORCE
+	$(call update_key,$(SYNTH_SETTINGS))
+
+$(NETLIST): $(STAGE_DIR)/synth.key
+	@mkdir -p $(LOG_DIR)
+	$(ORFS) do-yosys-canonicalize do-yosys
+	grep "Chip area" $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/synth_stat.txt
+
+.PHONY: synth
+synth: $(NETLIST)
+
+# OWN STAGES
+STAGE_SETTINGS = THREADS=$(THREADS)
+COMMON = flow/common.tcl flow/config.mk $(SDC_FILE)
+
+# $(1) stage, $(2) its input
+define stage_rules
+$(STAGE_DIR)/$(1).key: $(2) flow/$(1).tcl $(COMMON) FORCE
+	$$(call update_key,$$(STAGE_SETTINGS))
+
+$(STAGE_DIR)/$(1).odb: $(STAGE_DIR)/$(1).key
+	@mkdir -p $(LOG_DIR)
+	REPORT_DIR=$(FLOW_WORK)/reports/$(1) $(OPENROAD_RUN) flow/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(1).log
+	@test -s $$@
+endef
+
+$(eval $(call stage_rules,floorplan,$(NETLIST)))
+$(eval $(call stage_rules,scan,$(STAGE_DIR)/floorplan.odb))
+$(eval $(call stage_rules,tapcell,$(STAGE_DIR)/scan.odb))
+$(eval $(call stage_rules,pdn,$(STAGE_DIR)/tapcell.odb))
+$(eval $(call stage_rules,global_place,$(STAGE_DIR)/pdn.odb))
+$(eval $(call stage_rules,detail_place,$(STAGE_DIR)/global_place.odb))
+
+.PHONY: floorplan scan tapcell pdn global-place place ci-flow
+floorplan: $(STAGE_DIR)/floorplan.odb
+scan: $(STAGE_DIR)/scan.odb
+tapcell: $(STAGE_DIR)/tapcell.odb
+pdn: $(STAGE_DIR)/pdn.odb
+global-place: $(STAGE_DIR)/global_place.odb
+place: $(STAGE_DIR)/detail_place.odb
+ci-flow: $(STAGE_DIR)/global_place.odb
+
+# CHECKS
+CHECK_FLOORPLAN = FLOORPLAN_DB=$(1) PLACED_DB=$(2) $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-rejects
+check-floorplan: $(STAGE_DIR)/floorplan.odb $(STAGE_DIR)/detail_place.odb
+	$(call CHECK_FLOORPLAN,$(STAGE_DIR)/floorplan.odb,$(STAGE_DIR)/detail_place.odb)
+
+# The bad floorplan must be rejected, and for the reason that it was made for.
+BAD_FLOORPLAN = tests/cases/floorplan/mirrored_macro.def
+check-floorplan-rejects:
+	@mkdir -p $(FLOW_WORK)/checks
+	@if $(call CHECK_FLOORPLAN,$(BAD_FLOORPLAN),$(BAD_FLOORPLAN)) > $(FLOW_WORK)/checks/bad_floorplan.log 2>&1; then \
+	  echo "check_floorplan passed $(BAD_FLOORPLAN)"; exit 1; fi
+	grep "FAIL orientation u_cost0" $(FLOW_WORK)/checks/bad_floorplan.log
+	grep "FAIL pin side spec_valid" $(FLOW_WORK)/checks/bad_floorplan.log
+	@echo "check_floorplan rejects $(BAD_FLOORPLAN)"
+
+# SIGNOFF
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+
+.PHONY: early
+early: $(STAGE_DIR)/global_place.odb
+	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/global_place.odb --out build/signoff-early -j $(THREADS)
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_WORK)
+
+# VERIFICATION
+PYTHON = /usr/bin/python3
+TEST_JOBS ?= 7
+
+.PHONY: test model cases-check ci
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-test -j $(TEST_JOBS)
+
+model:
+	$(PYTHON) -m unittest model/test_model.py
+
+# The committed cases must be exactly what the model generates.
+cases-check:
+	$(PYTHON) model/make_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+# CI: the tests beside the flow through placement, its early sign-off and the floorplan checks.
+ci:
+	$(MAKE) --no-print-directory model cases-check
+	$(MAKE) --no-print-directory -j 2 test ci-layout
+
+.PHONY: ci-layout
+ci-layout:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory early check-floorplan check-floorplan-rejects

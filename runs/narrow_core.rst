@@ -1,0 +1,29 @@
+Core too narrow for the south row
+=================================
+
+After the interpolator was reworked, synthesis at 16 lanes gave 563,382 um2
+of logic without ABC buffers, against 677,566 um2 before. Sized at 52% and
+3:2, the core became 1,731.84 um wide, and the floorplan stage stopped::
+
+   Error: floorplan.tcl, 172 macros: u_backptr/u_macro overlaps u_cost1/u_macro
+
+The south row needs two SRAMs and a 40 um spacing on each side of the centre
+gap, 1,746.56 um without any gap. The floorplan stage now keeps the core
+area and widens the core to leave an 80 um gap (``CENTRE_GAP``), 60 um of
+it between the halos. The floorplan check then fails on the aspect, so the
+miss stays visible until the logic grows or the floorplan changes.
+
+==========================  ====================  ====================
+figure                      sized at 52% and 3:2  widened
+==========================  ====================  ====================
+core (width x height)       1,731.84 x 1,156.68   1,826.88 x 1,096.20
+aspect                      1.497                 1.667
+utilization at floorplan    52.0%                 52.0%
+detailed placement WNS      (stopped)             +0.432 ns
+==========================  ====================  ====================
+
+Each lane is about 940 cells and 12,800 um2. At 24 lanes the sized core
+would still be about 10 um short, but widening it would give an aspect of
+about 1.51, which the check accepts.
+
+Not checked: clock tree, hold repair, routing, scan stitching.

@@ -1,0 +1,336 @@
+set failures 0
+
+proc pass {message} {
+  puts "PASS $message"
+}
+
+proc fail {message} {
+  puts "FAIL $message"
+  incr ::failures
+}
+
+proc expect {condition message} {
+  if {[uplevel 1 [list expr $condition]]} {
+    pass $message
+  } else {
+    fail $message
+  }
+}
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc load {path} {
+  if {![file exists $path]} {
+    error "check_floorplan: $path does not exist"
+  }
+  if {[file extension $path] eq ".def"} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef $::env(ADDITIONAL_LEFS) {
+      read_lef $lef
+    }
+    read_def $path
+  } else {
+    read_db $path
+  }
+  return [ord::get_db_block]
+}
+
+proc cell_areas {block} {
+  set logic 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {![string match sg13g2_tie* [$master getName]]} {
+      set logic [expr {$logic + $area}]
+    }
+  }
+  return [list $logic $macros]
+}
+
+# UTILIZATION AT FLOORPLAN
+# Tie cells are left out, as the floorplan stage does when it sizes the core.
+# The placed design is the session's database, the floorplan a second one.
+set block [load $::env(PLACED_DB)]
+set dbu [$block getDbUnitsPerMicron]
+set floorplan $block
+if {$::env(FLOORPLAN_DB) ne $::env(PLACED_DB)} {
+  if {![file exists $::env(FLOORPLAN_DB)]} {
+    error "check_floorplan: $::env(FLOORPLAN_DB) does not exist"
+  }
+  set floorplan_db [odb::dbDatabase_create]
+  odb::read_db $floorplan_db $::env(FLOORPLAN_DB)
+  set floorplan [[$floorplan_db getChip] getBlock]
+}
+set core [$floorplan getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+lassign [cell_areas $floorplan] logic_area macro_area
+set utilization [expr {$core_area > 0 ? 100.0 * ($logic_area + $macro_area) / $core_area : 0}]
+expect {abs($utilization - $::env(CORE_UTILIZATION)) <= 1.5} \
+  [format "utilization at floorplan %.1f%% (target %s%%)" $utilization $::env(CORE_UTILIZATION)]
+set floorplan_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+
+set core [$block getCoreArea]
+set core_llx [$core xMin]
+set core_lly [$core yMin]
+set core_urx [$core xMax]
+set core_ury [$core yMax]
+set centre [expr {($core_llx + $core_urx) / 2.0}]
+
+# OUTLINE
+set aspect [expr {[$core dy] > 0 ? double([$core dx]) / [$core dy] : 0}]
+expect {abs($aspect - $::env(CORE_ASPECT)) <= 0.05} [format "core aspect %.3f (target %s)" $aspect $::env(CORE_ASPECT)]
+expect {$floorplan_core eq [list $core_llx $core_lly $core_urx $core_ury]} "core outline unchanged since the floorplan"
+
+# MACROS
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM)} {
+    lappend srams $inst
+    if {[regexp {^(u_[a-z0-9_]+)[./]u_macro$} [$inst getName] -> role]} {
+      set by_role($role) $inst
+    }
+  }
+}
+expect {[llength $srams] == 6} "[llength $srams] SRAMs"
+
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set spacing [expr {round($::env(MACRO_SPACING) * $dbu)}]
+set north {u_frame0 u_frame1 u_sums}
+set south {u_cost0 u_cost1 u_backptr}
+foreach role [concat $north $south] {
+  if {![info exists by_role($role)]} {
+    fail "SRAM $role is missing"
+    continue
+  }
+  set inst $by_role($role)
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$role in $north} {
+    expect {$orient eq "R0"} "orientation $role $orient (R0, pins facing south)"
+    expect {[$box yMax] == $core_ury} "$role flush with the north core edge"
+  } else {
+    expect {$orient eq "MX"} "orientation $role $orient (MX, pins facing north)"
+    expect {[$box yMin] == $core_lly} "$role flush with the south core edge"
+  }
+  expect {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0} "$role on the manufacturing grid"
+  expect {[$box xMin] >= $core_llx && [$box xMax] <= $core_urx && [$box yMin] >= $core_lly && [$box yMax] <= $core_ury} \
+    "$role inside the core"
+  expect {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$role fixed ([$inst getPlacementStatus])"
+}
+
+# Order along each row: the first at the west corner, each next one a spacing
+# further, except u_backptr, which is flush with the east corner.
+foreach row [list $north [lrange $south 0 1]] {
+  set expected $core_llx
+  foreach role $row {
+    if {![info exists by_role($role)]} continue
+    set x [[$by_role($role) getBBox] xMin]
+    expect {abs($x - $expected) <= $dbu / 2} \
+      [format "%s at x %.2f um (expected %.2f)" $role [microns $x] [microns $expected]]
+    set expected [expr {[[$by_role($role) getBBox] xMax] + $spacing}]
+  }
+}
+if {[info exists by_role(u_backptr)] && [info exists by_role(u_cost1)]} {
+  expect {$core_urx - [[$by_role(u_backptr) getBBox] xMax] < $dbu} "u_backptr flush with the east core edge"
+  expect {[[$by_role(u_backptr) getBBox] xMin] > $centre && abs([[$by_role(u_cost1) getBBox] xMax] - $centre) < 20 * $dbu} \
+    "south pin gap starting within 20 um of the centre of the south edge"
+}
+
+foreach inst $srams {
+  foreach other $srams {
+    if {[string compare [$other getName] [$inst getName]] <= 0} continue
+    set a [$inst getBBox]
+    set b [$other getBBox]
+    expect {!([$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax])} \
+      "[$inst getName] clear of [$other getName]"
+  }
+}
+
+# KEEP-OUTS
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set hard {}
+set soft {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$blockage isSoft]} {
+    lappend soft $corners
+  } else {
+    lappend hard $corners
+  }
+}
+
+proc covered {boxes x1 y1 x2 y2} {
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$bx1 <= $x1 && $by1 <= $y1 && $bx2 >= $x2 && $by2 >= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach inst $srams {
+  set box [$inst getBBox]
+  set x1 [expr {max([$box xMin] - $halo, $core_llx)}]
+  set y1 [expr {max([$box yMin] - $halo, $core_lly)}]
+  set x2 [expr {min([$box xMax] + $halo, $core_urx)}]
+  set y2 [expr {min([$box yMax] + $halo, $core_ury)}]
+  expect {[covered $hard $x1 $y1 $x2 $y2]} "hard keep-out of $::env(MACRO_HALO) um around [$inst getName]"
+  set intruders 0
+  foreach cell [$block getInsts] {
+    if {[[$cell getMaster] isBlock] || [$cell getPlacementStatus] eq "NONE"} continue
+    set cbox [$cell getBBox]
+    if {[$cbox xMin] < $x2 && [$cbox xMax] > $x1 && [$cbox yMin] < $y2 && [$cbox yMax] > $y1} {
+      incr intruders
+    }
+  }
+  expect {$intruders == 0} "no cell inside the keep-out of [$inst getName] ($intruders found)"
+}
+
+foreach {west east} {u_frame0 u_frame1 u_frame1 u_sums u_cost0 u_cost1} {
+  if {![info exists by_role($west)] || ![info exists by_role($east)]} continue
+  set left [$by_role($west) getBBox]
+  set right [$by_role($east) getBBox]
+  set x1 [expr {[$left xMax] + $halo}]
+  set x2 [expr {[$right xMin] - $halo}]
+  set y1 [expr {max([$left yMin], [$right yMin])}]
+  set y2 [expr {min([$left yMax], [$right yMax])}]
+  expect {$x2 <= $x1 || [covered $soft $x1 $y1 $x2 $y2]} "soft blockage in the channel $west to $east"
+}
+
+# PIN SIDES
+set die [$block getDieArea]
+set edge_limits {}
+if {[info exists by_role(u_cost0)] && [info exists by_role(u_frame0)] && [info exists by_role(u_sums)] \
+    && [info exists by_role(u_cost1)] && [info exists by_role(u_backptr)]} {
+  set south_top [[$by_role(u_cost0) getBBox] yMax]
+  set north_bottom [[$by_role(u_frame0) getBBox] yMin]
+  set sums_east [[$by_role(u_sums) getBBox] xMax]
+  set cost1_east [[$by_role(u_cost1) getBBox] xMax]
+  set backptr_west [[$by_role(u_backptr) getBBox] xMin]
+  set backptr_east [[$by_role(u_backptr) getBBox] xMax]
+} else {
+  fail "pin sides not checked: SRAMs missing"
+  set south_top [set north_bottom [set sums_east [set cost1_east [set backptr_west [set backptr_east 0]]]]]
+}
+
+# {pattern edge low high}: the span along the edge that the pins must lie in.
+set rules [list \
+  spec_* west $south_top $north_bottom \
+  cap_* north $sums_east [$die xMax] \
+  res_* east [expr {[$die yMax] / 2}] [$die yMax] \
+  speed_* south $cost1_east $backptr_west \
+  clk south [expr {$centre - 30 * $dbu}] [expr {$centre + 30 * $dbu}] \
+  rst_n south $cost1_east $backptr_west \
+  reg_* south $cost1_east $backptr_west \
+  test_mode south $cost1_east $backptr_west \
+  scan_* south $cost1_east $backptr_west]
+
+proc side_of {box die} {
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  return inside
+}
+
+set min_layer [[[ord::get_db] getTech] findLayer $::env(MIN_ROUTING_LAYER)]
+set max_layer [[[ord::get_db] getTech] findLayer $::env(MAX_ROUTING_LAYER)]
+set signal_terms 0
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
+  incr signal_terms
+  set name [$term getName]
+  set pins [$term getBPins]
+  if {![llength $pins] || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
+    fail "pin $name is not placed"
+    continue
+  }
+  set shape [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [$shape getTechLayer]
+  if {[$layer getRoutingLevel] < [$min_layer getRoutingLevel] || [$layer getRoutingLevel] > [$max_layer getRoutingLevel]} {
+    fail "pin $name on [$layer getName], outside $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+  }
+  set box [$term getBBox]
+  set side [side_of $box $die]
+  set matched 0
+  foreach {pattern edge low high} $rules {
+    if {![string match $pattern $name]} continue
+    set matched 1
+    set along [expr {$edge in {north south} ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    if {$side ne $edge || $along < $low || $along > $high} {
+      fail [format "pin side %s on %s at %.2f um (expected %s, %.2f to %.2f um)" \
+        $name $side [microns $along] $edge [microns $low] [microns $high]]
+    }
+    break
+  }
+  if {!$matched} {
+    fail "pin side $name has no rule"
+  }
+}
+expect {$signal_terms > 0} "$signal_terms signal pins checked for side and layer"
+
+# ROUTING LAYERS
+expect {$::env(MIN_ROUTING_LAYER) eq "Metal2" && $::env(MAX_ROUTING_LAYER) eq "Metal5"} \
+  "signal routing $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER) (Metal2 to Metal5)"
+
+# SUPPLY PINS
+foreach net {VDD VSS} {
+  set term [$block findBTerm $net]
+  if {$term eq "NULL"} {
+    fail "supply pin $net is missing"
+    continue
+  }
+  set layers {}
+  foreach pin [$term getBPins] {
+    foreach shape [$pin getBoxes] {
+      lappend layers [[$shape getTechLayer] getName]
+    }
+  }
+  set layers [lsort -unique $layers]
+  expect {$layers eq "TopMetal1"} "supply pins of $net on [join $layers {, }] (TopMetal1)"
+  set top_metal2 0
+  set supply [$block findNet $net]
+  if {$supply ne "NULL"} {
+    foreach wire [$supply getSWires] {
+      foreach shape [$wire getWires] {
+        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "TopMetal2"} {
+          incr top_metal2
+        }
+      }
+    }
+  }
+  expect {$top_metal2 == 0} "no $net wire on TopMetal2 ($top_metal2 found)"
+}
+
+# SCAN
+set scan_in [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_in\[*\]}]]
+set scan_out [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_out\[*\]}]]
+expect {$scan_in == 8 && $scan_out == 8} "scan ports: $scan_in in, $scan_out out (8 chains)"
+foreach port {scan_en test_mode} {
+  expect {[$block findBTerm $port] ne "NULL"} "port $port"
+}
+set plain 0
+set scan 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    incr scan
+  } elseif {[string match sg13g2_df* $master]} {
+    incr plain
+  }
+}
+expect {$plain == 0} "every flop is a scan flop ($scan scan, $plain plain)"
+
+if {$failures} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: all passed"
