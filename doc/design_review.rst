@@ -27,7 +27,7 @@ First review
      - Fixed slots while following: engine reads in even cycles, writer
        writes in odd cycles, from a free-running parity.
      - bench ``workload`` (frame at full rate while followed) and
-       ``fft_pauses``; assertion on each frame SRAM
+       ``stalls`` (FFT pauses while followed); assertion on each frame SRAM
    * - DR-2
      - The writer's SRAM writes are qualified by the stall, so beats taken
        during ``res_ready`` low are never written.
@@ -46,21 +46,23 @@ First review
        candidates 512 and above over words 0 onwards.
      - medium
      - Lanes past candidate 511 are idle on the last pass and unload nothing.
-     - bench ``top_candidates`` at the chosen ``LANES``; a lint run at 40
-       lanes
+     - bench ``top_candidates`` at the chosen ``LANES`` (16, which divides
+       512, so no lane is idle there); idle lanes at 20 and 48 lanes were run
+       only in a unit bench that is not kept, so this stays open
    * - DR-5
      - An ``F0_BASE`` change labels older frames with the new base.
      - high
      - Each backpointer slot keeps its frame's base and the speed uses the
        base of its own frame.
-     - bench ``base_change``
+     - bench ``resets`` (replays ``base_change``) and ``band_edges``
    * - DR-6
      - A missing speed number stops the resampled output for good.
      - high
      - Malformed frames are completed so frame numbers never skip, every
        frame gets one speed, ``SAMPLE_OFFSET`` is refused after the first
        speed.
-     - bench ``malformed`` and ``registers``
+     - bench ``malformed``; ``top_candidates`` (``SAMPLE_OFFSET`` refused
+       after the first speed)
    * - DR-7
      - An early ``spec_last`` while the engine follows leaves the engine
        waiting for words that never come.
@@ -100,7 +102,8 @@ First review
      - The ring's tolerance to back-pressure is short and not stated.
      - medium
      - The specification states the bound; overflow sets a sticky flag.
-     - bench ``overflow`` (just inside and just past the bound)
+     - bench ``top_candidates`` (``res_ready`` low just inside and just
+       past the bound)
 
 Second review
 -------------
@@ -123,15 +126,17 @@ Second review
      - The frame buffer no longer raises the stall. An engine that catches
        the writer in pass 0 abandons the pass and restarts it when the frame
        is full.
-     - bench ``fft_pauses``
+     - bench ``stalls`` (a 4,000-cycle pause after beat 100 and one beat
+       every 75 cycles while the engine follows, resampler never waiting);
+       ``workload`` fails a gapless frame whose pass 0 is abandoned
    * - DR-15
      - A stall of odd length moves the engine's read into the writer's odd
        slot while following.
      - high
      - The slot parity runs free, and the stall register changes only in
        even cycles, so every stall lasts an even number of cycles.
-     - bench ``fft_pauses`` (odd ``res_ready`` gaps in the first 1,024
-       cycles of a frame) and ``stalls``; assertion on each frame SRAM
+     - bench ``stalls`` (odd ``res_ready`` gaps in the first 1,024 cycles
+       of a frame); assertion on each frame SRAM
    * - DR-16
      - The 2.7 ns insertion cap has no minimum. An FFT register clocked at
        1.3 ns can change data before our port register, clocked at 2.6 ns,
@@ -149,7 +154,8 @@ Second review
      - Previous costs are read at c + d + (new base - old base), with a
        stated rule for candidates without a predecessor, and the traceback
        follows the same shift.
-     - bench ``base_change`` (steady shaft, base 1,000 to 1,200)
+     - bench ``resets`` replays the ``base_change`` case (steady shaft,
+       base 1,000 to 1,200): every speed equals the one before the change
    * - DR-18
      - A stall in the cycle of ``speed_valid`` repeats the pulse, and a
        repeated buffer release can free a buffer in use.

@@ -20,13 +20,13 @@ Sizes
 =====================  =========================================  ==========
 name                   meaning                                    value
 =====================  =========================================  ==========
-``LANES``              harmonic lanes (package parameter)          32
-``PASSES``             ceil(512 / ``LANES``)                       16
+``LANES``              harmonic lanes (package parameter)          16
+``PASSES``             ceil(512 / ``LANES``)                       32
 candidates             fundamentals tried per frame                512
 bins                   magnitudes per frame                        1,024
 ``HARMONICS``          harmonics summed (register, 1 to 8)         8 at reset
 frame period           cycles between FFT frames in the system     38,400
-frame latency bound    ``PASSES`` x 1,024 + 1,100 cycles           17,484
+frame latency bound    ``PASSES`` x 1,024 + 1,100 cycles           33,868
 =====================  =========================================  ==========
 
 ``LANES`` is the one sizing parameter. It was chosen at the first synthesis
@@ -355,8 +355,10 @@ from the first synthesis under *Sizing*.
 * North row, flush with the north core edge, R0 so the pins face south:
   ``u_frame0``, ``u_frame1``, ``u_sums`` from the west corner, 40 um apart.
 * South row, flush with the south core edge, MX so the pins face north:
-  ``u_cost0``, ``u_cost1`` from the west corner, a gap at the centre of the
-  edge for the clock and south pins, then ``u_backptr``.
+  ``u_cost0``, ``u_cost1`` from the west corner, 40 um apart, and
+  ``u_backptr`` flush with the east corner. The gap between them starts
+  just east of the centre of the edge and holds ``clk`` at its west end
+  (within 20 um of the centre) and every other south pin.
 * The writer sits at the west end below ``u_frame0``, with ``spec_*`` on the
   west edge between the rows.
 * The lanes fill the band between the rows. Two registered levels (root,
@@ -367,8 +369,8 @@ from the first synthesis under *Sizing*.
 * The ring, integrator and interpolator take the north-east corner, with
   ``cap_*`` on the free part of the north edge and ``res_*`` on the upper
   east edge.
-* The register bridge and file sit at the south-east, with ``reg_*``,
-  ``speed_*`` and the test pins on the free south edge.
+* The register bridge and file sit in the south gap, with ``reg_*``,
+  ``speed_*`` and the test pins on the edge below them.
 
 Signals route on Metal1 to Metal5. The power grid uses Metal1 rails, Metal5
 horizontal straps (which also cross the SRAMs' Metal4 supply pins) and
@@ -393,13 +395,33 @@ clock-tree check measures our port registers' arrival against the window.
 Sizing
 ------
 
-The main figures follow, each from the run named beside it.
+The first synthesis ran at the planned 32 lanes. Each lane took about 945
+cells and the whole design 64,178 cells (2,788 of them ABC buffers), which
+we estimated at 70,000 placed cells, and at 56,000 with 16 lanes. No lane
+count from 16 to 48 comes near 33,000, so ``LANES`` is 16, the nearest.
+The interpolator was then rebuilt on one shared multiplier.
 
-==============================  ============  ==============================
-figure                          value         run
-==============================  ============  ==============================
-synthesized cells               TBD           first synthesis
-estimated placed cells          TBD           first synthesis
-``LANES``                       32            first synthesis
-core width x height             TBD           floorplan
-==============================  ============  ==============================
+The core follows from the synthesized logic without ABC buffers and tie
+cells (563,382 um2 at 16 lanes) and the six SRAMs (478,319 um2):
+
+    core area = (563,382 + 478,319) / 0.52 = 2,003,272 um2
+
+    height = sqrt(2,003,272 / 1.5) = 1,156.68 um (306 rows of 3.78 um)
+
+    width = 2,003,272 / 1,156.68 = 1,731.84 um (3,608 sites of 0.48 um)
+
+so the aspect is 1.497. Each dimension is rounded to whole rows and sites.
+The south row takes 3 x 416.64 + 40 = 1,289.92 um, leaving a gap of about
+440 um for the south pins. The die adds a margin of about 18 um on each side
+for the supply ring.
+
+==============================  =========================  =====================================
+figure                          value                      run
+==============================  =========================  =====================================
+synthesized cells, 32 lanes     64,178                     first synthesis
+estimated placed cells          56,000 at 16 lanes         first synthesis
+``LANES``                       16                         first synthesis
+synthesized cells, 16 lanes     35,699                     after the interpolator rework
+placed cells                    44,693                     detailed placement, commit f3e07a3
+core width x height             1,731.84 x 1,156.68 um     floorplan, commit f3e07a3
+==============================  =========================  =====================================
