@@ -290,6 +290,8 @@ OWN_SCRIPTS ?= check-floorplan check-floorplan-rejects clock-tree clock-tree-rej
 FINAL_CHECKS = FOUR_STATE_NETLIST=$(FLOW_WORK)/final.v CLOCK_TREE_DB=$(FLOW_WORK)/final.odb GATING_DB=$(FLOW_WORK)/final.odb \
   PLACED_DB=$(FLOW_WORK)/final.odb CHECK_CHAINS=1
 SIGNOFF_OUT = build/signoff
+# A whole run writes its figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
 signoff: final
@@ -298,7 +300,7 @@ signoff: final
 	  if $(MAKE) --no-print-directory $$script $(FINAL_CHECKS); then echo "own script $$script: PASS"; \
 	  else echo "own script $$script: FAIL"; status=1; fi; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 .PHONY: clean-flow

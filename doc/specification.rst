@@ -446,7 +446,16 @@ cells (563,382 um2 at 16 lanes) and the six SRAMs (478,319 um2):
 so the aspect is 1.497. Each dimension is rounded to whole rows and sites.
 The south row takes 3 x 416.64 + 40 = 1,289.92 um, leaving a gap of about
 440 um for the south pins. The die adds a margin of about 18 um on each side
-for the supply ring.
+for the supply ring: 17.76 um (37 sites) east and west and 18.90 um (5 rows)
+north and south.
+
+The outline was fixed at RTL freeze from this derivation on the frozen
+netlist: the die is 1,767.36 x 1,194.48 um (2,111,035 um2, against a limit
+of 2,112,000 um2) with its lower left corner at the origin, and the core
+1,731.84 x 1,156.68 um at (17.76, 18.90) um. The flow sets the die from
+``DIE_WIDTH`` and ``DIE_HEIGHT`` (``flow/config.mk``) and reports the derived
+core beside it; ``scripts/check_floorplan.tcl`` holds the die and the core to
+these figures.
 
 ==============================  =========================  =====================================
 figure                          value                      run

@@ -41,6 +41,12 @@ export SYNTH_MINIMUM_KEEP_SIZE = 200
 # ABC's buffers (about 2,000 here) are removed before the core is sized,
 # and repair_design buffers where the placed wires need it.
 export REMOVE_ABC_BUFFERS = 1
+# The outline is fixed at RTL freeze: the 3:2 core at 52% starting
+# utilization of the frozen netlist (doc/specification.rst, Outline) and a
+# ring margin rounded to the site and the row. The floorplan stage still
+# derives the core from the netlist and reports both.
+export DIE_WIDTH = 1767.36
+export DIE_HEIGHT = 1194.48
 export CORE_UTILIZATION = 52
 export CORE_ASPECT = 1.5
 export CORE_MARGIN = 17.5

@@ -74,6 +74,17 @@ if {$core_width < $south_width} {
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 
+# The outline itself is the one fixed at RTL freeze (DIE_WIDTH, DIE_HEIGHT);
+# the derivation above is reported beside it, and a netlist that no longer
+# gives that outline is reported as a difference, not followed.
+set derived_core [format "%.2f x %.2f" $core_width $core_height]
+set core_width [expr {round(($::env(DIE_WIDTH) - 2 * $margin_x) / $site_width) * $site_width}]
+set core_height [expr {round(($::env(DIE_HEIGHT) - 2 * $margin_y) / $row_height) * $row_height}]
+set fixed_core [format "%.2f x %.2f" $core_width $core_height]
+if {abs($core_width + 2 * $margin_x - $::env(DIE_WIDTH)) > 0.001 || abs($core_height + 2 * $margin_y - $::env(DIE_HEIGHT)) > 0.001} {
+  error "floorplan: die $::env(DIE_WIDTH) x $::env(DIE_HEIGHT) um is not a whole number of sites and rows inside the margin"
+}
+
 set derivation [list \
   [format "cells after synthesis        %8d" $synthesized_cells] \
   [format "logic cells without buffers  %8d" $logic_cells] \
@@ -81,8 +92,11 @@ set derivation [list \
   [format "tie cells (not counted)      %8d, %.1f um2" $tie_cells $tie_area] \
   [format "SRAM area                    %12.1f um2" $macro_area] \
   [format "target core area at %.0f%%     %12.1f um2" [expr {$utilization * 100}] $core_target] \
-  [format "core (width x height)        %8.2f x %.2f um, aspect %.3f %s" $core_width $core_height \
-    [expr {$core_width / $core_height}] $widened] \
+  [format "derived core (width x height) %s um %s" $derived_core $widened] \
+  [format "core (width x height)        %8.2f x %.2f um, aspect %.3f, fixed at RTL freeze%s" $core_width $core_height \
+    [expr {$core_width / $core_height}] [expr {$derived_core eq $fixed_core ? "" : " (differs from the derived core)"}]] \
+  [format "die (width x height)         %8.2f x %.2f um, %.0f um2" [expr {$core_width + 2 * $margin_x}] \
+    [expr {$core_height + 2 * $margin_y}] [expr {($core_width + 2 * $margin_x) * ($core_height + 2 * $margin_y)}]] \
   [format "core utilization             %8.1f %% (%.1f %% with ties)" \
     [expr {100.0 * ($logic_area + $macro_area) / ($core_width * $core_height)}] \
     [expr {100.0 * ($logic_area + $macro_area + $tie_area) / ($core_width * $core_height)}]] \

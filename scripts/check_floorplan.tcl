@@ -86,6 +86,16 @@ set centre [expr {($core_llx + $core_urx) / 2.0}]
 set aspect [expr {[$core dy] > 0 ? double([$core dx]) / [$core dy] : 0}]
 expect {abs($aspect - $::env(CORE_ASPECT)) <= 0.05} [format "core aspect %.3f (target %s)" $aspect $::env(CORE_ASPECT)]
 expect {$floorplan_core eq [list $core_llx $core_lly $core_urx $core_ury]} "core outline unchanged since the floorplan"
+set die [$block getDieArea]
+expect {[$die xMin] == 0 && [$die yMin] == 0 && abs([microns [$die xMax]] - $::env(DIE_WIDTH)) < 0.001 \
+  && abs([microns [$die yMax]] - $::env(DIE_HEIGHT)) < 0.001} \
+  [format "die %.2f x %.2f um at the origin (fixed %s x %s)" [microns [$die dx]] [microns [$die dy]] $::env(DIE_WIDTH) $::env(DIE_HEIGHT)]
+set margin_x [expr {ceil($::env(CORE_MARGIN) / 0.48) * 0.48}]
+set margin_y [expr {ceil($::env(CORE_MARGIN) / 3.78) * 3.78}]
+expect {abs([microns $core_llx] - $margin_x) < 0.001 && abs([microns $core_lly] - $margin_y) < 0.001 \
+  && abs([microns [$die xMax]] - [microns $core_urx] - $margin_x) < 0.001 && abs([microns [$die yMax]] - [microns $core_ury] - $margin_y) < 0.001} \
+  [format "core %.2f %.2f %.2f %.2f um inside a margin of %.2f, %.2f um" [microns $core_llx] [microns $core_lly] \
+    [microns $core_urx] [microns $core_ury] $margin_x $margin_y]
 
 # MACROS
 set srams {}

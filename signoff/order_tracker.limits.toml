@@ -92,3 +92,9 @@ load_ff = 20.0
 figure = "frame_latency_margin"   # ceil(512/LANES) x 1,024 + 1,100 less the frame latency, no stalls
 value = "bench_frame_passes * 1024 + 1100 - bench_frame_cycles"
 min = 0
+
+# OUTLINE, FROZEN WITH THE RTL
+
+[[goal]]
+figure = "die_area_um2"           # 1,767.36 x 1,194.48 um: the 3:2 core at 52% starting utilization and its ring margin
+max = 2112000
