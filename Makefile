@@ -145,6 +145,13 @@ pictures: $(STAGE_DIR)/finish.odb $(VIEW_DIR)/$(DESIGN_NAME).def
 	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DIR)/instances.txt $(PICTURE_DIR)/layout.png $(PICTURE_DIR)/density.png
 	$(PYTHON_EXE) scripts/congestion_picture.py $(VIEW_DIR)/$(DESIGN_NAME).def $(PICTURE_DIR)/congestion.png
 
+# CELL COUNTS
+.PHONY: cell-counts
+cell-counts: $(STAGE_DIR)/finish.odb
+	@mkdir -p $(FLOW_WORK)/reports
+	COUNT_DB=$(STAGE_DIR)/finish.odb $(OPENROAD_RUN) scripts/cell_counts.tcl | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" \
+	  | tee $(FLOW_WORK)/reports/cell_counts.rpt
+
 .PHONY: views final
 views: $(SLOW_VIEWS) $(VIEW_DIR)/$(DESIGN_NAME)_fast.lib $(VIEW_DIR)/$(DESIGN_NAME).gds
 final: views $(FLOW_WORK)/final.odb $(FLOW_WORK)/final.gds $(FLOW_WORK)/final.v

@@ -450,7 +450,7 @@ for the supply ring: 17.76 um (37 sites) east and west and 18.90 um (5 rows)
 north and south.
 
 The outline was fixed at RTL freeze from this derivation on the frozen
-netlist: the die is 1,767.36 x 1,194.48 um (2,111,035 um2, against a limit
+netlist: the die is 1,767.36 x 1,194.48 um (2,111,076 um2, against a limit
 of 2,112,000 um2) with its lower left corner at the origin, and the core
 1,731.84 x 1,156.68 um at (17.76, 18.90) um. The flow sets the die from
 ``DIE_WIDTH`` and ``DIE_HEIGHT`` (``flow/config.mk``) and reports the derived
