@@ -152,6 +152,13 @@ cell-counts: $(STAGE_DIR)/finish.odb
 	COUNT_DB=$(STAGE_DIR)/finish.odb $(OPENROAD_RUN) scripts/cell_counts.tcl | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" \
 	  | tee $(FLOW_WORK)/reports/cell_counts.rpt
 
+# HOLD BUFFERS BY CLASS
+.PHONY: hold-classes
+hold-classes: $(STAGE_DIR)/finish.odb
+	@mkdir -p $(FLOW_WORK)/reports
+	HOLD_DB=$(STAGE_DIR)/finish.odb $(OPENROAD_RUN) scripts/hold_classes.tcl | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" \
+	  | tee $(FLOW_WORK)/reports/hold_classes.rpt
+
 .PHONY: views final
 views: $(SLOW_VIEWS) $(VIEW_DIR)/$(DESIGN_NAME)_fast.lib $(VIEW_DIR)/$(DESIGN_NAME).gds
 final: views $(FLOW_WORK)/final.odb $(FLOW_WORK)/final.gds $(FLOW_WORK)/final.v

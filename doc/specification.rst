@@ -467,3 +467,28 @@ synthesized cells, 16 lanes     35,699                     after the interpolato
 placed cells                    44,693                     detailed placement, commit f3e07a3
 core width x height             1,731.84 x 1,156.68 um     floorplan, commit f3e07a3
 ==============================  =========================  =====================================
+
+Planned size
+~~~~~~~~~~~~
+
+The plan estimated about 33,000 placed cells. No ``LANES`` value from 16 to
+48 reaches that, and the function is fixed, so the corrected planned size is
+what ``LANES`` = 16 places. We count the clock tree and the repair cells apart
+from the logic (``make cell-counts``, from the finished database):
+
+=========================  ==========  ============  =====================================
+class                      cells       area (um2)    run
+=========================  ==========  ============  =====================================
+logic (incl. clock gates)  35,652      652,837       second pass, finished database
+tie cells                  634         4,601         second pass, finished database
+scan lockup latch          1           29            second pass, finished database
+clock tree buffers         1,816       82,374        second pass, finished database
+clock tree dummy loads     311         2,408         second pass, finished database
+hold buffers               597         9,749         second pass, finished database
+other repair buffers       4,309       32,173        second pass, finished database
+placed cells               43,320                    second pass, finished database
+=========================  ==========  ============  =====================================
+
+So the planned size is 35,652 logic cells and about 43,300 placed cells, of
+which about 7,700 come from the clock tree and repair. The antenna diodes
+(23), the fill cells and the six SRAMs are not counted.
