@@ -358,3 +358,169 @@ ci-layout:
 .PHONY: tcl
 tcl:
 	REPORT_DIR=$(FLOW_WORK)/reports/scratch $(OPENROAD_RUN) $(SCRIPT)
+
+# HAND-OFF
+# build/handoff holds what the chip team receives. The flow's views in
+# HANDOFF_VIEWS are copied as they are; the SDC for each mode and corner and
+# the chain description are written here from the final database.
+HANDOFF_DIR = build/handoff
+HANDOFF_WORK = build/handoff_work
+HANDOFF_DB = $(FLOW_WORK)/final.odb
+HANDOFF_VIEWS ?= $(addprefix $(VIEW_DIR)/$(DESIGN_NAME),.lef .def .v _power.v _slow.lib _fast.lib _slow.spef _fast.spef)
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow fast
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).sdc))
+HANDOFF_CHAINS = $(HANDOFF_DIR)/$(DESIGN_NAME)_chains.txt
+HANDOFF_FILES = $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_VIEWS))) $(HANDOFF_SDC) $(HANDOFF_CHAINS)
+CHAIN_ORDER = $(FLOW_WORK)/reports/stitch/chain_order.txt
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(FLOW_WORK)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+define handoff_copy
+$(HANDOFF_DIR)/$(notdir $(1)): $(1)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_copy,$(view))))
+
+# $(1) mode, $(2) corner
+define handoff_sdc
+$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).sdc: $(HANDOFF_DB) $(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef flow/handoff_sdc.tcl $(COMMON)
+	@mkdir -p $(LOG_DIR) $(HANDOFF_WORK)
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef HANDOFF_SDC=$$@ \
+	  REPORT_DIR=$(HANDOFF_WORK) $(OPENROAD_RUN) flow/handoff_sdc.tcl 2>&1 | tee $(LOG_DIR)/handoff_$(1)_$(2).log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+# $(1) database or DEF, $(2) stitch order, $(3) description, $(4) summary for the scan simulation
+HANDOFF_CHAINS_RUN = HANDOFF_DB=$(1) HANDOFF_CHAIN_ORDER=$(2) HANDOFF_CHAINS=$(3) HANDOFF_CHAIN_SUMMARY=$(4) \
+  $(OPENROAD_RUN) flow/handoff_chains.tcl
+
+$(HANDOFF_CHAINS) $(HANDOFF_WORK)/chains.rpt &: $(HANDOFF_DB) $(CHAIN_ORDER) flow/handoff_chains.tcl
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) $(LOG_DIR)
+	$(call HANDOFF_CHAINS_RUN,$(HANDOFF_DB),$(CHAIN_ORDER),$(HANDOFF_CHAINS),$(HANDOFF_WORK)/chains.rpt) 2>&1 \
+	  | tee $(LOG_DIR)/handoff_chains.log
+
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py --out $@ --database $(HANDOFF_DB) $(HANDOFF_FILES)
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/MANIFEST
+
+# VIEW CHECKS
+# Each runs on the hand-off folder; the rejects targets feed them the bad
+# views in tests/cases/views. The timing checks read the views with plain
+# OpenSTA, as the chip team would.
+VIEW_CASES = tests/cases/views
+CHECK_ABSTRACT = $(PYTHON_EXE) scripts/check_abstract.py
+CHECK_PORT_TIMING = $(PYTHON) scripts/check_port_timing.py
+PORT_TIMING_TOLERANCE = 0.030
+STA_RUN = sta -no_init -no_splash -threads $(THREADS) -exit < /dev/null
+
+# $(1) SDC, $(2) corner, $(3) netlist, $(4) parasitics or nothing
+CHECK_SDC = SDC_CHECK_SDC=$(1) SDC_CHECK_CORNER=$(2) SDC_CHECK_NETLIST=$(3) $(if $(4),SDC_CHECK_SPEF=$(4)) \
+  $(STA_RUN) scripts/check_sdc.tcl
+
+.PHONY: check-views check-abstract check-sdc check-port-timing handoff-scan-shift
+check-views: check-abstract check-sdc check-port-timing handoff-scan-shift
+
+check-abstract: $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).def $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	@mkdir -p $(HANDOFF_WORK)
+	$(CHECK_ABSTRACT) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --def $(HANDOFF_DIR)/$(DESIGN_NAME).def \
+	  --gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds 2>&1 | tee $(HANDOFF_WORK)/check_abstract.log
+
+# Every SDC is read even when an earlier one fails.
+check-sdc: $(HANDOFF_SDC) $(HANDOFF_DIR)/$(DESIGN_NAME).v
+	@mkdir -p $(HANDOFF_WORK)
+	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  sdc=$(HANDOFF_DIR)/$(DESIGN_NAME)_$${mode}_$$corner.sdc; spef=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.spef; \
+	  $(call CHECK_SDC,$$sdc,$$corner,$(HANDOFF_DIR)/$(DESIGN_NAME).v,$$spef) 2>&1 \
+	    | tee $(HANDOFF_WORK)/check_sdc_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+# Flat figures, one corner a session, against the model of that corner.
+$(HANDOFF_WORK)/port_timing_%.txt: $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef \
+  $(HANDOFF_DIR)/$(DESIGN_NAME)_func_%.sdc scripts/port_timing.tcl
+	@mkdir -p $(@D)
+	PORT_TIMING_CORNER=$* PORT_TIMING_NETLIST=$< PORT_TIMING_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$*.spef \
+	  PORT_TIMING_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME)_func_$*.sdc PORT_TIMING_OUT=$@ \
+	  $(STA_RUN) scripts/port_timing.tcl 2>&1 | tee $(HANDOFF_WORK)/port_timing_$*.log
+
+# Both corners are judged even when the first one fails.
+check-port-timing: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/port_timing_$(corner).txt $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib)
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  $(CHECK_PORT_TIMING) --liberty $(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.lib --flat $(HANDOFF_WORK)/port_timing_$$corner.txt \
+	    --sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_func_$$corner.sdc --tolerance $(PORT_TIMING_TOLERANCE) \
+	    --report $(HANDOFF_WORK)/port_timing_$$corner.rpt || status=1; \
+	done; exit $$status
+
+handoff-scan-shift: $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_WORK)/chains.rpt
+	$(SCAN_SHIFT) --netlist $(HANDOFF_DIR)/$(DESIGN_NAME).v --chains $(HANDOFF_WORK)/chains.rpt --work $(SCAN_WORK)/handoff
+
+# Each good case must pass, and each bad one must fail for every fault
+# planted in it (tests/cases/views/README.rst).
+.PHONY: check-views-rejects check-abstract-rejects check-sdc-rejects check-port-timing-rejects handoff-chains-rejects
+check-views-rejects: check-abstract-rejects check-sdc-rejects check-port-timing-rejects handoff-chains-rejects
+
+check-abstract-rejects:
+	@mkdir -p $(HANDOFF_WORK)
+	$(CHECK_ABSTRACT) --lef $(VIEW_CASES)/good.lef --def $(VIEW_CASES)/good.def --gds $(VIEW_CASES)/good.gds.txt
+	@if $(CHECK_ABSTRACT) --lef $(VIEW_CASES)/abstract_bad.lef --def $(VIEW_CASES)/good.def --gds $(VIEW_CASES)/good.gds.txt \
+	  > $(HANDOFF_WORK)/abstract_bad.log 2>&1; then \
+	  cat $(HANDOFF_WORK)/abstract_bad.log; echo "check_abstract passed $(VIEW_CASES)/abstract_bad.lef"; exit 1; fi
+	grep "FAIL outline 100.0 x 81.0 um in the abstract" $(HANDOFF_WORK)/abstract_bad.log
+	grep "FAIL pin cap_valid: .*DEF has Metal4 30 79.28 30.2 80" $(HANDOFF_WORK)/abstract_bad.log
+	grep "FAIL pin spec_valid: on Metal4, the west edge takes Metal3" $(HANDOFF_WORK)/abstract_bad.log
+	grep "FAIL supply pin VSS: 1 shapes on Metal5" $(HANDOFF_WORK)/abstract_bad.log
+	grep "FAIL obstruction on Metal5: 0 shapes" $(HANDOFF_WORK)/abstract_bad.log
+	grep "FAIL TopMetal2 in the abstract: 1 obstruction shapes" $(HANDOFF_WORK)/abstract_bad.log
+	@echo "check_abstract rejects $(VIEW_CASES)/abstract_bad.lef"
+	@if $(CHECK_ABSTRACT) --lef $(VIEW_CASES)/good.lef --def $(VIEW_CASES)/good.def --gds $(VIEW_CASES)/layout_bad.gds.txt \
+	  > $(HANDOFF_WORK)/layout_bad.log 2>&1; then \
+	  cat $(HANDOFF_WORK)/layout_bad.log; echo "check_abstract passed $(VIEW_CASES)/layout_bad.gds.txt"; exit 1; fi
+	grep "FAIL pin clk: GDS label on 50/25: 0 found" $(HANDOFF_WORK)/layout_bad.log
+	grep "FAIL GDS shapes on 134/0" $(HANDOFF_WORK)/layout_bad.log
+	@echo "check_abstract rejects $(VIEW_CASES)/layout_bad.gds.txt"
+
+check-sdc-rejects:
+	@mkdir -p $(HANDOFF_WORK)
+	$(call CHECK_SDC,$(VIEW_CASES)/tiny_good.sdc,slow,$(VIEW_CASES)/tiny.v)
+	@if $(call CHECK_SDC,$(VIEW_CASES)/tiny_bad.sdc,slow,$(VIEW_CASES)/tiny.v) > $(HANDOFF_WORK)/tiny_bad.log 2>&1; then \
+	  cat $(HANDOFF_WORK)/tiny_bad.log; echo "check_sdc passed $(VIEW_CASES)/tiny_bad.sdc"; exit 1; fi
+	grep "FAIL $(VIEW_CASES)/tiny_bad.sdc: 6 commands, not SDC: .*set" $(HANDOFF_WORK)/tiny_bad.log
+	grep "FAIL read_sdc: 1 warnings" $(HANDOFF_WORK)/tiny_bad.log
+	grep "FAIL check_setup: .*unconstrained" $(HANDOFF_WORK)/tiny_bad.log
+	@echo "check_sdc rejects $(VIEW_CASES)/tiny_bad.sdc"
+
+check-port-timing-rejects:
+	@mkdir -p $(HANDOFF_WORK)
+	$(CHECK_PORT_TIMING) --liberty $(VIEW_CASES)/model_good.lib --flat $(VIEW_CASES)/flat_ports.txt --sdc $(VIEW_CASES)/loads.sdc \
+	  --tolerance $(PORT_TIMING_TOLERANCE)
+	@if $(CHECK_PORT_TIMING) --liberty $(VIEW_CASES)/model_bad.lib --flat $(VIEW_CASES)/flat_ports.txt --sdc $(VIEW_CASES)/loads.sdc \
+	  --tolerance $(PORT_TIMING_TOLERANCE) > $(HANDOFF_WORK)/model_bad.log 2>&1; then \
+	  cat $(HANDOFF_WORK)/model_bad.log; echo "check_port_timing passed $(VIEW_CASES)/model_bad.lib"; exit 1; fi
+	grep "FAIL spec_valid: setup 1.294 ns in the model, 1.244 ns flat (+50 ps)" $(HANDOFF_WORK)/model_bad.log
+	grep "FAIL reg_req: no hold in the model" $(HANDOFF_WORK)/model_bad.log
+	grep "FAIL res_valid: clock-to-rise (longest path) 3.433 ns in the model" $(HANDOFF_WORK)/model_bad.log
+	grep "FAIL reg_ack: timed against clk in the model, against reg_clk in the flat netlist" $(HANDOFF_WORK)/model_bad.log
+	grep "FAIL clk: latest clock rise at the registers 2.518 ns in the model, 2.478 ns flat (+40 ps)" $(HANDOFF_WORK)/model_bad.log
+	@echo "check_port_timing rejects $(VIEW_CASES)/model_bad.lib"
+
+# The description is written only when the traced chains match the stitch order.
+HANDOFF_CASE_RUN = $(call HANDOFF_CHAINS_RUN,$(1),$(2),$(HANDOFF_WORK)/case_chains.txt,$(HANDOFF_WORK)/case_chains.rpt)
+handoff-chains-rejects:
+	@mkdir -p $(HANDOFF_WORK)
+	$(call HANDOFF_CASE_RUN,$(VIEW_CASES)/chains.def,$(VIEW_CASES)/chain_order.txt) > $(HANDOFF_WORK)/case_chains.log 2>&1
+	grep "lockup 1 u_chain1_lockup sg13g2_dllrq_1 open while reg_clk is low after u_chain1_port before u_chain1_core" \
+	  $(HANDOFF_WORK)/case_chains.txt
+	@if $(call HANDOFF_CASE_RUN,$(VIEW_CASES)/chains.def,$(VIEW_CASES)/chain_order_bad.txt) > $(HANDOFF_WORK)/chain_order_bad.log 2>&1; then \
+	  cat $(HANDOFF_WORK)/chain_order_bad.log; echo "handoff_chains passed $(VIEW_CASES)/chain_order_bad.txt"; exit 1; fi
+	grep "FAIL chain 0 differs from the stitch order at element 1: u_chain0_a in the database, u_chain0_b" $(HANDOFF_WORK)/chain_order_bad.log
+	grep "FAIL chain 5 differs from the stitch order at element 1: u_chain5_a in the database, u_chain6_a" $(HANDOFF_WORK)/chain_order_bad.log
+	@echo "handoff_chains rejects $(VIEW_CASES)/chain_order_bad.txt"
+	@if $(call HANDOFF_CASE_RUN,$(VIEW_CASES)/chains_gated.def,$(VIEW_CASES)/chain_order.txt) > $(HANDOFF_WORK)/chains_gated.log 2>&1; then \
+	  cat $(HANDOFF_WORK)/chains_gated.log; echo "handoff_chains passed $(VIEW_CASES)/chains_gated.def"; exit 1; fi
+	grep "chain 3 passes through u_chain3_gate (sg13g2_nand2_1 pin Y)" $(HANDOFF_WORK)/chains_gated.log
+	@echo "handoff_chains rejects $(VIEW_CASES)/chains_gated.def"
