@@ -341,13 +341,43 @@ cases-check:
 	$(PYTHON) model/make_cases.py
 	git diff --exit-code --stat -- tests/cases
 
+# HARMONIC ENGINE BENCH
+# The engine takes its size from the package, so each lane count is built
+# from a copy of the package with LANES replaced.
+ENGINE_WORK = build/engine_bench
+ENGINE_LANES ?= 20 48
+ENGINE_SEED ?= 1
+ENGINE_SOURCES = tb/sg13g2_slgcp_1.sv rtl/clock_gate.sv rtl/harmonic_lane.sv rtl/harmonic_engine.sv tb/harmonic_engine_tb.sv
+ENGINE_VERILATOR = verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique --top-module harmonic_engine_tb -o engine_bench -j 4 -CFLAGS -O1
+
+$(ENGINE_WORK)/lanes%/obj/engine_bench: rtl/order_tracker_pkg.sv $(ENGINE_SOURCES)
+	@mkdir -p $(ENGINE_WORK)/lanes$*
+	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $*;/' $< > $(ENGINE_WORK)/lanes$*/order_tracker_pkg.sv
+	grep -q "localparam int LANES = $*;" $(ENGINE_WORK)/lanes$*/order_tracker_pkg.sv
+	$(ENGINE_VERILATOR) --Mdir $(ENGINE_WORK)/lanes$*/obj $(ENGINE_WORK)/lanes$*/order_tracker_pkg.sv $(ENGINE_SOURCES) \
+	  > $(ENGINE_WORK)/lanes$*/build.log 2>&1 || { tail -20 $(ENGINE_WORK)/lanes$*/build.log; exit 1; }
+
+# Every lane count runs even when an earlier one fails.
+.PHONY: engine-bench
+engine-bench: $(foreach lanes,$(ENGINE_LANES),$(ENGINE_WORK)/lanes$(lanes)/obj/engine_bench)
+	@status=0; for lanes in $(ENGINE_LANES); do \
+	  log=$(ENGINE_WORK)/lanes$$lanes/run.log; \
+	  $(ENGINE_WORK)/lanes$$lanes/obj/engine_bench +seed=$(ENGINE_SEED) > $$log 2>&1 || true; \
+	  if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $$log; then \
+	    echo "engine bench, $$lanes lanes: PASS ($$(grep -m 1 "frames checked" $$log))"; \
+	  else \
+	    grep "BENCH FAIL\|%Error" $$log | head -5; echo "engine bench, $$lanes lanes: FAIL ($$log)"; status=1; \
+	  fi; \
+	done; exit $$status
+
 # CI: the tests, then the flow through placement, its early sign-off and the layout checks.
 # The tests run alone, so the bench's time is measured on an idle machine.
 ci:
 	$(MAKE) --no-print-directory model cases-check
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory ci-layout
-	$(MAKE) --no-print-directory bench-rejects scan-shift-rejects four-state four-state-rejects clock-gating-rejects
+	$(MAKE) --no-print-directory bench-rejects scan-shift-rejects four-state four-state-rejects clock-gating-rejects engine-bench
 
 .PHONY: ci-layout
 ci-layout:

@@ -33,7 +33,8 @@ First review
        during ``res_ready`` low are never written.
      - high
      - Only stalled units' SRAM accesses are qualified by the stall.
-     - bench ``stalls`` (``res_ready`` low across a frame's arrival)
+     - bench ``stalls`` (``res_ready`` low from the end of frame 8 until
+       frame 9, sent back to back, is in)
    * - DR-3
      - The last pass's sums reach ``u_sums`` in the next frame, or collide
        with the ridge's first reads.
@@ -46,12 +47,13 @@ First review
        candidates 512 and above over words 0 onwards.
      - medium
      - Lanes past candidate 511 are idle on the last pass and unload nothing.
-     - open: no test can reach it at ``LANES`` = 16. 16 divides 512, so
-       every lane has a candidate on the last pass and the idle-lane terms
-       are constants, and the bench cannot change ``LANES``. Bench
-       ``top_candidates`` keeps the best candidate at 480 or above. Idle
-       lanes at 20 and 48 lanes were run only in a unit bench that is not
-       kept.
+     - harmonic engine bench (``make engine-bench``, in CI) at 20 and 48
+       lanes: 512 sums a frame against the model, unload bursts of the
+       model's pass sizes (12 and 32 on the last pass), no idle lane
+       clocked on the last pass; rejects ``idle_lanes_unload`` and
+       ``idle_lanes_run``. At ``LANES`` = 16 every lane has a candidate on
+       the last pass, and bench ``top_candidates`` keeps the best candidate
+       at 480 or above.
    * - DR-5
      - An ``F0_BASE`` change labels older frames with the new base.
      - high
@@ -140,8 +142,8 @@ Second review
      - high
      - The slot parity runs free, and the stall register changes only in
        even cycles, so every stall lasts an even number of cycles.
-     - bench ``stalls`` (odd ``res_ready`` gaps in the first 1,024 cycles
-       of a frame); assertion on each frame SRAM
+     - bench ``stalls`` (odd ``res_ready`` lows and odd ``spec_valid``
+       gaps while the engine follows frame 8); assertion on each frame SRAM
    * - DR-16
      - The 2.7 ns insertion cap has no minimum. An FFT register clocked at
        1.3 ns can change data before our port register, clocked at 2.6 ns,
@@ -171,5 +173,6 @@ Second review
      - Every event from a stalled unit to an unstalled one or a port is
        qualified by the inverted stall; ``speed_*`` has an output register
        outside the stall.
-     - bench ``stalls`` (pulse count against frames) and assertions in the
-       engine and traceback
+     - bench ``stalls`` (pulse count against frames, ``res_ready`` low at
+       the pulses of frames 8 and 9 while their blocks are captured) and
+       assertions in the engine and traceback

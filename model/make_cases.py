@@ -264,6 +264,45 @@ def descent():
 CASES = [ramp, base_change, malformed, band_edges, top_candidates, descent]
 
 
+# HARMONIC ENGINE CASE
+# Frames for the unit bench of the engine, built at lane counts that do not
+# divide 512. The sums do not depend on the lane count, the passes do.
+ENGINE_LANES = (20, 48)
+
+
+def engine_case():
+    rng = random.Random(707)
+    frames = [
+        (64961, 8, 256, machine_spectrum(rng, 65300, 60000, 3000)),
+        (192, 1, 0, [rng.randrange(0x10000) for _ in range(model.BINS)]),
+        (1000, 3, 1000, machine_spectrum(rng, 1505, 64000, 1500)),
+        (30000, 5, 77, machine_spectrum(rng, 30700, 50000, 5000)),
+    ]
+    sums = [model.harmonic_sums(bins, f0_base, harmonics) for f0_base, harmonics, _, bins in frames]
+
+    # An idle lane that unloaded would write a candidate above 511 over a low
+    # word, so every frame must give those candidates other sums.
+    for lanes in ENGINE_LANES:
+        passes = model.harmonic_passes(lanes)
+        assert len(passes[-1]) < lanes
+        for (f0_base, harmonics, _, bins), frame_sums in zip(frames, sums):
+            idle = range(model.CANDIDATES, len(passes) * lanes)
+            assert any(model.harmonic_sum(bins, f0_base + c, harmonics) != frame_sums[c - model.CANDIDATES]
+                       for c in idle)
+
+    folder = CASES_DIR / "engine"
+    folder.mkdir(parents=True, exist_ok=True)
+    save_hex(folder / "meta.hex", ["%08X" % len(frames)])
+    save_hex(folder / "frames.hex", ["%04X%01X%05X" % (penalty, harmonics, f0_base)
+                                     for f0_base, harmonics, penalty, _ in frames])
+    save_hex(folder / "words.hex", ["%08X" % word for *_, bins in frames
+                                    for _, word in frame_beats(bins)])
+    save_hex(folder / "sums.hex", ["%06X" % value for frame_sums in sums for value in frame_sums])
+    for lanes in ENGINE_LANES:
+        save_hex(folder / ("passes_%d.hex" % lanes), ["%04X" % len(p) for p in model.harmonic_passes(lanes)])
+    return len(frames)
+
+
 # README
 README_HEAD = """\
 Test cases
@@ -331,6 +370,31 @@ CASE_NOTES = {
 }
 
 
+ENGINE_README = """
+Harmonic engine case
+--------------------
+
+``engine`` feeds the unit bench of ``harmonic_engine`` (``tb/README.rst``,
+Harmonic engine bench). It holds four frames, each with its own
+``F0_BASE``, ``HARMONICS`` and ``PENALTY``: 64,961, 8 and 256 at the top of
+the band, 192, 1 and 0 over random bins, 1,000, 3 and 1,000 with the shaft
+at candidate 505, and 30,000, 5 and 77.
+
+=================  ==========  ==============================================================
+file               lines       contents
+=================  ==========  ==============================================================
+``meta.hex``       1           frame count F
+``frames.hex``     F           {penalty[15:0], harmonics[3:0], f0_base[19:0]}
+``words.hex``      512 x F     frame words as the writer stores them, word w of frame t on line 512t + w
+``sums.hex``       512 x F     24-bit harmonic sum of candidate c of frame t on line 512t + c
+``passes_L.hex``   passes      number of sums each pass unloads with ``LANES`` = L (20 and 48)
+=================  ==========  ==============================================================
+
+The generator checks that, at both lane counts, every frame gives the
+candidates past 511 other sums than the words they would overwrite.
+"""
+
+
 def write_readme(cases):
     rows = [("case", "frames", "speeds", "results", "content")]
     for case in cases:
@@ -342,7 +406,7 @@ def write_readme(cases):
     lines = [rule, "  ".join(c.ljust(w) for c, w in zip(rows[0], widths)).rstrip(), rule]
     lines += ["  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip() for row in rows[1:]]
     lines.append(rule)
-    (CASES_DIR / "README.rst").write_text(README_HEAD + "\n".join(lines) + "\n")
+    (CASES_DIR / "README.rst").write_text(README_HEAD + "\n".join(lines) + "\n" + ENGINE_README)
 
 
 def main():
@@ -355,6 +419,9 @@ def main():
         print("%-15s frames %2d  speeds %2d  results %6d  first speeds %s" % (
             case.name, len(detail.frames), len(detail.speeds), len(detail.results),
             " ".join("%08X" % s for s in detail.speeds[:4])))
+    print("engine          frames %2d  passes %s" % (
+        engine_case(), " ".join("%d at %d lanes" % (len(model.harmonic_passes(lanes)), lanes)
+                                for lanes in ENGINE_LANES)))
     write_readme(cases)
 
 

@@ -145,6 +145,13 @@ def harmonic_sums(bins, f0_base, harmonics):
     return [harmonic_sum(bins, f0_base + c, harmonics) for c in range(CANDIDATES)]
 
 
+def harmonic_passes(lanes):
+    """Candidates that each pass unloads with the given lane count. On the last
+    pass the lanes past candidate 511 are idle and are left out."""
+    passes = -(-CANDIDATES // lanes)
+    return [list(range(p * lanes, min((p + 1) * lanes, CANDIDATES))) for p in range(passes)]
+
+
 # RIDGE
 SHIFT_ORDER = [0]
 for magnitude in range(1, MAX_SHIFT + 1):

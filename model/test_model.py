@@ -35,6 +35,12 @@ class HarmonicSumTest(unittest.TestCase):
         self.assertIsNone(model.harmonic_window(2 * 64961))
         self.assertEqual(model.harmonic_sum(bins, 65472, 8), bins[1023])
 
+    def test_passes(self):
+        self.assertEqual([len(p) for p in model.harmonic_passes(16)], [16] * 32)
+        self.assertEqual([len(p) for p in model.harmonic_passes(20)], [20] * 25 + [12])
+        self.assertEqual([len(p) for p in model.harmonic_passes(48)], [48] * 10 + [32])
+        self.assertEqual(model.harmonic_passes(48)[-1][-1], model.CANDIDATES - 1)
+
     def test_sum_saturates(self):
         bins = [0xFFFF] * model.BINS
         self.assertEqual(model.harmonic_sum(bins, 192, 8), 8 * 0xFFFF)

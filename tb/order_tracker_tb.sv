@@ -21,6 +21,7 @@ module order_tracker_tb;
   localparam int QUIET_CYCLES = 3000;
   localparam int CAPTURE_GAP = 30;
   localparam int SYSTEM_CAPTURE_GAP = 75;            // 204.8 kHz samples of eight beats
+  localparam int SLOW_CAPTURE_GAP = 125;             // a speed block outlasts a stalled frame
   localparam int REG_TIMEOUT = 400;                  // reg_clk cycles
   localparam real RESET_NS = 100.0;
 
@@ -35,6 +36,7 @@ module order_tracker_tb;
   localparam int BEATS_PAUSE = 1;
   localparam int BEATS_SPREAD = 2;
   localparam int BEATS_RANDOM = 3;
+  localparam int BEATS_ODD = 4;
 
   // CLOCKS
   real clk_period_ns = 8.138;
@@ -351,7 +353,12 @@ module order_tracker_tb;
   int exempt_first_instant = 0;
   int exempt_below_sample = -1;
   int speeds_in_stall = 0;
+  int channel_results [8];                           // angle index of the next result on each channel
+  int previous_channel = 7;
   int speed_cycle [MAX_SPEEDS];
+  bit speed_ready_low [MAX_SPEEDS];
+  bit speed_result_waiting [MAX_SPEEDS];
+  int speed_samples_sent [MAX_SPEEDS];
   int frame_first_cycle [MAX_FRAMES];
   int frame_last_cycle [MAX_FRAMES];
   int frame_done_bound [MAX_FRAMES];
@@ -383,8 +390,15 @@ module order_tracker_tb;
     exempt_first_instant = 0;
     exempt_below_sample = -1;
     speeds_in_stall = 0;
-    for (int j = 0; j < MAX_SPEEDS; j++)
+    for (int c = 0; c < 8; c++)
+      channel_results[c] = 0;
+    previous_channel = 7;
+    for (int j = 0; j < MAX_SPEEDS; j++) begin
       speed_cycle[j] = 0;
+      speed_ready_low[j] = 0;
+      speed_result_waiting[j] = 0;
+      speed_samples_sent[j] = 0;
+    end
     for (int f = 0; f < MAX_FRAMES; f++) begin
       frame_first_cycle[f] = 0;
       frame_last_cycle[f] = 0;
@@ -430,6 +444,11 @@ module order_tracker_tb;
       speed_cycle[speeds_received] = cycle;
     if (res_ready !== 1'b1)
       speeds_in_stall++;
+    if (speeds_received < MAX_SPEEDS) begin
+      speed_ready_low[speeds_received] = (res_ready !== 1'b1);
+      speed_result_waiting[speeds_received] = (res_valid === 1'b1);
+      speed_samples_sent[speeds_received] = samples_sent;
+    end
     speeds_received++;
   endfunction
 
@@ -467,9 +486,24 @@ module order_tracker_tb;
                      instant, sample, cycle - ready));
   endfunction
 
+  // Once channel 7 of an angle index is in, every channel must hold exactly
+  // one result of it, so a lost or repeated result fails here by itself.
+  function automatic void check_angle_counts(int angle);
+    string fate;
+    for (int c = 0; c < 7; c++)
+      if (channel_results[c] != angle + 1) begin
+        fate = (channel_results[c] > angle + 1) ? "repeated" : "lost";
+        fail($sformatf("after angle index %0d channel %0d has %0d results and channel 7 has %0d, so a result was %s",
+                       angle, c, channel_results[c], angle + 1, fate));
+      end
+  endfunction
+
+  // Results are compared by channel and angle index, the k-th result of a
+  // channel being angle index k.
   function automatic void take_result();
     int index;
-    int instant;
+    int channel;
+    int angle;
     logic [27:0] expected;
     progress_cycle = cycle;
     if (!check_outputs) begin
@@ -477,24 +511,30 @@ module order_tracker_tb;
       return;
     end
     index = results_received;
-    instant = index / 8;
-    if (index >= result_total) begin
-      fail($sformatf("unexpected result %0d (channel %0d, %h)", index, res_channel, res_data));
+    channel = int'(res_channel);
+    angle = channel_results[channel];
+    channel_results[channel]++;
+    if (channel != (previous_channel + 1) % 8)
+      fail($sformatf("result %0d has channel %0d after channel %0d", index, channel, previous_channel));
+    previous_channel = channel;
+    if (8 * angle + channel >= result_total) begin
+      fail($sformatf("unexpected result on channel %0d for angle index %0d (%h)", channel, angle, res_data));
     end
     else begin
-      expected = result_mem[index];
-      if (res_channel !== expected[26:24])
-        fail($sformatf("result %0d has channel %0d, expected %0d", index, res_channel,
-                       expected[26:24]));
+      expected = result_mem[8 * angle + channel];
+      if (expected[26:24] != 3'(channel))
+        fail($sformatf("results.hex gives channel %0d on line %0d", expected[26:24], 8 * angle + channel));
       else if (res_data !== expected[23:0]
-               && !(instant >= exempt_first_instant && instant < instant_total
-                    && instant_sample[instant] < exempt_below_sample))
-        fail($sformatf("result %0d (instant %0d, sample %0d, channel %0d) is %h, expected %h",
-                       index, instant, instant < instant_total ? instant_sample[instant] : -1,
-                       res_channel, res_data, expected[23:0]));
+               && !(angle >= exempt_first_instant && angle < instant_total
+                    && instant_sample[angle] < exempt_below_sample))
+        fail($sformatf("result of angle index %0d (sample %0d) on channel %0d is %h, expected %h",
+                       angle, angle < instant_total ? instant_sample[angle] : -1,
+                       channel, res_data, expected[23:0]));
     end
+    if (channel == 7)
+      check_angle_counts(angle);
     if (index % 8 == 0)
-      check_resample_wait(instant);
+      check_resample_wait(index / 8);
     if (index % 8 == 7)
       instant_done_cycle = cycle;
     results_received++;
@@ -779,6 +819,11 @@ module order_tracker_tb;
       BEATS_PAUSE:  return (beat == frame_pause_beat[frame]) ? frame_pause_cycles[frame] : 0;
       BEATS_SPREAD: return (beat > 0) ? frame_spread[frame] - 1 : 0;
       BEATS_RANDOM: return (random_range(0, 1) == 1) ? random_range(1, 12) : 0;
+      BEATS_ODD: begin
+        if (beat == frame_pause_beat[frame] && frame_pause_cycles[frame] > 0)
+          return frame_pause_cycles[frame];
+        return (random_range(0, 3) == 0) ? 2 * random_range(0, 5) + 1 : 0;
+      end
       default:      return 0;
     endcase
   endfunction
@@ -1090,6 +1135,10 @@ module order_tracker_tb;
     wait_cycles(2);
     if (speeds_received != speed_limit)
       fail($sformatf("%0d speeds, expected %0d", speeds_received, speed_limit));
+    for (int c = 0; c < 8; c++)
+      if (channel_results[c] != results_wanted / 8)
+        fail($sformatf("channel %0d gave %0d results for %0d angle indices", c, channel_results[c],
+                       results_wanted / 8));
     $display("case %s: %0d beats, %0d samples, %0d speeds and %0d results checked",
              case_name, beats_accepted, samples_sent, speeds_received, results_received);
   endtask
@@ -1183,15 +1232,6 @@ module order_tracker_tb;
     wait_cycles(random_range(1, high_max));
   endtask
 
-  task automatic odd_stalls(int cycles);
-    int start;
-    start = cycle;
-    align_to_tick();
-    while (cycle - start < cycles && !stall_stop)
-      stall_step(9, 24, 1'b1);
-    res_ready_request = 1'b1;
-  endtask
-
   // RESETS
   int release_cycle = 0;
 
@@ -1277,6 +1317,10 @@ module order_tracker_tb;
       fail($sformatf("frame latency %0d cycles is above the bound of %0d", worst, FRAME_BOUND));
   endtask
 
+  // Frames 8 and 9 come back to back. The engine follows frame 8, and
+  // frame 9 arrives while the engine works on frame 8. Blocks 0 and 1 are
+  // captured slowly, so the integrator is still inside a block at the speed
+  // pulses of frames 8 and 9.
   task automatic stalls_driver();
     int start;
     int beats_before;
@@ -1284,40 +1328,52 @@ module order_tracker_tb;
     stall_active = 1;
     `WAIT_UNTIL(frames_begun >= 9 || stall_stop);
 
-    // Frame 8: odd stalls while the engine follows, then random ones
-    capture_gap = 1;
-    odd_stalls(1024);
-    capture_gap = CAPTURE_GAP;
-    while (frames_begun < 10 && !stall_stop)
-      stall_step(400, 300, 1'b0);
+    // Frame 8: odd stalls while the engine follows
+    capture_gap = SLOW_CAPTURE_GAP;
+    align_to_tick();
+    while (!stall_stop && beats_accepted < int'(frame_mem[9]) - 64)
+      stall_step(9, 24, 1'b1);
 
-    // res_ready low across the arrival of frame 9 with results waiting
+    // res_ready low from the end of frame 8 until frame 9 is in
     start = cycle;
     beats_before = beats_accepted;
     valid_held = 0;
-    capture_gap = 1;
     res_ready_request = 1'b0;
-    while (!stall_stop && (cycle - start < 200 || valid_held < 100) && cycle - start < 4000) begin
+    while (!stall_stop && frames_sent < 10 && cycle - start < 4000) begin
       @(negedge clk);
       if (res_valid === 1'b1)
         valid_held++;
     end
+    #0.5;
+    if ((cycle - start) % 2 == 0)
+      wait_cycles(1);
     res_ready_request = 1'b1;
-    capture_gap = CAPTURE_GAP;
-    // The engine follows frame 9, so the writer takes a beat every second cycle
-    if (beats_accepted - beats_before < (cycle - start) / 2 - 8)
+    if (!stall_stop && frames_sent < 10)
       fail($sformatf("the writer took only %0d beats in %0d cycles of res_ready low",
                      beats_accepted - beats_before, cycle - start));
+    if (!stall_stop && valid_held == 0)
+      fail("no result waited while res_ready was low across the arrival of frame 9");
+    $display("res_ready low for %0d cycles across the arrival of frame 9: %0d beats taken, a result waiting in %0d cycles",
+             cycle - start, beats_accepted - beats_before, valid_held);
 
-    // Frame 9
-    align_to_tick();
-    start = cycle;
-    while (cycle - start < 6000 && !stall_stop)
-      stall_step(400, 300, 1'b0);
+    // The speeds of frames 8 and 9. res_ready stays low until a result
+    // waits and then rises for a moment, so the pulses find it low.
+    while (!stall_stop && speeds_received < 3) begin
+      start = cycle;
+      res_ready_request = 1'b0;
+      while (!stall_stop && speeds_received < 3 && res_valid !== 1'b1)
+        wait_cycles(1);
+      wait_cycles(2 * random_range(0, 4) + 1);
+      if ((cycle - start) % 2 == 0)
+        wait_cycles(1);
+      res_ready_request = 1'b1;
+      wait_cycles(random_range(1, 9));
+    end
+    capture_gap = CAPTURE_GAP;
 
     // Rest of the run
     while (!stall_stop)
-      stall_step(60, 600, 1'b0);
+      stall_step(61, 600, 1'b1);
     res_ready_request = 1'b1;
     stall_active = 0;
   endtask
@@ -1335,10 +1391,10 @@ module order_tracker_tb;
     frame_follow[4] = 1;
     frame_mode[4] = BEATS_RANDOM;
     frame_follow[8] = 1;
-    frame_mode[8] = BEATS_PAUSE;
+    frame_mode[8] = BEATS_ODD;
     frame_pause_beat[8] = 300;
-    frame_pause_cycles[8] = 1500;
-    frame_follow[9] = 1;
+    frame_pause_cycles[8] = 1501;
+    frame_mode[9] = BEATS_ODD;
     stall_stop = 0;
     start_frames(10);
     fork
@@ -1349,7 +1405,17 @@ module order_tracker_tb;
     `WAIT_UNTIL(!stall_active);
     if (results_received != results_wanted)
       fail($sformatf("%0d results, expected %0d", results_received, results_wanted));
+    $display("frame 8 begins at cycle %0d, frame 9 at cycle %0d; speed 0 at cycle %0d",
+             frame_first_cycle[8], frame_first_cycle[9], speed_cycle[0]);
     $display("%0d speeds came while res_ready was low", speeds_in_stall);
+    for (int j = 1; j < speeds_received && j < 3; j++) begin
+      string ready;
+      string waiting;
+      ready = speed_ready_low[j] ? "low" : "high";
+      waiting = speed_result_waiting[j] ? "a result waiting" : "no result waiting";
+      $display("speed %0d (frame %0d) at cycle %0d: res_ready %s, %s, %0d of the %0d samples of blocks 0 to %0d sent",
+               j, j + 7, speed_cycle[j], ready, waiting, speed_samples_sent[j], sample_offset + 64 * j, j - 1);
+    end
     check_case_end(case_status(10));
   endtask
 
