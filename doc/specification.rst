@@ -104,6 +104,9 @@ Harmonic sum
 Candidate c (0 to 511) has the fundamental f0 = ``F0_BASE`` + c in units of
 1/64 bin. Pass p loads lane i with candidate p x ``LANES`` + i. On the last
 pass a lane whose candidate would pass 511 is idle and unloads nothing.
+Each lane has its own clock gate. A lane is clocked only in cycles where a
+bin reaches it and the engine is not stalled, and an idle lane is not clocked
+on the last pass.
 
 A pass streams bins 0 to 1,023 to every lane in order, one bin a cycle, and
 the next pass follows without a gap. The frame is read from its buffer one
