@@ -300,7 +300,7 @@ early: $(STAGE_DIR)/global_place.odb
 # command in both modes, and the project's own scripts. Every part runs
 # even when an earlier one fails, and the target fails if any did.
 OWN_SCRIPTS ?= check-floorplan check-floorplan-rejects clock-tree clock-tree-rejects clock-gating clock-gating-rejects \
-  scan-shift scan-shift-rejects four-state four-state-rejects
+  scan-shift scan-shift-rejects four-state four-state-rejects engine-bench check-views check-views-rejects
 FINAL_CHECKS = FOUR_STATE_NETLIST=$(FLOW_WORK)/final.v CLOCK_TREE_DB=$(FLOW_WORK)/final.odb GATING_DB=$(FLOW_WORK)/final.odb \
   PLACED_DB=$(FLOW_WORK)/final.odb CHECK_CHAINS=1
 SIGNOFF_OUT = build/signoff
@@ -308,7 +308,7 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
-signoff: final
+signoff: final handoff
 	@status=0; \
 	for script in $(OWN_SCRIPTS); do \
 	  if $(MAKE) --no-print-directory $$script $(FINAL_CHECKS); then echo "own script $$script: PASS"; \
@@ -377,7 +377,8 @@ ci:
 	$(MAKE) --no-print-directory model cases-check
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory ci-layout
-	$(MAKE) --no-print-directory bench-rejects scan-shift-rejects four-state four-state-rejects clock-gating-rejects engine-bench
+	$(MAKE) --no-print-directory bench-rejects scan-shift-rejects four-state four-state-rejects clock-gating-rejects engine-bench \
+	  check-views-rejects
 
 .PHONY: ci-layout
 ci-layout:
