@@ -98,17 +98,18 @@ finish: $(STAGE_DIR)/finish.odb
 ci-flow: $(STAGE_DIR)/global_place.odb
 
 # HAND-OFF VIEWS
-# Timing models are written one corner a session. The slow session also
-# writes the corner-free views: abstract, netlists, SPEF, SDC and DEF.
+# Timing models and SPEF are written one corner a session. The slow session
+# also writes the corner-free views: abstract, netlists, SDC and DEF.
 VIEW_DIR = $(FLOW_WORK)/views
 VIEW_INPUTS = $(STAGE_DIR)/finish.odb flow/views.tcl $(COMMON)
-SLOW_VIEWS = $(VIEW_DIR)/$(DESIGN_NAME)_slow.lib $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME).v \
-  $(VIEW_DIR)/$(DESIGN_NAME).spef $(VIEW_DIR)/$(DESIGN_NAME).sdc $(VIEW_DIR)/$(DESIGN_NAME).def
+SLOW_VIEWS = $(VIEW_DIR)/$(DESIGN_NAME)_slow.lib $(VIEW_DIR)/$(DESIGN_NAME)_slow.spef $(VIEW_DIR)/$(DESIGN_NAME).lef \
+  $(VIEW_DIR)/$(DESIGN_NAME).v $(VIEW_DIR)/$(DESIGN_NAME).sdc $(VIEW_DIR)/$(DESIGN_NAME).def
+FAST_VIEWS = $(VIEW_DIR)/$(DESIGN_NAME)_fast.lib $(VIEW_DIR)/$(DESIGN_NAME)_fast.spef
 
 $(SLOW_VIEWS) &: $(VIEW_INPUTS)
 	VIEW_CORNER=slow VIEW_DIR=$(VIEW_DIR) REPORT_DIR=$(FLOW_WORK)/reports/views $(OPENROAD_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_slow.log
 
-$(VIEW_DIR)/$(DESIGN_NAME)_fast.lib: $(VIEW_INPUTS)
+$(FAST_VIEWS) &: $(VIEW_INPUTS)
 	VIEW_CORNER=fast VIEW_DIR=$(VIEW_DIR) REPORT_DIR=$(FLOW_WORK)/reports/views $(OPENROAD_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_fast.log
 
 # GDS
@@ -160,8 +161,49 @@ hold-classes: $(STAGE_DIR)/finish.odb
 	  | tee $(FLOW_WORK)/reports/hold_classes.rpt
 
 .PHONY: views final
-views: $(SLOW_VIEWS) $(VIEW_DIR)/$(DESIGN_NAME)_fast.lib $(VIEW_DIR)/$(DESIGN_NAME).gds
+views: $(SLOW_VIEWS) $(FAST_VIEWS) $(VIEW_DIR)/$(DESIGN_NAME).gds
 final: views $(FLOW_WORK)/final.odb $(FLOW_WORK)/final.gds $(FLOW_WORK)/final.v
+
+# INTERFACE TIMING
+# Worst slack by interface from the flow's own timing of a routed database,
+# from sign-off's listing of the same layout, and from the hand-off models.
+# INTERFACE_SIGNOFF= leaves sign-off's column out.
+INTERFACE_DB ?= $(FLOW_WORK)/final.odb
+INTERFACE_SIGNOFF ?= $(SIGNOFF_OUT)
+INTERFACE_VIEWS ?= $(VIEW_DIR)
+INTERFACE_DIR ?= $(FLOW_WORK)/reports/interfaces
+# $(1) report folder, $(2) tool: the models are timed in sta, which links a
+# netlist without a technology.
+INTERFACE_RUN = REPORT_DIR=$(1) $(2) -no_init -no_splash -threads $(THREADS) -exit scripts/interface_timing.tcl < /dev/null
+INTERFACE_CASES = tests/cases/interface_timing
+
+.PHONY: interface-timing interface-timing-rejects
+interface-timing:
+	INTERFACE_STEP=design INTERFACE_DB=$(INTERFACE_DB) INTERFACE_SIGNOFF=$(INTERFACE_SIGNOFF) $(call INTERFACE_RUN,$(INTERFACE_DIR),$(OPENROAD))
+	for corner in $(CORNERS); do \
+	  INTERFACE_STEP=model INTERFACE_CORNER=$$corner INTERFACE_MODEL=$(INTERFACE_VIEWS)/$(DESIGN_NAME)_$$corner.lib $(call INTERFACE_RUN,$(INTERFACE_DIR),sta); \
+	done
+	INTERFACE_STEP=print $(call INTERFACE_RUN,$(INTERFACE_DIR),sta) | tee $(INTERFACE_DIR)/interfaces.txt
+
+# Each bad input must be refused: a model that lacks res_valid, a port of
+# the case's design, a table without the flow's figures, and a sign-off
+# folder without timing listings.
+INTERFACE_REJECTS = $(INTERFACE_DIR)/rejects
+interface-timing-rejects:
+	@mkdir -p $(INTERFACE_REJECTS)
+	@if INTERFACE_STEP=model INTERFACE_CORNER=slow INTERFACE_TABLE=$(INTERFACE_CASES)/interfaces.tsv \
+	  INTERFACE_MODEL=$(INTERFACE_CASES)/missing_port.lib $(call INTERFACE_RUN,$(INTERFACE_REJECTS),sta) > $(INTERFACE_REJECTS)/model.log 2>&1; then \
+	  echo "interface_timing passed $(INTERFACE_CASES)/missing_port.lib"; exit 1; fi
+	grep "FAIL $(INTERFACE_CASES)/missing_port.lib: 1 ports of the design missing (res_valid)" $(INTERFACE_REJECTS)/model.log
+	@if INTERFACE_STEP=print INTERFACE_TABLE=$(INTERFACE_CASES)/interfaces.tsv \
+	  $(call INTERFACE_RUN,$(INTERFACE_REJECTS),sta) > $(INTERFACE_REJECTS)/print.log 2>&1; then \
+	  echo "interface_timing printed $(INTERFACE_CASES)/interfaces.tsv"; exit 1; fi
+	grep "FAIL no setup path of input ports at the slow corner in the flow's timing" $(INTERFACE_REJECTS)/print.log
+	@if INTERFACE_STEP=design INTERFACE_DB=$(INTERFACE_CASES)/interfaces.tsv INTERFACE_SIGNOFF=$(INTERFACE_CASES) \
+	  $(call INTERFACE_RUN,$(INTERFACE_REJECTS),$(OPENROAD)) > $(INTERFACE_REJECTS)/design.log 2>&1; then \
+	  echo "interface_timing read $(INTERFACE_CASES) as a sign-off folder"; exit 1; fi
+	grep "FAIL sign-off: expected one func/slow_\* listing under $(INTERFACE_CASES)/timing, found 0" $(INTERFACE_REJECTS)/design.log
+	@echo "interface_timing rejects its three bad inputs"
 
 # CHECKS
 CHECK_FLOORPLAN = FLOORPLAN_DB=$(1) PLACED_DB=$(2) $(OPENROAD_RUN) scripts/check_floorplan.tcl

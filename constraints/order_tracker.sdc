@@ -56,7 +56,14 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off models start at the clock ports' own edge, because the chip
+# drives clk and reg_clk from its tree and a driving cell there would add its
+# delay to every arc of the model.
+if {[info exists ::env(VIEW_CORNER)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Budgets count from the mean clock arrival at our registers, so this comes after clocks, case analysis and loads.

@@ -66,7 +66,10 @@ synchronizers.
 
 The timing models (``order_tracker_slow.lib``, ``order_tracker_fast.lib``)
 start at the clock ports, so the tree's insertion delay is inside every arc.
-Each was written in a session that loaded only its own corner.
+Each was written in a session that loaded only its own corner and that
+corner's SPEF, with ``clk`` and ``reg_clk`` entering as ideal edges: the
+SDC's driving cell on them would add its delay to every arc. The models
+carry neither the SDC's clock uncertainty nor its 5% derates.
 
 Test
 ----
@@ -93,8 +96,9 @@ file                          contents
 ``order_tracker_fast.lib``    timing model, 1.32 V, -40 C
 ``order_tracker.v``           routed scan netlist without physical cells
 ``order_tracker_power.v``     the same with supply connections
-``order_tracker.spef``        parasitics from the platform's nominal extraction rules
-``order_tracker.sdc``         constraints as the last stage read them
+``order_tracker_slow.spef``   parasitics, nominal extraction with wire capacitance x 1.12
+``order_tracker_fast.spef``   parasitics, nominal extraction with wire capacitance x 0.88
+``order_tracker.sdc``         constraints as the views read them, no driving cell on the clocks
 ``order_tracker.def``         routed layout
 ============================  ====================================================
 

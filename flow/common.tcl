@@ -20,10 +20,14 @@ proc read_physical_libraries {} {
   }
 }
 
-proc read_stage {name} {
+proc read_stage {name {spef_prefix ""}} {
   read_libraries
   read_db $::stage_dir/$name.odb
-  read_constraints
+  if {$spef_prefix eq ""} {
+    read_constraints
+  } else {
+    read_extracted_constraints $spef_prefix $::env(CORNERS)
+  }
 }
 
 # CONSTRAINTS
@@ -44,6 +48,37 @@ proc check_constraints {} {
   puts -nonewline $messages
   if {[string trim $messages] ne ""} {
     error "constraints: check_setup found unconstrained or unclocked logic, see above"
+  }
+}
+
+# PARASITICS
+# Sign-off scales the nominal extraction's wire capacitance by corner.
+set ::wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# One nominal extraction, written as PREFIX_CORNER.spef for each corner.
+# adjust_rc scales the extracted values, not the last adjusted ones.
+proc extract_corners {spef_prefix corners} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  foreach corner $corners {
+    set scale [dict get $::wire_cap_scale $corner]
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    write_spef ${spef_prefix}_$corner.spef
+  }
+}
+
+# extract_parasitics fills only the database: the timer sees no wire at all
+# until the SPEF is read, one file for each corner. The SDC's port budgets
+# count from the registers' clock arrival, so the parasitics come first. They
+# are read again after the SDC, because the timer keeps the reduced nets that
+# it built before the SDC's loads.
+proc read_extracted_constraints {spef_prefix corners} {
+  foreach corner $corners {
+    read_spef -corner $corner ${spef_prefix}_$corner.spef
+  }
+  read_constraints
+  foreach corner $corners {
+    read_spef -corner $corner ${spef_prefix}_$corner.spef
   }
 }
 

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-read_stage extract
+read_stage extract $stage_dir/extract
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
@@ -11,9 +11,6 @@ set block [ord::get_db_block]
 # Nets that the repairs create or change fall back to wire-load estimates
 # (EST-0027); estimating placement parasitics as well stops repair_design
 # with EST-0104.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $stage_dir/extract_$corner.spef
-}
 report_stage_timing eco_before
 
 # REPAIR

@@ -1,7 +1,8 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-read_stage eco
+read_libraries
+read_db $stage_dir/eco.odb
 global_connect
 
 # CHECKS
@@ -18,6 +19,6 @@ write_db $stage_dir/finish.odb
 
 # TIMING WITH EXTRACTED PARASITICS
 # Extraction drops the router's patches, so it comes after the database is written.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_corners $report_dir/finish $::env(CORNERS)
+read_extracted_constraints $report_dir/finish $::env(CORNERS)
 report_stage_timing finish

@@ -11,22 +11,21 @@ foreach lib $::env([string toupper $view_corner]_LIB_FILES) {
 }
 read_db $stage_dir/finish.odb
 set ::clock_tree_built 1
-read_constraints
 
 # CORNER-FREE VIEWS
 # Extraction drops the router's patches, so these come first.
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
-  write_verilog $view_dir/$::env(DESIGN_NAME).v
+  write_verilog -remove_cells [get_lib_cells {sg13g2_fill_1 sg13g2_fill_2}] $view_dir/$::env(DESIGN_NAME).v
   write_verilog -include_pwr_gnd $view_dir/$::env(DESIGN_NAME)_power.v
   write_def $view_dir/$::env(DESIGN_NAME).def
 }
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_corners $view_dir/$::env(DESIGN_NAME) $view_corner
+
+read_extracted_constraints $view_dir/$::env(DESIGN_NAME) $view_corner
 if {$view_corner eq "slow"} {
-  write_spef $view_dir/$::env(DESIGN_NAME).spef
   write_sdc -no_timestamp $view_dir/$::env(DESIGN_NAME).sdc
 }
 report_stage_timing views_$view_corner
@@ -34,4 +33,3 @@ report_stage_timing views_$view_corner
 # TIMING MODEL
 # The model starts at the clock port, so the tree's latency stays in it.
 write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner $view_dir/$::env(DESIGN_NAME)_$view_corner.lib
-

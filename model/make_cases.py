@@ -350,10 +350,11 @@ The patches in ``bench_faults`` are written by hand. Each plants a bug in
 a copy of the RTL that one bench run must reject (``tb/README.rst``, Bad
 designs).
 
-The folders ``floorplan``, ``clock_gating``, ``scan`` and ``four_state`` are
-written by hand too. They hold the bad inputs that the layout checks and
-the gate-level simulations must reject (the ``*-rejects`` targets of the
-Makefile).
+The folders ``floorplan``, ``clock_gating``, ``scan``, ``four_state``,
+``interface_timing`` and ``views`` are written by hand too. They hold the
+bad inputs that the layout checks, the gate-level simulations, the interface
+timing script and the view checks must reject (the ``*-rejects`` targets of
+the Makefile).
 
 Cases
 -----
