@@ -84,7 +84,6 @@ reason = "written in the access and held until the request falls; the bridge cap
 workload = "+test=workload"
 
 [[retimed]]
-registers = ["u_ridge.window_term*", "u_ridge.outer_choice*", "u_ridge.edge_choice*", "u_ridge.best_backpointer*",
-             "u_engine.root_last_pass", "u_engine.lanes_at_end_last", "u_engine.lanes_adding_last",
-             "u_engine.capture_last", "u_engine.unload_last_pass"]
-reason = "synthesis merged the engine's equal pass flags with other registers and rebuilt the ridge's window terms and choice registers (the netlist holds 8 bits of window_term[0] that the RTL lacks, and 70 bits of the RTL have no partner by name), so what they feed is compared by the random runs"
+registers = ["u_ridge.window_term*", "u_engine.root_last_pass", "u_engine.lanes_at_end_last",
+             "u_engine.lanes_adding_last", "u_engine.capture_last", "u_engine.unload_last_pass"]
+reason = "read_slang makes the eight window taps a memory, and memory_share in the memory pass of synth merges their ports into wide ones, so memory_map builds the taps as two 132-bit words and no tap flop keeps its name. At LANES = 16 the last pass runs every lane, so unload_last_pass only repeats the other term of unload_end. The abc of synth's fine step drops that term, and the opt_clean after it removes the five pass flags, which then feed nothing"
