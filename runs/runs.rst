@@ -19,6 +19,7 @@ narrow_core (fix)   f3e07a3               detailed place  +0.281     0      -0.5
 first_route         2d656e8               GDS, sign-off   +0.040     0      -1.169     0         pass   1,260,672    43,207
 first_signoff       2fc5d5b, clean        GDS, sign-off   -4.758     -5.40  -0.034     0         pass   1,282,957    44,602
 second_signoff      e3d229b to e8f352e    GDS, sign-off   +0.034     0      +0.027     0         pass   1,262,616    43,349
+baseline            82da8c9, clean        GDS, sign-off   +0.034     0      +0.027     0         pass   1,262,616    43,343
 ==================  ====================  ==============  =========  =====  =========  ========  =====  ===========  ======
 
 The synthesis area is the logic alone; the placed area counts every placed
@@ -35,7 +36,9 @@ each class in each mode. The cell counts of routed runs include clock, hold and 
 cells.
 
 Records: ``first_synthesis.rst``, ``first_placement.rst``,
-``narrow_core.rst``, ``first_route.rst`` and ``first_signoff.rst``. The
+``narrow_core.rst``, ``first_route.rst``, ``first_signoff.rst``,
+``second_signoff.rst``, ``baseline_signoff.rst``, ``clock_tree.rst``,
+``parasitics.rst`` and ``stalls.rst``. The
 placed run's pictures are ``placement.png`` and ``placement_density.png``
 (white empty, then light to dark blue up to 90%, red above), and its worst
 paths are in ``placement_paths.txt``. The routed pictures of second_signoff
