@@ -409,6 +409,23 @@ beside the ``clk`` pin until the mean arrival at the slow corner is near
 the middle of the window. The clock-tree check measures our port
 registers' arrival against both windows.
 
+The tree is built in this order:
+
+* Each clock gate is moved to the centroid of the flops it drives, so a
+  gated subtree starts where its flops are.
+* Leaf buffers are ``sg13g2_buf_4`` (eight flop clock pins are about 24 fF),
+  branches and the trunk ``sg13g2_buf_8``. A buffer whose loads see more
+  than 0.2 ns of slew at the slow corner is sized up one step.
+* A gate whose flops are clocked more than 0.06 ns from the median is moved
+  to the tap of ``clk`` that brings them nearest to it.
+* The SRAM clock pins are taken off the tree before it is built and are
+  hung on a tap that leads the flops launching into that SRAM, by at most
+  0.5 ns and within the skew limit. An SRAM input needs about 0.85 ns of
+  hold at the slow corner and 0.33 ns at the fast one, so clocked with its
+  flops every address and data bit needed a delay cell. The read path gains
+  the same lead.
+* ``sg13g2_buf_16`` is left to the root delay.
+
 Scan
 ~~~~
 
