@@ -297,11 +297,12 @@ proc add_load {net change} {
   dict set ::taps $net [lreplace [dict get $::taps $net] 3 3 [expr {[lindex [dict get $::taps $net] 3] + $change}]]
 }
 
-# A chain of buf_4 from a tap to one clock pin.
+# A chain of buf_4 from a tap to one clock pin. A net must not share an
+# instance's name: SPEF readers take NAME:N as that instance's pin.
 proc hang {term net x y name {count 1}} {
   for {set index 1} {$index <= $count} {incr index} {
     set buffer [odb::dbInst_create $::block $::tap_master ${name}_$index]
-    set buffer_net [odb::dbNet_create $::block ${name}_$index]
+    set buffer_net [odb::dbNet_create $::block ${name}_net_$index]
     $buffer_net setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffer_net

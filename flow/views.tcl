@@ -16,7 +16,7 @@ set ::clock_tree_built 1
 # Extraction drops the router's patches, so these come first.
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
-  write_verilog -remove_cells [get_lib_cells {sg13g2_fill_1 sg13g2_fill_2}] $view_dir/$::env(DESIGN_NAME).v
+  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $view_dir/$::env(DESIGN_NAME).v
   write_verilog -include_pwr_gnd $view_dir/$::env(DESIGN_NAME)_power.v
   write_def $view_dir/$::env(DESIGN_NAME).def
 }
