@@ -362,7 +362,9 @@ flop_spread "after trim"
 set flop_times [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] {late_arrival $pin}]
 set latest [tcl::mathfunc::max {*}$flop_times]
 set sram_lead 0.5
-set skew_room 0.52
+# Routed, an SRAM's short branch read 0.13 ns earlier against the latest
+# flop than this estimate, so the room is 0.37 ns for a skew limit of 0.6.
+set skew_room 0.37
 set taps [clock_taps]
 foreach sram $srams {
   lassign $sram inst term launch_clocks
@@ -396,15 +398,17 @@ foreach sram $srams {
 # Our port registers and those of the FFT and the capture buffer must see
 # clk within the agreed window of 2.1 to 2.7 ns at the slow corner. Buffers
 # beside the clk pin delay the whole tree until the mean arrival, by
-# placement estimate, is within half a buffer (0.045 ns) of a point a
-# little under the window's centre. Global routing has read the tree about
-# 0.05 ns faster than that estimate.
+# placement estimate, is within half a buffer (0.045 ns) of the target.
+# Routed and extracted, the tree reads about 0.17 ns faster than that
+# estimate (mean 2.207 ns against 2.375 ns), and the port registers spread
+# 0.31 ns about it, so the target sits that much above the window's lower
+# third.
 set port_net [[$block findBTerm clk] getNet]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {[[$block getCoreArea] yMin]}]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
-set target 2.38
+set target 2.53
 for {set count 0} {$count < 10} {incr count} {
   estimate_parasitics -placement
   set mean [mean_clock_arrival clk slow]
