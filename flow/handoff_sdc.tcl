@@ -13,6 +13,10 @@ read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 set ::env(MODE) $::env(HANDOFF_MODE)
 set ::env(SIGNOFF_ROLE) $corner
+
+# The SDC leaves the clock ports without a driving cell in a view session,
+# as the timing models were written, so that the chip reads both alike.
+set ::env(VIEW_CORNER) $corner
 read_constraints
 
 write_sdc -no_timestamp -digits 4 $::env(HANDOFF_SDC)
