@@ -418,13 +418,12 @@ The tree is built in this order:
   than 0.2 ns of slew at the slow corner is sized up one step.
 * A gate whose flops are clocked more than 0.06 ns from the median is moved
   to the tap of ``clk`` that brings them nearest to it.
-* The SRAM clock pins are taken off the tree before it is built and are
-  hung on a tap that leads the flops launching into that SRAM, by at most
-  0.5 ns and within the skew limit. An SRAM input needs about 0.85 ns of
-  hold at the slow corner and 0.33 ns at the fast one, so clocked with its
-  flops every address and data bit needed a delay cell. The read path gains
-  the same lead.
 * ``sg13g2_buf_16`` is left to the root delay.
+
+The SRAM clock pins stay on the tree with the flops. Hung early on taps of
+their own, they came out up to 0.4 ns earlier and later than planned once
+routed, and broke the skew limit, so their inputs' hold is met by delay
+cells instead.
 
 Scan
 ~~~~

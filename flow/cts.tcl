@@ -73,31 +73,6 @@ foreach gate $clock_gates {
 detailed_placement
 gate_spread "at their flops"
 
-# SRAM CLOCK PINS
-# The SRAMs need about 0.85 ns of hold at their inputs at the slow corner.
-# Clocked with their flops, every address and data bit needed hold buffers,
-# so the macros leave the tree here and are hung on it below, earlier than
-# the flops that launch into them. The read path gains the same lead.
-set_propagated_clock [all_clocks]
-set srams {}
-foreach inst [sram_instances] {
-  set name [$inst getName]
-  set inputs [get_pins [list $name/A_ADDR* $name/A_DIN* $name/A_BM* $name/A_WEN $name/A_REN $name/A_MEN]]
-  set launch_pins {}
-  foreach path [find_timing_paths -to $inputs -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
-    lappend launch_pins [get_full_name [get_property $path startpoint]]
-  }
-  set launch_clocks {}
-  foreach pin [lsort -unique $launch_pins] {
-    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects [get_pins $pin]] -filter "is_register_clock == 1"] {
-      lappend launch_clocks [get_full_name $clock_pin]
-    }
-  }
-  set term [$inst findITerm A_CLK]
-  lappend srams [list $inst $term [lsort -unique $launch_clocks]]
-  $term disconnect
-}
-
 # CLOCK TREES
 # Leaves drive eight flops or a gate's few flops, so a buf_4 holds their
 # slew well inside the limit. The tree builder puts its root buffer at the
@@ -354,55 +329,13 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 estimate_parasitics -placement
 flop_spread "after trim"
 
-# SRAM TAPS
-# Each SRAM is hung from the tap of clk that best gives it its lead over
-# the flops that launch into it, through one to three buf_4 at its clock
-# pin. The lead is held so that the SRAM stays inside the skew limit below
-# the latest flop.
-set flop_times [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] {late_arrival $pin}]
-set latest [tcl::mathfunc::max {*}$flop_times]
-set sram_lead 0.5
-# Routed, an SRAM's short branch read 0.13 ns earlier against the latest
-# flop than this estimate, so the room is 0.37 ns for a skew limit of 0.6.
-set skew_room 0.37
-set taps [clock_taps]
-foreach sram $srams {
-  lassign $sram inst term launch_clocks
-  set launch [expr {[tcl::mathop::+ {*}[lmap pin $launch_clocks {late_arrival [get_pins $pin]}]] / [llength $launch_clocks]}]
-  set wanted [expr {max($launch - $sram_lead, $latest - $skew_room)}]
-  lassign [$term getAvgXY] found pin_x pin_y
-  set buffer_y [expr {$pin_y - 10 * $dbu}]
-  foreach count {1 2 3} {
-    set best [nearest_tap $taps $pin_x $buffer_y [expr {$wanted - $count * $tap_delay}] "" \
-      [expr {$latest - $skew_room - $count * $tap_delay}]]
-    if {$best ne ""} break
-  }
-  # Without a tap late enough in reach, the SRAM is clocked from the
-  # nearest tap and the skew check shows what that cost.
-  if {$best eq ""} {
-    set count 1
-    set best [nearest_tap $taps $pin_x $buffer_y [expr {$wanted - $tap_delay}] "" -1 600]
-    puts "sram tap: no tap of clk within 300 um keeps [sram_role $inst] inside the skew limit"
-  }
-  if {$best eq ""} {
-    error "cts: no tap of clk within 600 um of [$inst getName]"
-  }
-  lassign $best cost net error distance time
-  add_load $net 1
-  hang $term $net $pin_x $buffer_y clk_sram_[sram_role $inst] $count
-  puts [format "sram tap: %s launching flops at %.3f ns, wanted %.3f ns, tap %s at %.3f ns, %.0f um away, %d buffers" \
-    [sram_role $inst] $launch $wanted [$net getName] $time $distance $count]
-}
-
 # ROOT DELAY
 # Our port registers and those of the FFT and the capture buffer must see
 # clk within the agreed window of 2.1 to 2.7 ns at the slow corner. Buffers
 # beside the clk pin delay the whole tree until the mean arrival, by
 # placement estimate, is within half a buffer (0.045 ns) of the target.
-# Routed and extracted, the tree reads about 0.17 ns faster than that
-# estimate (mean 2.207 ns against 2.375 ns), and the port registers spread
-# 0.31 ns about it, so the target sits that much above the window's lower
-# third.
+# Routed and extracted, the tree reads about 0.17 ns earlier than that
+# estimate, so the target is 0.15 ns above the window's centre less that.
 set port_net [[$block findBTerm clk] getNet]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
