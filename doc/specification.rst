@@ -409,21 +409,17 @@ beside the ``clk`` pin until the mean arrival at the slow corner is near
 the middle of the window. The clock-tree check measures our port
 registers' arrival against both windows.
 
-The tree is built in this order:
+The tree builder gets ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with clusters
+of at most eight sinks. A buffer that drives more than eight leaves is split
+into groups of eight that lie together. The SRAM clock pins are sinks of the
+same tree.
 
-* Each clock gate is moved to the centroid of the flops it drives, so a
-  gated subtree starts where its flops are.
-* Leaf buffers are ``sg13g2_buf_4`` (eight flop clock pins are about 24 fF),
-  branches and the trunk ``sg13g2_buf_8``. A buffer whose loads see more
-  than 0.2 ns of slew at the slow corner is sized up one step.
-* A gate whose flops are clocked more than 0.06 ns from the median is moved
-  to the tap of ``clk`` that brings them nearest to it.
-* ``sg13g2_buf_16`` is left to the root delay.
-
-The SRAM clock pins stay on the tree with the flops. Hung early on taps of
-their own, they came out up to 0.4 ns earlier and later than planned once
-routed, and broke the skew limit, so their inputs' hold is met by delay
-cells instead.
+A designed tree with ``sg13g2_buf_4`` leaves, clock gates moved to their
+flops, skew trim at the gates and SRAM clocks hung early cut the clock
+power by about 40% at the tree stage, but in three routed runs it missed
+the skew limit (0.674, 0.716 and 0.616 ns) and in the last one setup at an
+SRAM read by 0.084 ns (``runs/clock_tree.rst``). The flow keeps the
+builder's tree until a designed tree meets both.
 
 Scan
 ~~~~
