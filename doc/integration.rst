@@ -3,9 +3,10 @@ Order tracker integration notes
 
 The order tracker is delivered as a hard macro, ``order_tracker``, built
 flat in IHP SG13G2 with six ``RM_IHPSG13_1P_512x32_c2_bm_bist`` SRAMs
-inside. These notes give what the chip needs to place it, feed it and time
-it. The ports and their protocols are in ``doc/interface.rst``, the design
-in ``doc/specification.rst``.
+inside. These notes give what the chip needs to place it, feed it, clock it
+and time it. The ports and their protocols are in ``doc/interface.rst``, the
+design in ``doc/specification.rst``. Layout and timing figures come from
+the baseline whole run (``runs/baseline_signoff.rst``) unless noted.
 
 Outline and pins
 ----------------
@@ -18,14 +19,35 @@ core                17.76 um in from the west and east edges,
                     18.90 um from the south and north edges
 signal pins         Metal3 on the west and east edges, Metal4 on
                     the north and south edges
-signal routing      Metal1 to Metal5 only
+signal routing      Metal1 to Metal5 only, with obstructions over
+                    the whole outline on those layers in the LEF
 supply pins         ``VDD`` and ``VSS`` on TopMetal1
 TopMetal2           nothing of ours; free for the chip
 ==================  ============================================
 
-Pin sides follow the data flow: ``spec_*`` west, ``cap_*`` north, ``res_*``
-east, and ``clk``, ``reg_*``, ``speed_*``, ``scan_*`` and ``test_mode`` south.
-``clk`` lies within 20 um of the centre of the south edge.
+Pins by edge (from the DEF of the baseline run; pitch in um):
+
+======  ================================================  ======  ======================  =====
+edge    pins                                              layer   span (um)               pitch
+======  ================================================  ======  ======================  =====
+west    ``spec_valid``, ``spec_last``,                    Metal3  y 546.00 to 588.84      1.26
+        ``spec_ready``, ``spec_data[31:0]``
+east    ``res_valid``, ``res_ready``,                     Metal3  y 597.66 to 632.94      1.26
+        ``res_channel[2:0]``, ``res_data[23:0]``
+north   ``cap_valid``, ``cap_channel[2:0]``,              Metal4  x 1,377.60 to 1,403.52  0.96
+        ``cap_data[23:0]``
+south   ``rst_n``, ``clk``, ``reg_clk``, ``reg_rst_n``,   Metal4  x 901.44 to 1,068.48    0.96
+        ``reg_req``, ``reg_write``, ``reg_ack``,
+        ``reg_addr[7:0]``, ``reg_wdata[31:0]``,
+        ``reg_rdata[31:0]``, ``speed_valid``,
+        ``speed_data[31:0]``, ``test_mode``,
+        ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+======  ================================================  ======  ======================  =====
+
+Along each edge the pins come in the order listed, from west to east or
+from south to north, each bus in one block. ``clk`` lies at x = 903.36 um,
+within 20 um of the centre of the south edge. The exact positions are in
+the LEF and the DEF.
 
 Supply
 ------
@@ -40,67 +62,147 @@ VDD     3.76 (ring), 69.16 + 75.6 k for k = 0 to 22, 1,763.60 (ring)
 VSS     10.76 (ring), 31.36 + 75.6 k for k = 0 to 22, 1,756.60 (ring)
 ======  ====================================================================
 
-The rings are 5 um wide. The chip's horizontal TopMetal2 straps feed the
-block where they cross our straps of the same net, through TopVia2 arrays
-that the chip places; those crossings are the feed points. The block's own
-static drop is judged by ``signoff`` with every TopMetal1 pin as a source,
-so the drop of the chip's TopMetal2 straps and of a sparse set of feed
-points comes on top of it. The static drop limit is 3% a rail for the
-block and the chip's grid together.
+The rings are 5 um wide. The chip's horizontal TopMetal2 straps should
+cross the block over its whole width and feed it where they cross our
+straps of the same net, through TopVia2 arrays that the chip places. Every
+crossing is a feed point, so the closer the chip's straps, the more feed
+points. The block's own static drop is judged by ``signoff`` with every
+TopMetal1 pin as a source: 0.087% (1.04 mV) at 35.2 mW (typical corner, workload
+run). The drop of the chip's TopMetal2 straps and of a sparse set of feed
+points comes on top of it, and the limit is 3% a rail for the block and the
+chip's grid together.
 
 Clocks
 ------
 
-``clk`` (122.88 MHz) enters at the south edge. Five ``sg13g2_buf_16``
-beside the pin delay the whole tree so that our registers see it inside the
-agreed arrival window (2.1 to 2.7 ns at the slow corner, 0.9 to 1.3 ns at
-the fast corner, see ``doc/specification.rst``, Clock tree). The FFT and
-the capture buffer must meet the same windows at their port registers,
-since data crosses between us unretimed. On the second whole sign-off
-(``runs/second_signoff.rst``) our flops and SRAMs saw ``clk`` between
-2.009 and 2.478 ns at the slow corner (mean 2.235 ns), and the 139 port
-registers between 2.132 and 2.352 ns, or 0.990 and 1.081 ns at the fast
-corner. ``reg_clk`` (40 MHz) has a small
-tree of its own in the south gap and crosses to ``clk`` only through
-synchronizers.
+``clk`` (122.88 MHz, 8.138 ns) enters at the south edge. Five
+``sg13g2_buf_16`` beside the pin delay the whole tree so that our registers
+see the clock inside the agreed arrival window. The FFT and the capture
+buffer must meet the same window at their port registers, since data
+crosses between us unretimed:
+
+======  ===============  =================================================
+corner  window (ns)      our port registers (ns)
+======  ===============  =================================================
+slow    2.1 to 2.7       2.132 to 2.352
+fast    0.9 to 1.3       0.990 to 1.081
+======  ===============  =================================================
+
+Insertion delay over every flop and SRAM clock pin is 2.478 ns at
+the slow corner, and skew 0.469 ns. ``reg_clk`` (40 MHz) has
+a small tree of its own in the south gap and crosses to ``clk`` only through
+synchronizers. The two clocks are asynchronous to each other.
+
+At the shared edges the neighbours must meet our port budgets
+(``doc/interface.rst``, Ports). Each ``clk`` budget counts from our mean
+clock arrival and already holds the window's width, so a neighbour whose
+port registers are in the window and whose paths meet the budget needs no
+other margin from us.
+
+Port timing
+-----------
 
 The timing models (``order_tracker_slow.lib``, ``order_tracker_fast.lib``)
 start at the clock ports, so the tree's insertion delay is inside every arc.
 Each was written in a session that loaded only its own corner and that
-corner's SPEF, with ``clk`` and ``reg_clk`` entering as ideal edges: the
-SDC's driving cell on them would add its delay to every arc. The models
-carry neither the SDC's clock uncertainty nor its 5% derates.
+corner's SPEF, with ``clk`` and ``reg_clk`` entering as ideal edges. The
+models carry neither the SDC's clock uncertainty nor its 5% derates, so a
+top that times with them should keep its own derates. Worst slack by
+interface of the present flow on its run 7 layout (c9d3e0e, the builder's
+tree), from ``make interface-timing``: the flow's own timing with the SDC's
+derates and uncertainty, and the models' with neither, so the model column
+is the more optimistic by about those margins.
+
+=============  ======  =====  ===========  ============
+interface      corner  check  flow (ns)    model (ns)
+=============  ======  =====  ===========  ============
+input ports    slow    setup  0.144        0.312
+input ports    slow    hold   0.199        0.373
+input ports    fast    setup  1.978        2.054
+input ports    fast    hold   0.051        0.115
+output ports   slow    setup  0.865        1.060
+output ports   slow    hold   0.455        0.476
+output ports   fast    setup  2.067        2.146
+output ports   fast    hold   0.051        0.139
+=============  ======  =====  ===========  ============
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Each is
+asserted asynchronously and released through a two-flop synchronizer on its
+own clock. Either can be asserted alone, at any time, and must be held for
+at least 100 ns (four ``reg_clk`` cycles) with both clocks running. Outputs
+during and after reset are in ``doc/interface.rst``, Resets.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk`` (``reg_req``,
+``reg_ack``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``,
+``reg_rdata[31:0]``). The inputs must be stable from ``reg_req`` rising to
+``reg_req`` falling, and a transfer takes about eight ``reg_clk`` cycles.
+Its budgets are 10 ns in and out. The register map is in
+``doc/interface.rst``, Registers.
 
 Test
 ----
 
-Scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, 770 or 771 flops
-each, shifted at 25 MHz with ``test_mode`` and ``scan_en`` high and both
-clocks driven from one waveform. One chain holds the ``reg_clk`` flops
-behind a lockup latch, so the two clock pins may be driven together. The
-scan netlist is ``order_tracker.v``; ``build/flow/reports/stitch/chains.rpt``
-gives each chain's length and end flops. ``test_mode`` and ``scan_en`` must
-be 0 in functional use.
+Scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, 770 or 771
+flops each, shifted at 25 MHz with ``test_mode`` and ``scan_en`` high and
+both clocks driven from one waveform. One chain opens with the 79
+``reg_clk`` flops and passes to its ``clk`` flops through a lockup latch
+(``sg13g2_dllrq_1``, open while ``reg_clk`` is low), so the two clock pins
+may be driven together. ``order_tracker_chains.txt`` in the hand-off folder
+lists each chain's ports, length and flops in shift order, and the latch.
+``test_mode`` and ``scan_en`` must be 0 in functional use; in ``func`` the
+SDC holds them so by case analysis.
 
 Hand-off views
 --------------
 
-``make views`` writes them to ``build/flow/views/``:
+``make handoff`` builds ``build/handoff/`` from the signed-off database,
+with a ``MANIFEST`` that gives each file's make target, the step that wrote
+it and its SHA-256:
 
-============================  ====================================================
-file                          contents
-============================  ====================================================
-``order_tracker.gds``         layout, SRAMs and cells merged
-``order_tracker.lef``         abstract for placement and routing
-``order_tracker_slow.lib``    timing model, 1.08 V, 125 C
-``order_tracker_fast.lib``    timing model, 1.32 V, -40 C
-``order_tracker.v``           routed scan netlist without physical cells
-``order_tracker_power.v``     the same with supply connections
-``order_tracker_slow.spef``   parasitics, nominal extraction with wire capacitance x 1.12
-``order_tracker_fast.spef``   parasitics, nominal extraction with wire capacitance x 0.88
-``order_tracker.sdc``         constraints as the views read them, no driving cell on the clocks
-``order_tracker.def``         routed layout
-============================  ====================================================
+================================  ===============================================================
+file                              contents, and how it is made
+================================  ===============================================================
+``order_tracker.gds``             layout with the SRAMs and cells merged (``def2stream.py``)
+``order_tracker.lef``             abstract (``write_abstract_lef``)
+``order_tracker_slow.lib``        timing model, 1.08 V, 125 C (``write_timing_model``, slow session)
+``order_tracker_fast.lib``        timing model, 1.32 V, -40 C (``write_timing_model``, fast session)
+``order_tracker.v``               routed scan netlist without fill cells (``write_verilog``)
+``order_tracker_power.v``         the same with supply connections and fill cells
+``order_tracker_slow.spef``       parasitics, nominal extraction with wire capacitance x 1.12
+``order_tracker_fast.spef``       parasitics, nominal extraction with wire capacitance x 0.88
+``order_tracker_func_slow.sdc``   constraints of each mode and corner, every value resolved
+``order_tracker_func_fast.sdc``   (``write_sdc`` in a session of that mode and corner)
+``order_tracker_shift_slow.sdc``
+``order_tracker_shift_fast.sdc``
+``order_tracker_chains.txt``      scan chains traced in the database, checked against the stitch order
+``order_tracker.def``             routed layout (``write_def``)
+================================  ===============================================================
 
-The SRAM timing is the kit's Liberty at each corner; the SRAMs are black
-boxes to LVS, as the kit supplies no transistor netlist for them.
+``make check-views`` checks them against the block: the abstract's outline
+and pins against the DEF and the GDS, each SDC read by plain OpenSTA with
+the netlist and SPEF, the models' port timing against flat timing of the
+netlist at both corners (within 30 ps), and the scan shift simulation on
+the hand-off netlist. Each check rejects planted faults in
+``tests/cases/views``.
+
+What rests on estimates
+-----------------------
+
+* SRAM timing is the kit's Liberty at each corner. The SRAM's hold and
+  setup at its inputs and its clock-to-output were not measured here.
+* The fast window (0.9 to 1.3 ns) is the slow one scaled by our tree's
+  ratio of fast to slow delay, widened to 0.4 ns, not a figure agreed from
+  the neighbours' trees.
+* DRC treats the SRAMs as black boxes and did not check density.
+* LVS treats the SRAMs as black boxes, since the kit supplies no transistor
+  netlist for them.
+* The models leave out the 5% derates and the clock uncertainty.
+* The slow model's clock-to-output arcs read 60 to 93 ps over flat timing
+  of the netlist with its SPEF, for a cause not found. Flat timing with the
+  netlist and SPEF is the reference for hold at our outputs.

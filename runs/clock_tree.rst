@@ -135,10 +135,39 @@ Making the 1,166 ``sg13g2_buf_8`` leaves inside the gated subtrees
 after the trim, and ``u_backptr`` found no tap within 300 um, so those
 leaves stay ``sg13g2_buf_8``.
 
-Not yet shown
--------------
+Routed
+------
 
-* One flop (``u_ridge/sum_capture[23]``) reads 0.155 ns of clock slew at
-  the typical corner on placement parasitics, at the end of a long leaf
-  wire. It read 0.168 ns on the old tree.
-* Detailed routing, extraction and sign-off were not run on the new tree.
+The figures above are placement estimates at the tree stage. Three whole
+runs then routed the designed tree (``closure_signoff.rst``), and
+``scripts/clock_tree.tcl`` measured it on each finished database:
+
+==============================  ===================  ===================  ===================  ==============
+figure (slow corner)            run 3, 75e4b0f       run 5, f9ead86       run 6, 8ad2cc2       baseline
+==============================  ===================  ===================  ===================  ==============
+root target by estimate (ns)    2.38                 2.53                 2.53                 2.38
+SRAM clock pins                 hung early, 0.52 ns  hung early, 0.37 ns  on the tree          on the tree
+insertion (ns)                  2.382                2.642                2.609                2.478
+skew (ns, limit 0.6)            0.674                0.716                0.616                0.469
+earliest sink                   SRAM u_frame0        SRAM u_cost0         unload_sum[149]      flop
+port registers (ns)             2.039 to 2.347       2.217 to 2.540       2.140 to 2.597       2.132 to 2.352
+port registers, fast (ns)       0.911 to 1.036       0.988 to 1.124       (in the window)      0.990 to 1.081
+flow setup after the ECO (ns)   +0.121               -0.095               -0.084               +0.034
+==============================  ===================  ===================  ===================  ==============
+
+Routed and extracted, the designed tree read about 0.17 ns earlier than
+its placement estimate, and the SRAMs' short branches up to 0.13 ns earlier
+again, so the skew room planned at the tree stage was not there once
+routed. The tap of an SRAM was chosen from estimated tap times, and in
+run 5 one SRAM found no tap late enough in reach while another's came out
+the latest sink of the tree. With the SRAMs back on the tree (run 6) the
+flops alone spread over 0.616 ns, and the SRAM read of ``u_sums`` into
+``u_ridge/sum_capture[15]`` missed setup by 0.084 ns with the SRAM clocked
+at 2.89 ns against 2.21 ns at its capture flop.
+
+Three routed attempts missed the 0.6 ns skew limit, so the flow went back to
+the builder's tree of the baseline (c9d3e0e), which met every limit. The
+clock power saving (about 40% of the clock's share at the tree stage) stays
+open. A next attempt should set the root delay and the SRAM taps from
+parasitics of the routed tree rather than from placement estimates, for
+example by an ECO step after extraction.

@@ -61,6 +61,59 @@ out late (2.642 ns, the latest sink). The SRAM clock pins were put back on
 the tree with the flops (8ad2cc2); their inputs' hold is then met by delay
 cells, as in the baseline.
 
+Run 6, commit 8ad2cc2
+---------------------
+
+With the SRAM clock pins on the tree again, the root delay took four
+buffers. The flow's own timing after the ECO read setup -0.084 ns at one
+endpoint, the read of ``u_sums`` into ``u_ridge/sum_capture[15]``, with the
+SRAM clocked at 2.89 ns and its capture flop at 2.21 ns at global route.
+The clock-tree check read skew 0.616 ns over the flops alone
+(``u_engine/unload_sum[149]`` at 1.993 ns, ``u_regs/status[0]`` at
+2.609 ns) and every port register inside both windows.
+
+Sign-off agreed: 28 checks passed, DRC among them (2,650 s), and slack
+failed alone::
+
+    fail setup/func/slow_1p08V_125C: -0.083921 ns (at least 0), u_sums/u_macro/A_DOUT[15] to u_ridge/sum_capture[15]$_DFF_P_/D
+    SIGNOFF FAIL order_tracker (not signed off): 28 passed; failed: slack
+
+Its typical-corner power was 26.44 mW with 13.16 mW in the clock, against
+35.21 and 21.90 mW in the baseline.
+
+Three routed runs of the designed tree missed the 0.6 ns skew limit
+(``clock_tree.rst``), so c9d3e0e went back to the builder's tree of the
+baseline and kept every other change.
+
+Run 7, commit c9d3e0e
+---------------------
+
+The session's time allowed the flow to the views and every sign-off check
+but DRC and the mutants (``signoff run --only``, so SIGNOFF PARTIAL). The
+databases up to the clock tree's repair were byte-identical to the
+baseline's, and timing matched through extraction. The ECO, which now reads
+the parasitics back before the SDC, inserted 79 hold cells where the
+baseline's inserted 14, so the layout is not the baseline's::
+
+    SIGNOFF PARTIAL order_tracker (not signed off): 27 passed; not run: mutants, frozen, drc, rebuilt, levels, faults, record
+
+=====================================  ==============  ==============
+figure                                 baseline        run 7
+=====================================  ==============  ==============
+setup slack, worst (ns)                +0.034          +0.047
+hold slack, worst (ns)                 +0.027          +0.051
+flow's own figures after the ECO (ns)  (unannotated)   +0.047 / +0.051
+clk insertion / skew, slow (ns)        2.478 / 0.469   2.478 / 0.469
+port registers, slow (ns)              2.132 to 2.352  2.133 to 2.353
+power, clock (mW)                      35.21, 21.90    35.21, 21.90
+placed cells (sign-off)                43,343          43,361
+DRC                                    pass            not run
+=====================================  ==============  ==============
+
+The flow's own figures after the ECO now equal sign-off's. Of our own
+scripts only the clock-tree check ran on run 7, and it passed at both
+corners.
+
 The hand-off views
 ------------------
 

@@ -20,6 +20,9 @@ first_route         2d656e8               GDS, sign-off   +0.040     0      -1.1
 first_signoff       2fc5d5b, clean        GDS, sign-off   -4.758     -5.40  -0.034     0         pass   1,282,957    44,602
 second_signoff      e3d229b to e8f352e    GDS, sign-off   +0.034     0      +0.027     0         pass   1,262,616    43,349
 baseline            82da8c9, clean        GDS, sign-off   +0.034     0      +0.027     0         pass   1,262,616    43,343
+closure run 3       75e4b0f, clean        GDS, sign-off   +0.121     0      +0.037     0         pass   1,219,229    n/a
+closure run 5       f9ead86, clean        GDS, sign-off   -0.095     -0.10  +0.041     0         n/a    n/a          n/a
+closure run 6       8ad2cc2, clean        GDS, sign-off   -0.084     -0.08  +0.002     0         pass   1,222,227    43,383
 ==================  ====================  ==============  =========  =====  =========  ========  =====  ===========  ======
 
 The synthesis area is the logic alone; the placed area counts every placed
@@ -49,6 +52,15 @@ its tracks, same colours). The pictures are drawn by ``make pictures``
 ``scripts/congestion_picture.py``). In second_signoff the timing figures
 are those of the SDC of e8f352e on that run's layout
 (``second_signoff.rst``); its busiest bin uses 47% of its tracks.
+
+The closure runs (``closure_signoff.rst``) built the designed clock tree
+of ``clock_tree.rst``. Their hold column is the flow's own after the ECO
+(run 3: sign-off's), their DRC column sign-off's where it ran to the end.
+Run 3's sign-off ran on a build folder that a mistaken ``make`` with another
+thread count partly rebuilt during the run, so only its slack, DRC and LVS
+are quoted. Run 5 was stopped during DRC. Run 7 (c9d3e0e, the builder's tree again)
+ran the flow to the views and every sign-off check but DRC, see
+``closure_signoff.rst``.
 
 RTL freeze: the RTL stands as of commit 44d7b12 and is frozen from the
 first whole sign-off on. A later RTL change needs a reason from a report, a

@@ -78,4 +78,9 @@ seed put a result into the buffer within a cycle or two of a pulse. That
 case rests on the qualification of the speed event by the inverted stall
 and the assertions in the engine and traceback.
 
-The gate-level run of ``stalls`` is recorded with the sign-off run.
+On the routed netlist the run is sign-off's gate simulation
+(``gatesim``), ``+test=stalls +seed=2`` with four register start values
+(seed1, seed2, seed3, ones). It passed in the baseline run
+(``baseline_signoff.rst``, netlist of 82da8c9, the bench of that commit)
+and in closure run 6 (8ad2cc2, the bench with the back-to-back frames and
+the per-channel count). The further seeds ran on the RTL only.
