@@ -32,4 +32,12 @@ report_stage_timing views_$view_corner
 
 # TIMING MODEL
 # The model starts at the clock port, so the tree's latency stays in it.
+# write_timing_model builds each output's table as the port arrival, which
+# holds the SDC's set_load, plus the driver's delay at the table's load less
+# its delay at the net's load without that set_load: the port load counted
+# twice (about 90 ps at slow and 38 ps at fast for 20 fF on a buf_1). The
+# model is written with no external load. The reduced parasitics keep the
+# load they were first timed with, so the SPEF is read again after it.
+set_load 0 [all_outputs]
+read_spef -corner $view_corner $view_dir/$::env(DESIGN_NAME)_$view_corner.spef
 write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner $view_dir/$::env(DESIGN_NAME)_$view_corner.lib
