@@ -6,7 +6,8 @@ flat in IHP SG13G2 with six ``RM_IHPSG13_1P_512x32_c2_bm_bist`` SRAMs
 inside. These notes give what the chip needs to place it, feed it, clock it
 and time it. The ports and their protocols are in ``doc/interface.rst``, the
 design in ``doc/specification.rst``. Layout and timing figures come from
-the baseline whole run (``runs/baseline_signoff.rst``) unless noted.
+run 8 (651c7b3, ``runs/final_signoff.rst``), the run that signed the block
+off, unless noted.
 
 Outline and pins
 ----------------
@@ -25,7 +26,8 @@ supply pins         ``VDD`` and ``VSS`` on TopMetal1
 TopMetal2           nothing of ours; free for the chip
 ==================  ============================================
 
-Pins by edge (from the DEF of the baseline run; pitch in um):
+Pins by edge (from the DEF of the baseline run, whose floorplan and pin
+placement run 8 shares; pitch in um):
 
 ======  ================================================  ======  ======================  =====
 edge    pins                                              layer   span (um)               pitch
@@ -84,12 +86,12 @@ crosses between us unretimed:
 ======  ===============  =================================================
 corner  window (ns)      our port registers (ns)
 ======  ===============  =================================================
-slow    2.1 to 2.7       2.132 to 2.352
-fast    0.9 to 1.3       0.990 to 1.081
+slow    2.1 to 2.7       2.133 to 2.353
+fast    0.9 to 1.3       0.991 to 1.081
 ======  ===============  =================================================
 
 Insertion delay over every flop and SRAM clock pin is 2.478 ns at
-the slow corner, and skew 0.469 ns. ``reg_clk`` (40 MHz) has
+the slow corner, and skew 0.469 ns (1.128 ns and 0.208 ns fast). ``reg_clk`` (40 MHz), 0.845 ns and 0.054 ns slow, has
 a small tree of its own in the south gap and crosses to ``clk`` only through
 synchronizers. The two clocks are asynchronous to each other.
 
@@ -107,11 +109,14 @@ start at the clock ports, so the tree's insertion delay is inside every arc.
 Each was written in a session that loaded only its own corner and that
 corner's SPEF, with ``clk`` and ``reg_clk`` entering as ideal edges. The
 models carry neither the SDC's clock uncertainty nor its 5% derates, so a
-top that times with them should keep its own derates. Worst slack by
-interface of the present flow on its run 7 layout (c9d3e0e, the builder's
-tree), from ``make interface-timing``: the flow's own timing with the SDC's
-derates and uncertainty, and the models' with neither, so the model column
-is the more optimistic by about those margins.
+top that times with them should keep its own derates. Their port timing
+agrees with flat timing of the hand-off netlist and SPEF to 1 ps at every
+port at both corners (``make check-port-timing``, run 8). Worst slack by
+interface on run 8's database, from ``make interface-timing``: the flow's
+own timing with the SDC's derates and uncertainty, and the models' with
+neither. The models read the inputs and output setup better than the flow,
+by about those margins; output hold at the slow corner reads 0.060 ns worse
+in the model, which we have not traced.
 
 =============  ======  =====  ===========  ============
 interface      corner  check  flow (ns)    model (ns)
@@ -120,10 +125,10 @@ input ports    slow    setup  0.144        0.312
 input ports    slow    hold   0.199        0.373
 input ports    fast    setup  1.978        2.054
 input ports    fast    hold   0.051        0.115
-output ports   slow    setup  0.865        1.060
-output ports   slow    hold   0.455        0.476
-output ports   fast    setup  2.067        2.146
-output ports   fast    hold   0.051        0.139
+output ports   slow    setup  0.865        1.141
+output ports   slow    hold   0.455        0.395
+output ports   fast    setup  2.067        2.180
+output ports   fast    hold   0.051        0.105
 =============  ======  =====  ===========  ============
 
 Resets
@@ -203,6 +208,15 @@ What rests on estimates
 * LVS treats the SRAMs as black boxes, since the kit supplies no transistor
   netlist for them.
 * The models leave out the 5% derates and the clock uncertainty.
-* The slow model's clock-to-output arcs read 60 to 93 ps over flat timing
-  of the netlist with its SPEF, for a cause not found. Flat timing with the
-  netlist and SPEF is the reference for hold at our outputs.
+* The abstract carries no antenna figures (no ``ANTENNAGATEAREA`` or
+  ``ANTENNADIFFAREA``), so the chip's antenna check cannot see the gates
+  behind our pins. Inside the block each data input meets one buffer or
+  one hold delay cell, ``clk`` and ``reg_clk`` meet clock buffers,
+  ``scan_en`` two buffers and ``test_mode`` four gates; each output is
+  driven by a buffer, except ``speed_data[14:0]``, which are tied low
+  (the speed is a whole multiple of 2^15; specification, Traceback and
+  speed).
+  Our own GDS passed the kit's antenna rules;
+  a chip net that reaches our inputs should get a diode
+  (``sg13g2_antennanp``) beside the pin, which the kit's antenna deck on the
+  chip's GDS then judges.

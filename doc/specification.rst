@@ -494,14 +494,14 @@ from the logic (``make cell-counts``, from the finished database):
 =========================  ==========  ============  =====================================
 class                      cells       area (um2)    run
 =========================  ==========  ============  =====================================
-logic (incl. clock gates)  35,652      652,837       second pass, finished database
-tie cells                  634         4,601         second pass, finished database
-scan lockup latch          1           29            second pass, finished database
-clock tree buffers         1,816       82,374        second pass, finished database
-clock tree dummy loads     311         2,408         second pass, finished database
-hold buffers               597         9,749         second pass, finished database
-other repair buffers       4,309       32,173        second pass, finished database
-placed cells               43,320                    second pass, finished database
+logic (incl. clock gates)  35,652      652,837       run 8, finished database
+tie cells                  634         4,601         run 8, finished database
+scan lockup latch          1           29            run 8, finished database
+clock tree buffers         1,816       82,374        run 8, finished database
+clock tree dummy loads     311         2,408         run 8, finished database
+hold buffers               615         10,043        run 8, finished database
+other repair buffers       4,309       32,173        run 8, finished database
+placed cells               43,338                    run 8, finished database
 =========================  ==========  ============  =====================================
 
 So the planned size is 35,652 logic cells and about 43,300 placed cells, of

@@ -183,10 +183,50 @@ ports driven ideally in the flow's session as well, the input figures of
 the flow and the models were equal at both corners (+0.429, +0.288, +2.138
 and +0.089 ns). The outputs still differed by 0.035 to 0.080 ns. At
 ``res_data[17]`` the slow model's clock-to-output delay at 0.02 pF is
-4.103 ns where the flow times 4.055 ns, and we have not found why. A
-longer clock-to-output delay reads hold better, so a top that reads the
-models must keep the model column's lead over the flow (0.087 ns at the
-fast corner) as hold margin at our outputs.
+4.103 ns where the flow times 4.055 ns. The cause, found later, is in the
+next section, and the views now leave it out; the model column above is
+from the views before that change.
+
+Clock-to-output of the models
+-----------------------------
+
+The difference at the outputs came from ``write_timing_model`` itself.
+OpenSTA's source (``search/MakeTimingModel.cc``, ``makeGateModelTable``)
+builds each output table as the session's arrival at the port, plus the
+driver cell's delay at each load of the table's axis, less the driver's
+delay at the load that the delay calculator gives for the port pin. The
+arrival holds the SDC's ``set_load`` of 0.020 pF on every output; the
+subtracted delay does not. A top that adds its own load at the port then
+counts our 0.020 pF a second time. The output drivers are ``sg13g2_buf_1``,
+about 4.6 ps/fF at slow, hence the 80 to 92 ps. Our earlier attempt set the
+loads to zero after a timing report and changed nothing: the timer keeps
+the nets it reduced from the SPEF with the load they were first timed with,
+until the SPEF is read again.
+
+Shown first with plain OpenSTA on run 6's hand-off netlist, SPEF and SDC
+(slow corner): the model of a session without ``set_load`` read
+``reg_ack`` at 1.2935 ns for 0.025 pF, against 1.2940 ns flat; with the
+SDC's loads it read 1.3736 ns. ``flow/views.tcl`` now sets the outputs'
+load to zero and reads the corner's SPEF again before it writes the model.
+``make check-port-timing`` on run 7's layout with that ``views.tcl``
+(only the views and the hand-off rebuilt), largest clock-to-output per
+group on the rising edge: flat, then the model's difference before (run
+6's hand-off, same script) and after:
+
+==========  ======  ==========  ============  ===========
+group       corner  flat (ns)   model before  model after
+==========  ======  ==========  ============  ===========
+``reg_*``   slow    1.412       +92 ps        -1 ps
+``res_*``   slow    4.080       +107 ps       -1 ps
+``speed_*`` slow    4.084       +107 ps       -1 ps
+``reg_*``   fast    0.590       +39 ps        -1 ps
+``speed_*`` fast    1.762       +44 ps        -1 ps
+==========  ======  ==========  ============  ===========
+
+The "before" column is the difference between the group maxima that run
+6's own check printed (its flat figures belong to run 6's layout). After the
+change the largest difference of any port is 1 ps at both corners, and
+``PORT TIMING PASS`` was printed for both models (222 ports each).
 
 Not checked
 -----------

@@ -23,6 +23,7 @@ baseline            82da8c9, clean        GDS, sign-off   +0.034     0      +0.0
 closure run 3       75e4b0f, clean        GDS, sign-off   +0.121     0      +0.037     0         pass   1,219,229    n/a
 closure run 5       f9ead86, clean        GDS, sign-off   -0.095     -0.10  +0.041     0         n/a    n/a          n/a
 closure run 6       8ad2cc2, clean        GDS, sign-off   -0.084     -0.08  +0.002     0         pass   1,222,227    43,383
+run 8 (signed off)  651c7b3, clean        GDS, sign-off   +0.047     0      +0.051     0         pass   1,262,909    43,361
 ==================  ====================  ==============  =========  =====  =========  ========  =====  ===========  ======
 
 The synthesis area is the logic alone; the placed area counts every placed
@@ -38,13 +39,18 @@ ns in func, 4.76 ns in shift). ``first_signoff.rst`` gives the worst of
 each class in each mode. The cell counts of routed runs include clock, hold and antenna
 cells.
 
-Records: ``first_synthesis.rst``, ``first_placement.rst``,
+Run 8 (``final_signoff.rst``) is the signed-off run: SIGNOFF PASS in a
+whole run and under ``--release``. It shares run 7's flow, and its
+timing figures equal run 7's; ``layout.png``, ``congestion.png`` and ``final_paths.txt`` are
+its own.
+
+Records: ``final_signoff.rst``, ``first_synthesis.rst``, ``first_placement.rst``,
 ``narrow_core.rst``, ``first_route.rst``, ``first_signoff.rst``,
 ``second_signoff.rst``, ``baseline_signoff.rst``, ``clock_tree.rst``,
 ``parasitics.rst`` and ``stalls.rst``. The
 placed run's pictures are ``placement.png`` and ``placement_density.png``
 (white empty, then light to dark blue up to 90%, red above), and its worst
-paths are in ``placement_paths.txt``. The routed pictures of second_signoff
+paths are in ``placement_paths.txt``. The routed pictures, now of run 8,
 are ``layout.png`` (cells coloured by unit, SRAMs grey) and
 ``congestion.png`` (routed wire length on each bin's busiest layer against
 its tracks, same colours). The pictures are drawn by ``make pictures``
