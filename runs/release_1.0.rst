@@ -21,6 +21,22 @@ Then, on the same build folder, ``signoff run signoff/order_tracker.toml
 The commit that carries this record differs from 651c7b3 only in the
 README, ``doc/`` and ``runs/``, none of which the build reads.
 
+Release run
+-----------
+
+``make signoff THREADS=8`` on a clean clone of 3346e18, the commit tagged
+``v1.0``, with an empty HOME, 11:53:33 to 13:12:16 UTC on 2026-12-24 (1 h 19
+min; sign-off's DRC 2,330 s), then ``signoff run
+signoff/order_tracker.toml --release --out build/signoff-release -j 8``,
+done at 13:19:52. Closing lines::
+
+    SIGNOFF PASS order_tracker: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS order_tracker: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its ``--record`` left ``runs/signoff.csv`` unchanged from run 8's, and its
+finished database has the same sha256 as run 8's (8db8b5bf...), so the
+views listed above are those of the release.
+
 Views built
 -----------
 

@@ -24,6 +24,7 @@ closure run 3       75e4b0f, clean        GDS, sign-off   +0.121     0      +0.0
 closure run 5       f9ead86, clean        GDS, sign-off   -0.095     -0.10  +0.041     0         n/a    n/a          n/a
 closure run 6       8ad2cc2, clean        GDS, sign-off   -0.084     -0.08  +0.002     0         pass   1,222,227    43,383
 run 8 (signed off)  651c7b3, clean        GDS, sign-off   +0.047     0      +0.051     0         pass   1,262,909    43,361
+release 1.0         3346e18, clean        GDS, sign-off   +0.047     0      +0.051     0         pass   1,262,909    43,361
 ==================  ====================  ==============  =========  =====  =========  ========  =====  ===========  ======
 
 The synthesis area is the logic alone; the placed area counts every placed

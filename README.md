@@ -7,7 +7,7 @@ an eight-frame ridge recursion, integrates the speed to shaft angle, and
 resamples eight 24-bit capture channels at fixed angle steps with a cubic
 Farrow interpolator. The core clock is 122.88 MHz, the register port 40 MHz.
 It holds six 512x32 SRAMs and, at `LANES` = 16, 35,652 logic cells and
-43,320 placed cells in a 1,767.36 x 1,194.48 um outline.
+43,338 placed cells in a 1,767.36 x 1,194.48 um outline.
 
 ![Routed layout of run 8, cells coloured by unit, SRAMs grey](runs/layout.png)
 
@@ -15,7 +15,8 @@ The design is **signed off**: `make signoff THREADS=8` on a clean checkout
 of 651c7b3 (run 8, `runs/final_signoff.rst`) gave SIGNOFF PASS, with
 `signoff/pending` empty and every own script passing, and
 `signoff run signoff/order_tracker.toml --release` then passed on the same
-build. Release 1.0 is described below.
+build. The release run on the tagged commit 3346e18 (`v1.0`) passed both
+again with the same figures (`runs/release_1.0.rst`).
 
 ## Targets and results
 
