@@ -73,12 +73,12 @@ $(eval $(call stage_rules,pdn,$(STAGE_DIR)/tapcell.odb))
 $(eval $(call stage_rules,global_place,$(STAGE_DIR)/pdn.odb))
 $(eval $(call stage_rules,detail_place,$(STAGE_DIR)/global_place.odb))
 $(eval $(call stage_rules,stitch,$(STAGE_DIR)/detail_place.odb))
-$(eval $(call stage_rules,cts,$(STAGE_DIR)/stitch.odb))
+$(eval $(call stage_rules,cts,$(STAGE_DIR)/stitch.odb flow/clock_trim.tcl))
 $(eval $(call stage_rules,post_cts,$(STAGE_DIR)/cts.odb))
 $(eval $(call stage_rules,global_route,$(STAGE_DIR)/post_cts.odb))
 $(eval $(call stage_rules,detail_route,$(STAGE_DIR)/global_route.odb))
 $(eval $(call stage_rules,extract,$(STAGE_DIR)/detail_route.odb))
-$(eval $(call stage_rules,eco,$(STAGE_DIR)/extract.odb))
+$(eval $(call stage_rules,eco,$(STAGE_DIR)/extract.odb flow/clock_trim.tcl))
 $(eval $(call stage_rules,finish,$(STAGE_DIR)/eco.odb))
 
 .PHONY: floorplan scan tapcell pdn global-place place stitch cts post-cts global-route detail-route extract eco finish ci-flow
@@ -145,6 +145,8 @@ pictures: $(STAGE_DIR)/finish.odb $(VIEW_DIR)/$(DESIGN_NAME).def
 	PICTURE_DB=$(STAGE_DIR)/finish.odb PICTURE_LIST=$(PICTURE_DIR)/instances.txt $(OPENROAD_RUN) scripts/dump_instances.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DIR)/instances.txt $(PICTURE_DIR)/layout.png $(PICTURE_DIR)/density.png
 	$(PYTHON_EXE) scripts/congestion_picture.py $(VIEW_DIR)/$(DESIGN_NAME).def $(PICTURE_DIR)/congestion.png
+	PICTURE_DB=$(STAGE_DIR)/finish.odb PICTURE_LIST=$(PICTURE_DIR)/clock_tree.txt $(OPENROAD_RUN) scripts/dump_clock_tree.tcl
+	$(PYTHON_EXE) scripts/clock_tree_picture.py $(PICTURE_DIR)/clock_tree.txt $(PICTURE_DIR)/clock_tree.png
 
 # CELL COUNTS
 .PHONY: cell-counts

@@ -5,13 +5,95 @@ read_stage stitch
 # Kept out of repair and the tree as in the platform's own flow settings.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+source flow/clock_trim.tcl
+
+set block [ord::get_db_block]
+set ::block $block
+set dbu [$block getDefUnits]
+set ::dbu $dbu
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[string match *slgcp* [[$inst getMaster] getName]]} {
+    lappend clock_gates $inst
+  }
+}
+
+# CLOCK GATES
+# The placer pulls each gate towards its enable logic, and the gated net has
+# too many pins to hold it, so gates sat up to 450 um from their flops. The
+# tree builder moves gates too, but each gate moved to the centroid of the
+# pins it drives beforehand gave 0.12 ns less skew on this design.
+proc gate_spread {label} {
+  set spans {}
+  set offsets {}
+  set worst_span {0 -}
+  set worst_offset {0 -}
+  foreach gate $::clock_gates {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      lassign [$term getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+    lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+    set offset [expr {(abs($gate_x - [tcl::mathop::+ {*}$xs] / double([llength $xs])) + \
+      abs($gate_y - [tcl::mathop::+ {*}$ys] / double([llength $ys]))) / $::dbu}]
+    lappend spans $span
+    lappend offsets $offset
+    if {$span > [lindex $worst_span 0]} { set worst_span [list $span [$gate getName] [llength $xs]] }
+    if {$offset > [lindex $worst_offset 0]} { set worst_offset [list $offset [$gate getName]] }
+  }
+  set count [llength $spans]
+  set spans [lsort -real $spans]
+  set offsets [lsort -real $offsets]
+  puts [format "clock gates %s: %d gated nets, half-perimeter median %.0f um, worst %.0f um (%s, %d pins);\
+    gate to its pins' centroid median %.0f um, worst %.0f um (%s)" $label $count \
+    [lindex $spans [expr {$count / 2}]] {*}$worst_span [lindex $offsets [expr {$count / 2}]] {*}$worst_offset]
+}
+
+gate_spread "as placed"
+foreach gate $clock_gates {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [$term getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  set master [$gate getMaster]
+  $gate setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+}
+detailed_placement
+gate_spread "at their flops"
+
+# SRAM CLOCK PINS
+# The tree builder would balance the SRAMs against the flops with chains of
+# buffers. They leave clk here and get a branch of their own once the tree
+# is built.
+foreach inst [sram_instances] {
+  [$inst findITerm A_CLK] disconnect
+}
+
 # CLOCK TREES
-# The kit limits every net to a fanout of 8, clock nets too, so leaf
-# clusters hold at most 8 sinks and the trunk from the south edge is
-# buffered every 250 um.
+# Leaves drive eight flops or a gate's few flops, so a buf_4 holds their
+# slew well inside the limit. The tree builder puts its root buffer at the
+# head of every gated subtree and through the H-tree below it, so the root
+# is a buf_8 like the branches. buf_16 is left to the root delay.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 250 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets
+  -distance_between_buffers 250 -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4 -repair_clock_nets
 report_cts -out_file $report_dir/cts.rpt
 
 # CLOCK FANOUT
@@ -20,7 +102,6 @@ report_cts -out_file $report_dir/cts.rpt
 # fanout of 8, so such a root drives new buffers instead, each of which
 # drives up to eight leaves that lie together. The root then has a light
 # load, which makes up for most of the added level.
-set block [ord::get_db_block]
 proc halves {loads} {
   if {[llength $loads] <= 8} {
     return [list $loads]
@@ -73,42 +154,109 @@ foreach inst $crowded {
 }
 puts "clock fanout: [llength $crowded] buffers driving more than 8 split into groups"
 
-# ROOT DELAY
-# Our port registers and those of the FFT and the capture buffer must see
-# clk within the agreed window of 2.1 to 2.7 ns at the slow corner. Buffers
-# beside the clk pin delay the whole tree until the mean arrival, by
-# placement estimate, is a little under the window's centre. Global routing
-# has read the tree about 0.05 ns faster than that estimate.
+# LEAVES
+# A leaf drives at most eight flop clock pins over a cluster of 60 um, well
+# inside a buf_4. The tree builder makes the leaves of gated subtrees as
+# large as their root, and those leaves took more than half the clock's
+# power.
+set resized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_buf_8 sg13g2_buf_16}} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set leaf 1
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && ([is_clock_buffer [[[$term getInst] getMaster] getName]] || \
+        [string match *slgcp* [[[$term getInst] getMaster] getName]])} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    replace_cell [$inst getName] sg13g2_buf_4
+    incr resized
+  }
+}
+puts "leaves: $resized clock buffers driving only sinks made sg13g2_buf_4"
+
+# ROOT DRIVER
+# The clk pin is far from the tree's root, so a buf_16 beside the pin
+# drives that wire, and the root delay cells go in front of it.
 set port_net [[$block findBTerm clk] getNet]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set pin_y [expr {[[$block getCoreArea] yMin]}]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
-set_propagated_clock [all_clocks]
-set target 2.38
-for {set count 0} {$count < 10} {incr count} {
-  estimate_parasitics -placement
-  set mean [mean_clock_arrival clk slow]
-  puts [format "root delay: %d buffers, mean clk arrival %.3f ns at the slow corner" $count $mean]
-  if {$mean >= $target} break
-  set buffer [odb::dbInst_create $block $buffer_master clk_root_buffer_$count]
-  set net [odb::dbNet_create $block clk_root_$count]
-  $net setSigType CLOCK
-  foreach term [$port_net getITerms] {
-    $term disconnect
-    $term connect $net
-  }
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm X] connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
+set root_driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_root_driver]
+set root_net [odb::dbNet_create $block clk_root_tree]
+$root_net setSigType CLOCK
+foreach term [$port_net getITerms] {
+  $term disconnect
+  $term connect $root_net
 }
+[$root_driver findITerm A] connect $port_net
+[$root_driver findITerm X] connect $root_net
+$root_driver setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [[$block getCoreArea] yMin]
+$root_driver setPlacementStatus PLACED
+
+# SKEW TRIM
+# Placement estimates misjudge the routed tree by about 0.05 ns from one
+# subtree to the next, so this trim is coarse and global routing trims
+# again.
+set_propagated_clock [all_clocks]
+set ::trim_count 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  lassign [flop_spread "before trim $pass"] median earliest latest
+  trim_gates cts$pass $median 0.06
+  estimate_parasitics -placement
+  lassign [flop_spread "after gate trim $pass"] median earliest latest
+  trim_sinks cts$pass $median 0.1
+}
+estimate_parasitics -placement
+lassign [flop_spread "after trim"] median earliest latest
+
+# SRAM CLOCKS
+proc estimate_for_trim {} {
+  estimate_parasitics -placement
+}
+estimate_for_trim
+hang_srams cts $median $latest 0.25 0.45
+
+# ROOT DELAY
+# Routed and extracted, the designed tree read 0.108 ns earlier on average
+# than its placement estimate (run 6), and global routing sets the chain
+# again from its own estimate.
+set_root_delay cts 2.4 -0.108
+
+# CLOCK SLEW
+# Sign-off holds clock pins to 150 ps at the typical corner, which is about
+# 0.23 ns at the slow one. A clock buffer whose loads see more than 0.2 ns
+# at the slow corner is sized up one step.
+estimate_parasitics -placement
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[set step [lsearch {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} $master]] < 0} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set slew 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  if {$slew > 0.2} {
+    replace_cell [$inst getName] [lindex {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $step]
+    incr upsized
+  }
+}
+puts "clock slew: $upsized clock buffers sized up"
 
 # LEGALIZATION
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+flop_spread "legalized"
 report_clock_skew > $report_dir/clock_skew.rpt
 report_stage_timing cts
 

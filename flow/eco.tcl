@@ -18,6 +18,52 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# CLOCK
+# The tree's latest sink must stay within 2.7 ns and its skew within
+# 0.6 ns at the slow corner, and the extraction is the first figure close
+# enough to judge them. The root delay cell and the buffers of each SRAM
+# branch have delay cells of the same width, so a swap needs no
+# legalization and only the cell's own nets are routed again. A swap moves
+# an arrival by about 0.1 ns at the slow corner.
+source flow/clock_trim.tcl
+set ::block $block
+set derate 1.05 ;# the SDC's late clock derate
+set flop_times {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne $::env(SRAM)} {
+    lappend flop_times [expr {[late_arrival $pin] / $derate}]
+  }
+}
+set flop_times [lsort -real $flop_times]
+set earliest [lindex $flop_times 0]
+set latest [lindex $flop_times end]
+puts [format "clock eco: flops %.3f to %.3f ns at the slow corner" $earliest $latest]
+set shift 0.0
+foreach inst [root_chain] {
+  if {$latest > 2.64 && $earliest > 2.22 && [[$inst getMaster] getName] eq "sg13g2_dlygate4sd2_1"} {
+    replace_cell [$inst getName] sg13g2_dlygate4sd1_1
+    set shift -0.1
+    puts "clock eco: [$inst getName] made sg13g2_dlygate4sd1_1"
+    break
+  }
+}
+foreach inst [sram_instances] {
+  set role [sram_role $inst]
+  set time [expr {[late_arrival [get_pins [$inst getName]/A_CLK]] / $derate}]
+  set short [expr {$latest - 0.52 - $time}]
+  puts [format "clock eco: %s clocked at %.3f ns, %.3f ns ahead of the latest flop" $role $time [expr {$latest - $time}]]
+  if {$short <= 0} continue
+  set branch [lsort -dictionary [lmap buffer [$block getInsts] {
+    expr {[string match clk_sram_${role}_* [$buffer getName]] ? [$buffer getName] : [continue]}
+  }]]
+  foreach name [lreverse $branch] {
+    if {$short <= 0} break
+    replace_cell $name sg13g2_dlygate4sd1_1
+    set short [expr {$short - 0.1}]
+    puts "clock eco: $name made sg13g2_dlygate4sd1_1"
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 repair_design

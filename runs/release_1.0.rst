@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of the order tracker is the design of the tag ``v1.0``.
+Release 1.0 of the order tracker is the design of commit 3346e18.
 
 Signed-off run
 --------------
@@ -24,8 +24,8 @@ README, ``doc/`` and ``runs/``, none of which the build reads.
 Release run
 -----------
 
-``make signoff THREADS=8`` on a clean clone of 3346e18, the commit tagged
-``v1.0``, with an empty HOME, 11:53:33 to 13:12:16 UTC on 2026-12-24 (1 h 19
+``make signoff THREADS=8`` on a clean clone of 3346e18, the release commit,
+with an empty HOME, 11:53:33 to 13:12:16 UTC on 2026-12-24 (1 h 19
 min; sign-off's DRC 2,330 s), then ``signoff run
 signoff/order_tracker.toml --release --out build/signoff-release -j 8``,
 done at 13:19:52. Closing lines::

@@ -15,7 +15,7 @@ The design is **signed off**: `make signoff THREADS=8` on a clean checkout
 of 651c7b3 (run 8, `runs/final_signoff.rst`) gave SIGNOFF PASS, with
 `signoff/pending` empty and every own script passing, and
 `signoff run signoff/order_tracker.toml --release` then passed on the same
-build. The release run on the tagged commit 3346e18 (`v1.0`) passed both
+build. The release run on commit 3346e18 (release 1.0) passed both
 again with the same figures (`runs/release_1.0.rst`).
 
 ## Targets and results
@@ -76,7 +76,7 @@ last column says otherwise.
 
 ## Release 1.0
 
-Release 1.0 is the tag `v1.0`. Its views are the hand-off folder that
+Release 1.0 is commit 3346e18. Its views are the hand-off folder that
 `make handoff` builds (`doc/integration.rst`, Hand-off views): GDS, LEF,
 DEF, the scan netlist with and without supply pins, the chain description,
 Liberty models and SPEF at the slow and fast corners, and SDC for `func`
