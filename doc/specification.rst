@@ -404,22 +404,36 @@ every ``clk`` port budget. Setup binds at the slow corner, so ``-max`` is the
 budget plus 0.6 ns. Hold binds at the fast corner, so ``-min`` is -0.4 ns
 there and -0.6 ns where the slow corner is timed alone. The fast window is
 the slow one scaled by the ratio of fast to slow delay in our tree (about
-0.45), widened to 0.4 ns. The clock tree is delayed at its root by buffers
-beside the ``clk`` pin until the mean arrival at the slow corner is near
-the middle of the window. The clock-tree check measures our port
+0.45), widened to 0.4 ns. The clock tree is delayed at its root by a delay
+cell beside the ``clk`` pin until the mean arrival at the slow corner is
+near the middle of the window. The clock-tree check measures our port
 registers' arrival against both windows.
 
-The tree builder gets ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with clusters
-of at most eight sinks. A buffer that drives more than eight leaves is split
-into groups of eight that lie together. The SRAM clock pins are sinks of the
-same tree.
+The tree is built as follows (``runs/clock_power.rst``):
 
-A designed tree with ``sg13g2_buf_4`` leaves, clock gates moved to their
-flops, skew trim at the gates and SRAM clocks hung early cut the clock
-power by about 40% at the tree stage, but in three routed runs it missed
-the skew limit (0.674, 0.716 and 0.616 ns) and in the last one setup at an
-SRAM read by 0.084 ns (``runs/clock_tree.rst``). The flow keeps the
-builder's tree until a designed tree meets both.
+* Each clock gate is moved to the centroid of its flops before the tree is
+  built.
+* The SRAM clock pins leave the tree before it is built, so that the tree
+  builder does not balance them with chains of buffers.
+* The tree builder gets ``sg13g2_buf_4`` and ``sg13g2_buf_8`` with clusters
+  of at most eight sinks, and a buffer that drives more than eight leaves is
+  split into groups of eight that lie together. Every leaf, a buffer that
+  drives only sinks, is then made ``sg13g2_buf_4``.
+* A ``sg13g2_buf_16`` beside the ``clk`` pin drives the wire to the tree's
+  root.
+* Three passes of skew trim on placement estimates move a gate whose flops
+  are more than 0.06 ns off the median to another tap, and a register more
+  than 0.1 ns off its domain's median to another net of its domain.
+* Each SRAM hangs from a tap through one to three ``sg13g2_buf_4``, 0.25 ns
+  ahead of the median flop and no more than 0.45 ns ahead of the latest
+  (placement estimate).
+* One delay cell (``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``)
+  ahead of the pin driver sets the root delay. Delay cells slow down from
+  the fast to the slow corner by about 2.14 times, close to the tree's
+  2.17, where buffers alone slow down by 1.83 times.
+* On the extraction, the ECO swaps the root delay cell or an SRAM's branch
+  buffers for delay cells of the same width where the latest flop or an
+  SRAM would break the insertion or skew limit.
 
 Scan
 ~~~~

@@ -1,5 +1,3 @@
-# Skew trim, SRAM clock taps and root delay of the clk tree, shared by the
-# tree stage (placement parasitics) and global routing (routed estimates).
 # Both corners are loaded, so every late arrival here is the slow corner's.
 
 proc late_arrival {pin} {
@@ -361,7 +359,7 @@ proc set_root_delay {label target bias} {
   set cells {sg13g2_dlygate4sd3_1 0.58 sg13g2_dlygate4sd2_1 0.29 sg13g2_dlygate4sd1_1 0.23 sg13g2_buf_2 0.11}
   set count 0
   while {1} {
-    estimate_for_trim
+    estimate_parasitics -placement
     set mean [expr {[mean_clock_arrival clk slow] + $bias}]
     set short [expr {$target - $mean}]
     set master ""

@@ -89,7 +89,7 @@ foreach inst [sram_instances] {
 # Leaves drive eight flops or a gate's few flops, so a buf_4 holds their
 # slew well inside the limit. The tree builder puts its root buffer at the
 # head of every gated subtree and through the H-tree below it, so the root
-# is a buf_8 like the branches. buf_16 is left to the root delay.
+# is a buf_8 like the branches.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 250 -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 \
@@ -197,9 +197,9 @@ $root_driver setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [[$blo
 $root_driver setPlacementStatus PLACED
 
 # SKEW TRIM
-# Placement estimates misjudge the routed tree by about 0.05 ns from one
-# subtree to the next, so this trim is coarse and global routing trims
-# again.
+# Placement estimates misjudged the routed tree by 0.051 ns (one standard
+# deviation) from one sink to the next in run 6, so the trim stops at
+# 0.06 ns for gates and 0.1 ns for single registers.
 set_propagated_clock [all_clocks]
 set ::trim_count 0
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -214,16 +214,12 @@ estimate_parasitics -placement
 lassign [flop_spread "after trim"] median earliest latest
 
 # SRAM CLOCKS
-proc estimate_for_trim {} {
-  estimate_parasitics -placement
-}
-estimate_for_trim
+estimate_parasitics -placement
 hang_srams cts $median $latest 0.25 0.45
 
 # ROOT DELAY
 # Routed and extracted, the designed tree read 0.108 ns earlier on average
-# than its placement estimate (run 6), and global routing sets the chain
-# again from its own estimate.
+# than its placement estimate (run 6). The window's centre is 2.4 ns.
 set_root_delay cts 2.4 -0.108
 
 # CLOCK SLEW

@@ -68,7 +68,10 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
+# Hold cells on the spec_* input paths of u_writer, with their new wires
+# routed, left spec_ready about 0.2 ns worse than this stage had estimated
+# (-0.150 ns at sign-off), so hold repair keeps 0.2 ns of setup.
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.2
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 detailed_placement
 check_placement -verbose

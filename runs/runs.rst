@@ -25,6 +25,8 @@ closure run 5       f9ead86, clean        GDS, sign-off   -0.095     -0.10  +0.0
 closure run 6       8ad2cc2, clean        GDS, sign-off   -0.084     -0.08  +0.002     0         pass   1,222,227    43,383
 run 8 (signed off)  651c7b3, clean        GDS, sign-off   +0.047     0      +0.051     0         pass   1,262,909    43,361
 release 1.0         3346e18, clean        GDS, sign-off   +0.047     0      +0.051     0         pass   1,262,909    43,361
+clock attempt 1     dd55a99               routed, partial   -0.150     -0.18  +0.043     0         n/a    n/a          n/a
+clock attempt 2     dd55a99, hold margin  routed, partial   +0.110     0      +0.043     0         n/a    n/a          n/a
 ==================  ====================  ==============  =========  =====  =========  ========  =====  ===========  ======
 
 The synthesis area is the logic alone; the placed area counts every placed

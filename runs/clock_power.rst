@@ -1,0 +1,157 @@
+Clock power
+===========
+
+At release 1.0 (run 8) the clock took 21.90 of the block's 35.21 mW in
+sign-off's power run (typical corner, ``+test=workload``). Sign-off's
+instance list puts 21.4 mW of it in 1,825 ``sg13g2_buf_16``, 15.2 mW of that
+internal. The builder's tree uses its root buffer at the head of every
+gated subtree and every leaf, so most ``sg13g2_buf_16`` drive eight flops.
+
+The designed tree of run 6 (``clock_tree.rst``) read 13.16 mW of clock
+power in its own sign-off run, with 1,174 ``sg13g2_buf_8`` leaves taking
+7.0 mW of that. A ``sg13g2_buf_4`` switches half the internal energy of a
+``sg13g2_buf_8`` (0.018 against 0.036 pJ a transition at the typical
+corner) and has 3.7 fF of input against 8.6 fF, and a leaf load of eight
+flops and a 60 um cluster is well inside it. So this tree starts from the
+designed tree and makes every leaf a ``sg13g2_buf_4``.
+
+Estimates against the routed tree
+---------------------------------
+
+We measured the run 6 tree (``8ad2cc2``) at every sink at the slow corner,
+mean of early and late arrival, on its tree-stage database with placement
+estimates, on its global-route database with global-route estimates, and
+on its extracted database:
+
+=============================  =========  ==========  ============  =========
+parasitics                     mean (ns)  flops (ns)  routed less   std. dev.
+                                                      this (mean)   (ns)
+=============================  =========  ==========  ============  =========
+placement estimate             2.540      2.225-2.781 -0.108        0.051
+global-route estimate          2.578      2.175-2.840 -0.146        0.024
+extracted                      2.432      2.038-2.658
+=============================  =========  ==========  ============  =========
+
+Most of the routed spread of run 6 sat between gated subtrees (gate means
+from -0.265 to +0.127 ns about the median), while inside a gate's subtree
+it was under 0.01 ns (median). The exceptions were two registers of
+``u_engine/u_unload_bank_gate`` that the tree builder hung one level up
+(0.17 ns early), the ungated flops (0.325 ns), and the SRAMs behind chains
+of up to 21 buffers. So the tree trims gates and single registers, takes the
+SRAMs off the tree, and sets the root delay with the measured bias.
+
+The tree
+--------
+
+``flow/cts.tcl`` with ``flow/clock_trim.tcl``:
+
+* gates moved to their flops, then the tree builder with ``sg13g2_buf_4``
+  and ``sg13g2_buf_8`` and clusters of eight, and oversized fanouts split,
+  as in the designed tree;
+* the SRAM clock pins taken off before the tree is built;
+* every leaf made ``sg13g2_buf_4`` (1,166 buffers);
+* a ``sg13g2_buf_16`` beside the ``clk`` pin to drive the wire to the root;
+* three passes of gate trim (0.06 ns) and register trim inside a domain
+  (0.1 ns) on placement estimates, which took the flops from 1.995-2.584 to
+  2.110-2.540 ns (late arrival);
+* each SRAM hung from a tap through one to three ``sg13g2_buf_4``, wanted
+  0.25 ns ahead of the median flop;
+* one delay cell in front of the pin driver, chosen so that the mean
+  arrival less the 0.108 ns bias is near 2.4 ns. It came out as one
+  ``sg13g2_dlygate4sd2_1`` (0.36 ns at the slow corner by estimate).
+
+``flow/eco.tcl`` then reads the extraction. Where the latest flop is over
+2.64 ns (the limit is 2.7 ns) the root cell becomes
+``sg13g2_dlygate4sd1_1``, and where an SRAM is more than 0.52 ns ahead of
+the latest flop the buffers of its branch become ``sg13g2_dlygate4sd1_1``,
+one for each 0.1 ns. Both swaps keep the cell's width, so only the cell's
+own nets are routed again. In both attempts below the extraction read flops
+from 2.233 to 2.648 ns and ``u_frame0`` 0.639 ns ahead of the latest flop, so
+the root cell and ``clk_sram_u_frame0_cts_1`` were swapped.
+
+Delay cells were checked against the tree before use. From the fast to the
+slow corner ``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd3_1`` slow down
+2.15 and 2.14 times at light load, against 1.83 for ``sg13g2_buf_4`` and
+``sg13g2_buf_8`` and about 2.17 for our port registers' arrival. The
+root cell drives one ``sg13g2_buf_16`` input beside it, about 0.12 ns of
+slew at the slow corner by the tables, and sign-off's worst clock slew was
+105.9 ps at the typical corner (limit 150 ps).
+
+Attempts
+--------
+
+Both routed attempts started from the stitched database of the release 1.0
+build (same netlist and earlier stages, whose keys match), with
+``THREADS=8``. Sign-off figures are from ``signoff run --only
+power,clocks,slack`` on the finished database; the clock figures are from
+``make clock-tree``.
+
+Global-route trim, not routed. A second trim of gates and registers on
+global-route estimates made the spread worse (late arrival 2.464-2.952 ns
+to 2.348-3.078 ns after one pass, 2.494-3.100 ns after two). The new wires
+across a subtree came out slower than the trim's 0.1 ns per 500 um. Setting
+the SRAM branches and the root delay again at global route stopped in
+``global_route -end_incremental`` and in ``estimate_parasitics
+-global_routing`` after the edits (over 20 minutes without progress in
+each), so both stay at the tree stage and the extraction step above.
+
+Attempt 1 (dd55a99). Clock and block power met their targets, and skew,
+insertion and both windows passed. Setup failed at sign-off::
+
+    FAIL  slack        38 of 39 items passed, 58 s
+          fail setup/func/slow_1p08V_125C: -0.1497 ns (at least 0), spec_valid to u_writer/spec_ready$_DFF_PN0_/D; 2 of 19026 endpoints miss, by 0.1832 ns in all
+
+The path runs through three ``sg13g2_dlygate4sd3_1`` hold cells (2.15 ns at
+the slow corner). The ECO's hold repair inserted 56 hold cells against 76
+endpoints, mostly on the ``spec_*`` inputs of ``u_writer``, with 0.05 ns of
+setup margin on estimated wires. Routed, ``spec_ready`` came out about
+0.2 ns worse than that estimate.
+
+Attempt 2 (dd55a99 with the ECO's hold repair at ``-setup_margin 0.2``).
+Every figure in the table passed::
+
+    PASS  slack        39 of 39 items passed, 81 s
+    PASS  clocks       16 of 16 items passed, 168 s
+    PASS  power        4 of 4 items passed, 172 s
+    figures: power_mw=23.363 period_ns=8.138 setup_slack_ns=0.10986 hold_slack_ns=0.043379
+
+Only these three checks of sign-off were run on attempt 2 at the time of
+this record. DRC, LVS, antennas, IR drop and the bench on its netlist have
+not been run on it, so it is not signed off.
+
+Results
+-------
+
+=======================================  ========================  ========================
+figure                                   run 8 (release 1.0)       attempt 2
+=======================================  ========================  ========================
+clock power (mW, sign-off)               21.90                     10.11
+block power (mW, sign-off)               35.21                     23.36
+clock cells by master (sign-off's        1,825 buf_16, 11 buf_8,   1,364 buf_4, 482 buf_8,
+clock group, both clocks)                152 gates, 291 inverters  4 buf_16, 2 dlygate4sd1,
+                                                                   152 gates, 289 inverters
+clock power of those cells (mW)          buf_16 21.44              buf_4 5.21, buf_8 4.38
+delay cells in the tree                  0                         2
+insertion, skew, slow (ns, own script)   2.478, 0.469              2.519, 0.418
+insertion, skew, fast (ns)               1.128, 0.208              1.096, 0.167
+port registers, slow (ns)                2.133 to 2.353            2.245 to 2.487
+port registers, fast (ns)                0.991 to 1.081            0.995 to 1.085
+SRAM clock pins, slow (ns, sign-off      on the tree               2.171 to 2.271, latest
+SPEF, mean of early and late)                                      flop 2.573
+SRAM read into ``sum_capture[15]``,      +0.047                    +0.36
+setup (ns, flow)
+setup / hold WNS (ns, sign-off)          +0.047 / +0.051           +0.110 / +0.043
+hold cells (``make hold-classes``)       615                       512
+register to SRAM                         289                       195
+input port to flop                       146                       126
+register to port                         80                        92
+scan                                     77                        69
+other                                    23                        30
+cells (``make cell-counts``)             43,338                    43,252
+clock tree, dummy loads                  1,816, 311                1,830, 309
+repair buffers                           4,309                     4,314
+=======================================  ========================  ========================
+
+The SRAMs now lead the latest flop by 0.30 to 0.40 ns, so their read data
+leave earlier (the worst SRAM read went from +0.047 to +0.36 ns) and their
+inputs need less hold delay (195 hold cells against 289).

@@ -18,6 +18,12 @@ of 651c7b3 (run 8, `runs/final_signoff.rst`) gave SIGNOFF PASS, with
 build. The release run on commit 3346e18 (release 1.0) passed both
 again with the same figures (`runs/release_1.0.rst`).
 
+The flow on main has since moved on to release 1.1, a designed clock tree
+that cuts the clock's power from 21.90 to 10.11 mW (`runs/clock_power.rst`).
+Its second routed attempt passed sign-off's slack, clocks and power checks,
+but no whole `make signoff` has been run on it yet, so main is not signed
+off and release 1.0 (commit 3346e18) is the signed-off design.
+
 ## Targets and results
 
 Every figure is from run 8 (651c7b3, `runs/final_signoff.rst`) unless the
@@ -46,6 +52,7 @@ last column says otherwise.
 | equivalence | every register proved or listed with its synthesis step | 6,128 of 6,179 proved; window taps and five pass flags listed with their steps | sign-off `rtl` |
 | idle lanes (DR-4) | no sum past candidate 511 | engine bench at 20 and 48 lanes passes against the model | `make engine-bench` |
 | stalls | bit-exact, no sample lost or repeated | passes at seeds 2, 5, 11, 23 on RTL and seed 2 on the routed netlist | `runs/stalls.rst`, sign-off `gatesim` |
+| power, typical corner, workload run | release 1.1 goals: clock <= 13.5 mW, block <= 28.0 mW | 21.90 mW clock, 35.21 mW block at run 8 (misses the 1.1 goals); 10.11 and 23.36 mW at clock attempt 2 (dd55a99 with the ECO's hold margin, partial sign-off run, `runs/clock_power.rst`) | sign-off power |
 | placed cells | about 33,000 planned | 43,338: 35,652 logic, 634 ties, 1 latch, 2,127 clock, 615 hold, 4,309 repair | `make cell-counts` |
 | hand-off models | port timing within 30 ps of flat timing | within 1 ps at every port, both corners | `make check-views` |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | sign-off |
@@ -54,10 +61,10 @@ last column says otherwise.
 
 `signoff/pending` is empty. Open, none of them a sign-off item:
 
-- A designed clock tree (smaller buffers, gates at their flops, SRAM clocks
-  leading) cut clock power by about 40% at the tree stage but missed the
-  skew limit in three routed runs; the flow keeps the builder's tree, whose
-  clock takes 21.9 of 35.2 mW (`runs/clock_tree.rst`).
+- Release 1.1 is not made. Clock attempt 2 met the power goals, timing,
+  skew and both windows in sign-off's slack, clocks and power checks, but
+  DRC, LVS, the bench and the rest of `make signoff` have not been run on
+  it (`runs/clock_power.rst`).
 - Hold cells: 615, of which 289 at SRAM inputs and 146 at input ports
   (`make hold-classes`). The SRAM's own hold (about 0.85 ns slow, 0.33 ns
   fast) and the arrival window's -0.4 ns at the inputs are their causes.
@@ -73,6 +80,15 @@ last column says otherwise.
   timing); not traced.
 - The abstract carries no antenna figures; the integration notes say what
   the chip should do about it.
+
+## Release 1.1
+
+Release 1.1 is not made yet. It keeps the function, outline and limits of
+1.0 and changes the clock tree: gates at their flops, `sg13g2_buf_4`
+leaves, SRAM clocks on branches of their own ahead of the flops, a delay
+cell as the root delay, and a clock ECO on the extraction
+(`doc/specification.rst`, Clock tree). It needs one clean `make signoff
+THREADS=8` of the release commit and `--release` after it.
 
 ## Release 1.0
 
