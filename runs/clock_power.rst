@@ -115,9 +115,17 @@ Every figure in the table passed::
     PASS  power        4 of 4 items passed, 172 s
     figures: power_mw=23.363 period_ns=8.138 setup_slack_ns=0.10986 hold_slack_ns=0.043379
 
-Only these three checks of sign-off were run on attempt 2 at the time of
-this record. DRC, LVS, antennas, IR drop and the bench on its netlist have
-not been run on it, so it is not signed off.
+``make signoff THREADS=8`` was then run on the attempt's own build (not a
+clean checkout). Every own script passed, and of sign-off's checks all had
+passed but one when this record was written, with DRC still running::
+
+    FAIL  electrical   17 of 19 items passed, 137 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_backptr/u_macro/A_MEN 0.6729 ns (at most 0.5952)
+            fail slew/shift/slow_1p08V_125C: 1 pins over; worst u_backptr/u_macro/A_MEN 0.6729 ns (at most 0.5952)
+
+The slow slew at the enable of ``u_backptr`` is new in attempt 2 and its
+driver has not been traced yet, so attempt 2 is not signed off and no
+release is made from it.
 
 Results
 -------

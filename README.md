@@ -20,9 +20,9 @@ again with the same figures (`runs/release_1.0.rst`).
 
 The flow on main has since moved on to release 1.1, a designed clock tree
 that cuts the clock's power from 21.90 to 10.11 mW (`runs/clock_power.rst`).
-Its second routed attempt passed sign-off's slack, clocks and power checks,
-but no whole `make signoff` has been run on it yet, so main is not signed
-off and release 1.0 (commit 3346e18) is the signed-off design.
+Its second routed attempt passed sign-off's slack, clocks and power checks
+but missed one slew limit at an SRAM pin, so main is not signed off and
+release 1.0 (commit 3346e18) is the signed-off design.
 
 ## Targets and results
 
@@ -62,9 +62,10 @@ last column says otherwise.
 `signoff/pending` is empty. Open, none of them a sign-off item:
 
 - Release 1.1 is not made. Clock attempt 2 met the power goals, timing,
-  skew and both windows in sign-off's slack, clocks and power checks, but
-  DRC, LVS, the bench and the rest of `make signoff` have not been run on
-  it (`runs/clock_power.rst`).
+  skew and both windows, but `make signoff` on its build failed the slew
+  limit at one SRAM pin (`u_backptr` `A_MEN`, 0.673 ns against 0.595 ns at
+  the slow corner; not yet traced), and its DRC had not finished when this
+  was written (`runs/clock_power.rst`).
 - Hold cells: 615, of which 289 at SRAM inputs and 146 at input ports
   (`make hold-classes`). The SRAM's own hold (about 0.85 ns slow, 0.33 ns
   fast) and the arrival window's -0.4 ns at the inputs are their causes.
