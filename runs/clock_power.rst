@@ -123,9 +123,11 @@ passed but one when this record was written, with DRC still running::
             fail slew/func/slow_1p08V_125C: 1 pins over; worst u_backptr/u_macro/A_MEN 0.6729 ns (at most 0.5952)
             fail slew/shift/slow_1p08V_125C: 1 pins over; worst u_backptr/u_macro/A_MEN 0.6729 ns (at most 0.5952)
 
-The slow slew at the enable of ``u_backptr`` is new in attempt 2 and its
-driver has not been traced yet, so attempt 2 is not signed off and no
-release is made from it.
+The slow slew at the enable of ``u_backptr`` is new in attempt 2. The net
+(``_030_``) is driven by ``_270_``, a ``sg13g2_or2_1`` about 290 um away,
+with no buffer between. Why the flow's repairs left that net unbuffered has
+not been traced, so attempt 2 is not signed off and no release is made from
+it.
 
 Results
 -------
