@@ -78,7 +78,7 @@ $(eval $(call stage_rules,post_cts,$(STAGE_DIR)/cts.odb))
 $(eval $(call stage_rules,global_route,$(STAGE_DIR)/post_cts.odb))
 $(eval $(call stage_rules,detail_route,$(STAGE_DIR)/global_route.odb))
 $(eval $(call stage_rules,extract,$(STAGE_DIR)/detail_route.odb))
-$(eval $(call stage_rules,eco,$(STAGE_DIR)/extract.odb flow/clock_trim.tcl))
+$(eval $(call stage_rules,eco,$(STAGE_DIR)/extract.odb flow/clock_trim.tcl flow/routed_slew.tcl))
 $(eval $(call stage_rules,finish,$(STAGE_DIR)/eco.odb))
 
 .PHONY: floorplan scan tapcell pdn global-place place stitch cts post-cts global-route detail-route extract eco finish ci-flow
@@ -295,6 +295,27 @@ clock-gating-rejects:
 	grep "FAIL clock gating below target" $(LAYOUT_CHECKS)/bad_gating.log
 	@echo "clock_gating rejects $(BAD_GATING)"
 
+# The ECO's reader of OpenSTA's slew report (flow/routed_slew.tcl) on saved
+# reports: it must read both pins of the good one, and fail on a line that it
+# cannot read and on a count that differs from OpenSTA's.
+SLEW_CASES = tests/cases/eco_slew
+SLEW_PARSE = $(OPENROAD) -no_init -exit scripts/parse_slew_report.tcl < /dev/null
+.PHONY: eco-slew-parse eco-slew-parse-rejects
+eco-slew-parse:
+	@mkdir -p $(LAYOUT_CHECKS)
+	SLEW_REPORT=$(SLEW_CASES)/good.rpt SLEW_COUNT=2 $(SLEW_PARSE) > $(LAYOUT_CHECKS)/slew_parse.log 2>&1
+	grep "slew violators: u_backptr/u_macro/A_MEN u_ridge/_09241_/Y$$" $(LAYOUT_CHECKS)/slew_parse.log
+
+eco-slew-parse-rejects:
+	@mkdir -p $(LAYOUT_CHECKS)
+	@if SLEW_REPORT=$(SLEW_CASES)/unparsed.rpt SLEW_COUNT=2 $(SLEW_PARSE) > $(LAYOUT_CHECKS)/slew_unparsed.log 2>&1; then \
+	  echo "slew report reader passed $(SLEW_CASES)/unparsed.rpt"; exit 1; fi
+	grep "eco: unparsed slew line: u_ridge/_09241_/Y" $(LAYOUT_CHECKS)/slew_unparsed.log
+	@if SLEW_REPORT=$(SLEW_CASES)/good.rpt SLEW_COUNT=3 $(SLEW_PARSE) > $(LAYOUT_CHECKS)/slew_count.log 2>&1; then \
+	  echo "slew report reader passed a count of 3 for $(SLEW_CASES)/good.rpt"; exit 1; fi
+	grep "eco: 2 slew violations parsed, 3 counted" $(LAYOUT_CHECKS)/slew_count.log
+	@echo "slew report reader rejects both"
+
 # OWN SCRIPTS
 SCAN_WORK = build/scan_sim
 SCAN_NETLIST ?= $(FLOW_WORK)/final.v
@@ -344,7 +365,8 @@ early: $(STAGE_DIR)/global_place.odb
 # command in both modes, and the project's own scripts. Every part runs
 # even when an earlier one fails, and the target fails if any did.
 OWN_SCRIPTS ?= check-floorplan check-floorplan-rejects clock-tree clock-tree-rejects clock-gating clock-gating-rejects \
-  scan-shift scan-shift-rejects four-state four-state-rejects engine-bench check-views check-views-rejects
+  scan-shift scan-shift-rejects four-state four-state-rejects engine-bench check-views check-views-rejects \
+  eco-slew-parse eco-slew-parse-rejects
 FINAL_CHECKS = FOUR_STATE_NETLIST=$(FLOW_WORK)/final.v CLOCK_TREE_DB=$(FLOW_WORK)/final.odb GATING_DB=$(FLOW_WORK)/final.odb \
   PLACED_DB=$(FLOW_WORK)/final.odb CHECK_CHAINS=1
 SIGNOFF_OUT = build/signoff
@@ -422,7 +444,7 @@ ci:
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory ci-layout
 	$(MAKE) --no-print-directory bench-rejects scan-shift-rejects four-state four-state-rejects clock-gating-rejects engine-bench \
-	  check-views-rejects
+	  check-views-rejects eco-slew-parse eco-slew-parse-rejects
 
 .PHONY: ci-layout
 ci-layout:

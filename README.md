@@ -118,7 +118,7 @@ Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, case check, `make test`, the flow through detailed placement with `signoff run --early` and the floorplan check, then the bench, scan, four-state, clock-gating and view checks against their bad inputs, and the engine bench |
+| `make ci` | the test command of CI: model tests, case check, `make test`, the flow through detailed placement with `signoff run --early` and the floorplan check, then the bench, scan, four-state, clock-gating and view checks and the ECO's slew-report reader against their bad inputs, and the engine bench |
 | `make test` | `signoff run signoff/order_tracker.toml --only lock,design,bench,coverage,mutants` |
 | `make signoff` | the whole flow to GDS, views and the hand-off folder, our own scripts, then `signoff run signoff/order_tracker.toml --record` (about 110 minutes) |
 | `make handoff`, `make check-views` | the hand-off folder `build/handoff` with its manifest, and our checks of its views against the block |
