@@ -351,10 +351,12 @@ a copy of the RTL that one bench run must reject (``tb/README.rst``, Bad
 designs).
 
 The folders ``floorplan``, ``clock_gating``, ``scan``, ``four_state``,
-``interface_timing`` and ``views`` are written by hand too. They hold the
-bad inputs that the layout checks, the gate-level simulations, the interface
-timing script and the view checks must reject (the ``*-rejects`` targets of
-the Makefile).
+``interface_timing``, ``views`` and ``eco_slew`` are written by hand too.
+They hold the bad inputs that the layout checks, the gate-level
+simulations, the interface timing script, the view checks and the ECO's
+reader of OpenSTA's slew report must reject (the ``*-rejects`` targets of
+the Makefile); ``eco_slew/good.rpt`` is the report that the reader must
+read.
 
 Cases
 -----
