@@ -6,8 +6,8 @@ flat in IHP SG13G2 with six ``RM_IHPSG13_1P_512x32_c2_bm_bist`` SRAMs
 inside. These notes give what the chip needs to place it, feed it, clock it
 and time it. The ports and their protocols are in ``doc/interface.rst``, the
 design in ``doc/specification.rst``. Layout and timing figures come from
-run 8 (651c7b3, ``runs/final_signoff.rst``), the run that signed the block
-off, unless noted.
+the release run of release 1.1 (commit 7c6799a, ``runs/release_1.1.rst``),
+unless noted.
 
 Outline and pins
 ----------------
@@ -27,7 +27,7 @@ TopMetal2           nothing of ours; free for the chip
 ==================  ============================================
 
 Pins by edge (from the DEF of the baseline run, whose floorplan and pin
-placement run 8 shares; pitch in um):
+placement the release run shares; pitch in um):
 
 ======  ================================================  ======  ======================  =====
 edge    pins                                              layer   span (um)               pitch
@@ -69,7 +69,7 @@ cross the block over its whole width and feed it where they cross our
 straps of the same net, through TopVia2 arrays that the chip places. Every
 crossing is a feed point, so the closer the chip's straps, the more feed
 points. The block's own static drop is judged by ``signoff`` with every
-TopMetal1 pin as a source: 0.087% (1.04 mV) at 35.2 mW (typical corner, workload
+TopMetal1 pin as a source: 0.071% (0.85 mV) at 23.4 mW (typical corner, workload
 run). The drop of the chip's TopMetal2 straps and of a sparse set of feed
 points comes on top of it, and the limit is 3% a rail for the block and the
 chip's grid together.
@@ -77,22 +77,24 @@ chip's grid together.
 Clocks
 ------
 
-``clk`` (122.88 MHz, 8.138 ns) enters at the south edge. Five
-``sg13g2_buf_16`` beside the pin delay the whole tree so that our registers
-see the clock inside the agreed arrival window. The FFT and the capture
+``clk`` (122.88 MHz, 8.138 ns) enters at the south edge. A delay cell
+(``sg13g2_dlygate4sd1_1``) and an ``sg13g2_buf_16`` beside the pin delay
+the whole tree so that our registers see the clock inside the agreed
+arrival window. The FFT and the capture
 buffer must meet the same window at their port registers, since data
 crosses between us unretimed:
 
 ======  ===============  =================================================
 corner  window (ns)      our port registers (ns)
 ======  ===============  =================================================
-slow    2.1 to 2.7       2.133 to 2.353
-fast    0.9 to 1.3       0.991 to 1.081
+slow    2.1 to 2.7       2.245 to 2.487
+fast    0.9 to 1.3       0.995 to 1.085
 ======  ===============  =================================================
 
-Insertion delay over every flop and SRAM clock pin is 2.478 ns at
-the slow corner, and skew 0.469 ns (1.128 ns and 0.208 ns fast). ``reg_clk`` (40 MHz), 0.845 ns and 0.054 ns slow, has
-a small tree of its own in the south gap and crosses to ``clk`` only through
+Insertion delay over every flop and SRAM clock pin is 2.519 ns at the
+slow corner, and skew 0.418 ns (1.096 ns and 0.167 ns fast). The SRAMs are
+clocked 0.30 to 0.40 ns ahead of the latest flop. ``reg_clk`` (40 MHz),
+0.772 ns and 0.032 ns slow, has a small tree of its own in the south gap and crosses to ``clk`` only through
 synchronizers. The two clocks are asynchronous to each other.
 
 At the shared edges the neighbours must meet our port budgets
@@ -111,24 +113,24 @@ corner's SPEF, with ``clk`` and ``reg_clk`` entering as ideal edges. The
 models carry neither the SDC's clock uncertainty nor its 5% derates, so a
 top that times with them should keep its own derates. Their port timing
 agrees with flat timing of the hand-off netlist and SPEF to 1 ps at every
-port at both corners (``make check-port-timing``, run 8). Worst slack by
-interface on run 8's database, from ``make interface-timing``: the flow's
+port at both corners (``make check-port-timing``, release run). Worst slack by
+interface on the release run's database, from ``make interface-timing``: the flow's
 own timing with the SDC's derates and uncertainty, and the models' with
 neither. The models read the inputs and output setup better than the flow,
-by about those margins; output hold at the slow corner reads 0.060 ns worse
+by about those margins; output hold at the slow corner reads 0.029 ns worse
 in the model, which we have not traced.
 
 =============  ======  =====  ===========  ============
 interface      corner  check  flow (ns)    model (ns)
 =============  ======  =====  ===========  ============
-input ports    slow    setup  0.144        0.312
-input ports    slow    hold   0.199        0.373
-input ports    fast    setup  1.978        2.054
-input ports    fast    hold   0.051        0.115
-output ports   slow    setup  0.865        1.141
-output ports   slow    hold   0.455        0.395
-output ports   fast    setup  2.067        2.180
-output ports   fast    hold   0.051        0.105
+input ports    slow    setup  0.112        0.378
+input ports    slow    hold   0.195        0.331
+input ports    fast    setup  2.026        2.117
+input ports    fast    hold   0.042        0.100
+output ports   slow    setup  0.881        1.122
+output ports   slow    hold   0.454        0.425
+output ports   fast    setup  2.069        2.166
+output ports   fast    hold   0.075        0.145
 =============  ======  =====  ===========  ============
 
 Resets

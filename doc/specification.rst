@@ -508,16 +508,16 @@ from the logic (``make cell-counts``, from the finished database):
 =========================  ==========  ============  =====================================
 class                      cells       area (um2)    run
 =========================  ==========  ============  =====================================
-logic (incl. clock gates)  35,652      652,837       run 8, finished database
-tie cells                  634         4,601         run 8, finished database
-scan lockup latch          1           29            run 8, finished database
-clock tree buffers         1,816       82,374        run 8, finished database
-clock tree dummy loads     311         2,408         run 8, finished database
-hold buffers               615         10,043        run 8, finished database
-other repair buffers       4,309       32,173        run 8, finished database
-placed cells               43,338                    run 8, finished database
+logic (incl. clock gates)  35,652      652,865       release 1.1 run, finished database
+tie cells                  634         4,601         release 1.1 run, finished database
+scan lockup latch          1           29            release 1.1 run, finished database
+clock tree buffers         1,830       30,950        release 1.1 run, finished database
+clock tree dummy loads     309         2,078         release 1.1 run, finished database
+hold buffers               512         8,357         release 1.1 run, finished database
+other repair buffers       4,314       32,198        release 1.1 run, finished database
+placed cells               43,252                    release 1.1 run, finished database
 =========================  ==========  ============  =====================================
 
 So the planned size is 35,652 logic cells and about 43,300 placed cells, of
-which about 7,700 come from the clock tree and repair. The antenna diodes
-(23), the fill cells and the six SRAMs are not counted.
+which about 7,600 come from the clock tree and repair. The antenna diodes
+(24), the fill cells and the six SRAMs are not counted.

@@ -23,14 +23,14 @@ mean of early and late arrival, on its tree-stage database with placement
 estimates, on its global-route database with global-route estimates, and
 on its extracted database:
 
-=============================  =========  ==========  ============  =========
-parasitics                     mean (ns)  flops (ns)  routed less   std. dev.
-                                                      this (mean)   (ns)
-=============================  =========  ==========  ============  =========
-placement estimate             2.540      2.225-2.781 -0.108        0.051
-global-route estimate          2.578      2.175-2.840 -0.146        0.024
+=============================  =========  ===========  ============  =========
+parasitics                     mean (ns)  flops (ns)   routed less   std. dev.
+                                                       this (mean)   (ns)
+=============================  =========  ===========  ============  =========
+placement estimate             2.540      2.225-2.781  -0.108        0.051
+global-route estimate          2.578      2.175-2.840  -0.146        0.024
 extracted                      2.432      2.038-2.658
-=============================  =========  ==========  ============  =========
+=============================  =========  ===========  ============  =========
 
 Most of the routed spread of run 6 sat between gated subtrees (gate means
 from -0.265 to +0.127 ns about the median), while inside a gate's subtree
@@ -125,15 +125,61 @@ passed but one when this record was written, with DRC still running::
 
 The slow slew at the enable of ``u_backptr`` is new in attempt 2. The net
 (``_030_``) is driven by ``_270_``, a ``sg13g2_or2_1`` about 290 um away,
-with no buffer between. Why the flow's repairs left that net unbuffered has
-not been traced, so attempt 2 is not signed off and no release is made from
-it.
+with no buffer between. The cell and its place are those of release 1.0,
+whose routed net had 0.033 pF in sign-off's slow SPEF; in attempt 2 the
+router took it round a detour, 0.076 pF in the flow's extraction and 0.068
+pF in sign-off's. The ECO's extracted timing showed the miss (0.67 ns,
+``report_check_types -max_slew``), but ``repair_design`` judges a net by
+its own Steiner estimate and left it: in a probe on the attempt's extraction
+it still reported 0.673 ns after ``repair_design``, and 0.349 ns once the
+driver was an ``sg13g2_or2_2``.
+
+Fix (7c6799a): before its repairs, the ECO reads the slew violators of the
+extraction (``flow/routed_slew.tcl``, which fails on a report line that it
+cannot read or a count that differs from OpenSTA's; ``make
+eco-slew-parse-rejects``) and sizes each driver up one drive step. On
+attempt 2's build it sized ``_270_`` to ``sg13g2_or2_2`` and
+``u_ridge/_09241_`` (2.571 ns at a clock gate's enable, which
+``repair_design`` had mended before) to ``sg13g2_nor3_2``. Sign-off then
+passed on that build::
+
+    PASS  electrical   19 of 19 items passed, 86 s
+    PASS  slack        39 of 39 items passed, 86 s
+    PASS  power        4 of 4 items passed, 157 s
+    PASS  clocks       16 of 16 items passed, 172 s
+    figures: power_mw=23.363 period_ns=8.138 setup_slack_ns=0.10986 hold_slack_ns=0.043379
+
+Attempt 3: release 1.1
+----------------------
+
+Attempt 3 is the release run of 7c6799a (``release_1.1.rst``): attempt 2's
+flow with the ECO's slew fix, a clean ``make signoff THREADS=8`` with an
+empty HOME. Its finished database is the same file as that of attempt 2's
+build with the fix (sha256 ee899348...). Every own script passed, and::
+
+    SIGNOFF PASS order_tracker: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS order_tracker: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+the second under ``--release``. Its ECO log::
+
+    clock eco: flops 2.233 to 2.648 ns at the slow corner
+    clock eco: clk_root_delay_0 made sg13g2_dlygate4sd1_1
+    clock eco: u_frame0 clocked at 2.010 ns, 0.639 ns ahead of the latest flop
+    clock eco: clk_sram_u_frame0_cts_1 made sg13g2_dlygate4sd1_1
+    eco: slew 0.673 ns at u_backptr/u_macro/A_MEN, driver _270_ (sg13g2_or2_1) made sg13g2_or2_2
+    eco: slew 2.571 ns at u_ridge/u_cost0_capture_gate.u_cell/GATE, driver u_ridge/_09241_ (sg13g2_nor3_1) made sg13g2_nor3_2
 
 Results
 -------
 
+Release 1.1 against release 1.0. The release column is from the release
+run (sign-off's ``report.json``, ``make clock-tree``, ``make
+hold-classes``, ``make cell-counts`` on its build); the clock cells by
+master and the SRAM clock arrivals were measured on attempt 2's build with
+the fix, whose finished database is the same file.
+
 =======================================  ========================  ========================
-figure                                   run 8 (release 1.0)       attempt 2
+figure                                   run 8 (release 1.0)       release 1.1 (attempt 3)
 =======================================  ========================  ========================
 clock power (mW, sign-off)               21.90                     10.11
 block power (mW, sign-off)               35.21                     23.36
@@ -148,8 +194,8 @@ port registers, slow (ns)                2.133 to 2.353            2.245 to 2.48
 port registers, fast (ns)                0.991 to 1.081            0.995 to 1.085
 SRAM clock pins, slow (ns, sign-off      on the tree               2.171 to 2.271, latest
 SPEF, mean of early and late)                                      flop 2.573
-SRAM read into ``sum_capture[15]``,      +0.047                    +0.36
-setup (ns, flow)
+SRAM read into ``sum_capture[15]``,      +0.047                    +0.358
+setup (ns, ``make interface-timing``)
 setup / hold WNS (ns, sign-off)          +0.047 / +0.051           +0.110 / +0.043
 hold cells (``make hold-classes``)       615                       512
 register to SRAM                         289                       195
@@ -163,5 +209,8 @@ repair buffers                           4,309                     4,314
 =======================================  ========================  ========================
 
 The SRAMs now lead the latest flop by 0.30 to 0.40 ns, so their read data
-leave earlier (the worst SRAM read went from +0.047 to +0.36 ns) and their
-inputs need less hold delay (195 hold cells against 289).
+leave earlier (the worst SRAM read went from +0.047 to +0.358 ns) and their
+inputs need less hold delay (195 hold cells against 289). The worst setup
+path is now an input: ``spec_valid`` to ``u_writer/spec_ready`` at +0.110
+ns, through two ``sg13g2_dlygate4sd3_1`` hold cells that the ``spec_*``
+inputs need for the window's -0.4 ns at the fast corner.

@@ -9,25 +9,26 @@ and all corners, with extracted parasitics and propagated clocks. Overflow
 is the global router's; DRC is sign-off's KLayout run. Area counts every
 placed instance but fill, SRAMs included.
 
-==================  ====================  ==============  =========  =====  =========  ========  =====  ===========  ======
-run                 commit                stage reached   WNS (ns)   TNS    hold (ns)  overflow  DRC    area (um2)   cells
-==================  ====================  ==============  =========  =====  =========  ========  =====  ===========  ======
-first_synthesis     37c8cc5 (LANES 32)    synthesis       n/a        n/a    n/a        n/a       n/a    937,110      64,178
-first_placement     37c8cc5               detailed place  +0.554     0      -0.584     n/a       n/a    n/a          55,663
-narrow_core         44d7b12               detailed place  +0.432     0      -0.579     n/a       n/a    n/a          44,624
-narrow_core (fix)   f3e07a3               detailed place  +0.281     0      -0.566     n/a       n/a    1,197,538    44,693
-first_route         2d656e8               GDS, sign-off   +0.040     0      -1.169     0         pass   1,260,672    43,207
-first_signoff       2fc5d5b, clean        GDS, sign-off   -4.758     -5.40  -0.034     0         pass   1,282,957    44,602
-second_signoff      e3d229b to e8f352e    GDS, sign-off   +0.034     0      +0.027     0         pass   1,262,616    43,349
-baseline            82da8c9, clean        GDS, sign-off   +0.034     0      +0.027     0         pass   1,262,616    43,343
-closure run 3       75e4b0f, clean        GDS, sign-off   +0.121     0      +0.037     0         pass   1,219,229    n/a
-closure run 5       f9ead86, clean        GDS, sign-off   -0.095     -0.10  +0.041     0         n/a    n/a          n/a
-closure run 6       8ad2cc2, clean        GDS, sign-off   -0.084     -0.08  +0.002     0         pass   1,222,227    43,383
-run 8 (signed off)  651c7b3, clean        GDS, sign-off   +0.047     0      +0.051     0         pass   1,262,909    43,361
-release 1.0         3346e18, clean        GDS, sign-off   +0.047     0      +0.051     0         pass   1,262,909    43,361
-clock attempt 1     dd55a99               routed, partial   -0.150     -0.18  +0.043     0         n/a    n/a          n/a
-clock attempt 2     dd55a99, hold margin  routed, partial   +0.110     0      +0.043     0         n/a    n/a          n/a
-==================  ====================  ==============  =========  =====  =========  ========  =====  ===========  ======
+==================  ====================  ===============  ========  =====  =========  ========  ====  ==========  ======
+run                 commit                stage reached    WNS (ns)  TNS    hold (ns)  overflow  DRC   area (um2)  cells
+==================  ====================  ===============  ========  =====  =========  ========  ====  ==========  ======
+first_synthesis     37c8cc5 (LANES 32)    synthesis        n/a       n/a    n/a        n/a       n/a   937,110     64,178
+first_placement     37c8cc5               detailed place   +0.554    0      -0.584     n/a       n/a   n/a         55,663
+narrow_core         44d7b12               detailed place   +0.432    0      -0.579     n/a       n/a   n/a         44,624
+narrow_core (fix)   f3e07a3               detailed place   +0.281    0      -0.566     n/a       n/a   1,197,538   44,693
+first_route         2d656e8               GDS, sign-off    +0.040    0      -1.169     0         pass  1,260,672   43,207
+first_signoff       2fc5d5b, clean        GDS, sign-off    -4.758    -5.40  -0.034     0         pass  1,282,957   44,602
+second_signoff      e3d229b to e8f352e    GDS, sign-off    +0.034    0      +0.027     0         pass  1,262,616   43,349
+baseline            82da8c9, clean        GDS, sign-off    +0.034    0      +0.027     0         pass  1,262,616   43,343
+closure run 3       75e4b0f, clean        GDS, sign-off    +0.121    0      +0.037     0         pass  1,219,229   n/a
+closure run 5       f9ead86, clean        GDS, sign-off    -0.095    -0.10  +0.041     0         n/a   n/a         n/a
+closure run 6       8ad2cc2, clean        GDS, sign-off    -0.084    -0.08  +0.002     0         pass  1,222,227   43,383
+run 8 (signed off)  651c7b3, clean        GDS, sign-off    +0.047    0      +0.051     0         pass  1,262,909   43,361
+release 1.0         3346e18, clean        GDS, sign-off    +0.047    0      +0.051     0         pass  1,262,909   43,361
+clock attempt 1     dd55a99               routed, partial  -0.150    -0.18  +0.043     0         n/a   n/a         n/a
+clock attempt 2     dd55a99, hold margin  routed, partial  +0.110    0      +0.043     0         n/a   n/a         n/a
+release 1.1         7c6799a, clean        GDS, sign-off    +0.110    0      +0.043     0         pass  1,209,528   43,252
+==================  ====================  ===============  ========  =====  =========  ========  ====  ==========  ======
 
 The synthesis area is the logic alone; the placed area counts every placed
 instance, SRAMs included. The first synthesis ran on the tree of 37c8cc5
@@ -44,17 +45,25 @@ cells.
 
 Run 8 (``final_signoff.rst``) is the signed-off run: SIGNOFF PASS in a
 whole run and under ``--release``. It shares run 7's flow, and its
-timing figures equal run 7's; ``layout.png``, ``congestion.png`` and ``final_paths.txt`` are
-its own.
+timing figures equal run 7's; ``final_paths.txt`` is its own.
+
+The clock attempts (``clock_power.rst``) and release 1.1
+(``release_1.1.rst``) build the tree of release 1.1. Attempts 1 and 2 ran
+``signoff run --only`` on their finished databases (attempt 2 also a
+``make signoff`` on its own build, which failed one slew limit). Release
+1.1 is the third routed attempt: a clean ``make signoff`` of 7c6799a,
+SIGNOFF PASS and ``--release`` SIGNOFF PASS. ``layout.png``,
+``congestion.png`` and ``clock_tree.png`` are drawn from its database.
 
 Records: ``final_signoff.rst``, ``first_synthesis.rst``, ``first_placement.rst``,
 ``narrow_core.rst``, ``first_route.rst``, ``first_signoff.rst``,
 ``second_signoff.rst``, ``baseline_signoff.rst``, ``clock_tree.rst``,
-``parasitics.rst`` and ``stalls.rst``. The
+``parasitics.rst``, ``stalls.rst``, ``clock_power.rst``,
+``release_1.0.rst`` and ``release_1.1.rst``. The
 placed run's pictures are ``placement.png`` and ``placement_density.png``
 (white empty, then light to dark blue up to 90%, red above), and its worst
-paths are in ``placement_paths.txt``. The routed pictures, now of run 8,
-are ``layout.png`` (cells coloured by unit, SRAMs grey) and
+paths are in ``placement_paths.txt``. The routed pictures, now of the
+release 1.1 run, are ``layout.png`` (cells coloured by unit, SRAMs grey) and
 ``congestion.png`` (routed wire length on each bin's busiest layer against
 its tracks, same colours). The pictures are drawn by ``make pictures``
 (``scripts/dump_instances.tcl``, ``scripts/layout_picture.py`` and

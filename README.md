@@ -7,68 +7,68 @@ an eight-frame ridge recursion, integrates the speed to shaft angle, and
 resamples eight 24-bit capture channels at fixed angle steps with a cubic
 Farrow interpolator. The core clock is 122.88 MHz, the register port 40 MHz.
 It holds six 512x32 SRAMs and, at `LANES` = 16, 35,652 logic cells and
-43,338 placed cells in a 1,767.36 x 1,194.48 um outline.
+43,252 placed cells in a 1,767.36 x 1,194.48 um outline.
 
-![Routed layout of run 8, cells coloured by unit, SRAMs grey](runs/layout.png)
+![Routed layout of the release 1.1 run, cells coloured by unit, SRAMs grey](runs/layout.png)
 
-The design is **signed off**: `make signoff THREADS=8` on a clean checkout
-of 651c7b3 (run 8, `runs/final_signoff.rst`) gave SIGNOFF PASS, with
-`signoff/pending` empty and every own script passing, and
-`signoff run signoff/order_tracker.toml --release` then passed on the same
-build. The release run on commit 3346e18 (release 1.0) passed both
-again with the same figures (`runs/release_1.0.rst`).
-
-The flow on main has since moved on to release 1.1, a designed clock tree
-that cuts the clock's power from 21.90 to 10.11 mW (`runs/clock_power.rst`).
-Its second routed attempt passed sign-off's slack, clocks and power checks
-but missed one slew limit at an SRAM pin, so main is not signed off and
-release 1.0 (commit 3346e18) is the signed-off design.
+The design is **signed off** at release 1.1, commit 7c6799a: `make
+signoff THREADS=8` on a clean checkout of it with an empty HOME gave
+SIGNOFF PASS, with `signoff/pending` empty and every own script passing,
+and `signoff run signoff/order_tracker.toml --release` then passed on the
+same build (`runs/release_1.1.rst`). Release 1.1 keeps the function,
+outline and limits of release 1.0 (commit 3346e18, `runs/release_1.0.rst`)
+and cuts the clock's power from 21.90 to 10.11 mW and the block's from
+35.21 to 23.36 mW with a designed clock tree (`runs/clock_power.rst`).
 
 ## Targets and results
 
-Every figure is from run 8 (651c7b3, `runs/final_signoff.rst`) unless the
+Every figure is from the release run of release 1.1 (a clean `make
+signoff THREADS=8` of commit 7c6799a, `runs/release_1.1.rst`) unless the
 last column says otherwise.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, setup, func | 8.138 ns, slack >= 0 at every corner | +0.047 ns at the slow corner (`u_sums` read to `u_ridge/sum_capture[15]`) | sign-off |
-| hold, func | slack >= 0 | +0.051 ns at the fast corner (`reg_addr[4]`) | sign-off |
-| scan shift, 25 MHz | setup and hold met | +4.138 ns and +0.051 ns | sign-off |
+| core clock, setup, func | 8.138 ns, slack >= 0 at every corner | +0.110 ns at the slow corner (`spec_valid` to `u_writer/spec_ready`) | sign-off |
+| hold, func | slack >= 0 | +0.043 ns at the fast corner (`res_ready` to `u_interp/store_write_pointer[1]`) | sign-off |
+| scan shift, 25 MHz | setup and hold met | +2.802 ns (recovery, `rst_n`) and +0.043 ns | sign-off |
 | register clock | 25 ns | met (all 39 slack items passed) | sign-off |
-| clock insertion and skew, slow | <= 2.7 ns, <= 0.6 ns | 2.478 ns, 0.469 ns over 6,083 flops and 6 SRAM clock pins | `scripts/clock_tree.tcl` |
-| clk port registers in the arrival window | 2.1 to 2.7 ns slow, 0.9 to 1.3 ns fast | 2.133 to 2.353 ns, 0.991 to 1.081 ns (139 registers) | same |
+| clock insertion and skew, slow | <= 2.7 ns, <= 0.6 ns | 2.519 ns, 0.418 ns over 6,083 flops and 6 SRAM clock pins | `scripts/clock_tree.tcl` |
+| clk port registers in the arrival window | 2.1 to 2.7 ns slow, 0.9 to 1.3 ns fast | 2.245 to 2.487 ns, 0.995 to 1.085 ns (139 registers) | same |
 | scan | eight chains, 25 MHz shift | 8 chains of 770 or 771 flops, one lockup latch, flushed through every chain | `scripts/scan_shift.py` |
 | no control output unknown after reset | four-state simulation | passes on the routed netlist | `scripts/four_state.py` |
 | flops behind clock gates | >= 85% | 97.3% (5,994 of 6,162) | `scripts/clock_gating.tcl` |
 | outline (fixed at RTL freeze) | die <= 2,112,000 um2 | 1,767.36 x 1,194.48 um = 2,111,076 um2, core 1,731.84 x 1,156.68 um | goal, `scripts/check_floorplan.tcl` |
 | routing layers, supply pins | signals Metal1 to Metal5, supply on TopMetal1, nothing on TopMetal2 | met | same, and sign-off grid and routing |
 | LVS | clean | pass | sign-off |
-| DRC | clean, no waiver | pass (the kit's deck on the GDS, 3,470 s; SRAMs as black boxes, density not checked) | sign-off |
+| DRC | clean, no waiver | pass (the kit's deck on the GDS, 3,619 s; SRAMs as black boxes, density not checked) | sign-off |
 | antennas | no violation | none | sign-off |
-| static IR drop | <= 3% a rail | 0.087% (1.04 mV) at 35.2 mW, every TopMetal1 pin a source | sign-off |
+| static IR drop | <= 3% a rail | 0.071% (0.85 mV, VSS) at 23.4 mW, every TopMetal1 pin a source | sign-off |
 | frame latency | <= PASSES x 1,024 + 1,100 = 33,868 cycles | 33,342 cycles (margin 526) | goal |
 | coverage | 90% lines and branches | 100% and 100% (two exclusions with reasons) | sign-off |
 | mutants | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 | sign-off |
 | equivalence | every register proved or listed with its synthesis step | 6,128 of 6,179 proved; window taps and five pass flags listed with their steps | sign-off `rtl` |
 | idle lanes (DR-4) | no sum past candidate 511 | engine bench at 20 and 48 lanes passes against the model | `make engine-bench` |
 | stalls | bit-exact, no sample lost or repeated | passes at seeds 2, 5, 11, 23 on RTL and seed 2 on the routed netlist | `runs/stalls.rst`, sign-off `gatesim` |
-| power, typical corner, workload run | release 1.1 goals: clock <= 13.5 mW, block <= 28.0 mW | 21.90 mW clock, 35.21 mW block at run 8 (misses the 1.1 goals); 10.11 and 23.36 mW at clock attempt 2 (dd55a99 with the ECO's hold margin, partial sign-off run, `runs/clock_power.rst`) | sign-off power |
-| placed cells | about 33,000 planned | 43,338: 35,652 logic, 634 ties, 1 latch, 2,127 clock, 615 hold, 4,309 repair | `make cell-counts` |
+| power, typical corner, workload run | release 1.1 goals: clock <= 13.5 mW, block <= 28.0 mW | 10.11 mW clock, 23.36 mW block (release 1.0, run 8: 21.90 and 35.21 mW) | sign-off power and goals |
+| placed cells | about 33,000 planned | 43,252: 35,652 logic, 634 ties, 1 latch, 2,139 clock (1,830 buffers, 309 dummy loads), 512 hold, 4,314 repair | `make cell-counts` |
 | hand-off models | port timing within 30 ps of flat timing | within 1 ps at every port, both corners | `make check-views` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks (release 1.1 run) | sign-off |
 
 ## What is open
 
 `signoff/pending` is empty. Open, none of them a sign-off item:
 
-- Release 1.1 is not made. Clock attempt 2 met the power goals, timing,
-  skew and both windows, but `make signoff` on its build failed the slew
-  limit at one SRAM pin (`u_backptr` `A_MEN`, 0.673 ns against 0.595 ns at
-  the slow corner; not yet traced), and its DRC had not finished when this
-  was written (`runs/clock_power.rst`).
-- Hold cells: 615, of which 289 at SRAM inputs and 146 at input ports
+- Hold cells: 512, of which 195 at SRAM inputs and 126 at input ports
   (`make hold-classes`). The SRAM's own hold (about 0.85 ns slow, 0.33 ns
   fast) and the arrival window's -0.4 ns at the inputs are their causes.
+  The worst setup path (`spec_valid`, +0.110 ns) runs through two of them.
+- The tree builder's own balancing buffers remain: 80 `delaybuf_*`
+  `sg13g2_buf_8` in the release database, up to five in a row above a
+  gate. They were not traced or replaced.
+- The ECO sizes up the driver of a net over a slew limit on the
+  extraction by one drive step only, and reads the extraction from before
+  its own edits; a net that one step does not mend, or that the ECO's
+  rerouting lengthens, is left to sign-off's electrical check.
 - Mutant survivors: the bridge's capture enable, a lane's clock-gate `run`
   term (killed by the engine bench, which signoff's mutant run does not
   use) and `read_odd`'s reset; see `tb/README.rst`.
@@ -76,20 +76,26 @@ last column says otherwise.
   planned size is in `doc/specification.rst`, Planned size.
 - DR-18 (a stall rising in the cycle of a speed pulse) is not reached by
   any seed of the stalls run.
-- Output hold at the slow corner reads 0.060 ns worse through the timing
+- Output hold at the slow corner reads 0.029 ns worse through the timing
   models than in the flow's own timing (`doc/integration.rst`, Port
   timing); not traced.
 - The abstract carries no antenna figures; the integration notes say what
   the chip should do about it.
+- `runs/final_paths.txt` holds run 8's worst paths, not the release 1.1
+  run's.
 
 ## Release 1.1
 
-Release 1.1 is not made yet. It keeps the function, outline and limits of
-1.0 and changes the clock tree: gates at their flops, `sg13g2_buf_4`
+Release 1.1 is commit 7c6799a. It keeps the function, outline and limits
+of 1.0 and changes the clock tree: gates at their flops, `sg13g2_buf_4`
 leaves, SRAM clocks on branches of their own ahead of the flops, a delay
-cell as the root delay, and a clock ECO on the extraction
-(`doc/specification.rst`, Clock tree). It needs one clean `make signoff
-THREADS=8` of the release commit and `--release` after it.
+cell (`sg13g2_dlygate4sd1_1`) as the root delay ahead of one
+`sg13g2_buf_16` at the pin, and a clock ECO on the extraction
+(`doc/specification.rst`, Clock tree). The ECO also sizes up the driver of
+any net over a slew limit on its routed wire, which the flow's
+`repair_design` misses (`runs/clock_power.rst`, attempt 2). Its views are
+the hand-off folder of the release run (`runs/release_1.1.rst`, Views
+built). Open items are listed above.
 
 ## Release 1.0
 
@@ -97,10 +103,11 @@ Release 1.0 is commit 3346e18. Its views are the hand-off folder that
 `make handoff` builds (`doc/integration.rst`, Hand-off views): GDS, LEF,
 DEF, the scan netlist with and without supply pins, the chain description,
 Liberty models and SPEF at the slow and fast corners, and SDC for `func`
-and `shift` at both corners, with a MANIFEST of checksums. To rebuild it,
-run `make signoff THREADS=8` on a clean checkout (about 110 minutes on 15
-cores), then `signoff run signoff/order_tracker.toml --release`. The
-release runs and their closing lines are in `runs/release_1.0.rst`.
+and `shift` at both corners, with a MANIFEST of checksums. To rebuild a
+release, run `make signoff THREADS=8` on a clean checkout of its commit
+(about 115 minutes on 15 cores), then `signoff run
+signoff/order_tracker.toml --release`. The release runs and their closing
+lines are in `runs/release_1.0.rst`.
 
 ## RTL freeze
 
@@ -120,7 +127,7 @@ Python 3 with NumPy.
 |---|---|
 | `make ci` | the test command of CI: model tests, case check, `make test`, the flow through detailed placement with `signoff run --early` and the floorplan check, then the bench, scan, four-state, clock-gating and view checks and the ECO's slew-report reader against their bad inputs, and the engine bench |
 | `make test` | `signoff run signoff/order_tracker.toml --only lock,design,bench,coverage,mutants` |
-| `make signoff` | the whole flow to GDS, views and the hand-off folder, our own scripts, then `signoff run signoff/order_tracker.toml --record` (about 110 minutes) |
+| `make signoff` | the whole flow to GDS, views and the hand-off folder, our own scripts, then `signoff run signoff/order_tracker.toml --record` (about 115 minutes) |
 | `make handoff`, `make check-views` | the hand-off folder `build/handoff` with its manifest, and our checks of its views against the block |
 | `make engine-bench` | the engine's unit bench at 20 and 48 lanes against the model |
 | `make interface-timing`, `make cell-counts`, `make hold-classes` | worst slack by interface (flow, sign-off, models), placed cells by class, hold cells by class |
