@@ -162,6 +162,17 @@ hold-classes: $(STAGE_DIR)/finish.odb
 	HOLD_DB=$(STAGE_DIR)/finish.odb $(OPENROAD_RUN) scripts/hold_classes.tcl | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" \
 	  | tee $(FLOW_WORK)/reports/hold_classes.rpt
 
+# WORST PATHS
+# Excerpts of a sign-off run's own timing listings, the source of
+# runs/final_paths.txt. PATHS_LABEL names the run in the file's header.
+PATHS_SIGNOFF ?= $(SIGNOFF_OUT)
+PATHS_LABEL ?= the sign-off run in $(PATHS_SIGNOFF)
+
+.PHONY: final-paths
+final-paths:
+	@mkdir -p $(FLOW_WORK)/reports
+	python3 scripts/path_excerpts.py $(PATHS_SIGNOFF)/timing "$(PATHS_LABEL)" $(FLOW_WORK)/reports/final_paths.txt
+
 .PHONY: views final
 views: $(SLOW_VIEWS) $(FAST_VIEWS) $(VIEW_DIR)/$(DESIGN_NAME).gds
 final: views $(FLOW_WORK)/final.odb $(FLOW_WORK)/final.gds $(FLOW_WORK)/final.v

@@ -95,10 +95,11 @@ The views' port timing (``make check-port-timing``) agrees with flat
 timing of the hand-off netlist and SPEF to 1 ps at every port at both
 corners (222 ports each).
 
-Pictures and paths: ``layout.png`` and ``congestion.png`` are drawn from
+Pictures and paths: ``layout.png`` and ``congestion.png`` were drawn from
 this run's database (``make pictures``; busiest bin at 47% of its tracks),
-and ``final_paths.txt`` holds the worst setup and hold paths from
-sign-off's listings.
+and ``final_paths.txt`` held the worst setup and hold paths from
+sign-off's listings. The release 1.1 run's have replaced all three; this
+run's are in their history.
 
 Notes that sign-off printed
 ---------------------------

@@ -106,7 +106,9 @@ each).
 
 ``layout.png``, ``congestion.png`` (busiest bin at 46% of its tracks) and
 ``clock_tree.png`` are drawn from this run's database by ``make pictures``.
-``final_paths.txt`` is still run 8's.
+``final_paths.txt`` holds this run's worst setup and hold paths, cut from
+sign-off's listings by ``make final-paths`` (``scripts/path_excerpts.py``)
+after the release record was made.
 
 Views built
 -----------

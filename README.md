@@ -81,8 +81,6 @@ last column says otherwise.
   timing); not traced.
 - The abstract carries no antenna figures; the integration notes say what
   the chip should do about it.
-- `runs/final_paths.txt` holds run 8's worst paths, not the release 1.1
-  run's.
 
 ## Release 1.1
 
@@ -134,6 +132,7 @@ Python 3 with NumPy.
 | `make final`, `make views` | the routed database, GDS, netlists, LEF, Liberty and SPEF at both corners, SDC and DEF |
 | `make synth`, `make place`, `make cts`, `make global-route`, `make detail-route` | the flow's stages, each redone only when its inputs change |
 | `make pictures` | the layout, density and routed wire density pictures |
+| `make final-paths` | `runs/final_paths.txt`'s source: the worst setup and hold paths cut from a sign-off run's listings (`PATHS_SIGNOFF`, `PATHS_LABEL`) into `build/flow/reports` |
 | `make model` | unit tests of the reference model |
 | `make cases-check` | regenerates `tests/cases` from the model and fails on any difference |
 
