@@ -118,7 +118,19 @@ interface on the release run's database, from ``make interface-timing``: the flo
 own timing with the SDC's derates and uncertainty, and the models' with
 neither. The models read the inputs and output setup better than the flow,
 by about those margins; output hold at the slow corner reads 0.029 ns worse
-in the model, which we have not traced.
+in the model. That is the table's method, not the model: the model session
+takes each output's budget from the flow's session, whose SDC puts a
+``sg13g2_buf_4`` driving cell on ``clk`` and ``reg_clk`` as well, while the
+model's arcs start at an ideal edge on the clock port. Timed by hand in
+OpenSTA on the release run's database and sign-off's slow SPEF, the worst
+port, ``reg_rdata[21]``, arrives at 1.2293 ns with the driving cell and
+the SDC's 5% early derate, at 1.1412 ns without the driving cell, and at
+1.2009 ns in the model, which carries no derate (1.1412 / 0.95 = 1.2013).
+The driving cell (0.047 ns at the port, and a slower edge into the tree)
+adds 0.088 ns that the model does not see and the derate takes 0.060 ns
+that the model does not lose. Flat slack is 0.454 ns with the driving
+cell and 0.454 ns without it, since the budget's reference register moves
+with the clock.
 
 =============  ======  =====  ===========  ============
 interface      corner  check  flow (ns)    model (ns)

@@ -76,9 +76,12 @@ last column says otherwise.
   planned size is in `doc/specification.rst`, Planned size.
 - DR-18 (a stall rising in the cycle of a speed pulse) is not reached by
   any seed of the stalls run.
-- Output hold at the slow corner reads 0.029 ns worse through the timing
-  models than in the flow's own timing (`doc/integration.rst`, Port
-  timing); not traced.
+- `make interface-timing` reads output hold at the slow corner 0.029 ns
+  worse through the timing models than in the flow's own timing. The cause
+  is the table's method: its budgets come from a session with a driving
+  cell on the clock ports, and the models start at an ideal clock edge
+  (`doc/integration.rst`, Port timing). The table was left as it is;
+  `make check-port-timing`, which compares like with like, agrees to 1 ps.
 - The abstract carries no antenna figures; the integration notes say what
   the chip should do about it.
 
