@@ -162,6 +162,13 @@ hold-classes: $(STAGE_DIR)/finish.odb
 	HOLD_DB=$(STAGE_DIR)/finish.odb $(OPENROAD_RUN) scripts/hold_classes.tcl | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" \
 	  | tee $(FLOW_WORK)/reports/hold_classes.rpt
 
+# THE TREE BUILDER'S BALANCING BUFFERS
+.PHONY: delay-buffers
+delay-buffers: $(STAGE_DIR)/finish.odb
+	@mkdir -p $(FLOW_WORK)/reports
+	DELAY_DB=$(STAGE_DIR)/finish.odb $(OPENROAD_RUN) scripts/delay_buffers.tcl | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" \
+	  | tee $(FLOW_WORK)/reports/delay_buffers.rpt; test $${PIPESTATUS[0]} -eq 0
+
 # WORST PATHS
 # Excerpts of a sign-off run's own timing listings, the source of
 # runs/final_paths.txt. PATHS_LABEL names the run in the file's header.

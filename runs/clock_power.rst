@@ -214,3 +214,55 @@ inputs need less hold delay (195 hold cells against 289). The worst setup
 path is now an input: ``spec_valid`` to ``u_writer/spec_ready`` at +0.110
 ns, through two ``sg13g2_dlygate4sd3_1`` hold cells that the ``spec_*``
 inputs need for the window's -0.4 ns at the fast corner.
+
+
+The tree builder's balancing buffers
+------------------------------------
+
+The release database still holds the buffers that the tree builder adds
+to balance a branch against the rest of its tree: 87 ``sg13g2_buf_8``
+named ``*delaybuf_*`` (the README gave 80 before this count, which missed
+seven inside units). ``make delay-buffers`` (``scripts/delay_buffers.tcl``)
+on the release run's finished database lists their chains, each from the
+cell that drives its first buffer, with what its buffers feed::
+
+    balancing buffers: 87 (87 sg13g2_buf_8)
+    length  driven from             feeds                         clock gates fed (first three)
+    11      clk_root_driver         1 gate, 1 buf_8               u_ridge/u_datapath_gate
+    8       clkbuf_leaf_4_clk       6 buf_4, 4 gate, 1 flop       u_engine/gen_group[1].gen_lane[4].u_lane/u_gate u_engine/gen_group[0].gen_lane[0].u_lane/u_gate u_engine/gen_group[1].u_group_gate and 1 more
+    7       clkbuf_3_0_0_clk        6 buf_4, 5 gate               u_ridge/g_slot[5].u_slot_gate u_ridge/g_slot[4].u_slot_gate u_ridge/g_slot[3].u_slot_gate and 2 more
+    6       clkbuf_2_0_0_clk        1 buf_8
+    5       clkbuf_3_3_0_clk        4 buf_4, 4 gate               u_engine/u_ridge_gate u_engine/gen_group[0].u_group_pass_gate u_writer/gen_settings[1].u_settings_gate and 1 more
+    5       clkbuf_3_6_0_clk        8 buf_4, 5 gate               u_ring/g_slot[4].g_channel[6].u_write_gate u_ring/g_slot[6].g_channel[6].u_write_gate u_ring/g_slot[6].g_channel[2].u_write_gate and 2 more
+    4       clkbuf_2_3_0_clk        1 buf_8
+    4       clkbuf_3_2_0_clk        2 buf_4
+    4       clkbuf_leaf_24_clk      1 buf_4, 1 gate, 3 flop       u_stall.g_replica[5].u_replica_gate
+    4       clkbuf_leaf_25_clk      1 gate                        u_ridge/u_control_gate
+    4       reg_clk                 1 buf_8
+    3       clkbuf_0_clk            1 buf_8
+    3       clkbuf_1_1_0_clk        1 buf_8
+    3       clkbuf_leaf_26_clk      1 gate                        u_stall.g_replica[3].u_replica_gate
+    3       clkbuf_leaf_6_clk       6 gate                        u_engine/gen_group[1].gen_lane[7].u_lane/u_gate u_ring/g_slot[4].g_channel[2].u_write_gate u_ring/g_slot[4].g_channel[7].u_write_gate and 3 more
+    2       clkbuf_2_1_0_clk        1 buf_8
+    2       clkbuf_leaf_2_clk       3 gate, 1 buf_4               u_engine/gen_group[0].gen_lane[2].u_lane/u_gate u_engine/gen_group[0].gen_lane[4].u_lane/u_gate u_engine/u_root0_gate
+    2       clkbuf_leaf_3_clk       1 buf_4, 2 gate               u_engine/gen_group[0].gen_lane[3].u_lane/u_gate u_engine/gen_group[0].gen_lane[1].u_lane/u_gate
+    1       clkbuf_2_2_0_clk        1 buf_8
+    1       clkbuf_3_1_0_clk        3 buf_4, 3 gate               u_regs/u_angle_step_gate u_traceback/u_step_gate u_ridge/u_best_gate
+    1       clkbuf_3_4_0_clk        6 gate                        u_ring/g_slot[7].g_channel[7].u_write_gate u_ring/g_slot[2].g_channel[3].u_write_gate u_ring/g_slot[2].g_channel[2].u_write_gate and 3 more
+    1       clkbuf_3_5_0_clk        8 gate                        u_ring/g_slot[7].g_channel[6].u_write_gate u_ring/g_slot[7].g_channel[3].u_write_gate u_ring/g_slot[7].g_channel[1].u_write_gate and 5 more
+    1       clkbuf_3_7_0_clk        4 gate                        u_ring/u_capture_gate u_ring/g_slot[7].g_channel[2].u_write_gate u_ring/g_slot[3].g_channel[5].u_write_gate and 1 more
+    1       clkbuf_leaf_0_clk       1 gate                        u_engine/u_unload_bank_gate
+    1       clkbuf_leaf_27_clk      2 gate                        u_interp/u_sum_gate u_interp/u_product_gate
+    chains: 25, buffers: 87
+
+They stand above the clock gates of the ridge, the capture ring, the
+engine's lanes and the stall replicas, above four branches of the clock's
+H-tree, above the cluster of flops on the root (``clkbuf_regs_0_clk``,
+behind the chain of 11 from ``clk_root_driver``) and ahead of ``reg_clk``'s
+flops. In sign-off's power listing of the release run
+(``build/signoff/power/instances.tsv``, summed over ``*delaybuf_*``) they
+take 1.18 mW of the clock's 10.11 mW, 11.5 uW each at the median. On the
+worst setup path each adds 0.11 to 0.14 ns at the slow corner, where the
+root's ``sg13g2_dlygate4sd1_1`` adds 0.29 ns for 6.6 uW. Delay cells in
+their place, or a tree that needs less balancing, are a further saving that
+no routed attempt has tried.

@@ -62,9 +62,12 @@ last column says otherwise.
   (`make hold-classes`). The SRAM's own hold (about 0.85 ns slow, 0.33 ns
   fast) and the arrival window's -0.4 ns at the inputs are their causes.
   The worst setup path (`spec_valid`, +0.110 ns) runs through two of them.
-- The tree builder's own balancing buffers remain: 80 `delaybuf_*`
-  `sg13g2_buf_8` in the release database, up to five in a row above a
-  gate. They were not traced or replaced.
+- The tree builder's own balancing buffers remain: 87 `sg13g2_buf_8`
+  named `*delaybuf_*` in the release database, in 25 chains of up to 11
+  above clock gates, H-tree branches and `reg_clk`'s flops (`make
+  delay-buffers`). They take 1.18 mW of the clock's 10.11 mW in the
+  release run's power listing (`runs/clock_power.rst`, The tree builder's
+  balancing buffers). They were not replaced.
 - The ECO sizes up the driver of a net over a slew limit on the
   extraction by one drive step only, and reads the extraction from before
   its own edits; a net that one step does not mend, or that the ECO's
@@ -135,6 +138,7 @@ Python 3 with NumPy.
 | `make final`, `make views` | the routed database, GDS, netlists, LEF, Liberty and SPEF at both corners, SDC and DEF |
 | `make synth`, `make place`, `make cts`, `make global-route`, `make detail-route` | the flow's stages, each redone only when its inputs change |
 | `make pictures` | the layout, density and routed wire density pictures |
+| `make delay-buffers` | the tree builder's balancing buffers of the finished database, chain by chain |
 | `make final-paths` | `runs/final_paths.txt`'s source: the worst setup and hold paths cut from a sign-off run's listings (`PATHS_SIGNOFF`, `PATHS_LABEL`) into `build/flow/reports` |
 | `make model` | unit tests of the reference model |
 | `make cases-check` | regenerates `tests/cases` from the model and fails on any difference |
