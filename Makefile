@@ -425,6 +425,21 @@ clock-tree-rejects: $(BASE_STAGE_DIR)/detail_place.odb
 	grep "FAIL clk port registers within the arrival window 0.9 to 1.3 ns" $(LAYOUT_CHECKS)/no_tree_fast.log
 	@echo "clock_tree rejects $<"
 
+# Where the tree's late sinks hang, by branch, at both corners of the
+# level's finished database with its hand-off parasitics (a diagnostic:
+# scripts/clock_paths.tcl passes or fails nothing).
+CLOCK_PATHS_DIR = $(LAYOUT_CHECKS)/clock_paths
+.PHONY: clock-paths
+clock-paths: $(FLOW_WORK)/final.odb $(VIEW_DIR)/$(DESIGN_NAME)_slow.spef $(VIEW_DIR)/$(DESIGN_NAME)_fast.spef
+	@mkdir -p $(CLOCK_PATHS_DIR)
+	@for corner in slow fast; do \
+	  REPORT_DIR=$(CLOCK_PATHS_DIR) CLOCK_PATHS_DB=$(FLOW_WORK)/final.odb CLOCK_PATHS_CORNER=$$corner \
+	    CLOCK_PATHS_SPEF=$(VIEW_DIR)/$(DESIGN_NAME)_$$corner.spef CLOCK_PATHS_REPORT=$(CLOCK_PATHS_DIR)/clock_paths_$$corner.rpt \
+	    CLOCK_PATHS_SINKS=$(CLOCK_PATHS_DIR)/sinks_$$corner.txt \
+	    $(LAYOUT_CHECK_RUN) scripts/clock_paths.tcl > $(CLOCK_PATHS_DIR)/clock_paths_$$corner.log 2>&1 || exit 1; \
+	done
+	@cat $(CLOCK_PATHS_DIR)/clock_paths_slow.rpt
+
 clock-gating: $(GATING_DB)
 	@mkdir -p $(LAYOUT_CHECKS)
 	$(call CLOCK_GATING,$(GATING_DB)) 2>&1 | tee $(LAYOUT_CHECKS)/clock_gating.log
