@@ -104,8 +104,49 @@ Every release 1.1 limit and goal still holds. The spares cost 0.29 mW of
 clock power, with 58 more sinks on the tree (we did not split the
 figure), and 36 more hold cells. The tree came out later and wider: insertion
 rose by 0.10 ns to 0.077 ns under its limit, skew by 0.09 ns, and the
-latest port register sits at 2.623 ns, 0.077 ns inside its window. We did
-not trace which leaves moved. Setup improved by 0.08 ns.
+latest port register sits at 2.623 ns, 0.077 ns inside its window. The
+cause is traced below. Setup improved by 0.08 ns.
+
+Why the tree is later and wider
+-------------------------------
+
+Traced afterwards with ``make clock-paths`` (``scripts/clock_paths.tcl``,
+commit af7f8e6 and the next) on the finished databases of the release 1.1
+run and of this run, each with its own hand-off slow SPEF. The release 1.2
+run rebuilt this run's finished database bit for bit (sha256 c01931f9...),
+so the figures are that run's too. They are the mean of the early and late
+rising arrival at the slow corner, about 0.05 ns above the clock tree
+script's, which extracts without the SPEF's wire factor; only the
+differences count here.
+
+- The root. The clock ECO on the extraction (``flow/eco.tcl``, Clock)
+  swaps the root delay cell ``clk_root_delay_0`` from
+  ``sg13g2_dlygate4sd2_1`` to ``sg13g2_dlygate4sd1_1``, which moves every
+  sink about 0.08 ns earlier, only when the latest flop is after 2.64 ns
+  and the earliest after 2.22 ns. Release 1.1's extraction read flops from
+  2.233 to 2.648 ns, and the swap was made; the base's read 2.167 to
+  2.670 ns, and it was not. The root driver's output is at 0.523 ns in
+  the base against 0.443 ns in release 1.1. That is most of the 0.10 ns of
+  insertion.
+- The spread behind the root. Measured from the root driver's output, the
+  sinks span 1.645 to 2.150 ns in the base against 1.713 to 2.130 ns in
+  release 1.1: 0.068 ns more at the early end and 0.020 ns at the late end.
+  The tree builder ran on a placement that the spares had moved, and its
+  branches moved both ways, by -0.08 to +0.25 ns each (the mean of a
+  branch's sinks against release 1.1, root shift included).
+- The early end is ``u_ridge``'s datapath gate (536 sinks), whose earliest
+  sink ``u_ridge/sum_capture[23]`` is also the flop that barred the swap.
+- The late end is the ungated register tree ``clk_regs``, which now holds
+  the 58 spare flops spread over the whole grid: 220 sinks from 2.410 to
+  2.673 ns, against 158 from 2.447 to 2.571 ns. Its latest sinks, eight
+  flops of ``u_writer`` on one ``sg13g2_buf_4`` leaf behind an
+  ``sg13g2_buf_8`` with eight loads, are the base's latest.
+
+Nothing was changed for this, and the base keeps its limits without the
+swap. The rule's floor of 2.22 ns keeps the earliest flop above the slow
+window's 2.1 ns after a swap of about 0.1 ns; ``flow/eco.tcl`` does not
+state that reason, and the floor applies to every flop, though the window
+binds only the port registers (the earliest of those is at 2.324 ns).
 
 Notes
 -----

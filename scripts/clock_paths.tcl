@@ -108,9 +108,16 @@ foreach branch [array names times] {
   lappend rows [list [lindex $values end] [lindex $values 0] [llength $values] $branch]
 }
 say ""
-say "branches, by latest sink (the 12 latest, then the ungated tree)"
+say "branches, by latest sink (the 12 latest)"
 say [format "%-60s %6s %7s %7s" branch sinks min max]
 foreach row [lrange [lsort -real -decreasing -index 0 $rows] 0 11] {
+  lassign $row latest earliest count branch
+  say [format "%-60s %6d %7.3f %7.3f" $branch $count $earliest $latest]
+}
+say ""
+say "branches, by earliest sink (the 12 earliest)"
+say [format "%-60s %6s %7s %7s" branch sinks min max]
+foreach row [lrange [lsort -real -increasing -index 1 $rows] 0 11] {
   lassign $row latest earliest count branch
   say [format "%-60s %6d %7.3f %7.3f" $branch $count $earliest $latest]
 }
@@ -136,6 +143,13 @@ say ""
 say "clock path of [lindex $sinks end 1], sink first"
 say [format "%-48s %-22s %7s %9s %9s %5s" driver master arrival "x um" "y um" loads]
 foreach step [lindex $sinks end 4] {
+  lassign $step cell master time x y loads
+  say [format "%-48s %-22s %7.3f %9.2f %9.2f %5d" $cell $master $time $x $y $loads]
+}
+say ""
+say "clock path of [lindex $sinks 0 1], sink first"
+say [format "%-48s %-22s %7s %9s %9s %5s" driver master arrival "x um" "y um" loads]
+foreach step [lindex $sinks 0 4] {
   lassign $step cell master time x y loads
   say [format "%-48s %-22s %7.3f %9.2f %9.2f %5d" $cell $master $time $x $y $loads]
 }

@@ -98,8 +98,13 @@ last column says otherwise.
   `make check-port-timing`, which compares like with like, agrees to 1 ps.
 - With the spares, the base's tree is later and wider: 2.623 ns insertion
   and 0.510 ns skew at the slow corner, and the latest port register at
-  2.623 ns, 0.077 ns inside its window (`runs/spares.rst`). The cause was
-  not traced.
+  2.623 ns, 0.077 ns inside its window. Traced with `make clock-paths`
+  (`runs/spares.rst`, Why the tree is later and wider): the clock ECO's
+  root-delay swap, which took release 1.1's whole tree about 0.08 ns
+  earlier, is barred when any flop is before 2.22 ns, and the base's
+  earliest (`u_ridge`'s datapath branch) came at 2.167 ns; behind the root
+  the sinks spread 0.068 ns further early and 0.020 ns late, the late end
+  on the ungated tree `clk_regs` that the spare flops joined. Not changed.
 - ECO 1 leaves the clock wires as they were, but its new wires add
   coupling to them: one gated branch of `u_writer` took 7.8 fF more and
   its five sinks arrive 12.7 ps later at the slow corner. A free track
