@@ -440,6 +440,17 @@ clock-paths: $(FLOW_WORK)/final.odb $(VIEW_DIR)/$(DESIGN_NAME)_slow.spef $(VIEW_
 	done
 	@cat $(CLOCK_PATHS_DIR)/clock_paths_slow.rpt
 
+# The buffer tree below an input port at a stage of the base (a diagnostic:
+# scripts/fanout_tree.tcl judges nothing).
+FANOUT_STAGE ?= detail_place
+FANOUT_PORT ?= scan_en
+.PHONY: fanout-tree
+fanout-tree: $(BASE_STAGE_DIR)/$(FANOUT_STAGE).odb
+	@mkdir -p $(LAYOUT_CHECKS)/fanout
+	FANOUT_DB=$< FANOUT_PORT=$(FANOUT_PORT) FANOUT_REPORT=$(LAYOUT_CHECKS)/fanout/$(FANOUT_PORT)_$(FANOUT_STAGE).rpt \
+	  $(LAYOUT_CHECK_RUN) scripts/fanout_tree.tcl > $(LAYOUT_CHECKS)/fanout/$(FANOUT_PORT)_$(FANOUT_STAGE).log 2>&1
+	@cat $(LAYOUT_CHECKS)/fanout/$(FANOUT_PORT)_$(FANOUT_STAGE).rpt
+
 clock-gating: $(GATING_DB)
 	@mkdir -p $(LAYOUT_CHECKS)
 	$(call CLOCK_GATING,$(GATING_DB)) 2>&1 | tee $(LAYOUT_CHECKS)/clock_gating.log

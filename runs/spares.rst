@@ -155,6 +155,30 @@ Notes
   -3.7 ns setup on ``scan_en``: ``repair_design`` at detailed placement
   built its fanout tree out of ``sg13g2_buf_1`` with slews up to 1.8 ns
   (release 1.1 read +0.26 ns there). The repair after the tree mended it,
-  and sign-off's shift setup is +4.19 ns. The cause was not traced.
+  and sign-off's shift setup is +4.19 ns. Traced afterwards with ``make
+  fanout-tree`` (``scripts/fanout_tree.tcl``) on this run's stage
+  databases and release 1.1's: ``flow/spares.tcl`` joins the 58 spare
+  flops' ``SCE`` pins straight to the port's net, which till then drove
+  only the two roots of the existing tree. ``buffer_ports`` then buffers
+  the port (it had left it alone in release 1.1), and ``repair_design``
+  builds 19 ``sg13g2_buf_1`` across the die for the spares, which puts
+  the old tree's roots five levels deeper. At ``detail_place.odb``
+  (levels below the port's net, buffers and sinks on each)::
+
+     level buffers                                   spares  others
+         0 sg13g2_buf_1 1                                 0       0
+         1 sg13g2_buf_1 1                                 0       0
+         2 sg13g2_buf_1 4                                 0       0
+         3 sg13g2_buf_1 5                                17       0
+         4 sg13g2_buf_1 3                                33       0
+         5 sg13g2_buf_1 5, sg13g2_buf_8 1                 8       0
+         6 sg13g2_buf_1 27                                0       1
+         ...
+        14                                                0      60
+
+  In release 1.1 the same lower tree starts at level 1 (10 levels in all,
+  against 14). The post-tree repair sized the new top levels up to
+  ``sg13g2_buf_8``. Nothing was changed; a later base could join each
+  spare flop's ``SCE`` to the nearest net of the existing tree instead.
 - Not run: the kit's DRC deck on a GDS made from a clean checkout, and the
   release bars (``--release``). Both belong to the release run.

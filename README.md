@@ -105,6 +105,12 @@ last column says otherwise.
   earliest (`u_ridge`'s datapath branch) came at 2.167 ns; behind the root
   the sinks spread 0.068 ns further early and 0.020 ns late, the late end
   on the ungated tree `clk_regs` that the spare flops joined. Not changed.
+- The spare flops' `SCE` pins join the `scan_en` port's net itself, so
+  detailed placement buffers the port and builds 19 `sg13g2_buf_1` above
+  the existing enable tree, five levels deeper (`make fanout-tree`,
+  `runs/spares.rst`, Notes). The flow read -3.7 ns on shift setup before
+  the clock tree; the repair after it mended that (sign-off +4.19 ns).
+  Not changed.
 - ECO 1 leaves the clock wires as they were, but its new wires add
   coupling to them: one gated branch of `u_writer` took 7.8 fF more and
   its five sinks arrive 12.7 ps later at the slow corner. A free track
@@ -244,6 +250,7 @@ Python 3 with NumPy.
 | `make synth`, `make place`, `make cts`, `make global-route`, `make detail-route` | the flow's stages, each redone only when its inputs change |
 | `make pictures` | the layout, density and routed wire density pictures |
 | `make delay-buffers` | the tree builder's balancing buffers of the finished database, chain by chain |
+| `make fanout-tree` | the buffer tree below an input port (`FANOUT_PORT`, default `scan_en`) at a stage of the base (`FANOUT_STAGE`, default `detail_place`), level by level (a diagnostic; it judges nothing) |
 | `make clock-paths` | where the clk tree's late sinks hang: sinks by branch (clock gate, the ungated tree `clk_regs`, or the trunk) at both corners of the finished database with its hand-off SPEF, and the latest sink's path cell by cell (a diagnostic; it judges nothing) |
 | `make check-spares`, `make spares` | the spare cells of the finished database (or `SPARES_DB`) against the specification, and their list with origin and use in `build/handoff` |
 | `make final-paths` | `runs/final_paths.txt`'s source: the worst setup and hold paths cut from a sign-off run's listings (`PATHS_SIGNOFF`, `PATHS_LABEL`) into `build/flow/reports` |
