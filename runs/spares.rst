@@ -111,13 +111,14 @@ Why the tree is later and wider
 -------------------------------
 
 Traced afterwards with ``make clock-paths`` (``scripts/clock_paths.tcl``,
-commit af7f8e6 and the next) on the finished databases of the release 1.1
-run and of this run, each with its own hand-off slow SPEF. The release 1.2
-run rebuilt this run's finished database bit for bit (sha256 c01931f9...),
-so the figures are that run's too. They are the mean of the early and late
-rising arrival at the slow corner, about 0.05 ns above the clock tree
-script's, which extracts without the SPEF's wire factor; only the
-differences count here.
+commit 9074fe7; the base's slow report is ``clock_paths_base.txt``) on the
+finished databases of the release 1.1 run and of this run, each with its
+own hand-off slow SPEF. The release 1.2 run rebuilt this run's finished
+database bit for bit (sha256 c01931f9...), so the figures are that run's
+too. They are the mean of the early and late rising arrival at the slow
+corner, about 0.05 ns above the clock tree script's 2.623 ns, which
+extracts its own parasitics (the hand-off SPEF carries wire capacitance x
+1.12); only the differences count here.
 
 - The root. The clock ECO on the extraction (``flow/eco.tcl``, Clock)
   swaps the root delay cell ``clk_root_delay_0`` from
