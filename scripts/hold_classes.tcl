@@ -82,8 +82,17 @@ proc sinks_of {net {depth 0}} {
 
 # CLASSES
 set total 0
+set idle_spares 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+  # A spare delay cell that no change has taken drives nothing.
+  if {[output_net $inst] eq "NULL"} {
+    if {![string match spare_* [$inst getName]]} {
+      error "hold_classes: [$inst getName] drives no net and is not a spare"
+    }
+    incr idle_spares
+    continue
+  }
   set upstream [input_net $inst]
   if {$upstream ne "NULL"} {
     foreach term [$upstream getITerms] {
@@ -110,3 +119,4 @@ foreach key [lsort [array names class]] {
   puts [format "%-16s %-24s %6d" [lindex $key 0] [lindex $key 1] $class($key)]
 }
 puts [format "%-41s %6d" total $total]
+puts "spare delay cells not in use, not counted: $idle_spares"

@@ -1,3 +1,8 @@
+# The model and print steps run in sta, which lacks the OpenROAD command
+# that flow/common.tcl uses to silence a database message.
+if {[info commands suppress_message] eq ""} {
+  proc suppress_message {args} {}
+}
 source flow/common.tcl
 
 set step $::env(INTERFACE_STEP)
