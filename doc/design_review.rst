@@ -234,7 +234,8 @@ ECO script were written.
      - ``frozen`` figures and layers at ``order_tracker_eco1``; the clock
        tree script on the ECO's database; ``make eco1-compare`` (no net
        but the ECO's differs from the base, every clock sink's arrival
-       unchanged at both corners)
+       within 20 ps at both corners; 12.7 ps slow, 5.0 ps fast in the
+       release 1.2 run)
    * - DR-23
      - One tie cell for a group's 22 tied inputs breaks the kit's fanout
        limit of 8.

@@ -6,8 +6,8 @@ flat in IHP SG13G2 with six ``RM_IHPSG13_1P_512x32_c2_bm_bist`` SRAMs
 inside. These notes give what the chip needs to place it, feed it, clock it
 and time it. The ports and their protocols are in ``doc/interface.rst``, the
 design in ``doc/specification.rst``. Layout and timing figures come from
-the release run of release 1.1 (commit 7c6799a, ``runs/release_1.1.rst``),
-unless noted.
+the release run of release 1.2 (commit 7ae3109, ``runs/release_1.2.rst``)
+at the ECO level, ``order_tracker_eco1``, unless noted.
 
 Outline and pins
 ----------------
@@ -69,7 +69,7 @@ cross the block over its whole width and feed it where they cross our
 straps of the same net, through TopVia2 arrays that the chip places. Every
 crossing is a feed point, so the closer the chip's straps, the more feed
 points. The block's own static drop is judged by ``signoff`` with every
-TopMetal1 pin as a source: 0.071% (0.85 mV) at 23.4 mW (typical corner, workload
+TopMetal1 pin as a source: 0.071% (0.85 mV) at 23.9 mW (typical corner, workload
 run). The drop of the chip's TopMetal2 straps and of a sparse set of feed
 points comes on top of it, and the limit is 3% a rail for the block and the
 chip's grid together.
@@ -78,7 +78,8 @@ Clocks
 ------
 
 ``clk`` (122.88 MHz, 8.138 ns) enters at the south edge. A delay cell
-(``sg13g2_dlygate4sd1_1``) and an ``sg13g2_buf_16`` beside the pin delay
+(``sg13g2_dlygate4sd2_1``; ``sg13g2_dlygate4sd1_1`` in release 1.1) and
+an ``sg13g2_buf_16`` beside the pin delay
 the whole tree so that our registers see the clock inside the agreed
 arrival window. The FFT and the capture
 buffer must meet the same window at their port registers, since data
@@ -87,14 +88,14 @@ crosses between us unretimed:
 ======  ===============  =================================================
 corner  window (ns)      our port registers (ns)
 ======  ===============  =================================================
-slow    2.1 to 2.7       2.245 to 2.487
-fast    0.9 to 1.3       0.995 to 1.085
+slow    2.1 to 2.7       2.323 to 2.622
+fast    0.9 to 1.3       1.036 to 1.146
 ======  ===============  =================================================
 
-Insertion delay over every flop and SRAM clock pin is 2.519 ns at the
-slow corner, and skew 0.418 ns (1.096 ns and 0.167 ns fast). The SRAMs are
-clocked 0.30 to 0.40 ns ahead of the latest flop. ``reg_clk`` (40 MHz),
-0.772 ns and 0.032 ns slow, has a small tree of its own in the south gap and crosses to ``clk`` only through
+Insertion delay over every flop and SRAM clock pin is 2.622 ns at the
+slow corner, and skew 0.510 ns (1.152 ns and 0.215 ns fast). The SRAMs are
+clocked 0.37 to 0.47 ns ahead of the latest flop. ``reg_clk`` (40 MHz),
+0.771 ns and 0.032 ns slow, has a small tree of its own in the south gap and crosses to ``clk`` only through
 synchronizers. The two clocks are asynchronous to each other.
 
 At the shared edges the neighbours must meet our port budgets
@@ -114,15 +115,15 @@ models carry neither the SDC's clock uncertainty nor its 5% derates, so a
 top that times with them should keep its own derates. Their port timing
 agrees with flat timing of the hand-off netlist and SPEF to 1 ps at every
 port at both corners (``make check-port-timing``, release run). Worst slack by
-interface on the release run's database, from ``make interface-timing``: the flow's
+interface on the release run's ECO database, from ``make interface-timing``: the flow's
 own timing with the SDC's derates and uncertainty, and the models' with
 neither. The models read the inputs and output setup better than the flow,
-by about those margins; output hold at the slow corner reads 0.029 ns worse
-in the model. That is the table's method, not the model: the model session
+by about those margins; output hold at the slow corner reads 0.026 ns worse
+in the model (0.029 ns at release 1.1). That is the table's method, not the model: the model session
 takes each output's budget from the flow's session, whose SDC puts a
 ``sg13g2_buf_4`` driving cell on ``clk`` and ``reg_clk`` as well, while the
 model's arcs start at an ideal edge on the clock port. Timed by hand in
-OpenSTA on the release run's database and sign-off's slow SPEF, the worst
+OpenSTA on release 1.1's database and sign-off's slow SPEF, the worst
 port, ``reg_rdata[21]``, arrives at 1.2293 ns with the driving cell and
 the SDC's 5% early derate, at 1.1412 ns without the driving cell, and at
 1.2009 ns in the model, which carries no derate (1.1412 / 0.95 = 1.2013).
@@ -135,14 +136,14 @@ with the clock.
 =============  ======  =====  ===========  ============
 interface      corner  check  flow (ns)    model (ns)
 =============  ======  =====  ===========  ============
-input ports    slow    setup  0.112        0.378
-input ports    slow    hold   0.195        0.331
-input ports    fast    setup  2.026        2.117
-input ports    fast    hold   0.042        0.100
-output ports   slow    setup  0.881        1.122
-output ports   slow    hold   0.454        0.425
-output ports   fast    setup  2.069        2.166
-output ports   fast    hold   0.075        0.145
+input ports    slow    setup  0.252        0.529
+input ports    slow    hold   0.196        0.330
+input ports    fast    setup  2.048        2.142
+input ports    fast    hold   0.051        0.100
+output ports   slow    setup  0.812        1.060
+output ports   slow    hold   0.461        0.435
+output ports   fast    setup  2.044        2.143
+output ports   fast    hold   0.051        0.122
 =============  ======  =====  ===========  ============
 
 Resets
@@ -227,34 +228,33 @@ count the gates and drivers behind our pins:
   buffered input counts that buffer's input only.
 * An output carries ``ANTENNADIFFAREA``, the diffusion area of its driver.
   An output whose net also fed cell inputs would carry both figures. None
-  does in release 1.1.
+  does in release 1.2.
 
 Each area is the kit's LEF figure for the cell pin, with the layer and
 ``ANTENNAMODEL OXIDE1`` written as the kit writes them. Every cell that our
 pins reach gives its figure on Metal1. The SRAM's LEF carries figures too
 (gate area on Metal2 and Metal3, diffusion area on Metal2), and they would
-be summed in the same way, but no pin's net reaches an SRAM. The figures on
-the release database, in um2:
+be summed in the same way, but no pin's net reaches an SRAM. The figures of
+release 1.2, the same at both levels (the abstract is one file), in um2:
 
 ==========================================  ==========  ======  ====================================================
 cells on the net                            figure      um2     pins
 ==========================================  ==========  ======  ====================================================
 one ``sg13g2_dlygate4sd3_1`` (hold cell)    gate area   0.1092  ``cap_channel[2:0]``, ``cap_data[23:0]``,
                                                                 ``cap_valid``, ``spec_data[31:0]``, ``spec_last``,
-                                                                ``reg_addr[4]``, ``scan_in[6:5]``
-one ``sg13g2_dlygate4sd1_1``                gate area   0.1092  ``clk``
-one ``sg13g2_buf_1``                        gate area   0.1807  ``reg_addr[7:5,3:0]``, ``reg_wdata[31:0]``,
+                                                                ``reg_addr[7,4]``, ``scan_in[6:5,3]``
+one ``sg13g2_dlygate4sd2_1``                gate area   0.1092  ``clk``
+one ``sg13g2_buf_1``                        gate area   0.1807  ``reg_addr[6:5,3:0]``, ``reg_wdata[31:0]``,
                                                                 ``reg_req``, ``reg_write``, ``reg_rst_n``,
-                                                                ``res_ready``, ``rst_n``
-one ``sg13g2_buf_2``                        gate area   0.2132  ``spec_valid``, ``scan_in[7,4:0]``
-``sg13g2_buf_2`` and ``sg13g2_buf_1``       gate area   0.3939  ``scan_en``
+                                                                ``res_ready``, ``rst_n``, ``scan_en``
+one ``sg13g2_buf_2``                        gate area   0.2132  ``spec_valid``, ``scan_in[7,4,2:0]``
 ``o21ai_1``, ``inv_1``, two ``nand2_1``     gate area   1.0044  ``test_mode``
 two ``sg13g2_buf_8``                        gate area   1.4508  ``reg_clk``
 ``sg13g2_buf_1`` driver                     diffusion   0.7086  ``reg_ack``, ``reg_rdata[31:0]``, ``spec_ready``,
-                                                                ``speed_valid``
+                                                                ``speed_data[31:15]``
 ``sg13g2_buf_2`` driver                     diffusion   0.7068  ``scan_out[7:0]``
 ``sg13g2_dlygate4sd3_1`` driver             diffusion   0.6772  ``res_channel[2:0]``, ``res_data[23:0]``,
-                                                                ``res_valid``, ``speed_data[31:15]``
+                                                                ``res_valid``, ``speed_valid``
 ``sg13g2_tielo`` (tied low)                 diffusion   0.2992  ``speed_data[14:0]``
 ==========================================  ==========  ======  ====================================================
 
@@ -265,8 +265,8 @@ the kit's LEF text and allows 0.001 um2.
 
 The abstract gives no metal or cut area (``ANTENNAPARTIALMETALAREA``,
 ``ANTENNAPARTIALCUTAREA``) and no ratio limits. The block's own wire from
-each pin to its cells, 19 to 264 um of routing a net on the release
-database (``scan_en`` the longest), is therefore not seen by the chip's
+each pin to its cells, 19 to 264 um of routing a net on release 1.1's
+database (``scan_en`` the longest; not measured again), is therefore not seen by the chip's
 check. A correct figure would need the merged shapes of each of those nets
 layer by layer, and we have no independent source to check it against. The
 same wires with the same gates passed the kit's antenna rules on our own

@@ -32,6 +32,8 @@ base with spares    2481d46, tree         GDS, sign-off    +0.189    0      +0.0
 ECO 1 attempt 1     61f9896 to 81c726d    ECO, sign-off    +0.189    0      +0.048     0         n/a   1,223,530   44,296
 ECO 1 attempt 2     4830dd5, tree         ECO, sign-off    +0.189    0      +0.048     0         pass  1,223,530   44,296
 ECO 1 attempt 3     21c4b77, tree         ECO, sign-off    +0.189    0      +0.048     0         pass  1,223,530   44,296
+release 1.2 base    7ae3109, clean        GDS, sign-off    +0.189    0      +0.048     0         pass  1,223,530   44,296
+release 1.2 ECO 1   7ae3109, clean        ECO, sign-off    +0.189    0      +0.048     0         pass  1,223,530   44,296
 ==================  ====================  ===============  ========  =====  =========  ========  ====  ==========  ======
 
 The synthesis area is the logic alone; the placed area counts every placed
@@ -61,6 +63,11 @@ The clock attempts (``clock_power.rst``) and release 1.1
 SIGNOFF PASS and ``--release`` SIGNOFF PASS. ``layout.png``,
 ``congestion.png`` and ``clock_tree.png`` are drawn from its database.
 
+Release 1.2 (``release_1.2.rst``) is one clean ``make signoff`` of
+7ae3109 that built both levels from nothing: SIGNOFF PASS at both, then
+``--release`` SIGNOFF PASS at both. Its finished databases are bit for bit
+those of the base with spares and of ECO 1 attempt 3.
+
 The base with spares (``spares.rst``) and the ECO 1 attempts
 (``eco1.rst``) ran in working trees, with synthesis to global placement
 taken over from the release 1.1 build, whose inputs had not changed.
@@ -79,8 +86,10 @@ Records: ``final_signoff.rst``, ``first_synthesis.rst``, ``first_placement.rst``
 ``narrow_core.rst``, ``first_route.rst``, ``first_signoff.rst``,
 ``second_signoff.rst``, ``baseline_signoff.rst``, ``clock_tree.rst``,
 ``parasitics.rst``, ``stalls.rst``, ``clock_power.rst``,
-``release_1.0.rst``, ``release_1.1.rst``, ``spares.rst`` and
-``eco1.rst``. ``eco_route_trial.rst``
+``release_1.0.rst``, ``release_1.1.rst``, ``spares.rst``,
+``eco1.rst`` and ``release_1.2.rst``. ``clock_paths_base.txt`` is the
+base's ``make clock-paths`` report (``spares.rst``, Why the tree is later
+and wider). ``eco_route_trial.rst``
 records how a metal-only ECO is routed on the release 1.1 database; it is
 not a sign-off run. The
 placed run's pictures are ``placement.png`` and ``placement_density.png``

@@ -7,78 +7,79 @@ an eight-frame ridge recursion, integrates the speed to shaft angle, and
 resamples eight 24-bit capture channels at fixed angle steps with a cubic
 Farrow interpolator. The core clock is 122.88 MHz, the register port 40 MHz.
 It holds six 512x32 SRAMs and, at `LANES` = 16, 35,652 logic cells and
-43,252 placed cells in a 1,767.36 x 1,194.48 um outline.
+44,296 placed cells, 986 of them spare cells and their ties, in a
+1,767.36 x 1,194.48 um outline.
 
-![Routed layout of the release 1.1 run, cells coloured by unit, SRAMs grey](runs/layout.png)
+![Routed layout of the release 1.2 base, cells coloured by unit, SRAMs grey, spare groups black](runs/spares.png)
 
-The design is **signed off** at release 1.1, commit 7c6799a: `make
-signoff THREADS=8` on a clean checkout of it with an empty HOME gave
-SIGNOFF PASS, with `signoff/pending` empty and every own script passing,
-and `signoff run signoff/order_tracker.toml --release` then passed on the
-same build (`runs/release_1.1.rst`). Release 1.1 keeps the function,
-outline and limits of release 1.0 (commit 3346e18, `runs/release_1.0.rst`)
-and cuts the clock's power from 21.90 to 10.11 mW and the block's from
-35.21 to 23.36 mW with a designed clock tree (`runs/clock_power.rst`).
-
-Release 1.2 is not made yet. It adds spare cells to the base and makes a
-first functional change, ECO 1, as a metal-only change on them. Both
-levels build from one `make signoff`, and both have been through the flow
-and the command in development runs (below, Release 1.2); the release run
-on a clean checkout has not been made.
+The design is **signed off** at release 1.2, commit 7ae3109: `make
+signoff THREADS=8` on a clean checkout of it with an empty HOME built both
+levels and gave SIGNOFF PASS at each, with `signoff/pending` empty and
+every own script passing, and `signoff run ... --release` then passed at
+both levels on the same build (`runs/release_1.2.rst`). `.ci/run` passed
+on that commit with an empty HOME. Release 1.2 adds spare cells to the
+base of release 1.1 (commit 7c6799a, `runs/release_1.1.rst`) and makes a
+first functional change, ECO 1, as a metal-only change on them.
 
 | level | configuration | what it is |
 |---|---|---|
 | `order_tracker` | `signoff/order_tracker.toml` | the base: release 1.1 with 58 groups of spare cells; RTL, testbench and cases unchanged |
-| `order_tracker_eco1` | `signoff/order_tracker_eco1.toml` | the base's finished database with ECO 1 wired into its spares; the chip receives this one |
+| `order_tracker_eco1` | `signoff/order_tracker_eco1.toml` | the base's finished database with ECO 1 wired into its spares, metal only; the chip receives this one |
 
 ## Targets and results
 
-Every figure is from the release run of release 1.1 (a clean `make
-signoff THREADS=8` of commit 7c6799a, `runs/release_1.1.rst`) unless the
-last column says otherwise.
+Every figure is from the release run of release 1.2 (a clean `make
+signoff THREADS=8` of commit 7ae3109 and `--release` at both levels,
+`runs/release_1.2.rst`) unless the row says otherwise.
 
-| target | specification | measured | where |
-|---|---|---|---|
-| core clock, setup, func | 8.138 ns, slack >= 0 at every corner | +0.110 ns at the slow corner (`spec_valid` to `u_writer/spec_ready`) | sign-off |
-| hold, func | slack >= 0 | +0.043 ns at the fast corner (`res_ready` to `u_interp/store_write_pointer[1]`) | sign-off |
-| scan shift, 25 MHz | setup and hold met | +2.802 ns (recovery, `rst_n`) and +0.043 ns | sign-off |
-| register clock | 25 ns | met (all 39 slack items passed) | sign-off |
-| clock insertion and skew, slow | <= 2.7 ns, <= 0.6 ns | 2.519 ns, 0.418 ns over 6,083 flops and 6 SRAM clock pins | `scripts/clock_tree.tcl` |
-| clk port registers in the arrival window | 2.1 to 2.7 ns slow, 0.9 to 1.3 ns fast | 2.245 to 2.487 ns, 0.995 to 1.085 ns (139 registers) | same |
-| scan | eight chains, 25 MHz shift | 8 chains of 770 or 771 flops, one lockup latch, flushed through every chain | `scripts/scan_shift.py` |
-| no control output unknown after reset | four-state simulation | passes on the routed netlist | `scripts/four_state.py` |
-| flops behind clock gates | >= 85% | 97.3% (5,994 of 6,162) | `scripts/clock_gating.tcl` |
-| outline (fixed at RTL freeze) | die <= 2,112,000 um2 | 1,767.36 x 1,194.48 um = 2,111,076 um2, core 1,731.84 x 1,156.68 um | goal, `scripts/check_floorplan.tcl` |
-| routing layers, supply pins | signals Metal1 to Metal5, supply on TopMetal1, nothing on TopMetal2 | met | same, and sign-off grid and routing |
-| LVS | clean | pass | sign-off |
-| DRC | clean, no waiver | pass (the kit's deck on the GDS, 3,619 s; SRAMs as black boxes, density not checked) | sign-off |
-| antennas | no violation | none | sign-off |
-| static IR drop | <= 3% a rail | 0.071% (0.85 mV, VSS) at 23.4 mW, every TopMetal1 pin a source | sign-off |
-| frame latency | <= PASSES x 1,024 + 1,100 = 33,868 cycles | 33,342 cycles (margin 526) | goal |
-| coverage | 90% lines and branches | 100% and 100% (two exclusions with reasons) | sign-off |
-| mutants | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 | sign-off |
-| equivalence | every register proved or listed with its synthesis step | 6,128 of 6,179 proved; window taps and five pass flags listed with their steps | sign-off `rtl` |
-| idle lanes (DR-4) | no sum past candidate 511 | engine bench at 20 and 48 lanes passes against the model | `make engine-bench` |
-| stalls | bit-exact, no sample lost or repeated | passes at seeds 2, 5, 11, 23 on RTL and seed 2 on the routed netlist | `runs/stalls.rst`, sign-off `gatesim` |
-| power, typical corner, workload run | release 1.1 goals: clock <= 13.5 mW, block <= 28.0 mW | 10.11 mW clock, 23.36 mW block (release 1.0, run 8: 21.90 and 35.21 mW) | sign-off power and goals |
-| placed cells | about 33,000 planned | 43,252: 35,652 logic, 634 ties, 1 latch, 2,139 clock (1,830 buffers, 309 dummy loads), 512 hold, 4,314 repair | `make cell-counts` |
-| hand-off models | port timing within 30 ps of flat timing | within 1 ps at every port, both corners | `make check-views` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks (release 1.1 run) | sign-off |
+| target | specification | base `order_tracker` | ECO 1 `order_tracker_eco1` | where |
+|---|---|---|---|---|
+| core clock, setup, func | 8.138 ns, slack >= 0 at every corner | +0.189 ns at the slow corner (`u_sums/u_macro` to `u_ridge/sum_capture[15]`) | +0.189 ns, the same path | sign-off |
+| hold, func | slack >= 0 | +0.048 ns at the fast corner (`u_ridge/backptr_write_data[20]` to `u_backptr/u_macro`) | +0.048 ns, the same path | sign-off |
+| scan shift, 25 MHz | setup and hold met | +4.192 ns (recovery, `rst_n`) and +0.048 ns | +3.458 ns (`bridge_address[2]` to `u_regs/core_read_data[9]` through the ECO's mux) and +0.049 ns | sign-off |
+| register clock | 25 ns | met (all 39 slack items passed) | met | sign-off |
+| clock insertion and skew, slow | <= 2.7 ns, <= 0.6 ns | 2.623 ns, 0.510 ns over 6,141 flops and 6 SRAM clock pins | 2.622 ns, 0.510 ns | `scripts/clock_tree.tcl` |
+| clk port registers in the arrival window | 2.1 to 2.7 ns slow, 0.9 to 1.3 ns fast | 2.324 to 2.623 ns, 1.036 to 1.146 ns (139 registers) | 2.323 to 2.622 ns, 1.036 to 1.146 ns | same |
+| scan | eight chains, 25 MHz shift | 8 chains of 777 or 778 flops with the 58 spare flops, one lockup latch, flushed through every chain | the same | `scripts/scan_shift.py` |
+| no control output unknown after reset | four-state simulation | passes on the routed netlist | passes, with the ECO's bench | `scripts/four_state.py` |
+| flops behind clock gates | >= 85% | 96.4% (5,994 of 6,220) | 96.4% | `scripts/clock_gating.tcl` |
+| outline (fixed at RTL freeze) | die <= 2,112,000 um2 | 1,767.36 x 1,194.48 um = 2,111,076 um2, core 1,731.84 x 1,156.68 um | the same | goal, `scripts/check_floorplan.tcl` |
+| routing layers, supply pins | signals Metal1 to Metal5, supply on TopMetal1, nothing on TopMetal2 | met | met | same, and sign-off grid and routing |
+| LVS | clean | pass | pass | sign-off |
+| DRC | clean, no waiver | pass (the kit's deck on the GDS, 2,574 s; SRAMs as black boxes, density not checked) | pass (2,689 s) | sign-off |
+| antennas | no violation | none | none | sign-off |
+| static IR drop | <= 3% a rail | 0.071% (0.85 mV, VSS) at 23.9 mW, every TopMetal1 pin a source | the same | sign-off |
+| frame latency | <= PASSES x 1,024 + 1,100 = 33,868 cycles | 33,342 cycles (margin 526) | the same | goal |
+| coverage | 90% lines and branches | 100% and 100% (two exclusions with reasons) | 100% and 100% on the patched copy | sign-off |
+| mutants | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off |
+| equivalence | every register proved or listed with its synthesis step | 6,128 of 6,179 proved against the RTL; window taps and five pass flags listed with their steps | 6,129 of 6,180 against the patched RTL; `equiv` 6,163 of 6,163 against the patched netlist | sign-off `rtl`, `equiv` |
+| idle lanes (DR-4) | no sum past candidate 511 | engine bench at 20 and 48 lanes passes against the model | passes | `make engine-bench` |
+| stalls | bit-exact, no sample lost or repeated | seed 2 passes on the routed netlist (seeds 2, 5, 11, 23 on RTL at release 1.1) | seed 2 passes on the routed netlist | `runs/stalls.rst`, sign-off `gatesim` |
+| power, typical corner, workload run | clock <= 13.5 mW, block <= 28.0 mW | 10.40 mW clock, 23.95 mW block (release 1.1: 10.11 and 23.36 mW) | 10.40 mW, 23.95 mW | sign-off power and goals |
+| placed cells | about 33,000 planned | 44,296: 35,652 logic, 634 ties, 986 spares and their ties, 1 latch, 2,157 clock (1,834 buffers, 323 dummy loads), 548 hold, 4,318 repair, 19 diodes | the same, 23 spares used | `make cell-counts` |
+| spare cells | groups on a grid of about 150 um, flops on the ungated tree and in the chains (`doc/specification.rst`, Spare cells) | 58 groups, 754 spares and 232 ties; 58 of 58 flops on the ungated clk tree and in chains | 23 used, 731 free | `make check-spares` |
+| ECO 1, metal only | no cell added, removed or moved | n/a | 0 added, 0 removed, 0 resized, 0 moved; 56 nets rerouted; TopVia1, TopMetal1, TopVia2, TopMetal2 unchanged | sign-off `frozen` and goals, `make eco1-compare` |
+| hand-off models | port timing within 30 ps of flat timing | within 1 ps at every port, both corners | within 1 ps | `make check-views` |
+| abstract antenna figures | gate or diffusion area on every signal pin | 222 pins, 0 wrong against the DEF | the same file | `make check-views` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | sign-off |
 
 ## What is open
 
 `signoff/pending` is empty. Open, none of them a sign-off item:
 
-- Hold cells: 512, of which 195 at SRAM inputs and 126 at input ports
-  (`make hold-classes`). The SRAM's own hold (about 0.85 ns slow, 0.33 ns
-  fast) and the arrival window's -0.4 ns at the inputs are their causes.
-  The worst setup path (`spec_valid`, +0.110 ns) runs through two of them.
-- The tree builder's own balancing buffers remain: 87 `sg13g2_buf_8`
-  named `*delaybuf_*` in the release database, in 25 chains of up to 11
+- Hold cells: 548 in the base (512 at release 1.1): 178 register to SRAM,
+  143 input port to flop, 117 register to scan input, 76 register to
+  output port, 24 register to flop and 10 others (`make hold-classes` on
+  the release 1.2 build). The SRAM's own hold (about
+  0.85 ns slow, 0.33 ns fast) and the arrival window's -0.4 ns at the
+  inputs are their causes. The worst setup path runs through none of
+  them.
+- The tree builder's own balancing buffers remain: 82 `sg13g2_buf_8`
+  named `*delaybuf_*` in the release 1.2 base, in 23 chains of up to 10
   above clock gates, H-tree branches and `reg_clk`'s flops (`make
-  delay-buffers`). They take 1.18 mW of the clock's 10.11 mW in the
-  release run's power listing (`runs/clock_power.rst`, The tree builder's
-  balancing buffers). They were not replaced.
+  delay-buffers`). At release 1.1 (87 of them) they took 1.18 mW of the
+  clock's 10.11 mW (`runs/clock_power.rst`, The tree builder's balancing
+  buffers); their share was not measured again. They were not replaced.
 - The ECO sizes up the driver of a net over a slew limit on the
   extraction by one drive step only, and reads the extraction from before
   its own edits; a net that one step does not mend, or that the ECO's
@@ -90,8 +91,9 @@ last column says otherwise.
   planned size is in `doc/specification.rst`, Planned size.
 - DR-18 (a stall rising in the cycle of a speed pulse) is not reached by
   any seed of the stalls run.
-- `make interface-timing` reads output hold at the slow corner 0.029 ns
-  worse through the timing models than in the flow's own timing. The cause
+- `make interface-timing` reads output hold at the slow corner 0.024 ns
+  (base) and 0.026 ns (ECO level) worse through the timing models than in
+  the flow's own timing (release 1.2 build; 0.029 ns at release 1.1). The cause
   is the table's method: its budgets come from a session with a driving
   cell on the clock ports, and the models start at an ideal clock edge
   (`doc/integration.rst`, Port timing). The table was left as it is;
@@ -130,7 +132,7 @@ last column says otherwise.
 
 ## Release 1.2
 
-Nothing of release 1.2 is signed off yet. What has landed:
+Release 1.2 is commit 7ae3109. It holds:
 
 - **Spare cells.** `flow/spares.tcl` adds 58 groups after global placement
   on an 11 x 7 grid (157.44 x 165.24 um), each of 13 spare cells with its
@@ -167,11 +169,13 @@ Nothing of release 1.2 is signed off yet. What has landed:
   and `make check-views` checks them against the DEF
   (`doc/integration.rst`, Antenna figures).
 
-Development runs of both levels. The base ran as `make signoff
-THREADS=8 SIGNOFF_FLAGS=` in the working tree of commit 2481d46, the ECO
-as `make signoff-level LEVEL=eco1 THREADS=8 SIGNOFF_FLAGS=` in that of
-commit 21c4b77, on the same base database. Both reused release 1.1's
-synthesis to global placement, whose inputs had not changed.
+The release run, on a clean clone of 7ae3109 with an empty HOME, took
+2 h 16 min for `make signoff THREADS=8` (both levels from nothing, DRC
+2,574 s and 2,689 s), then 11 min for `--release` at both levels side by
+side (`runs/release_1.2.rst`, with the closing lines, figures and views).
+It rebuilt bit for bit the finished databases of the development runs
+(the base of 2481d46 and the ECO of 21c4b77), whose records are
+`runs/spares.rst` and `runs/eco1.rst`. Against release 1.1:
 
 | figure | release 1.1 | base | ECO 1 |
 |---|---|---|---|
@@ -181,23 +185,14 @@ synthesis to global placement, whose inputs had not changed.
 | port registers, slow and fast | 2.245-2.487, 0.995-1.085 ns | 2.324-2.623, 1.036-1.146 ns | 2.323-2.622, 1.036-1.146 ns |
 | clock and block power, typical | 10.11, 23.36 mW | 10.40, 23.95 mW | 10.40, 23.95 mW |
 | placed cells (`make cell-counts`) | 43,252 | 44,296, 986 spare and tie cells | 44,296, 23 spares used |
-| frozen: cells added, removed, moved | n/a | n/a | 0, 0, 0 (0 resized, 56 nets rerouted) |
-| masks unchanged from the base | n/a | n/a | TopVia1, TopMetal1, TopVia2, TopMetal2 |
-| sign-off | SIGNOFF PASS | FAIL on `record` only | FAIL on `record` only |
-| own scripts | all pass | all pass | all pass |
+| sign-off, `--release` | SIGNOFF PASS, PASS | SIGNOFF PASS, PASS | SIGNOFF PASS, PASS |
 
-The `record` check compares a run's figures with those recorded in
-`runs/signoff.csv`. The base fails it on any change from release 1.1, and
-the ECO level has no row yet, so both wait for the release run's
-`--record`. Every other check of the command passed at both levels (29
-each), DRC and LVS included. An earlier ECO run (4830dd5) failed two own
-scripts that were then mended (`runs/eco1.rst`). The base's own scripts
-ran with the list of 2481d46; `check-spares` and its rejects were run on
-its database afterwards and passed.
-
-To be done for the release: one `make signoff THREADS=8` on a clean
-checkout of the release commit (about four hours with both levels' DRC),
-`--release` at both levels, CI on that commit, and `runs/release_1.2.rst`.
+The hand-off folder of the ECO level, `build/eco1/handoff`, is what the
+chip receives; the base's, `build/handoff`, is kept for planning the next
+change from its spare list. To rebuild the release, run `make signoff
+THREADS=8` on a clean checkout of 7ae3109, then `signoff run
+signoff/order_tracker.toml --release` and `signoff run
+signoff/order_tracker_eco1.toml --release`, each with its own `--out`.
 
 ## Release 1.1
 
