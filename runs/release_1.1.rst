@@ -106,9 +106,10 @@ each).
 
 ``layout.png``, ``congestion.png`` (busiest bin at 46% of its tracks) and
 ``clock_tree.png`` are drawn from this run's database by ``make pictures``.
-``final_paths.txt`` holds this run's worst setup and hold paths, cut from
+``final_paths.txt`` held this run's worst setup and hold paths, cut from
 sign-off's listings by ``make final-paths`` (``scripts/path_excerpts.py``)
-after the release record was made.
+after the release record was made, until the release 1.2 run's replaced
+them (this run's are in the history of that file).
 
 Views built
 -----------

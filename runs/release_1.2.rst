@@ -170,6 +170,11 @@ reg-to-reg        fast    setup  4.960   4.960             4.957   4.957
 reg-to-reg        fast    hold   0.049   0.049             0.049   0.049
 ================  ======  =====  ======  ========  ======  ======  ========  ======
 
+``final_paths.txt`` holds the ECO level's worst setup and hold paths, cut
+from sign-off's listings by ``make final-paths LEVEL=eco1`` (the script of
+commit 9eaaa1b, which names the listing folder it reads) after
+the release checks.
+
 The worst slack at both levels is the SRAM read path into ``u_ridge``
 (+0.189 ns). The ECO level's input ports lose 0.027 ns of slow setup and
 its register paths 0.011 ns against the base. Through the timing models,

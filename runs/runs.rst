@@ -52,8 +52,9 @@ cells.
 Run 8 (``final_signoff.rst``) is the signed-off run: SIGNOFF PASS in a
 whole run and under ``--release``. It shares run 7's flow, and its
 timing figures equal run 7's; its worst paths were ``final_paths.txt``
-until the release 1.1 run's replaced them (run 8's are in the history of
-that file).
+until the release 1.1 run's replaced them, and those gave way to the
+release 1.2 run's ECO level (earlier ones are in the history of that
+file).
 
 The clock attempts (``clock_power.rst``) and release 1.1
 (``release_1.1.rst``) build the tree of release 1.1. Attempts 1 and 2 ran
