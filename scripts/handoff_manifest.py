@@ -43,12 +43,25 @@ def checksum(path):
 
 
 def source_revision():
+    """The commit, and what of the checkout differs from it.
+
+    A whole ``make signoff`` records the base's figures into runs/ before
+    the ECO level's hand-off is written, so a change under runs/ alone is
+    named as such rather than as a dirty checkout: no view reads runs/.
+    """
     try:
-        revision = subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=12"],
+        revision = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"],
                                   capture_output=True, text=True, check=True).stdout.strip()
+        status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                                capture_output=True, text=True, check=True).stdout.splitlines()
     except (OSError, subprocess.CalledProcessError):
         return "unknown (no git checkout)"
-    return revision
+    changed = sorted(line[3:] for line in status if line.strip())
+    if not changed:
+        return revision
+    if all(path.startswith("runs/") for path in changed):
+        return f"{revision} (run records changed since: {', '.join(changed)})"
+    return f"{revision}-dirty ({len(changed)} tracked files changed)"
 
 
 def main():
