@@ -85,6 +85,8 @@ recorded; commit cdd0953, the first after 7ae3109, carries them. The ECO level's
 names the source revision ``7ae3109e1e3e-dirty``: by the time the ECO
 level's hand-off folder was written, the base's ``--record`` had already
 rewritten ``runs/signoff.csv`` in the clone, and no other file differed.
+Since commit a8770e1 the manifest names a change under ``runs/`` alone as
+changed run records.
 
 Figures
 -------
