@@ -66,6 +66,12 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 set_load 0.020 [all_outputs]
 
+# DATA TRANSITION
+# An eighth of the clock period at the slow corner (doc/specification.rst,
+# Data transition). The kit's own limit of 2.5 ns would let a weak driver
+# take a third of the cycle on its edge alone.
+set_max_transition 1.0 [current_design]
+
 # Budgets count from the mean clock arrival at our registers, so this comes after clocks, case analysis and loads.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]

@@ -85,6 +85,18 @@ foreach inst [sram_instances] {
   [$inst findITerm A_CLK] disconnect
 }
 
+# SPARE FLOP CLOCKS
+# The spare flops lie on the spare grid, far from other ungated registers,
+# and widened the ungated tree when the builder took them in. They leave
+# clk here and join a nearby tap of its tree once the tree is trimmed.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    [$inst findITerm CLK] disconnect
+    lappend spare_flops $inst
+  }
+}
+
 # CLOCK TREES
 # Leaves drive eight flops or a gate's few flops, so a buf_4 holds their
 # slew well inside the limit. The tree builder puts its root buffer at the
@@ -179,6 +191,67 @@ foreach inst [$block getInsts] {
 }
 puts "leaves: $resized clock buffers driving only sinks made sg13g2_buf_4"
 
+# BALANCE
+# The builder balances branches with chains of buf_8 (delaybuf_*), each
+# buffer there for its delay alone. In each chain the last buffer stays to
+# drive the branch, and the others give way to kit delay cells of about the
+# same delay beside it, at a fraction of the power.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set chains {}
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set driver [driver_of [[$inst findITerm A] getNet]]
+  if {$driver ne "" && [string match delaybuf_* [[$driver getInst] getName]]} continue
+  set chain [list $inst]
+  while {1} {
+    set loads [lmap term [[[lindex $chain end] findITerm X] getNet] getITerms] {
+      expr {[$term isInputSignal] ? $term : [continue]}
+    }]
+    if {[llength $loads] != 1 || ![string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} break
+    lappend chain [[lindex $loads 0] getInst]
+  }
+  if {[llength $chain] > 1} {
+    lappend chains $chain
+  }
+}
+set delay_cells {sg13g2_dlygate4sd3_1 0.58 sg13g2_dlygate4sd2_1 0.29 sg13g2_dlygate4sd1_1 0.23}
+set replaced 0
+set added 0
+foreach chain $chains {
+  set head [lindex $chain 0]
+  set tail [lindex $chain end]
+  set source [[$head findITerm A] getNet]
+  set delay [expr {[late_arrival [get_pins [$tail getName]/A]] - [late_arrival [get_pins [$head getName]/A]]}]
+  lassign [$tail getLocation] tail_x tail_y
+  [$tail findITerm A] disconnect
+  foreach inst [lrange $chain 0 end-1] {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr replaced
+  }
+  set net $source
+  set index 0
+  foreach {master cell_delay} $delay_cells {
+    while {$delay >= $cell_delay - 0.05} {
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[$tail getName]_balance_$index"]
+      set cell_net [odb::dbNet_create $block "[$tail getName]_balance_net_$index"]
+      $cell_net setSigType CLOCK
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $cell_net
+      $cell setLocation [expr {$tail_x - ($index + 1) * 5 * $dbu}] $tail_y
+      $cell setPlacementStatus PLACED
+      set net $cell_net
+      set delay [expr {$delay - $cell_delay}]
+      incr index
+      incr added
+    }
+  }
+  [$tail findITerm A] connect $net
+}
+puts "balance: [llength $chains] chains, $replaced balancing buf_8 replaced by $added delay cells"
+
 # ROOT DRIVER
 # The clk pin is far from the tree's root, so a buf_16 beside the pin
 # drives that wire, and the root delay cells go in front of it.
@@ -212,6 +285,25 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 estimate_parasitics -placement
 lassign [flop_spread "after trim"] median earliest latest
+
+# SPARE FLOPS
+# Each spare flop takes the tap of clk that brings it nearest the median.
+set ::taps [clock_taps [[$block findBTerm clk] getNet]]
+foreach inst $spare_flops {
+  set term [$inst findITerm CLK]
+  lassign [$term getAvgXY] found x y
+  set choice [nearest_tap $::taps $x $y $median "" 150]
+  if {$choice eq ""} {
+    set choice [nearest_tap $::taps $x $y $median "" 400]
+  }
+  if {$choice eq ""} {
+    error "cts: no tap of clk within reach of [$inst getName]"
+  }
+  $term connect [lindex $choice 1]
+  add_load [lindex $choice 1] 1
+}
+estimate_parasitics -placement
+lassign [flop_spread "spare flops on taps"] median earliest latest
 
 # SRAM CLOCKS
 estimate_parasitics -placement

@@ -3,6 +3,19 @@ source flow/common.tcl
 read_stage spares
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# SPARE SCAN ENABLES
+# The spare flops leave the scan_en port's net while the port is buffered
+# and repaired. Left on it, they made port buffering and repair put a tree
+# of their own above the enable tree (14 levels against 10).
+set block [ord::get_db_block]
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    [$inst findITerm SCE] disconnect
+    lappend spare_flops $inst
+  }
+}
+
 # PORT BUFFERS
 # Every port that switches meets a buffer first, so the neighbours see one
 # known load and drive.
@@ -12,12 +25,60 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
+# SPARE SCAN ENABLES, JOINED
+# Each spare flop joins the nearest net of the enable tree that has room
+# under the fanout limit of 8.
+set enable_nets {}
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    set loads {}
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      lappend loads $term
+      if {[string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+        lappend next [[[$term getInst] findITerm X] getNet]
+      }
+    }
+    dict set enable_nets $net $loads
+  }
+  set nets $next
+}
+set joined 0
+set farthest 0
+set taken {}
+foreach inst $spare_flops {
+  lassign [[$inst findITerm SCE] getAvgXY] found x y
+  set best ""
+  dict for {net loads} $enable_nets {
+    if {[llength $loads] >= 8} continue
+    foreach term $loads {
+      lassign [$term getAvgXY] found load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "detail_place: no net of the scan enable tree has room for [$inst getName]"
+  }
+  lassign $best net distance
+  [$inst findITerm SCE] connect $net
+  dict lappend enable_nets $net [$inst findITerm SCE]
+  incr joined
+  dict set taken $net 1
+  set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "spare scan enables: %d joined to %d nets of the enable tree, farthest %.0f um" \
+  $joined [dict size $taken] [expr {$farthest / double([$block getDbUnitsPerMicron])}]]
+
 # SHARED TIES
 # Every flop has a reset pin, so each flop without a reset in the RTL holds
 # it high. One tie cell serves up to eight such pins that lie close
 # together, within the kit's fanout limit, instead of one tie a pin. The
 # spare groups keep their own ties.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {30 * $dbu}]
 foreach {tie_name port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {

@@ -14,6 +14,17 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $report_dir/$net.rpt
 }
 
+# SPARE OUTPUTS
+# The obstructions over the spare outputs (flow/global_route.tcl) served the
+# base's routing only. The block has no other obstruction.
+set block [ord::get_db_block]
+set removed 0
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+  incr removed
+}
+puts "spare outputs: $removed obstructions removed"
+
 report_design_area
 write_db $stage_dir/finish.odb
 

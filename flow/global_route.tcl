@@ -4,6 +4,51 @@ set ::clock_tree_built 1
 read_stage post_cts
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# SPARE OUTPUTS
+# Metal2 above every spare output stays free, so that an ECO can reach the
+# pin with a via once other nets are routed round it. An obstruction covers
+# each Metal1 shape of the pin and is taken out of the finished database
+# (flow/finish.tcl). The spares are fixed first, since a cell that moved
+# would leave its obstruction behind.
+set block [ord::get_db_block]
+set metal2 [[$block getTech] findLayer Metal2]
+set obstructions 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match spare_*_flop [$inst getName]] \
+      || [string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] origin_x origin_y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal]} continue
+    foreach mpin [[$term getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "Metal1"} continue
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        switch $orient {
+          R0 {}
+          MX { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+          MY { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+          R180 {
+            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+          }
+          default { error "global_route: [$inst getName] has orientation $orient" }
+        }
+        odb::dbObstruction_create $block $metal2 [expr {$origin_x + $x0}] [expr {$origin_y + $y0}] \
+          [expr {$origin_x + $x1}] [expr {$origin_y + $y1}]
+        incr obstructions
+      }
+    }
+  }
+}
+puts "spare outputs: $obstructions Metal2 obstructions"
+
 # GLOBAL ROUTING
 # Metal2 carries most pin access, so it keeps the most spare capacity.
 # Detailed routing then converges in far fewer passes.

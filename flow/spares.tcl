@@ -4,20 +4,31 @@ read_stage global_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SPARE GRID
-# The grid takes the largest whole number of columns and rows at a pitch
-# of at least 150 um, with its points in the middle of each cell of the
-# grid. A point whose group would reach into an SRAM keep-out or lie near
-# a port pin is left out.
-set pitch 150.0
+# CONTROL REGISTERS
+# ECO changes land in control logic: the register file, the bridge, the
+# stall logic and each unit's sequencer. A sequencer register is one of at
+# most 10 bits outside the generated lanes, slots and entries.
+set register_bits {}
+set registers {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set stem [regsub -all {\\?\[[0-9]+\\?\]} [regsub {\$_.*$} [$inst getName] ""] ""]
+  dict incr register_bits $stem
+  lappend registers [list $inst $stem]
+}
+set control_flops {}
+foreach entry $registers {
+  lassign $entry inst stem
+  if {[regexp {^u_(regs|bridge|stall)[./]} $stem] || \
+      (![regexp {gen_lane|g_slot|g_channel|g_entry} $stem] && [dict get $register_bits $stem] <= 10)} {
+    lappend control_flops $inst
+  }
+}
+
+# KEEP-OUTS
 set clearance [expr {round(12 * $dbu)}]
 set pin_clearance [expr {round(50 * $dbu)}]
 set core [$block getCoreArea]
-set columns [expr {int(([$core xMax] - [$core xMin]) / ($pitch * $dbu))}]
-set rows [expr {int(([$core yMax] - [$core yMin]) / ($pitch * $dbu))}]
-set step_x [expr {([$core xMax] - [$core xMin]) / double($columns)}]
-set step_y [expr {([$core yMax] - [$core yMin]) / double($rows)}]
-
 set keepouts {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} continue
@@ -54,22 +65,65 @@ proc point_is_free {x y} {
   return 1
 }
 
+# CONTROL GROUPS
+# One group in the middle of each 80 um cell of the core that holds at
+# least three control registers after global placement.
+set control_pitch [expr {80.0 * $dbu}]
+set control_columns [expr {int(([$core xMax] - [$core xMin]) / $control_pitch)}]
+set control_rows [expr {int(([$core yMax] - [$core yMin]) / $control_pitch)}]
+set control_step_x [expr {([$core xMax] - [$core xMin]) / double($control_columns)}]
+set control_step_y [expr {([$core yMax] - [$core yMin]) / double($control_rows)}]
+set occupancy {}
+foreach inst $control_flops {
+  lassign [$inst getLocation] x y
+  set column [expr {min($control_columns - 1, int(($x - [$core xMin]) / $control_step_x))}]
+  set row [expr {min($control_rows - 1, int(($y - [$core yMin]) / $control_step_y))}]
+  dict incr occupancy "$column $row"
+}
 set points {}
+set control_points 0
+foreach key [lsort -dictionary [dict keys $occupancy]] {
+  if {[dict get $occupancy $key] < 3} continue
+  lassign $key column row
+  set x [expr {round([$core xMin] + ($column + 0.5) * $control_step_x)}]
+  set y [expr {round([$core yMin] + ($row + 0.5) * $control_step_y)}]
+  if {[point_is_free $x $y]} {
+    lappend points [list $x $y control]
+    incr control_points
+  }
+}
+
+# DATAPATH GROUPS
+# The 150 um grid of release 1.2, without the points that a control group
+# already serves.
+set pitch 150.0
+set columns [expr {int(([$core xMax] - [$core xMin]) / ($pitch * $dbu))}]
+set rows [expr {int(([$core yMax] - [$core yMin]) / ($pitch * $dbu))}]
+set step_x [expr {([$core xMax] - [$core xMin]) / double($columns)}]
+set step_y [expr {([$core yMax] - [$core yMin]) / double($rows)}]
+set served [expr {80 * $dbu}]
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {round([$core xMin] + ($column + 0.5) * $step_x)}]
     set y [expr {round([$core yMin] + ($row + 0.5) * $step_y)}]
-    if {[point_is_free $x $y]} {
-      lappend points [list $x $y]
+    set near 0
+    foreach point $points {
+      if {[lindex $point 2] eq "control" && abs([lindex $point 0] - $x) < $served && abs([lindex $point 1] - $y) < $served} {
+        set near 1
+      }
+    }
+    if {!$near && [point_is_free $x $y]} {
+      lappend points [list $x $y datapath]
     }
   }
 }
-puts [format "spares: grid of %d x %d at %.1f x %.1f um, %d groups outside the keep-outs" \
-  $columns $rows [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] [llength $points]]
+puts [format "spares: %d control groups from %d control registers at %.1f x %.1f um, %d datapath groups at %.1f x %.1f um" \
+  $control_points [llength $control_flops] [expr {$control_step_x / $dbu}] [expr {$control_step_y / $dbu}] \
+  [expr {[llength $points] - $control_points}] [expr {$step_x / $dbu}] [expr {$step_y / $dbu}]]
 
 # GROUP CONTENTS
 # name, master, inputs tied low
-set contents {
+set datapath_contents {
   inv_0   sg13g2_inv_2          {A}
   inv_1   sg13g2_inv_2          {A}
   nand2_0 sg13g2_nand2_2        {A B}
@@ -82,6 +136,22 @@ set contents {
   xor2    sg13g2_xor2_1         {A B}
   delay   sg13g2_dlygate4sd3_1  {A}
   diode   sg13g2_antennanp      {}
+  flop    sg13g2_sdfrbpq_1      {D}
+}
+set control_contents {
+  inv_0   sg13g2_inv_2          {A}
+  inv_1   sg13g2_inv_2          {A}
+  nand2_0 sg13g2_nand2_2        {A B}
+  nand2_1 sg13g2_nand2_2        {A B}
+  nand2_2 sg13g2_nand2_2        {A B}
+  nand2_3 sg13g2_nand2_2        {A B}
+  nor2_0  sg13g2_nor2_2         {A B}
+  nor2_1  sg13g2_nor2_2         {A B}
+  nor2_2  sg13g2_nor2_2         {A B}
+  nor2_3  sg13g2_nor2_2         {A B}
+  a21oi   sg13g2_a21oi_1        {A1 A2 B1}
+  o21ai   sg13g2_o21ai_1        {A1 A2 B1}
+  mux2    sg13g2_mux2_1         {A0 A1 S}
   flop    sg13g2_sdfrbpq_1      {D}
 }
 set tie_fanout 8
@@ -104,7 +174,8 @@ set group 0
 set spare_count 0
 set tie_count 0
 foreach point $points {
-  lassign $point centre_x centre_y
+  lassign $point centre_x centre_y kind
+  set contents [set ${kind}_contents]
   set prefix [format "spare_%02d" $group]
   set origin_x [expr {$centre_x - $half_width}]
   set origin_y [expr {$centre_y - $half_height}]
@@ -128,7 +199,8 @@ foreach point $points {
   }
 
   # Spare flop: a sink of the ungated clk tree, reset held inactive, and
-  # its scan input on its own output until the chains are stitched.
+  # its scan input on its own output until the chains are stitched. Its
+  # scan enable moves to a net of the enable tree once that is built.
   set flop [$block findInst ${prefix}_flop]
   [$flop findITerm CLK] connect $clock_net
   [$flop findITerm SCE] connect $enable_net
@@ -182,14 +254,22 @@ foreach net [$block getNets] {
   }
 }
 
-set out [open $report_dir/spare_grid.rpt w]
-puts $out [format "grid %d x %d, pitch %.2f x %.2f um, %d groups, %d spare cells, %d tie cells" \
-  $columns $rows [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] $group $spare_count $tie_count]
+# PLAN
+# The plan is kept in the database, so that the checks and the ECO read
+# each group's point and kind from it.
+set plan {}
 set group 0
 foreach point $points {
-  puts $out [format "spare_%02d %.2f %.2f" $group [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
+  lassign $point x y kind
+  lappend plan [format "spare_%02d %s %.3f %.3f" $group $kind [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   incr group
 }
+odb::dbStringProperty_create $block spare_plan [join $plan \n]
+set out [open $report_dir/spare_grid.rpt w]
+puts $out [format "%d control groups at %.2f x %.2f um, %d datapath groups at %.2f x %.2f um, %d spare cells, %d tie cells" \
+  $control_points [expr {$control_step_x / $dbu}] [expr {$control_step_y / $dbu}] [expr {$group - $control_points}] \
+  [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] $spare_count $tie_count]
+puts $out [join $plan \n]
 close $out
 
 check_constraints

@@ -83,14 +83,15 @@ reason = "written in the access and held until the request falls; the bridge cap
 [power]
 workload = "+test=workload"
 
-# Release 1.1: the clock's share of the workload's power (doc/specification.rst, Power)
+# Release 1.3: the clock's share of the workload's power and the block's
+# (doc/specification.rst, Power)
 [[goal]]
 figure = "clock_power_mw"
-max = 13.5
+max = 9.8
 
 [[goal]]
 figure = "power_mw"
-max = 28.0
+max = 23.5
 
 [[retimed]]
 registers = ["u_ridge.window_term*", "u_engine.root_last_pass", "u_engine.lanes_at_end_last",

@@ -2,7 +2,7 @@ include = "signoff/order_tracker.limits.toml"
 design = "build/eco1/src/design.json"   # the patched copy, from make eco1-source
 patience = 4
 
-# The routed database and GDS come from the ECO on the release 1.1 database.
+# The routed database and GDS come from the ECO on the base's finished database.
 [files]
 synth = "build/eco1/flow/results/ihp-sg13g2/order_tracker/base/1_2_yosys.v"
 odb = "build/eco1/flow/final.odb"
@@ -84,14 +84,15 @@ reason = "written in the access and held until the request falls; the bridge cap
 [power]
 workload = "+test=workload"
 
-# Release 1.1: the clock's share of the workload's power (doc/specification.rst, Power)
+# Release 1.3: the clock's share of the workload's power and the block's
+# (doc/specification.rst, Power)
 [[goal]]
 figure = "clock_power_mw"
-max = 13.5
+max = 9.8
 
 [[goal]]
 figure = "power_mw"
-max = 28.0
+max = 23.5
 
 [[retimed]]
 registers = ["u_ridge.window_term*", "u_engine.root_last_pass", "u_engine.lanes_at_end_last",
