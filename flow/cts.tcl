@@ -205,7 +205,8 @@ foreach inst [$block getInsts] {
   if {$driver ne "" && [string match delaybuf_* [[$driver getInst] getName]]} continue
   set chain [list $inst]
   while {1} {
-    set loads [lmap term [[[lindex $chain end] findITerm X] getNet] getITerms] {
+    set output [[[lindex $chain end] findITerm X] getNet]
+    set loads [lmap term [$output getITerms] {
       expr {[$term isInputSignal] ? $term : [continue]}
     }]
     if {[llength $loads] != 1 || ![string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} break
