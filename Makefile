@@ -713,7 +713,7 @@ handoff: $(HANDOFF_DIR)/MANIFEST
 # views in tests/cases/views. The timing checks read the views with plain
 # OpenSTA, as the chip team would.
 VIEW_CASES = tests/cases/views
-CHECK_ABSTRACT = $(PYTHON_EXE) scripts/check_abstract.py --cell-lef $(SC_LEF) $(ADDITIONAL_LEFS)
+CHECK_ABSTRACT = $(PYTHON_EXE) scripts/check_abstract.py --tech-lef $(TECH_LEF) --cell-lef $(SC_LEF) $(ADDITIONAL_LEFS)
 CHECK_PORT_TIMING = $(PYTHON) scripts/check_port_timing.py
 PORT_TIMING_TOLERANCE = 0.030
 STA_RUN = sta -no_init -no_splash -threads $(THREADS) -exit < /dev/null
@@ -790,6 +790,20 @@ check-abstract-rejects:
 	grep "FAIL antenna spec_valid: ANTENNAGATEAREA on Metal2 none in the abstract, 0.20085 from the DEF" $(HANDOFF_WORK)/antenna_bad.log
 	grep "FAIL antenna figures: 4 signal pins .*, 3 wrong" $(HANDOFF_WORK)/antenna_bad.log
 	@echo "check_abstract rejects $(VIEW_CASES)/antenna_bad.lef"
+	@if $(CHECK_ABSTRACT) --lef $(VIEW_CASES)/partial_missing.lef --def $(VIEW_CASES)/good.def --gds $(VIEW_CASES)/good.gds.txt \
+	  > $(HANDOFF_WORK)/partial_missing.log 2>&1; then \
+	  cat $(HANDOFF_WORK)/partial_missing.log; echo "check_abstract passed $(VIEW_CASES)/partial_missing.lef"; exit 1; fi
+	grep "FAIL partial cap_valid: no partial metal or cut area in the abstract" $(HANDOFF_WORK)/partial_missing.log
+	grep "FAIL partial spec_valid: ANTENNAPARTIALMETALAREA on Metal5 none in the abstract, 3.156 from the DEF; ANTENNAPARTIALCUTAREA on Via4 none in the abstract, 0.0722 from the DEF" $(HANDOFF_WORK)/partial_missing.log
+	grep "FAIL partial areas: 4 signal pins .*, 2 wrong" $(HANDOFF_WORK)/partial_missing.log
+	@echo "check_abstract rejects $(VIEW_CASES)/partial_missing.lef"
+	@if $(CHECK_ABSTRACT) --lef $(VIEW_CASES)/partial_wrong.lef --def $(VIEW_CASES)/good.def --gds $(VIEW_CASES)/good.gds.txt \
+	  > $(HANDOFF_WORK)/partial_wrong.log 2>&1; then \
+	  cat $(HANDOFF_WORK)/partial_wrong.log; echo "check_abstract passed $(VIEW_CASES)/partial_wrong.lef"; exit 1; fi
+	grep "FAIL partial clk: ANTENNAPARTIALMETALAREA on Metal3 4.2169 in the abstract, 8.3369 from the DEF; ANTENNAPARTIALMETALAREA on Metal4 2.006 in the abstract, 3.994 from the DEF" $(HANDOFF_WORK)/partial_wrong.log
+	grep "FAIL partial res_valid: ANTENNAPARTIALMETALAREA on Metal2 4.296 in the abstract, 4.41 from the DEF; ANTENNAPARTIALCUTAREA on Via2 0.0361 in the abstract, 0.0722 from the DEF" $(HANDOFF_WORK)/partial_wrong.log
+	grep "FAIL partial areas: 4 signal pins .*, 2 wrong" $(HANDOFF_WORK)/partial_wrong.log
+	@echo "check_abstract rejects $(VIEW_CASES)/partial_wrong.lef"
 
 check-sdc-rejects:
 	@mkdir -p $(HANDOFF_WORK)

@@ -12,6 +12,13 @@ MACRO order_tracker
   PIN cap_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.0609 LAYER Metal1 ;
+    ANTENNAPARTIALMETALAREA 2.1589 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 2.1389 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 4.006 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via1 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via2 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
     PORT
       LAYER Metal4 ;
         RECT  30 79.28 30.2 80 ;
@@ -20,6 +27,13 @@ MACRO order_tracker
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.1218 LAYER Metal1 ;
+    ANTENNAPARTIALMETALAREA 1.9178 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 8.3369 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 3.994 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.0722 LAYER Via1 ;
+    ANTENNAPARTIALCUTAREA 0.0722 LAYER Via2 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via3 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 1.4508 LAYER Metal1 ;
     PORT
@@ -30,6 +44,11 @@ MACRO order_tracker
   PIN res_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.1218 LAYER Metal1 ;
+    ANTENNAPARTIALMETALAREA 4.41 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 4.1249 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0722 LAYER Via1 ;
+    ANTENNAPARTIALCUTAREA 0.0722 LAYER Via2 ;
     ANTENNADIFFAREA 0.7068 LAYER Metal1 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.2132 LAYER Metal1 ;
@@ -41,6 +60,15 @@ MACRO order_tracker
   PIN spec_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.0609 LAYER Metal1 ;
+    ANTENNAPARTIALMETALAREA 0.1189 LAYER Metal2 ;
+    ANTENNAPARTIALMETALAREA 5.1278 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 2.2578 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 3.156 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via1 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via2 ;
+    ANTENNAPARTIALCUTAREA 0.0722 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.0722 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.2132 LAYER Metal1 ;
     PORT
