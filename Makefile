@@ -165,7 +165,9 @@ SLOW_VIEWS = $(VIEW_DIR)/$(DESIGN_NAME)_slow.lib $(VIEW_DIR)/$(DESIGN_NAME)_slow
 FAST_VIEWS = $(VIEW_DIR)/$(DESIGN_NAME)_fast.lib $(VIEW_DIR)/$(DESIGN_NAME)_fast.spef
 
 # The antenna figures go into the abstract from Python, because odb's Tcl
-# interface cannot return a pin's antenna areas.
+# interface cannot return a pin's antenna areas. The script reads the
+# finished database from disk, so its wire areas keep the router's patches,
+# which the view session's extraction drops.
 OPENROAD_PYTHON = $(OPENROAD) -no_init -no_splash -exit -python
 
 $(SLOW_VIEWS) &: $(VIEW_INPUTS) flow/abstract_antenna.py
