@@ -210,7 +210,7 @@ file                              contents, and how it is made
 
 ``make check-views`` checks them against the block: the abstract's outline
 and pins against the DEF and the GDS, its antenna figures against the DEF's
-nets and the kit's LEFs, each SDC read by plain OpenSTA with
+nets, its routed wires and the kit's LEFs, each SDC read by plain OpenSTA with
 the netlist and SPEF, the models' port timing against flat timing of the
 netlist at both corners (within 30 ps), and the scan shift simulation on
 the hand-off netlist. Each check rejects planted faults in
@@ -220,8 +220,9 @@ Antenna figures
 ---------------
 
 Every signal pin of the abstract carries the antenna figures of the cells
-that its net reaches inside the block, so that the chip's antenna check can
-count the gates and drivers behind our pins:
+that its net reaches inside the block and of the wire that joins them, so
+that the chip's antenna check can count the gates, drivers and metal behind
+our pins:
 
 * An input carries ``ANTENNAGATEAREA``, the sum of the gate areas of every
   cell input on the pin's net. The net ends at the first cell, so a
@@ -229,6 +230,9 @@ count the gates and drivers behind our pins:
 * An output carries ``ANTENNADIFFAREA``, the diffusion area of its driver.
   An output whose net also fed cell inputs would carry both figures. None
   does in release 1.2.
+* Every pin carries ``ANTENNAPARTIALMETALAREA`` and
+  ``ANTENNAPARTIALCUTAREA`` for each layer of its net's routed wire inside
+  the block.
 
 Each area is the kit's LEF figure for the cell pin, with the layer and
 ``ANTENNAMODEL OXIDE1`` written as the kit writes them. Every cell that our
@@ -263,14 +267,49 @@ The figures are written from the finished database by
 none itself. ``make check-views`` sums them again from the DEF's nets and
 the kit's LEF text and allows 0.001 um2.
 
-The abstract gives no metal or cut area (``ANTENNAPARTIALMETALAREA``,
-``ANTENNAPARTIALCUTAREA``) and no ratio limits. The block's own wire from
-each pin to its cells, 19 to 264 um of routing a net on release 1.1's
-database (``scan_en`` the longest; not measured again), is therefore not seen by the chip's
-check. A correct figure would need the merged shapes of each of those nets
-layer by layer, and we have no independent source to check it against. The
-same wires with the same gates passed the kit's antenna rules on our own
-GDS.
+The wire areas count every layer that the port's net uses in the finished
+database, Metal1 to Metal5, including layers above the pin's own. The metal
+area of a layer is the sum of its drawn shapes: each segment's width times
+its length with its end extensions, the via shapes on that metal, and the
+router's patches. The cut area of a via layer is the sum of its cuts. The
+pin's own shape, which the abstract draws, is not counted. The shapes are
+not merged, so the metal area errs high where they overlap, at bends and
+under vias. A one-off merge of the same shapes in KLayout on the release 1.2
+base, not part of the flow, gave 3.3% less metal over all pins and 7.0%
+less on the worst pin (``clk``).
+
+The wire areas are written by the same script, and ``make check-views`` sums
+them again from the DEF's routed wires, with the widths and vias of the
+kit's technology LEF, and allows 0.001 um2. On the release 1.2 base and the
+release 1.2 ECO level (commit 7ae3109) the script gives the same figures,
+since ECO 1 rerouted no port net: 4.10 to 37.01 um2 of metal (``spec_data[29]``
+and ``test_mode``) and 0.072 to 0.397 um2 of cut area, and the check finds
+every pin equal to the DEF's figure. The hand-off folders of the release 1.2
+run were written before the script gave wire areas, so their abstracts carry
+gate and diffusion areas only. A rebuild of the views adds them.
+
+For the chip, the figure that matters is the ratio of metal to gate area on
+an input whose net reaches no driver, against the kit's cumulative ratio of
+200 on the metal layers. Our own wire uses up to 90 of it. The largest ratio
+of each bus from the script's run on the release 1.2 base, with the metal
+that the chip's own wire may add to the pin under that ratio (200 times the
+gate area, less ours):
+
+==================  ===========  ===========  =====  =============
+pin                 metal (um2)  gate (um2)   ratio  room (um2)
+==================  ===========  ===========  =====  =============
+``cap_data[6]``     9.8667       0.1092       90.4   11.97
+``res_ready``       13.5296      0.1807       74.9   22.61
+``scan_in[3]``      8.0167       0.1092       73.4   13.82
+``reg_addr[7]``     7.9447       0.1092       72.8   13.90
+``cap_channel[2]``  6.4247       0.1092       58.8   15.42
+``clk``             6.0647       0.1092       55.5   15.78
+==================  ===========  ===========  =====  =============
+
+The other input buses are between 54.2 (``spec_data[8]``) and 22.1
+(``reg_clk``). On ``cap_data[6]`` the room is about 60 um of 0.2 um wire on
+Metal2 to Metal5. The same wires with the same gates passed the kit's
+antenna rules on our own GDS.
 
 What rests on estimates
 -----------------------
@@ -284,5 +323,5 @@ What rests on estimates
 * LVS treats the SRAMs as black boxes, since the kit supplies no transistor
   netlist for them.
 * The models leave out the 5% derates and the clock uncertainty.
-* The abstract's antenna figures leave out the block's own wire between
-  each pin and its cells (Antenna figures).
+* The abstract's metal areas are sums of unmerged shapes, a few percent
+  above the drawn metal (Antenna figures).

@@ -126,9 +126,13 @@ signoff THREADS=8` of commit 7ae3109 and `--release` at both levels,
   spares ran out or had another net's Metal2 over their outputs. Its
   tapped nets lose old wires on Metal4 and Metal5, so those masks change
   too; only TopVia1, TopMetal1, TopVia2 and TopMetal2 are held.
-- The abstract carries gate area on every input pin and diffusion area on
-  every output pin, but no metal area of the block's own wire from a pin
-  to its cells (`doc/integration.rst`, Antenna figures).
+- The metal and cut areas of the block's own wire from each pin to its
+  cells (`ANTENNAPARTIALMETALAREA`, `ANTENNAPARTIALCUTAREA`) came after
+  release 1.2, so the release's hand-off abstracts lack them. They were
+  written and checked against the DEF on the finished databases of both
+  release 1.2 levels, but no `make signoff` has run with them yet. The
+  metal areas sum unmerged shapes and read a few percent high
+  (`doc/integration.rst`, Antenna figures).
 
 ## Release 1.2
 
