@@ -1,4 +1,6 @@
 # Hold buffers of a database by the class of the path they lengthen.
+set cell_classes_only 1
+source scripts/cell_counts.tcl
 read_db $::env(HOLD_DB)
 set block [ord::get_db_block]
 
@@ -81,17 +83,40 @@ proc sinks_of {net {depth 0}} {
 }
 
 # CLASSES
+# Hold cells are those that cell_counts.tcl classes as hold buffers, and the
+# spare delay cells that a change has taken.
 set total 0
 set idle_spares 0
+set used_spares 0
+set clock_delays {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
-  # A spare delay cell that no change has taken drives nothing.
-  if {[output_net $inst] eq "NULL"} {
-    if {![string match spare_* [$inst getName]]} {
-      error "hold_classes: [$inst getName] drives no net and is not a spare"
+  set master [[$inst getMaster] getName]
+  set outputs {}
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      lappend outputs [[$term getNet] getSigType]
     }
-    incr idle_spares
+  }
+  set type [expr {[[$inst getMaster] isBlock] ? "BLOCK" : [[$inst getMaster] getType]}]
+  set category [lindex [cell_class [$inst getName] $master $type $outputs] 0]
+  set net [output_net $inst]
+  if {$category eq "clock_tree"} {
+    if {[string match sg13g2_dlygate* $master]} {
+      lappend clock_delays "[$inst getName] ($master)"
+    }
     continue
+  }
+  if {$category eq "spares"} {
+    if {![string match sg13g2_dlygate* $master]} continue
+    if {$net eq "NULL"} {
+      incr idle_spares
+      continue
+    }
+    incr used_spares
+  } elseif {$category ne "hold_buffers"} {
+    continue
+  } elseif {$net eq "NULL"} {
+    error "hold_classes: hold cell [$inst getName] drives no net"
   }
   set upstream [input_net $inst]
   if {$upstream ne "NULL"} {
@@ -119,4 +144,6 @@ foreach key [lsort [array names class]] {
   puts [format "%-16s %-24s %6d" [lindex $key 0] [lindex $key 1] $class($key)]
 }
 puts [format "%-41s %6d" total $total]
+puts "spare delay cells in use, counted: $used_spares"
 puts "spare delay cells not in use, not counted: $idle_spares"
+puts "clock tree delay cells, not counted: [llength $clock_delays] [join $clock_delays {, }]"
