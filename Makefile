@@ -213,17 +213,21 @@ pictures: $(STAGE_DIR)/finish.odb $(VIEW_DIR)/$(DESIGN_NAME).def
 	$(PYTHON_EXE) scripts/clock_tree_picture.py $(PICTURE_DIR)/clock_tree.txt $(PICTURE_DIR)/clock_tree.png
 
 # CELL COUNTS
+# COUNT_DB and HOLD_DB may name another stage's or build's database.
+COUNT_DB ?= $(STAGE_DIR)/finish.odb
+HOLD_DB ?= $(STAGE_DIR)/finish.odb
+
 .PHONY: cell-counts
-cell-counts: $(STAGE_DIR)/finish.odb
+cell-counts: $(COUNT_DB)
 	@mkdir -p $(FLOW_WORK)/reports
-	COUNT_DB=$(STAGE_DIR)/finish.odb $(OPENROAD_RUN) scripts/cell_counts.tcl | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" \
+	COUNT_DB=$(COUNT_DB) $(OPENROAD_RUN) scripts/cell_counts.tcl | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" \
 	  | tee $(FLOW_WORK)/reports/cell_counts.rpt
 
 # HOLD BUFFERS BY CLASS
 .PHONY: hold-classes
-hold-classes: $(STAGE_DIR)/finish.odb
+hold-classes: $(HOLD_DB)
 	@mkdir -p $(FLOW_WORK)/reports
-	HOLD_DB=$(STAGE_DIR)/finish.odb $(OPENROAD_RUN) scripts/hold_classes.tcl | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" \
+	HOLD_DB=$(HOLD_DB) $(OPENROAD_RUN) scripts/hold_classes.tcl | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" \
 	  | tee $(FLOW_WORK)/reports/hold_classes.rpt
 
 # THE TREE BUILDER'S BALANCING BUFFERS
