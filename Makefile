@@ -217,11 +217,15 @@ pictures: $(STAGE_DIR)/finish.odb $(VIEW_DIR)/$(DESIGN_NAME).def
 COUNT_DB ?= $(STAGE_DIR)/finish.odb
 HOLD_DB ?= $(STAGE_DIR)/finish.odb
 
-.PHONY: cell-counts
+.PHONY: cell-counts cell-classes-rejects
 cell-counts: $(COUNT_DB)
 	@mkdir -p $(FLOW_WORK)/reports
 	COUNT_DB=$(COUNT_DB) $(OPENROAD_RUN) scripts/cell_counts.tcl | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" \
 	  | tee $(FLOW_WORK)/reports/cell_counts.rpt
+
+# The classes of a few named cells, among them names that no rule takes.
+cell-classes-rejects:
+	$(OPENROAD) -no_init -threads 1 -exit tests/cases/cell_classes/classes.tcl < /dev/null
 
 # HOLD BUFFERS BY CLASS
 .PHONY: hold-classes
@@ -631,7 +635,7 @@ ci:
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory ci-layout
 	$(MAKE) --no-print-directory bench-rejects scan-shift-rejects four-state four-state-rejects clock-gating-rejects engine-bench \
-	  check-views-rejects eco-slew-parse eco-slew-parse-rejects
+	  check-views-rejects eco-slew-parse eco-slew-parse-rejects cell-classes-rejects
 	$(MAKE) --no-print-directory test-eco1
 	$(MAKE) --no-print-directory eco1-gates eco1-gates-rejects eco1-source-rejects eco1-diff-rejects compare-wires-rejects \
 	  compare-arrivals-rejects
