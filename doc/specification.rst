@@ -565,21 +565,71 @@ Planned size
 The plan estimated about 33,000 placed cells. No ``LANES`` value from 16 to
 48 reaches that, and the function is fixed, so the corrected planned size is
 what ``LANES`` = 16 places. We count the clock tree and the repair cells apart
-from the logic (``make cell-counts``, from the finished database):
+from the logic (``make cell-counts``, from the finished database). A cell
+that drives a clock net is counted with the clock tree whatever its master,
+so the root delay cell and the delay cells of the SRAM branches are not hold
+cells, and the clock gates are counted apart from the rest of the logic.
 
-=========================  ==========  ============  =====================================
-class                      cells       area (um2)    run
-=========================  ==========  ============  =====================================
-logic (incl. clock gates)  35,652      652,865       release 1.1 run, finished database
-tie cells                  634         4,601         release 1.1 run, finished database
-scan lockup latch          1           29            release 1.1 run, finished database
-clock tree buffers         1,830       30,950        release 1.1 run, finished database
-clock tree dummy loads     309         2,078         release 1.1 run, finished database
-hold buffers               512         8,357         release 1.1 run, finished database
-other repair buffers       4,314       32,198        release 1.1 run, finished database
-placed cells               43,252                    release 1.1 run, finished database
-=========================  ==========  ============  =====================================
+=========================  ==========  ============
+class                      cells       area (um2)
+=========================  ==========  ============
+logic                      35,500      648,158
+clock gates                152         4,688
+tie cells                  634         4,601
+spare cells and ties       986         12,944
+scan lockup latch          1           29
+clock tree cells           1,836       31,175
+clock tree dummy loads     323         2,268
+hold buffers               546         8,916
+repair buffers             4,318       32,327
+placed cells               44,296
+=========================  ==========  ============
 
-So the planned size is 35,652 logic cells and about 43,300 placed cells, of
-which about 7,600 come from the clock tree and repair. The antenna diodes
-(24), the fill cells and the six SRAMs are not counted.
+The figures are from the finished databases of the release 1.2 run
+(``runs/release_1.2.rst``), which give the same counts at both levels. So
+the planned size is 35,652 logic cells with the clock gates and about 44,300
+placed cells, of which about 7,000 come from the clock tree, hold and
+repair. The antenna diodes (19), the fill cells and the six SRAMs are not
+counted.
+
+Repair buffers
+~~~~~~~~~~~~~~
+
+The count splits the repair buffers by the step that named them. Each name
+is a prefix and a number, matched on the last part of the hierarchical name,
+and a buffer or delay cell that no rule takes stops the count.
+
+============  ====================================  ==========================  =====  ============
+repair        names                                 made by                     cells  area (um2)
+============  ====================================  ==========================  =====  ============
+port          ``input``, ``output``,                ``buffer_ports`` at         204    1,513
+              ``scan_in_buffer_``,                  detailed placement, and
+              ``scan_out_buffer_``                  the scan stitching
+placement     ``place``                             timing-driven global        2,933  22,038
+                                                    placement, which rebuilds
+                                                    every net's buffer tree
+fanout        ``fanout``                            ``repair_design``           1,168  8,617
+slew_cap      ``load_slew``, ``max_cap``            ``repair_design``           3      47
+wire          ``wire``, ``max_length``              ``repair_design``           4      67
+setup         ``rebuffer``, ``split``               ``repair_timing -setup``    6      45
+============  ====================================  ==========================  =====  ============
+
+Hold buffers are named ``hold`` by ``repair_timing -hold``. A ``wire`` buffer
+cuts one wire for slew, capacitance or a length limit. The flow sets no
+length limit, so every ``wire`` buffer here was placed for slew or
+capacitance.
+
+The names do not tell which stage's ``repair_design`` or ``repair_timing``
+made a buffer. The stage databases of the release 1.2 run, compared in
+order, add them as follows:
+
+====================  =====  =========  ======  ========  ====  =====  ====
+stage                 port   placement  fanout  slew_cap  wire  setup  hold
+====================  =====  =========  ======  ========  ====  =====  ====
+global placement             2,933      1,144   1
+detailed placement    188               11      1         3
+scan stitching        16                11      1         1
+after the clock tree                                                   451
+global routing                                                  6      33
+ECO stage                               2                              62
+====================  =====  =========  ======  ========  ====  =====  ====
