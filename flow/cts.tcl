@@ -192,10 +192,11 @@ foreach inst [$block getInsts] {
 puts "leaves: $resized clock buffers driving only sinks made sg13g2_buf_4"
 
 # BALANCE
-# The builder balances branches with chains of buf_8 (delaybuf_*), each
-# buffer there for its delay alone. In each chain the last buffer stays to
-# drive the branch, and the others give way to kit delay cells of about the
-# same delay beside it, at a fraction of the power.
+# The builder balances branches with chains of buf_8 (delaybuf_*), most of
+# them there for their delay alone. A chain keeps its last buffer, which
+# drives the branch, and one buffer for every 150 um of its span, which
+# drive its wire. The delay of the others is made up by kit delay cells
+# ahead of the last buffer, fitted on the estimate to within 0.05 ns.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set chains {}
@@ -216,42 +217,128 @@ foreach inst [$block getInsts] {
     lappend chains $chain
   }
 }
-set delay_cells {sg13g2_dlygate4sd3_1 0.58 sg13g2_dlygate4sd2_1 0.29 sg13g2_dlygate4sd1_1 0.23}
+
+# From the output of the chain's driver, or from the port, to the tail's output.
+proc chain_delay {driver tail} {
+  set start [expr {$driver eq "" ? 0.0 : [late_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]}]
+  expr {[late_arrival [get_pins [$tail getName]/X]] - $start}
+}
+
+# Delay cells ahead of the tail, from the list of masters.
+proc build_delay_cells {source tail masters} {
+  foreach term [[[$tail findITerm A] getNet] getITerms] {
+    set inst [$term getInst]
+    if {$inst ne $tail && [string match "[$tail getName]_balance_*" [$inst getName]]} {
+      error "cts: delay cells of [$tail getName] left behind"
+    }
+  }
+  [$tail findITerm A] disconnect
+  lassign [$tail getLocation] x y
+  set net $source
+  set index 0
+  foreach master $masters {
+    set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] "[$tail getName]_balance_$index"]
+    set cell_net [odb::dbNet_create $::block "[$tail getName]_balance_net_$index"]
+    $cell_net setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $cell_net
+    $cell setLocation [expr {$x - ($index + 1) * 5 * $::dbu}] $y
+    $cell setPlacementStatus PLACED
+    set net $cell_net
+    incr index
+  }
+  [$tail findITerm A] connect $net
+}
+
+proc remove_delay_cells {source tail} {
+  set net [[$tail findITerm A] getNet]
+  while {$net ne $source} {
+    set cell [[driver_of $net] getInst]
+    set input [[$cell findITerm A] getNet]
+    [$tail findITerm A] disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    [$tail findITerm A] connect $input
+    set net $input
+  }
+}
+
+# Steps from the smallest, with their delay ahead of a buf_8 on this
+# estimate at the slow corner.
+set delay_steps {sg13g2_buf_2 0.12 sg13g2_dlygate4sd1_1 0.26 sg13g2_dlygate4sd2_1 0.36 sg13g2_dlygate4sd3_1 0.70}
+set step_names [dict keys $delay_steps]
 set replaced 0
 set added 0
+set worst_error 0
 foreach chain $chains {
   set head [lindex $chain 0]
   set tail [lindex $chain end]
-  set source [[$head findITerm A] getNet]
-  set delay [expr {[late_arrival [get_pins [$tail getName]/A]] - [late_arrival [get_pins [$head getName]/A]]}]
+  set driver [driver_of [[$head findITerm A] getNet]]
+  set wanted [chain_delay $driver $tail]
+  lassign [$head getLocation] head_x head_y
   lassign [$tail getLocation] tail_x tail_y
-  [$tail findITerm A] disconnect
-  foreach inst [lrange $chain 0 end-1] {
+  set span [expr {(abs($head_x - $tail_x) + abs($head_y - $tail_y)) / double($dbu)}]
+  set keep [expr {int($span / 150)}]
+  set inner [lrange $chain 0 end-1]
+  set kept {}
+  for {set index 1} {$index <= $keep && $index <= [llength $inner]} {incr index} {
+    lappend kept [lindex $inner [expr {$index * [llength $inner] / ($keep + 1)}]]
+  }
+  set source [[$head findITerm A] getNet]
+  foreach inst $inner {
+    if {$inst in $kept} {
+      [$inst findITerm A] disconnect
+      [$inst findITerm A] connect $source
+      set source [[$inst findITerm X] getNet]
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm X] getNet]
+    foreach term [$output getITerms] {
+      if {[$term isInputSignal]} {
+        $term disconnect
+        $term connect $input
+      }
+    }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
     incr replaced
   }
-  set net $source
-  set index 0
-  foreach {master cell_delay} $delay_cells {
-    while {$delay >= $cell_delay - 0.05} {
-      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[$tail getName]_balance_$index"]
-      set cell_net [odb::dbNet_create $block "[$tail getName]_balance_net_$index"]
-      $cell_net setSigType CLOCK
-      [$cell findITerm A] connect $net
-      [$cell findITerm X] connect $cell_net
-      $cell setLocation [expr {$tail_x - ($index + 1) * 5 * $dbu}] $tail_y
-      $cell setPlacementStatus PLACED
-      set net $cell_net
-      set delay [expr {$delay - $cell_delay}]
-      incr index
-      incr added
+  estimate_parasitics -placement
+
+  # Fitting: the largest step that stays under the shortfall is added, and
+  # the last cell is taken one step down while the chain is too long.
+  set masters {}
+  for {set round 0} {$round < 8} {incr round} {
+    set short [expr {$wanted - [chain_delay $driver $tail]}]
+    if {abs($short) <= 0.05} break
+    if {$short > 0} {
+      set step ""
+      dict for {master delay} $delay_steps {
+        if {$delay <= $short + 0.05} {
+          set step $master
+        }
+      }
+      if {$step eq ""} break
+      lappend masters $step
+    } elseif {[llength $masters]} {
+      set index [lsearch $step_names [lindex $masters end]]
+      set masters [expr {$index ? [lreplace $masters end end [lindex $step_names [expr {$index - 1}]]] : [lrange $masters 0 end-1]}]
+    } else {
+      break
     }
+    remove_delay_cells $source $tail
+    build_delay_cells $source $tail $masters
+    estimate_parasitics -placement
   }
-  [$tail findITerm A] connect $net
+  set error [expr {[chain_delay $driver $tail] - $wanted}]
+  set worst_error [expr {max($worst_error, abs($error))}]
+  incr added [llength $masters]
+  puts [format "balance %s: %d buf_8, %.0f um, %.3f ns; now %d buf_8 and %s, %+.3f ns" [$tail getName] [llength $chain] $span \
+    $wanted [expr {[llength $kept] + 1}] [expr {[llength $masters] ? [join $masters ,] : "no delay cell"}] $error]
 }
-puts "balance: [llength $chains] chains, $replaced balancing buf_8 replaced by $added delay cells"
+puts [format "balance: %d chains, %d balancing buf_8 replaced by %d delay cells, worst error %.3f ns" \
+  [llength $chains] $replaced $added $worst_error]
 
 # ROOT DRIVER
 # The clk pin is far from the tree's root, so a buf_16 beside the pin
@@ -293,12 +380,12 @@ set ::taps [clock_taps [[$block findBTerm clk] getNet]]
 foreach inst $spare_flops {
   set term [$inst findITerm CLK]
   lassign [$term getAvgXY] found x y
-  set choice [nearest_tap $::taps $x $y $median "" 150]
-  if {$choice eq ""} {
-    set choice [nearest_tap $::taps $x $y $median "" 400]
+  foreach reach {150 400 2000} {
+    set choice [nearest_tap $::taps $x $y $median "" $reach]
+    if {$choice ne ""} break
   }
   if {$choice eq ""} {
-    error "cts: no tap of clk within reach of [$inst getName]"
+    error "cts: no tap of clk with room for [$inst getName]"
   }
   $term connect [lindex $choice 1]
   add_load [lindex $choice 1] 1
