@@ -29,6 +29,7 @@ proc clock_taps {root} {
     foreach net $nets {
       set driver [driver_of $net]
       if {$driver ne "" && ![string match clk_sram_* [[$driver getInst] getName]] \
+          && ![string match clk_spare_* [[$driver getInst] getName]] \
           && ![string match clk_root_delay_* [[$driver getInst] getName]]} {
         lassign [$driver getAvgXY] found x y
         set loads [expr {[llength [$net getITerms]] - 1}]
@@ -204,8 +205,7 @@ proc trim_gates {label median tolerance} {
     add_load [lindex $choice 1] 1
     add_load $net -1
   }
-  puts "skew trim $label: $moved gates moved to other taps, $buffered through a buffer of their own,\
-    [remove_idle_buffers] idle buffers removed"
+  puts "skew trim $label: $moved gates moved to other taps, $buffered through a buffer of their own"
   return [expr {$moved + $buffered}]
 }
 
@@ -385,4 +385,40 @@ proc set_root_delay {label target bias} {
     incr count
   }
   return $count
+}
+
+# The clock input of every sink, gate and clock buffer with its net, so
+# that a pass of trims can be taken back.
+proc clock_connections {} {
+  set connections {}
+  foreach inst [$::block getInsts] {
+    set term [$inst findITerm CLK]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+      lappend connections $term [$term getNet]
+    }
+    if {[is_clock_buffer [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      set term [$inst findITerm A]
+      if {$output ne "NULL" && [$output getSigType] eq "CLOCK" && [$term getNet] ne "NULL"} {
+        lappend connections $term [$term getNet]
+      }
+    }
+  }
+  return $connections
+}
+
+proc restore_clock_connections {connections label} {
+  foreach {term net} $connections {
+    if {[$term getNet] ne $net} {
+      $term disconnect
+      $term connect $net
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {[string match clk_trim_${label}_* [$inst getName]]} {
+      set output [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
 }

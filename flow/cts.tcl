@@ -268,8 +268,7 @@ proc remove_delay_cells {source tail} {
 set delay_steps {sg13g2_buf_2 0.12 sg13g2_dlygate4sd1_1 0.26 sg13g2_dlygate4sd2_1 0.36 sg13g2_dlygate4sd3_1 0.70}
 set step_names [dict keys $delay_steps]
 set replaced 0
-set added 0
-set worst_error 0
+set fits {}
 foreach chain $chains {
   set head [lindex $chain 0]
   set tail [lindex $chain end]
@@ -304,38 +303,63 @@ foreach chain $chains {
     odb::dbNet_destroy $output
     incr replaced
   }
-  estimate_parasitics -placement
+  lappend fits [dict create tail $tail driver $driver source $source wanted $wanted span $span \
+    length [llength $chain] kept [llength $kept] masters {} done 0]
+}
 
-  # Fitting: the largest step that stays under the shortfall is added, and
-  # the last cell is taken one step down while the chain is too long.
-  set masters {}
-  for {set round 0} {$round < 8} {incr round} {
-    set short [expr {$wanted - [chain_delay $driver $tail]}]
-    if {abs($short) <= 0.05} break
-    if {$short > 0} {
-      set step ""
-      dict for {master delay} $delay_steps {
-        if {$delay <= $short + 0.05} {
-          set step $master
+# Fitting, all chains in each round: the largest step that stays under
+# the shortfall is added, and the last cell is taken one step down while
+# the chain is too long.
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  set index 0
+  foreach fit $fits {
+    dict with fit {
+      set short [expr {$wanted - [chain_delay $driver $tail]}]
+      if {!$done && abs($short) > 0.05} {
+        set step ""
+        if {$short > 0} {
+          dict for {master delay} $delay_steps {
+            if {$delay <= $short + 0.05} {
+              set step $master
+            }
+          }
+          if {$step ne ""} {
+            lappend masters $step
+          }
+        } elseif {[llength $masters]} {
+          set position [lsearch $step_names [lindex $masters end]]
+          set masters [expr {$position ? [lreplace $masters end end [lindex $step_names [expr {$position - 1}]]] : [lrange $masters 0 end-1]}]
+          set step down
         }
+        if {$step eq ""} {
+          set done 1
+        } else {
+          remove_delay_cells $source $tail
+          build_delay_cells $source $tail $masters
+          incr changed
+        }
+      } else {
+        set done 1
       }
-      if {$step eq ""} break
-      lappend masters $step
-    } elseif {[llength $masters]} {
-      set index [lsearch $step_names [lindex $masters end]]
-      set masters [expr {$index ? [lreplace $masters end end [lindex $step_names [expr {$index - 1}]]] : [lrange $masters 0 end-1]}]
-    } else {
-      break
     }
-    remove_delay_cells $source $tail
-    build_delay_cells $source $tail $masters
-    estimate_parasitics -placement
+    lset fits $index $fit
+    incr index
   }
-  set error [expr {[chain_delay $driver $tail] - $wanted}]
-  set worst_error [expr {max($worst_error, abs($error))}]
-  incr added [llength $masters]
-  puts [format "balance %s: %d buf_8, %.0f um, %.3f ns; now %d buf_8 and %s, %+.3f ns" [$tail getName] [llength $chain] $span \
-    $wanted [expr {[llength $kept] + 1}] [expr {[llength $masters] ? [join $masters ,] : "no delay cell"}] $error]
+  if {!$changed} break
+}
+estimate_parasitics -placement
+set added 0
+set worst_error 0
+foreach fit $fits {
+  dict with fit {
+    set error [expr {[chain_delay $driver $tail] - $wanted}]
+    set worst_error [expr {max($worst_error, abs($error))}]
+    incr added [llength $masters]
+    puts [format "balance %s: %d buf_8, %.0f um, %.3f ns; now %d buf_8 and %s, %+.3f ns" [$tail getName] $length $span \
+      $wanted [expr {$kept + 1}] [expr {[llength $masters] ? [join $masters ,] : "no delay cell"}] $error]
+  }
 }
 puts [format "balance: %d chains, %d balancing buf_8 replaced by %d delay cells, worst error %.3f ns" \
   [llength $chains] $replaced $added $worst_error]
@@ -360,38 +384,60 @@ $root_driver setPlacementStatus PLACED
 # SKEW TRIM
 # Placement estimates misjudged the routed tree by 0.051 ns (one standard
 # deviation) from one sink to the next in run 6, so the trim stops at
-# 0.06 ns for gates and 0.1 ns for single registers.
+# 0.06 ns for gates and 0.1 ns for single registers. A pass that widens the
+# spread is taken back, and the trim ends there: a gate moved onto a tap
+# slows that tap's other loads, which the estimate of the move leaves out.
 set_propagated_clock [all_clocks]
 set ::trim_count 0
+estimate_parasitics -placement
+lassign [flop_spread "before trim"] median earliest latest
 for {set pass 1} {$pass <= 3} {incr pass} {
-  estimate_parasitics -placement
-  lassign [flop_spread "before trim $pass"] median earliest latest
+  set connections [clock_connections]
+  set spread [expr {$latest - $earliest}]
   trim_gates cts$pass $median 0.06
   estimate_parasitics -placement
   lassign [flop_spread "after gate trim $pass"] median earliest latest
   trim_sinks cts$pass $median 0.1
+  estimate_parasitics -placement
+  lassign [flop_spread "after trim $pass"] median earliest latest
+  if {$latest - $earliest > $spread + 0.01} {
+    restore_clock_connections $connections cts$pass
+    estimate_parasitics -placement
+    lassign [flop_spread "trim $pass taken back"] median earliest latest
+    break
+  }
+  puts "skew trim cts$pass: [remove_idle_buffers] idle buffers removed"
 }
-estimate_parasitics -placement
-lassign [flop_spread "after trim"] median earliest latest
+remove_idle_buffers
 
 # SPARE FLOPS
-# Each spare flop takes the tap of clk that brings it nearest the median.
+# Each spare flop takes a tap of clk within 150 um that brings it within
+# 0.1 ns of the median, or else a buf_4 of its own from a tap within 400 um.
+# Most leaves are full at eight sinks.
 set ::taps [clock_taps [[$block findBTerm clk] getNet]]
+set direct 0
+set buffered 0
 foreach inst $spare_flops {
   set term [$inst findITerm CLK]
   lassign [$term getAvgXY] found x y
-  foreach reach {150 400 2000} {
-    set choice [nearest_tap $::taps $x $y $median "" $reach]
-    if {$choice ne ""} break
+  set choice [nearest_tap $::taps $x $y $median "" 150]
+  if {$choice ne "" && [lindex $choice 2] <= 0.1} {
+    $term connect [lindex $choice 1]
+    add_load [lindex $choice 1] 1
+    incr direct
+    continue
   }
-  if {$choice eq ""} {
-    error "cts: no tap of clk with room for [$inst getName]"
+  set choice [nearest_tap $::taps $x $y [expr {$median - $::tap_delay}] "" 400]
+  if {$choice eq "" || [lindex $choice 2] > 0.15} {
+    error "cts: no tap of clk within 400 um and 0.15 ns of the median for [$inst getName]"
   }
-  $term connect [lindex $choice 1]
+  hang $term [lindex $choice 1] $x [expr {$y + 10 * $dbu}] "clk_[$inst getName]"
   add_load [lindex $choice 1] 1
+  incr buffered
 }
 estimate_parasitics -placement
-lassign [flop_spread "spare flops on taps"] median earliest latest
+puts "spare flops: $direct on taps, $buffered through a buf_4 of their own"
+lassign [flop_spread "spare flops hung"] median earliest latest
 
 # SRAM CLOCKS
 estimate_parasitics -placement
