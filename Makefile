@@ -627,7 +627,7 @@ ci:
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory ci-layout
 	$(MAKE) --no-print-directory bench-rejects scan-shift-rejects four-state four-state-rejects clock-gating-rejects engine-bench \
-	  check-views-rejects eco-slew-parse eco-slew-parse-rejects
+	  check-views-rejects eco-slew-parse eco-slew-parse-rejects root-swap-rule
 	$(MAKE) --no-print-directory test-eco1
 	$(MAKE) --no-print-directory eco1-gates eco1-gates-rejects eco1-source-rejects eco1-diff-rejects compare-wires-rejects \
 	  compare-arrivals-rejects
@@ -636,6 +636,12 @@ ci:
 ci-layout:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-rejects
+
+# The clock ECO's rule for the root delay swap, on cases with a port
+# register near the edge of its window.
+.PHONY: root-swap-rule
+root-swap-rule:
+	$(OPENROAD_RUN) tests/cases/clock/root_swap.tcl
 
 # An openroad script with the flow's settings, for inspection: make tcl SCRIPT=file.tcl
 .PHONY: tcl

@@ -386,3 +386,111 @@ proc set_root_delay {label target bias} {
   }
   return $count
 }
+
+# CLOCK MEASURE
+# Targets at the slow corner, and the early edges of the port registers'
+# windows less the margins that the swap of the root delay must keep.
+set ::clock_latest_target 2.55
+set ::clock_skew_target 0.45
+set ::port_floor {slow 2.2 fast 0.965}
+
+proc slow_arrival {pin} {
+  expr {[get_property $pin arrival_max_rise] / 1.05}
+}
+
+proc fast_arrival {pin} {
+  expr {[get_property $pin arrival_min_rise] / 0.95}
+}
+
+# Clock pins of the registers that launch to or capture from the
+# neighbours' clk ports, found from the timed paths as the clock-tree script
+# finds them. Clock gates on those paths have no window.
+proc port_register_pins {} {
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports {spec_* cap_* res_* speed_*}] {
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set pins {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint_clock_pin]
+    if {$pin ne ""} {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1000 \
+      -unique_paths_to_endpoint] {
+    set start [get_property $path startpoint]
+    if {[llength [get_ports -quiet [get_full_name $start]]]} continue
+    foreach pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_register_clock == 1"] {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  set registers {}
+  dict for {name pin} $pins {
+    if {![string match *slgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend registers $pin
+    }
+  }
+  if {![llength $registers]} {
+    error "clock measure: no port register found"
+  }
+  return $registers
+}
+
+# Sinks of clk (flops and SRAM clock pins) and the port registers' arrivals
+# at both corners.
+proc clock_measure {port_pins label} {
+  set sinks {}
+  set times {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq $::env(SRAM) && [get_property $pin lib_pin_name] ne "A_CLK"} continue
+    lappend sinks $pin
+    lappend times [list [slow_arrival $pin] [get_full_name $pin]]
+  }
+  set times [lsort -real -index 0 $times]
+  set slow [lsort -real [lmap pin $port_pins {slow_arrival $pin}]]
+  set fast [lsort -real [lmap pin $port_pins {fast_arrival $pin}]]
+  set measure [dict create sinks $sinks earliest [lindex $times 0 0] latest [lindex $times end 0] \
+    port_slow [list [lindex $slow 0] [lindex $slow end]] port_fast [list [lindex $fast 0] [lindex $fast end]]]
+  puts [format "clock measure %s: sinks %.3f to %.3f ns (%s to %s), skew %.3f ns; port registers %.3f to %.3f ns slow, %.3f to %.3f ns fast" \
+    $label [lindex $times 0 0] [lindex $times end 0] [lindex $times 0 1] [lindex $times end 1] \
+    [expr {[lindex $times end 0] - [lindex $times 0 0]}] {*}[dict get $measure port_slow] {*}[dict get $measure port_fast]]
+  return $measure
+}
+
+# The last cell of the root delay chain and the next smaller kit cell, or
+# nothing when the chain is empty or already ends on the smallest.
+proc root_swap_cell {} {
+  set chain [root_chain]
+  if {![llength $chain]} {
+    return ""
+  }
+  set inst [lindex $chain end]
+  set steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+  set index [lsearch $steps [[$inst getMaster] getName]]
+  if {$index < 0 || $index == [llength $steps] - 1} {
+    return ""
+  }
+  return [list $inst [lindex $steps [expr {$index + 1}]]]
+}
+
+# {keep reason} for a measure taken after the swap.
+proc root_swap_verdict {measure} {
+  set slow [lindex [dict get $measure port_slow] 0]
+  set fast [lindex [dict get $measure port_fast] 0]
+  set floor_slow [dict get $::port_floor slow]
+  set floor_fast [dict get $::port_floor fast]
+  if {$slow < $floor_slow} {
+    return [list 0 [format "earliest port register %.3f ns slow, under %.3f ns" $slow $floor_slow]]
+  }
+  if {$fast < $floor_fast} {
+    return [list 0 [format "earliest port register %.3f ns fast, under %.3f ns" $fast $floor_fast]]
+  }
+  return [list 1 [format "earliest port register %.3f ns slow and %.3f ns fast" $slow $fast]]
+}

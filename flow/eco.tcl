@@ -19,39 +19,62 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 # CLOCK
-# The tree's latest sink must stay within 2.7 ns and its skew within
-# 0.6 ns at the slow corner, and the extraction is the first figure close
-# enough to judge them. The root delay cell and the buffers of each SRAM
-# branch have delay cells of the same width, so a swap needs no
-# legalization and only the cell's own nets are routed again. A swap moves
-# an arrival by about 0.1 ns at the slow corner.
+# The extraction is the first figure close enough to judge the tree, and
+# the clock is judged here as scripts/clock_tree.tcl measures it: on the
+# nominal extraction, the mean of the early and late arrival at each corner.
+# Both corners are loaded, so the late arrival is the slow corner's and the
+# early one the fast corner's, each taken back by the SDC's 5% derate. A
+# swap of equal width needs no legalization, and only the cell's own nets
+# are routed again.
 source flow/clock_trim.tcl
 set ::block $block
-set derate 1.05 ;# the SDC's late clock derate
-set flop_times {}
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ne $::env(SRAM)} {
-    lappend flop_times [expr {[late_arrival $pin] / $derate}]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $stage_dir/extract_typ.spef
+}
+set port_pins [port_register_pins]
+set measure [clock_measure $port_pins "before"]
+
+# Late leaves: a buf_4 leaf whose sinks still come after the insertion
+# target is sized up one step.
+set late 0
+foreach pin [dict get $measure sinks] {
+  if {[slow_arrival $pin] <= $::clock_latest_target - 0.02} continue
+  set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne "sg13g2_buf_4"} continue
+  replace_cell [[$driver getInst] getName] sg13g2_buf_8
+  puts "clock eco: late leaf [[$driver getInst] getName] made sg13g2_buf_8"
+  incr late
+}
+if {$late} {
+  set measure [clock_measure $port_pins "late leaves sized up"]
+}
+
+# Root delay: every sink moves about 0.08 ns at the slow corner and 0.04 ns
+# at the fast one. Only the port registers have an arrival window, so the
+# swap is tried and kept while none of them lands within 0.1 ns of the
+# window's early edge at the slow corner or 0.065 ns at the fast one.
+set swap [root_swap_cell]
+if {$swap ne "" && [dict get $measure latest] > $::clock_latest_target} {
+  lassign $swap inst smaller
+  set larger [[$inst getMaster] getName]
+  replace_cell [$inst getName] $smaller
+  set swapped [clock_measure $port_pins "root delay [$inst getName] made $smaller"]
+  lassign [root_swap_verdict $swapped] keep reason
+  puts "clock eco: root delay swap [expr {$keep ? "kept" : "undone"}], $reason"
+  if {$keep} {
+    set measure $swapped
+  } else {
+    replace_cell [$inst getName] $larger
   }
 }
-set flop_times [lsort -real $flop_times]
-set earliest [lindex $flop_times 0]
-set latest [lindex $flop_times end]
-puts [format "clock eco: flops %.3f to %.3f ns at the slow corner" $earliest $latest]
-set shift 0.0
-foreach inst [root_chain] {
-  if {$latest > 2.64 && $earliest > 2.22 && [[$inst getMaster] getName] eq "sg13g2_dlygate4sd2_1"} {
-    replace_cell [$inst getName] sg13g2_dlygate4sd1_1
-    set shift -0.1
-    puts "clock eco: [$inst getName] made sg13g2_dlygate4sd1_1"
-    break
-  }
-}
+
+# SRAM clocks: no SRAM leads the latest sink by more than the skew target.
 foreach inst [sram_instances] {
   set role [sram_role $inst]
-  set time [expr {[late_arrival [get_pins [$inst getName]/A_CLK]] / $derate}]
-  set short [expr {$latest - 0.52 - $time}]
-  puts [format "clock eco: %s clocked at %.3f ns, %.3f ns ahead of the latest flop" $role $time [expr {$latest - $time}]]
+  set time [slow_arrival [get_pins [$inst getName]/A_CLK]]
+  set short [expr {[dict get $measure latest] - $::clock_skew_target - $time}]
+  puts [format "clock eco: %s clocked at %.3f ns, %.3f ns ahead of the latest sink" $role $time \
+    [expr {[dict get $measure latest] - $time}]]
   if {$short <= 0} continue
   set branch [lsort -dictionary [lmap buffer [$block getInsts] {
     expr {[string match clk_sram_${role}_* [$buffer getName]] ? [$buffer getName] : [continue]}
@@ -62,6 +85,12 @@ foreach inst [sram_instances] {
     set short [expr {$short - 0.1}]
     puts "clock eco: $name made sg13g2_dlygate4sd1_1"
   }
+}
+set measure [clock_measure $port_pins "after"]
+
+# The repairs below time the scaled extraction again.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $stage_dir/extract_$corner.spef
 }
 
 # SLEW ON ROUTED WIRES

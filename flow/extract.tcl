@@ -11,7 +11,8 @@ write_db $stage_dir/extract.odb
 
 # The platform's rules are nominal. Sign-off times the slow corner with 12%
 # more wire capacitance and the fast corner with 12% less, and so does the ECO.
-extract_corners $stage_dir/extract $::env(CORNERS)
+# The nominal file (typ) gives the clock-tree script's measure to the clock ECO.
+extract_corners $stage_dir/extract [concat $::env(CORNERS) typ]
 
 # EXTRACTED TIMING
 read_extracted_constraints $stage_dir/extract $::env(CORNERS)
