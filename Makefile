@@ -165,7 +165,9 @@ SLOW_VIEWS = $(VIEW_DIR)/$(DESIGN_NAME)_slow.lib $(VIEW_DIR)/$(DESIGN_NAME)_slow
 FAST_VIEWS = $(VIEW_DIR)/$(DESIGN_NAME)_fast.lib $(VIEW_DIR)/$(DESIGN_NAME)_fast.spef
 
 # The antenna figures go into the abstract from Python, because odb's Tcl
-# interface cannot return a pin's antenna areas.
+# interface cannot return a pin's antenna areas. The script reads the
+# finished database from disk, so its wire areas keep the router's patches,
+# which the view session's extraction drops.
 OPENROAD_PYTHON = $(OPENROAD) -no_init -no_splash -exit -python
 
 $(SLOW_VIEWS) &: $(VIEW_INPUTS) flow/abstract_antenna.py
@@ -213,17 +215,25 @@ pictures: $(STAGE_DIR)/finish.odb $(VIEW_DIR)/$(DESIGN_NAME).def
 	$(PYTHON_EXE) scripts/clock_tree_picture.py $(PICTURE_DIR)/clock_tree.txt $(PICTURE_DIR)/clock_tree.png
 
 # CELL COUNTS
-.PHONY: cell-counts
-cell-counts: $(STAGE_DIR)/finish.odb
+# COUNT_DB and HOLD_DB may name another stage's or build's database.
+COUNT_DB ?= $(STAGE_DIR)/finish.odb
+HOLD_DB ?= $(STAGE_DIR)/finish.odb
+
+.PHONY: cell-counts cell-classes-rejects
+cell-counts: $(COUNT_DB)
 	@mkdir -p $(FLOW_WORK)/reports
-	COUNT_DB=$(STAGE_DIR)/finish.odb $(OPENROAD_RUN) scripts/cell_counts.tcl | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" \
+	COUNT_DB=$(COUNT_DB) $(OPENROAD_RUN) scripts/cell_counts.tcl | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" \
 	  | tee $(FLOW_WORK)/reports/cell_counts.rpt
+
+# The classes of a few named cells, among them names that no rule takes.
+cell-classes-rejects:
+	$(OPENROAD) -no_init -threads 1 -exit tests/cases/cell_classes/classes.tcl < /dev/null
 
 # HOLD BUFFERS BY CLASS
 .PHONY: hold-classes
-hold-classes: $(STAGE_DIR)/finish.odb
+hold-classes: $(HOLD_DB)
 	@mkdir -p $(FLOW_WORK)/reports
-	HOLD_DB=$(STAGE_DIR)/finish.odb $(OPENROAD_RUN) scripts/hold_classes.tcl | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" \
+	HOLD_DB=$(HOLD_DB) $(OPENROAD_RUN) scripts/hold_classes.tcl | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" \
 	  | tee $(FLOW_WORK)/reports/hold_classes.rpt
 
 # THE TREE BUILDER'S BALANCING BUFFERS
@@ -627,7 +637,7 @@ ci:
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory ci-layout
 	$(MAKE) --no-print-directory bench-rejects scan-shift-rejects four-state four-state-rejects clock-gating-rejects engine-bench \
-	  check-views-rejects eco-slew-parse eco-slew-parse-rejects root-swap-rule
+	  check-views-rejects eco-slew-parse eco-slew-parse-rejects cell-classes-rejects root-swap-rule
 	$(MAKE) --no-print-directory test-eco1
 	$(MAKE) --no-print-directory eco1-gates eco1-gates-rejects eco1-source-rejects eco1-diff-rejects compare-wires-rejects \
 	  compare-arrivals-rejects
@@ -719,7 +729,7 @@ handoff: $(HANDOFF_DIR)/MANIFEST
 # views in tests/cases/views. The timing checks read the views with plain
 # OpenSTA, as the chip team would.
 VIEW_CASES = tests/cases/views
-CHECK_ABSTRACT = $(PYTHON_EXE) scripts/check_abstract.py --cell-lef $(SC_LEF) $(ADDITIONAL_LEFS)
+CHECK_ABSTRACT = $(PYTHON_EXE) scripts/check_abstract.py --tech-lef $(TECH_LEF) --cell-lef $(SC_LEF) $(ADDITIONAL_LEFS)
 CHECK_PORT_TIMING = $(PYTHON) scripts/check_port_timing.py
 PORT_TIMING_TOLERANCE = 0.030
 STA_RUN = sta -no_init -no_splash -threads $(THREADS) -exit < /dev/null
@@ -796,6 +806,20 @@ check-abstract-rejects:
 	grep "FAIL antenna spec_valid: ANTENNAGATEAREA on Metal2 none in the abstract, 0.20085 from the DEF" $(HANDOFF_WORK)/antenna_bad.log
 	grep "FAIL antenna figures: 4 signal pins .*, 3 wrong" $(HANDOFF_WORK)/antenna_bad.log
 	@echo "check_abstract rejects $(VIEW_CASES)/antenna_bad.lef"
+	@if $(CHECK_ABSTRACT) --lef $(VIEW_CASES)/partial_missing.lef --def $(VIEW_CASES)/good.def --gds $(VIEW_CASES)/good.gds.txt \
+	  > $(HANDOFF_WORK)/partial_missing.log 2>&1; then \
+	  cat $(HANDOFF_WORK)/partial_missing.log; echo "check_abstract passed $(VIEW_CASES)/partial_missing.lef"; exit 1; fi
+	grep "FAIL partial cap_valid: no partial metal or cut area in the abstract" $(HANDOFF_WORK)/partial_missing.log
+	grep "FAIL partial spec_valid: ANTENNAPARTIALMETALAREA on Metal5 none in the abstract, 3.156 from the DEF; ANTENNAPARTIALCUTAREA on Via4 none in the abstract, 0.0722 from the DEF" $(HANDOFF_WORK)/partial_missing.log
+	grep "FAIL partial areas: 4 signal pins .*, 2 wrong" $(HANDOFF_WORK)/partial_missing.log
+	@echo "check_abstract rejects $(VIEW_CASES)/partial_missing.lef"
+	@if $(CHECK_ABSTRACT) --lef $(VIEW_CASES)/partial_wrong.lef --def $(VIEW_CASES)/good.def --gds $(VIEW_CASES)/good.gds.txt \
+	  > $(HANDOFF_WORK)/partial_wrong.log 2>&1; then \
+	  cat $(HANDOFF_WORK)/partial_wrong.log; echo "check_abstract passed $(VIEW_CASES)/partial_wrong.lef"; exit 1; fi
+	grep "FAIL partial clk: ANTENNAPARTIALMETALAREA on Metal3 4.2169 in the abstract, 8.3369 from the DEF; ANTENNAPARTIALMETALAREA on Metal4 2.006 in the abstract, 3.994 from the DEF" $(HANDOFF_WORK)/partial_wrong.log
+	grep "FAIL partial res_valid: ANTENNAPARTIALMETALAREA on Metal2 4.296 in the abstract, 4.41 from the DEF; ANTENNAPARTIALCUTAREA on Via2 0.0361 in the abstract, 0.0722 from the DEF" $(HANDOFF_WORK)/partial_wrong.log
+	grep "FAIL partial areas: 4 signal pins .*, 2 wrong" $(HANDOFF_WORK)/partial_wrong.log
+	@echo "check_abstract rejects $(VIEW_CASES)/partial_wrong.lef"
 
 check-sdc-rejects:
 	@mkdir -p $(HANDOFF_WORK)
