@@ -421,6 +421,7 @@ proc restore_clock_connections {connections label} {
       odb::dbNet_destroy $output
     }
   }
+}
 
 # CLOCK MEASURE
 # Targets at the slow corner, and the early edges of the port registers'
