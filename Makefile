@@ -499,7 +499,7 @@ eco-slew-parse-rejects:
 # OWN SCRIPTS
 SCAN_WORK = $(LEVEL_DIR)/scan_sim
 SCAN_NETLIST ?= $(FLOW_WORK)/final.v
-SCAN_CHAINS ?= $(BASE_WORK)/reports/stitch/chains.rpt
+SCAN_CHAINS ?= $(BASE_WORK)/reports/post_cts/chains.rpt
 FOUR_STATE_NETLIST ?= $(NETLIST)
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py
 FOUR_STATE_BENCH = $(if $(filter eco1,$(LEVEL)),$(ECO1_SRC)/tb/four_state_tb.sv,tb/four_state_tb.sv)
@@ -673,7 +673,7 @@ HANDOFF_CHAINS = $(HANDOFF_DIR)/$(DESIGN_NAME)_chains.txt
 HANDOFF_SPARES = $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.txt
 HANDOFF_FILES = $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_VIEWS))) $(HANDOFF_SDC) $(HANDOFF_CHAINS) \
   $(HANDOFF_SPARES)
-CHAIN_ORDER = $(BASE_WORK)/reports/stitch/chain_order.txt
+CHAIN_ORDER = $(BASE_WORK)/reports/post_cts/chain_order.txt
 
 $(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(FLOW_WORK)/final.gds
 	@mkdir -p $(@D)

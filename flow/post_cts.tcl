@@ -43,6 +43,9 @@ proc scan_successor {net} {
 }
 
 set moved 0
+set order_file [open $report_dir/chain_order.txt w]
+set chain_report [open $report_dir/chains.rpt w]
+puts $chain_report "# chain length first last, one line per chain; lengths count flops, the lockup latch adds no cycle"
 for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
   set elements {}
   set net [$port getNet]
@@ -91,7 +94,17 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
   if {$found ne [list $output]} {
     error "post_cts: chain $chain no longer ends on scan_out\[$chain\]"
   }
+  set flops {}
+  foreach inst $order {
+    puts $order_file "$chain [$inst getName]"
+    if {![string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  puts $chain_report "chain $chain length [llength $flops] first [[lindex $flops 0] getName] last [[lindex $flops end] getName]"
 }
+close $order_file
+close $chain_report
 puts "scan order: $chain chains, $moved scan inputs moved"
 
 # Buffers that drove only moved scan inputs are left without loads.
