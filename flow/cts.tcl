@@ -412,7 +412,8 @@ remove_idle_buffers
 
 # SPARE FLOPS
 # Each spare flop takes a tap of clk within 150 um that brings it within
-# 0.1 ns of the median, or else a buf_4 of its own from a tap within 400 um.
+# 0.1 ns of the median, or else whichever comes nearer the median of that
+# tap and a buf_4 of its own from a tap within 600 um, placed half way.
 # Most leaves are full at eight sinks.
 set ::taps [clock_taps [[$block findBTerm clk] getNet]]
 set direct 0
@@ -420,19 +421,20 @@ set buffered 0
 foreach inst $spare_flops {
   set term [$inst findITerm CLK]
   lassign [$term getAvgXY] found x y
-  set choice [nearest_tap $::taps $x $y $median "" 150]
-  if {$choice ne "" && [lindex $choice 2] <= 0.1} {
-    $term connect [lindex $choice 1]
-    add_load [lindex $choice 1] 1
+  set near [nearest_tap $::taps $x $y $median "" 150]
+  set through [nearest_tap $::taps $x $y [expr {$median - $::tap_delay}] "" 600]
+  if {$near eq "" && $through eq ""} {
+    error "cts: no tap of clk with room within 600 um of [$inst getName]"
+  }
+  if {$near ne "" && ([lindex $near 2] <= 0.1 || $through eq "" || [lindex $near 2] <= [lindex $through 2])} {
+    $term connect [lindex $near 1]
+    add_load [lindex $near 1] 1
     incr direct
     continue
   }
-  set choice [nearest_tap $::taps $x $y [expr {$median - $::tap_delay}] "" 400]
-  if {$choice eq "" || [lindex $choice 2] > 0.15} {
-    error "cts: no tap of clk within 400 um and 0.15 ns of the median for [$inst getName]"
-  }
-  hang $term [lindex $choice 1] $x [expr {$y + 10 * $dbu}] "clk_[$inst getName]"
-  add_load [lindex $choice 1] 1
+  lassign [[driver_of [lindex $through 1]] getAvgXY] found tap_x tap_y
+  hang $term [lindex $through 1] [expr {($tap_x + $x) / 2}] [expr {($tap_y + $y) / 2}] "clk_[$inst getName]"
+  add_load [lindex $through 1] 1
   incr buffered
 }
 estimate_parasitics -placement
