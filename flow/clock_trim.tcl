@@ -29,7 +29,6 @@ proc clock_taps {root} {
     foreach net $nets {
       set driver [driver_of $net]
       if {$driver ne "" && ![string match clk_sram_* [[$driver getInst] getName]] \
-          && ![string match clk_spare_* [[$driver getInst] getName]] \
           && ![string match clk_root_delay_* [[$driver getInst] getName]]} {
         lassign [$driver getAvgXY] found x y
         set loads [expr {[llength [$net getITerms]] - 1}]

@@ -381,6 +381,39 @@ foreach term [$port_net getITerms] {
 $root_driver setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [[$block getCoreArea] yMin]
 $root_driver setPlacementStatus PLACED
 
+# SPARE FLOPS
+# Each spare flop takes a tap of clk within 150 um that brings it within
+# 0.1 ns of the median, or else whichever comes nearer the median of that
+# tap and a buf_4 of its own from a tap within 600 um, placed half way.
+# Most leaves are full at eight sinks. The trims below then treat them as
+# any other register of clk.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [flop_spread "before spare flops"] median earliest latest
+set ::taps [clock_taps [[$block findBTerm clk] getNet]]
+set direct 0
+set buffered 0
+foreach inst $spare_flops {
+  set term [$inst findITerm CLK]
+  lassign [$term getAvgXY] found x y
+  set near [nearest_tap $::taps $x $y $median "" 150]
+  set through [nearest_tap $::taps $x $y [expr {$median - $::tap_delay}] "" 600]
+  if {$near eq "" && $through eq ""} {
+    error "cts: no tap of clk with room within 600 um of [$inst getName]"
+  }
+  if {$near ne "" && ([lindex $near 2] <= 0.1 || $through eq "" || [lindex $near 2] <= [lindex $through 2])} {
+    $term connect [lindex $near 1]
+    add_load [lindex $near 1] 1
+    incr direct
+    continue
+  }
+  lassign [[driver_of [lindex $through 1]] getAvgXY] found tap_x tap_y
+  hang $term [lindex $through 1] [expr {($tap_x + $x) / 2}] [expr {($tap_y + $y) / 2}] "clk_[$inst getName]"
+  add_load [lindex $through 1] 1
+  incr buffered
+}
+puts "spare flops: $direct on taps, $buffered through a buf_4 of their own"
+
 # SKEW TRIM
 # Placement estimates misjudged the routed tree by 0.051 ns (one standard
 # deviation) from one sink to the next in run 6, so the trim stops at
@@ -409,37 +442,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   puts "skew trim cts$pass: [remove_idle_buffers] idle buffers removed"
 }
 remove_idle_buffers
-
-# SPARE FLOPS
-# Each spare flop takes a tap of clk within 150 um that brings it within
-# 0.1 ns of the median, or else whichever comes nearer the median of that
-# tap and a buf_4 of its own from a tap within 600 um, placed half way.
-# Most leaves are full at eight sinks.
-set ::taps [clock_taps [[$block findBTerm clk] getNet]]
-set direct 0
-set buffered 0
-foreach inst $spare_flops {
-  set term [$inst findITerm CLK]
-  lassign [$term getAvgXY] found x y
-  set near [nearest_tap $::taps $x $y $median "" 150]
-  set through [nearest_tap $::taps $x $y [expr {$median - $::tap_delay}] "" 600]
-  if {$near eq "" && $through eq ""} {
-    error "cts: no tap of clk with room within 600 um of [$inst getName]"
-  }
-  if {$near ne "" && ([lindex $near 2] <= 0.1 || $through eq "" || [lindex $near 2] <= [lindex $through 2])} {
-    $term connect [lindex $near 1]
-    add_load [lindex $near 1] 1
-    incr direct
-    continue
-  }
-  lassign [[driver_of [lindex $through 1]] getAvgXY] found tap_x tap_y
-  hang $term [lindex $through 1] [expr {($tap_x + $x) / 2}] [expr {($tap_y + $y) / 2}] "clk_[$inst getName]"
-  add_load [lindex $through 1] 1
-  incr buffered
-}
-estimate_parasitics -placement
-puts "spare flops: $direct on taps, $buffered through a buf_4 of their own"
-lassign [flop_spread "spare flops hung"] median earliest latest
 
 # SRAM CLOCKS
 estimate_parasitics -placement

@@ -26,14 +26,14 @@ proc scan_successor {net} {
         set pin [[$term getMTerm] getName]
         set master [[$inst getMaster] getName]
         if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllrq* $master])} {
-          lappend found $term
+          lappend found [list pin $term]
         } elseif {[string match sg13g2_buf_* $master]} {
           lappend next [[$inst findITerm X] getNet]
         }
       }
       foreach term [$net getBTerms] {
         if {[string match scan_out* [$term getName]]} {
-          lappend found $term
+          lappend found [list port $term]
         }
       }
     }
@@ -54,8 +54,8 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
     if {[llength $found] != 1} {
       error "post_cts: chain $chain has [llength $found] scan loads after [llength $elements] elements"
     }
-    set term [lindex $found 0]
-    if {[$term getClassName] eq "dbBTerm"} break
+    lassign [lindex $found 0] kind term
+    if {$kind eq "port"} break
     lappend elements [$term getInst]
     set net [[[$term getInst] findITerm Q] getNet]
   }
@@ -91,7 +91,7 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
   }
   set output [$block findBTerm "scan_out\[$chain\]"]
   set found [scan_successor [[[lindex $order end] findITerm Q] getNet]]
-  if {$found ne [list $output]} {
+  if {$found ne [list [list port $output]]} {
     error "post_cts: chain $chain no longer ends on scan_out\[$chain\]"
   }
   set flops {}
