@@ -459,62 +459,89 @@ Spare cells
 ~~~~~~~~~~~
 
 We add spare cells after global placement, so that a later logic change
-can be made in the metal layers without moving cells. They stand in 58
-groups on a grid over the core. The grid takes the largest whole number of
-columns and rows at a pitch of at least 150 um, which on the 1,731.84 x
-1,156.68 um core gives 11 columns and 7 rows at a pitch of 157.44 x 165.24
-um. Each group is centred in its cell of the grid. Of the 77 points, 19 are
-left out, because a group there (a box of about 28 x 12 um) would come
-within 12 um of an SRAM keep-out or its centre would lie within 50 um of a
-port pin in both directions.
+can be made in the metal layers without moving cells. There are two kinds
+of group, and the plan follows where changes land.
 
-Group N holds these cells, named ``spare_NN_`` and the role:
+ECO 1 (``runs/eco1.rst``) needed 22 gates, nine of them ``nor2`` and five
+``nand2``, all around the register file. The release 1.2 groups held two of
+each, so nine ``nor2`` took five groups, and with the nearest groups used
+up or unreachable the change spread to 478 um from the register file.
+Changes of that kind land in control logic, so:
 
-==========================  ========================  =====
-role                        cell                      count
-==========================  ========================  =====
-``inv_0``, ``inv_1``        ``sg13g2_inv_2``          2
-``nand2_0``, ``nand2_1``    ``sg13g2_nand2_2``        2
-``nor2_0``, ``nor2_1``      ``sg13g2_nor2_2``         2
-``a21oi``                   ``sg13g2_a21oi_1``        1
-``o21ai``                   ``sg13g2_o21ai_1``        1
-``mux2``                    ``sg13g2_mux2_1``         1
-``xor2``                    ``sg13g2_xor2_1``         1
-``delay``                   ``sg13g2_dlygate4sd3_1``  1
-``diode``                   ``sg13g2_antennanp``      1
-``flop``                    ``sg13g2_sdfrbpq_1``      1
-``tielo_0`` to ``tielo_2``  ``sg13g2_tielo``          3
-``tiehi``                   ``sg13g2_tiehi``          1
-==========================  ========================  =====
+* Control groups stand in the middle of each cell of an 80 um grid (the
+  largest whole number of columns and rows at a pitch of at least 80 um,
+  82.47 x 82.62 um on this core) that holds at least three control
+  registers after global placement. A control register belongs to the
+  register file, the register bridge or the stall logic, or is a register
+  of at most 10 bits outside the generated lanes, slots and entries (a
+  unit's sequencer).
+* Datapath groups keep the grid of release 1.2 (the largest whole number of
+  columns and rows at a pitch of at least 150 um, 157.44 x 165.24 um), less
+  every point within 80 um of a control group in both directions.
+* No group comes within 12 um of an SRAM keep-out, and no group's centre
+  lies within 50 um of a port pin in both directions.
 
-That is 13 spare cells and four tie cells a group, 754 spare cells and 232
-tie cells in the block.
+On the release 1.3 base this gives 26 control groups (from 482 control
+registers) and 41 datapath groups: 897 spare cells and 294 tie cells, 2.0%
+of the placed cells. Eight control groups lie within 250 um of the register
+file's flops, with 32 ``nor2``, 32 ``nand2``, 8 ``mux2`` and 16 inverters
+between them, which covers ECO 1 three times over. The plan is stored in
+the database as the block property ``spare_plan``, one line a group with
+its name, kind and point.
+
+=====================  ========================  =======  ========
+role                   cell                      control  datapath
+=====================  ========================  =======  ========
+``inv_0``, ``inv_1``   ``sg13g2_inv_2``          2        2
+``nand2_0`` to ``_3``  ``sg13g2_nand2_2``        4        2
+``nor2_0`` to ``_3``   ``sg13g2_nor2_2``         4        2
+``a21oi``              ``sg13g2_a21oi_1``        1        1
+``o21ai``              ``sg13g2_o21ai_1``        1        1
+``mux2``               ``sg13g2_mux2_1``         1        1
+``xor2``               ``sg13g2_xor2_1``                  1
+``delay``              ``sg13g2_dlygate4sd3_1``           1
+``diode``              ``sg13g2_antennanp``               1
+``flop``               ``sg13g2_sdfrbpq_1``      1        1
+``tielo_N``            ``sg13g2_tielo``          4        3
+``tiehi``              ``sg13g2_tiehi``          1        1
+=====================  ========================  =======  ========
+
+Datapath groups have ``nand2_0``, ``nand2_1``, ``nor2_0`` and ``nor2_1``
+only.
 
 * Every logic input and the flop's ``D`` are tied low by the group's own
-  tie cells (nets ``spare_NN_low_0`` to ``spare_NN_low_2``, at most eight
-  loads each). The flop's ``RESET_B`` is held high by ``spare_NN_tiehi``
-  (net ``spare_NN_high``). The outputs and the diode's pin are open.
+  tie cells (nets ``spare_NN_low_N``, at most eight loads each). The flop's
+  ``RESET_B`` is held high by ``spare_NN_tiehi`` (net ``spare_NN_high``).
+  The outputs and the diode's pin are open.
 * The logic spares, the delay cell, the diode, the ties and the tie nets
   are dont_touch, so that repair does not size or remove them and the
   shared-tie step of detailed placement leaves the groups' ties alone.
-* The flop is left free. Its ``CLK`` is on ``clk`` and its ``SCE`` on
-  ``scan_en``, and the tree builder must connect its clock, so it becomes a
-  sink of the ungated ``clk`` tree and stitching puts it on a scan chain. A
-  change that needs a flop therefore finds one already clocked, in the
-  balanced tree and tested by shift.
+* While the base is routed, an obstruction on Metal2 covers every Metal1
+  shape of each spare's output pin, so that no other net runs over it and
+  an ECO can always reach it with a via. The spares are fixed from global
+  routing on, and the obstructions are removed from the finished database.
+  In release 1.2, 175 of 754 spares could not be used because another
+  net's Metal2 lay over the output.
+* The flop is a sink of the ungated ``clk`` tree and sits on a scan chain,
+  so a change that needs a flop finds one already clocked and tested by
+  shift. Its clock pin leaves ``clk`` while the tree builder runs and then
+  joins a nearby tap of the tree, or a ``sg13g2_buf_4`` of its own, within
+  0.1 ns of the median where it can; the skew trims then treat it as any
+  other register. Its ``SCE`` leaves ``scan_en`` while the port is buffered
+  and repaired and then joins the nearest net of the enable tree with room
+  under the fanout limit of 8, so the enable tree keeps the depth it has
+  without spares.
 
 Legalization may move a spare cell, but every one must stay within 40 um of
-its grid point. A spare counts as used when its output drives a net or one
-of its inputs is on a net other than its group's ties. A change that uses a
-spare must lift its dont_touch first, because OpenROAD refuses to connect a
-pin of a dont_touch cell.
+its group's point. A spare counts as used when its output drives a net or
+one of its inputs is on a net other than its group's ties. A change that
+uses a spare must lift its dont_touch first, because OpenROAD refuses to
+connect a pin of a dont_touch cell.
 
 ``make check-spares`` checks the groups of the finished database, or of an
-ECO's database given as ``SPARES_DB``, and lists the spares used.
-``scripts/check_floorplan.tcl`` derives the grid again from the core, the
-keep-outs and the pins and holds the placed groups to it. ``make spares``
-writes every spare cell and tie with its origin, orientation and use to
-``build/handoff/order_tracker_spares.txt``.
+ECO's database given as ``SPARES_DB``, against the stored plan and lists the
+spares used. ``make spares`` writes every spare cell and tie with its
+origin, orientation and use to ``build/handoff/order_tracker_spares.txt``.
 
 Sizing
 ------

@@ -124,6 +124,8 @@ while {$removed} {
   }
 }
 puts "scan order: $idle idle buffers removed"
+estimate_parasitics -placement
+report_stage_timing post_cts_scan_order
 
 # TIMING REPAIR
 # Both corners are loaded, so hold is repaired at the fast one while setup
