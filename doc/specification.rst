@@ -348,6 +348,23 @@ data and raises an acknowledge level. The bridge sees that through
 request level and raises ``reg_ack``. The captured fields are stable
 whenever the other side reads them, so they cross as qualified data.
 
+Data transition
+~~~~~~~~~~~~~~~
+
+The constraints limit every transition to 1.0 ns in both modes
+(``set_max_transition`` on the design), and the flow's repair and sign-off's
+electrical check hold it. The kit's Liberty allows 2.5 ns, almost a third of
+the 8.138 ns ``clk`` period at the slow corner, so a weak driver on a long
+net could spend that much on one edge and slow every gate it feeds. At 1.0
+ns, an eighth of the period, one slow edge takes a small part of a cycle,
+and a net that needs more gets a buffer. The SRAM inputs keep their own
+0.595 ns and the clock pins the clock slew limit.
+
+The limit costs little. At the first repair of timing-driven global
+placement it found 433 slew violations against 146 under the kit's limits,
+and that repair inserted 4,656 buffers against 4,603 (the release 1.3 base
+against the release 1.2 one).
+
 Floorplan
 ---------
 
@@ -524,10 +541,8 @@ only.
   net's Metal2 lay over the output.
 * The flop is a sink of the ungated ``clk`` tree and sits on a scan chain,
   so a change that needs a flop finds one already clocked and tested by
-  shift. Its clock pin leaves ``clk`` while the tree builder runs and then
-  joins a nearby tap of the tree, or a ``sg13g2_buf_4`` of its own, within
-  0.1 ns of the median where it can; the skew trims then treat it as any
-  other register. Its ``SCE`` leaves ``scan_en`` while the port is buffered
+  shift. Its ``CLK`` is on ``clk``, so the tree builder takes it into the
+  ungated tree. Its ``SCE`` leaves ``scan_en`` while the port is buffered
   and repaired and then joins the nearest net of the enable tree with room
   under the fanout limit of 8, so the enable tree keeps the depth it has
   without spares.

@@ -85,18 +85,6 @@ foreach inst [sram_instances] {
   [$inst findITerm A_CLK] disconnect
 }
 
-# SPARE FLOP CLOCKS
-# The spare flops lie on the spare grid, far from other ungated registers,
-# and widened the ungated tree when the builder took them in. They leave
-# clk here and join a nearby tap of its tree once the tree is trimmed.
-set spare_flops {}
-foreach inst [$block getInsts] {
-  if {[string match spare_*_flop [$inst getName]]} {
-    [$inst findITerm CLK] disconnect
-    lappend spare_flops $inst
-  }
-}
-
 # CLOCK TREES
 # Leaves drive eight flops or a gate's few flops, so a buf_4 holds their
 # slew well inside the limit. The tree builder puts its root buffer at the
@@ -380,39 +368,6 @@ foreach term [$port_net getITerms] {
 [$root_driver findITerm X] connect $root_net
 $root_driver setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [[$block getCoreArea] yMin]
 $root_driver setPlacementStatus PLACED
-
-# SPARE FLOPS
-# Each spare flop takes a tap of clk within 150 um that brings it within
-# 0.1 ns of the median, or else whichever comes nearer the median of that
-# tap and a buf_4 of its own from a tap within 600 um, placed half way.
-# Most leaves are full at eight sinks. The trims below then treat them as
-# any other register of clk.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-lassign [flop_spread "before spare flops"] median earliest latest
-set ::taps [clock_taps [[$block findBTerm clk] getNet]]
-set direct 0
-set buffered 0
-foreach inst $spare_flops {
-  set term [$inst findITerm CLK]
-  lassign [$term getAvgXY] found x y
-  set near [nearest_tap $::taps $x $y $median "" 150]
-  set through [nearest_tap $::taps $x $y [expr {$median - $::tap_delay}] "" 600]
-  if {$near eq "" && $through eq ""} {
-    error "cts: no tap of clk with room within 600 um of [$inst getName]"
-  }
-  if {$near ne "" && ([lindex $near 2] <= 0.1 || $through eq "" || [lindex $near 2] <= [lindex $through 2])} {
-    $term connect [lindex $near 1]
-    add_load [lindex $near 1] 1
-    incr direct
-    continue
-  }
-  lassign [[driver_of [lindex $through 1]] getAvgXY] found tap_x tap_y
-  hang $term [lindex $through 1] [expr {($tap_x + $x) / 2}] [expr {($tap_y + $y) / 2}] "clk_[$inst getName]"
-  add_load [lindex $through 1] 1
-  incr buffered
-}
-puts "spare flops: $direct on taps, $buffered through a buf_4 of their own"
 
 # SKEW TRIM
 # Placement estimates misjudged the routed tree by 0.051 ns (one standard
