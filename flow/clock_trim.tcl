@@ -19,7 +19,9 @@ proc is_clock_buffer {master} {
 
 # NETS OF A CLOCK DOMAIN
 # Nets reached from a root net through buffers alone, each with its
-# driver's place, output arrival and load count. The clk domain stops at
+# driver's place, output arrival and load count. Nets of the root delay, the
+# SRAM branches and the planned balance are no taps: a load added behind a
+# delay cell slows it far more than the trim's estimate allows. The clk domain stops at
 # the gates, and a gate's domain is its gated net and the buffers below it.
 proc clock_taps {root} {
   set taps {}
@@ -29,6 +31,7 @@ proc clock_taps {root} {
     foreach net $nets {
       set driver [driver_of $net]
       if {$driver ne "" && ![string match clk_sram_* [[$driver getInst] getName]] \
+          && ![string match *_balance_* [[$driver getInst] getName]] \
           && ![string match clk_root_delay_* [[$driver getInst] getName]]} {
         lassign [$driver getAvgXY] found x y
         set loads [expr {[llength [$net getITerms]] - 1}]
