@@ -495,6 +495,7 @@ proc clock_measure {port_pins label} {
   set slow [lsort -real [lmap pin $port_pins {slow_arrival $pin}]]
   set fast [lsort -real [lmap pin $port_pins {fast_arrival $pin}]]
   set measure [dict create sinks $sinks earliest [lindex $times 0 0] latest [lindex $times end 0] \
+    median [lindex $times [expr {[llength $times] / 2}] 0] \
     port_slow [list [lindex $slow 0] [lindex $slow end]] port_fast [list [lindex $fast 0] [lindex $fast end]]]
   puts [format "clock measure %s: sinks %.3f to %.3f ns (%s to %s), skew %.3f ns; port registers %.3f to %.3f ns slow, %.3f to %.3f ns fast" \
     $label [lindex $times 0 0] [lindex $times end 0] [lindex $times 0 1] [lindex $times end 1] \
@@ -531,4 +532,111 @@ proc root_swap_verdict {measure} {
     return [list 0 [format "earliest port register %.3f ns fast, under %.3f ns" $fast $floor_fast]]
   }
   return [list 1 [format "earliest port register %.3f ns slow and %.3f ns fast" $slow $fast]]
+}
+
+proc mean_slow_arrival {pins} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins {slow_arrival $pin}]] / [llength $pins]}
+}
+
+# Cells above a cell, up to the first net that feeds more than it.
+proc private_chain {inst} {
+  set chain {}
+  set net [[$inst findITerm [expr {[string match *slgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    if {![is_clock_buffer [[$cell getMaster] getName]] || [string match clk_root_* [$cell getName]]} break
+    lappend chain $cell
+    set net [[$cell findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Clock cells slower (1) or faster (-1) than a master, nearest first.
+proc clock_cell_steps {master direction} {
+  set ladder {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set index [lsearch $ladder $master]
+  if {$index < 0} {
+    return {}
+  }
+  if {$direction > 0} {
+    return [lrange $ladder [expr {$index + 1}] end]
+  }
+  return [lreverse [lrange $ladder 0 [expr {$index - 1}]]]
+}
+
+# The largest subtrees of clk below a clock buffer or gate whose sinks all
+# lie more than the margin off the median to one side, each as
+# {cell sinks}. The root delay chain and the SRAM branches are left out.
+proc outlying_subtrees {root_net median margin} {
+  set found {}
+  set nets [list $root_net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_clock_buffer $master]} {
+          set output [[$inst findITerm X] getNet]
+        } elseif {[string match *slgcp* $master] && [[$term getMTerm] getName] eq "CLK"} {
+          set output [[$inst findITerm GCLK] getNet]
+        } else {
+          continue
+        }
+        if {$output eq "NULL"} continue
+        if {[string match clk_root_* [$inst getName]] || [string match clk_sram_* [$inst getName]]} {
+          lappend next $output
+          continue
+        }
+        set sinks [sinks_below $output]
+        set times [lmap pin $sinks {slow_arrival $pin}]
+        if {[llength $times] && ([tcl::mathfunc::min {*}$times] > $median + $margin \
+            || [tcl::mathfunc::max {*}$times] < $median - $margin)} {
+          lappend found [list $inst $sinks]
+        } else {
+          lappend next $output
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+proc latest_flop_pin {sinks} {
+  set latest ""
+  foreach pin $sinks {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM)} continue
+    if {$latest eq "" || [slow_arrival $pin] > [slow_arrival $latest]} {
+      set latest $pin
+    }
+  }
+  return $latest
+}
+
+# Clock buffers, delay cells and gates on a sink's clock path, sink first,
+# without the root delay and the root driver.
+proc clock_path_cells {pin} {
+  set cells {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match clk_root_* [$cell getName]]} break
+    if {[is_clock_buffer $master]} {
+      lappend cells $cell
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match *slgcp* $master]} {
+      lappend cells $cell
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $cells
 }

@@ -34,19 +34,74 @@ foreach corner $::env(CORNERS) {
 set port_pins [port_register_pins]
 set measure [clock_measure $port_pins "before"]
 
-# Late leaves: a buf_4 leaf whose sinks still come after the insertion
-# target is sized up one step.
-set late 0
-foreach pin [dict get $measure sinks] {
-  if {[slow_arrival $pin] <= $::clock_latest_target - 0.02} continue
-  set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
-  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne "sg13g2_buf_4"} continue
-  replace_cell [[$driver getInst] getName] sg13g2_buf_8
-  puts "clock eco: late leaf [[$driver getInst] getName] made sg13g2_buf_8"
-  incr late
+# Subtrees: a subtree of clk whose sinks all come more than 0.08 ns off
+# the median to one side has its root cell, or a cell of the chain that
+# feeds only it, swapped for the kit cell that brings its sinks' mean
+# nearest the median. On the extraction this mends what the placement
+# estimate of the skew trim got wrong.
+set clk_net [[$block findBTerm clk] getNet]
+set moved 0
+foreach pass {1 2} {
+  set median [dict get $measure median]
+  foreach root [outlying_subtrees $clk_net $median 0.08] {
+    lassign $root inst sinks
+    set offset [expr {[mean_slow_arrival $sinks] - $median}]
+    set best [list "" "" $offset]
+    foreach cell [concat [list $inst] [private_chain $inst]] {
+      set master [[$cell getMaster] getName]
+      foreach other [clock_cell_steps $master [expr {$offset < 0 ? 1 : -1}]] {
+        replace_cell [$cell getName] $other
+        set trial [expr {[mean_slow_arrival $sinks] - $median}]
+        if {abs($trial) < abs([lindex $best 2])} {
+          set best [list $cell $other $trial]
+        }
+      }
+      replace_cell [$cell getName] $master
+    }
+    lassign $best cell other trial
+    if {$cell eq "" || abs($trial) > abs($offset) - 0.02} continue
+    replace_cell [$cell getName] $other
+    puts [format "clock eco: %d sinks below %s %+.3f ns off the median, %s made %s, now %+.3f ns" [llength $sinks] \
+      [$inst getName] $offset [$cell getName] $other $trial]
+    incr moved
+  }
+  set measure [clock_measure $port_pins "subtrees balanced, pass $pass"]
 }
-if {$late} {
-  set measure [clock_measure $port_pins "late leaves sized up"]
+
+# Late end: on the clock path of the latest flop, the cell whose subtree is
+# late as a whole and gains most from a faster kit cell is swapped, while
+# each swap brings that flop 0.01 ns earlier and the latest of all earlier.
+# A larger cell loads the branch above it, which can make another branch
+# the latest.
+for {set round 0} {$round < 8} {incr round} {
+  set median [dict get $measure median]
+  set latest [dict get $measure latest]
+  set pin [latest_flop_pin [dict get $measure sinks]]
+  set best ""
+  foreach cell [clock_path_cells $pin] {
+    set sinks [sinks_below [[$cell findITerm [expr {[string match *slgcp* [[$cell getMaster] getName]] ? "GCLK" : "X"}]] getNet]]
+    if {[tcl::mathfunc::min {*}[lmap sink $sinks {slow_arrival $sink}]] < $median} continue
+    set master [[$cell getMaster] getName]
+    foreach other [clock_cell_steps $master -1] {
+      replace_cell [$cell getName] $other
+      set trial [tcl::mathfunc::max {*}[lmap sink $sinks {slow_arrival $sink}]]
+      if {$best eq "" || $trial < [lindex $best 2]} {
+        set best [list $cell $other $trial]
+      }
+    }
+    replace_cell [$cell getName] $master
+  }
+  if {$best eq "" || [lindex $best 2] > [slow_arrival $pin] - 0.01} break
+  lassign $best cell other trial
+  set master [[$cell getMaster] getName]
+  replace_cell [$cell getName] $other
+  set trial_measure [clock_measure $port_pins "late end, $other for [$cell getName]"]
+  if {[dict get $trial_measure latest] > $latest - 0.005} {
+    replace_cell [$cell getName] $master
+    puts "clock eco: [$cell getName] kept as $master, the latest flop moved to another branch"
+    break
+  }
+  set measure $trial_measure
 }
 
 # Root delay: every sink moves about 0.08 ns at the slow corner and 0.04 ns
