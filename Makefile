@@ -332,16 +332,22 @@ check-floorplan-rejects: $(BASE_STAGE_DIR)/floorplan.odb $(BASE_STAGE_DIR)/globa
 	@echo "check_floorplan rejects $(BAD_ROUTING)"
 	@if $(call CHECK_FLOORPLAN,$(BASE_STAGE_DIR)/floorplan.odb,$(BASE_STAGE_DIR)/global_place.odb) > $(SPARE_CHECKS)/no_spares.log 2>&1; then \
 	  echo "check_floorplan passed $(BASE_STAGE_DIR)/global_place.odb"; exit 1; fi
-	grep "FAIL spare groups placed: 0 of 58" $(SPARE_CHECKS)/no_spares.log
+	grep "FAIL spare plan: no spare_plan property in $(BASE_STAGE_DIR)/global_place.odb" $(SPARE_CHECKS)/no_spares.log
 	@echo "check_floorplan rejects $(BASE_STAGE_DIR)/global_place.odb, placed without spares"
-	$(call SPARE_FAULTS_RUN,$(BASE_STAGE_DIR)/detail_place.odb,$(SPARE_CHECKS)/moved_groups.odb,position missing) \
-	  > $(SPARE_CHECKS)/moved_groups_faults.log 2>&1
+	$(call SPARE_FAULTS_RUN,$(BASE_STAGE_DIR)/detail_place.odb,$(SPARE_CHECKS)/moved_groups.odb,position missing near) \
+	  > $(SPARE_CHECKS)/moved_groups_made.log 2>&1
 	@if $(call CHECK_FLOORPLAN,$(BASE_STAGE_DIR)/floorplan.odb,$(SPARE_CHECKS)/moved_groups.odb) > $(SPARE_CHECKS)/moved_groups.log 2>&1; then \
 	  echo "check_floorplan passed $(SPARE_CHECKS)/moved_groups.odb"; exit 1; fi
-	grep "FAIL spare groups placed: 57 of 58" $(SPARE_CHECKS)/moved_groups.log
-	grep "FAIL spare group spare_57 missing at 1670.88, 1092.96 um" $(SPARE_CHECKS)/moved_groups.log
-	grep "FAIL spare group spare_02: a cell .* um from its point at 96.48, 266.76 um" $(SPARE_CHECKS)/moved_groups.log
-	grep "FAIL spare cells within 40 um of their grid points, largest .* (spare_02_" $(SPARE_CHECKS)/moved_groups.log
+	groups=$$(sed -n 's/^spare plan: \([0-9]*\) groups.*/\1/p' $(SPARE_CHECKS)/moved_groups.log); test -n "$$groups"; \
+	  grep "FAIL spare groups placed: $$((groups - 1)) of $$groups$$" $(SPARE_CHECKS)/moved_groups.log
+	grep "FAIL spare group $(call SPARE_FAULT_NAME,moved_groups,missing) missing $(call SPARE_FAULT_NOTE,moved_groups,missing)" \
+	  $(SPARE_CHECKS)/moved_groups.log
+	grep "FAIL spare group $(call SPARE_FAULT_NAME,moved_groups,position): a cell .* um from its point $(call SPARE_FAULT_NOTE,moved_groups,position)" \
+	  $(SPARE_CHECKS)/moved_groups.log
+	grep "FAIL spare cells within 40 um of their points, largest .* ($(call SPARE_FAULT_NAME,moved_groups,position)_" \
+	  $(SPARE_CHECKS)/moved_groups.log
+	grep "FAIL datapath points 80 um or more from every control point" $(SPARE_CHECKS)/moved_groups.log
+	grep "^  near: $(call SPARE_FAULT_NAME,moved_groups,near) at " $(SPARE_CHECKS)/moved_groups.log
 	@echo "check_floorplan rejects $(SPARE_CHECKS)/moved_groups.odb"
 
 # SPARE CELLS
@@ -351,43 +357,88 @@ SPARE_CHECKS = $(LEVEL_DIR)/spare_checks
 CHECK_SPARES = SPARES_DB=$(1) $(OPENROAD_RUN) scripts/check_spares.tcl
 # $(1) database, $(2) edited copy, $(3) faults (scripts/spare_faults.tcl)
 SPARE_FAULTS_RUN = SPARE_FAULT_DB=$(1) SPARE_FAULT_OUT=$(2) SPARE_FAULTS="$(3)" $(OPENROAD_RUN) scripts/spare_faults.tcl
+# The fault script picks its targets from the plan and logs each as
+# "spare_faults: fault target note". $(1) copy, $(2) fault
+SPARE_FAULT_NAME = $$(sed -n 's/^spare_faults: $(2) \([^ ]*\).*/\1/p' $(SPARE_CHECKS)/$(1)_made.log)
+SPARE_FAULT_NOTE = $$(sed -n 's/^spare_faults: $(2) [^ ]* //p' $(SPARE_CHECKS)/$(1)_made.log)
 
 .PHONY: check-spares check-spares-rejects
 check-spares: $(SPARES_DB)
 	@mkdir -p $(SPARE_CHECKS)
 	$(call CHECK_SPARES,$(SPARES_DB)) 2>&1 | tee $(SPARE_CHECKS)/check_spares.log
 
-# The faults of scripts/spare_faults.tcl are made in a copy of a database
+# The faults of scripts/spare_faults.tcl are made in copies of a database
 # with the clock tree and the chains, so this target needs a built flow and
-# runs in make signoff, not in CI. A second copy, with three spares of
-# spare_50 wired as an ECO would wire them, must pass and list three more
-# spares as used than the database itself.
-# The faults sit in groups of the north rows, far from the register file,
-# where an ECO's database still has them free.
-SPARE_FAULTS = clock enable chain position master tie open touch
+# runs in make signoff, not in CI. The database itself must pass. A copy
+# with three spares of a group wired as an ECO would wire them must pass
+# too, and list three more spares as used. The missing plan and the thinned
+# groups each have a copy of their own, and the other faults share one.
+SPARE_FAULTS = clock enable port_enable chain held position master tie open touch contents missing near blocked \
+  off_lattice stray uncovered obstruction
 check-spares-rejects: $(SPARES_DB)
 	@mkdir -p $(SPARE_CHECKS)
-	$(call SPARE_FAULTS_RUN,$(SPARES_DB),$(SPARE_CHECKS)/used.odb,use) > $(SPARE_CHECKS)/used_faults.log 2>&1
+	$(call CHECK_SPARES,$(SPARES_DB)) > $(SPARE_CHECKS)/start.log 2>&1 || { grep "FAIL" $(SPARE_CHECKS)/start.log; \
+	  echo "check_spares fails $(SPARES_DB) itself"; exit 1; }
+	$(call SPARE_FAULTS_RUN,$(SPARES_DB),$(SPARE_CHECKS)/used.odb,use) > $(SPARE_CHECKS)/used_made.log 2>&1
 	@if ! $(call CHECK_SPARES,$(SPARE_CHECKS)/used.odb) > $(SPARE_CHECKS)/used.log 2>&1; then \
 	  grep "FAIL" $(SPARE_CHECKS)/used.log; echo "check_spares failed $(SPARE_CHECKS)/used.odb"; exit 1; fi
-	$(call CHECK_SPARES,$(SPARES_DB)) > $(SPARE_CHECKS)/start.log 2>&1
 	start=$$(sed -n 's/^spare cells used: //p' $(SPARE_CHECKS)/start.log); test -n "$$start"; \
 	  grep "spare cells used: $$((start + 3))$$" $(SPARE_CHECKS)/used.log
-	grep "used: spare_50_nand2_0 (Y drives spare_eco_second, A on spare_eco_first, B on spare_eco_first)" $(SPARE_CHECKS)/used.log
+	grep "used: $(call SPARE_FAULT_NAME,used,use)_nand2_0 (Y drives spare_eco_second, A on spare_eco_first, B on spare_eco_first)" \
+	  $(SPARE_CHECKS)/used.log
 	@echo "check_spares accepts $(SPARE_CHECKS)/used.odb"
+	$(call SPARE_FAULTS_RUN,$(SPARES_DB),$(SPARE_CHECKS)/no_plan.odb,plan) > $(SPARE_CHECKS)/no_plan_made.log 2>&1
+	@if $(call CHECK_SPARES,$(SPARE_CHECKS)/no_plan.odb) > $(SPARE_CHECKS)/no_plan.log 2>&1; then \
+	  echo "check_spares passed $(SPARE_CHECKS)/no_plan.odb"; exit 1; fi
+	grep "FAIL spare plan: no spare_plan property in $(SPARE_CHECKS)/no_plan.odb" $(SPARE_CHECKS)/no_plan.log
+	@echo "check_spares rejects $(SPARE_CHECKS)/no_plan.odb"
+	$(call SPARE_FAULTS_RUN,$(SPARES_DB),$(SPARE_CHECKS)/thin.odb,thin) > $(SPARE_CHECKS)/thin_made.log 2>&1
+	@if $(call CHECK_SPARES,$(SPARE_CHECKS)/thin.odb) > $(SPARE_CHECKS)/thin.log 2>&1; then \
+	  echo "check_spares passed $(SPARE_CHECKS)/thin.odb"; exit 1; fi
+	grep "FAIL spare cells [0-9.]*% of placed cells" $(SPARE_CHECKS)/thin.log
+	@echo "check_spares rejects $(SPARE_CHECKS)/thin.odb"
 	$(call SPARE_FAULTS_RUN,$(SPARES_DB),$(SPARE_CHECKS)/faults.odb,$(SPARE_FAULTS)) > $(SPARE_CHECKS)/faults_made.log 2>&1
 	@if $(call CHECK_SPARES,$(SPARE_CHECKS)/faults.odb) > $(SPARE_CHECKS)/faults.log 2>&1; then \
 	  echo "check_spares passed $(SPARE_CHECKS)/faults.odb"; exit 1; fi
-	grep "FAIL spare flops on the ungated clk tree: 57 of 58, first spare_40_flop: CLK open" $(SPARE_CHECKS)/faults.log
-	grep "FAIL spare flops with SCE on scan_en: 57 of 58, first spare_48_flop: SCE open" $(SPARE_CHECKS)/faults.log
-	grep "FAIL spare flops on a scan chain: 57 of 58, first spare_41_flop$$" $(SPARE_CHECKS)/faults.log
-	grep "FAIL spare cells within 40 um of their grid points: 17 beyond" $(SPARE_CHECKS)/faults.log
-	grep "FAIL spare_43_inv_0 is sg13g2_inv_1, not sg13g2_inv_2" $(SPARE_CHECKS)/faults.log
-	grep "FAIL spare tie nets on their own tie cells, dont_touch, at most 8 loads (largest 9)" $(SPARE_CHECKS)/faults.log
-	grep "spare_45_low_0 has 9 loads" $(SPARE_CHECKS)/faults.log
-	grep "spare_44_nand2_0 A on spare_45_low_0, another group's tie" $(SPARE_CHECKS)/faults.log
-	grep "spare_46_xor2 B open" $(SPARE_CHECKS)/faults.log
-	grep "FAIL unused spare logic, delay, diode and tie cells dont_touch: 1 not, first spare_47_mux2" $(SPARE_CHECKS)/faults.log
+	groups=$$(sed -n 's/^spare plan: \([0-9]*\) groups.*/\1/p' $(SPARE_CHECKS)/faults.log); test -n "$$groups"; \
+	  flops=$$((groups - 1)); \
+	  grep "FAIL spare flops on the ungated clk tree: $$((flops - 1)) of $$flops, first $(call SPARE_FAULT_NAME,faults,clock): CLK open" \
+	    $(SPARE_CHECKS)/faults.log; \
+	  grep "FAIL spare flops on a scan chain: $$((flops - 1)) of $$flops, first $(call SPARE_FAULT_NAME,faults,chain)$$" $(SPARE_CHECKS)/faults.log
+	grep "FAIL spare flops with SCE on a net of the scan_en tree below the port" $(SPARE_CHECKS)/faults.log
+	grep "$(call SPARE_FAULT_NAME,faults,enable): SCE open" $(SPARE_CHECKS)/faults.log
+	grep "$(call SPARE_FAULT_NAME,faults,port_enable): SCE on the scan_en port's own net" $(SPARE_CHECKS)/faults.log
+	grep "FAIL spare flops free for the tree builder: 1 dont_touch, first $(call SPARE_FAULT_NAME,faults,held)$$" $(SPARE_CHECKS)/faults.log
+	grep "FAIL spare cells within 40 um of their group's point: 17 beyond, largest .* ($(call SPARE_FAULT_NAME,faults,position)_" \
+	  $(SPARE_CHECKS)/faults.log
+	grep "FAIL $(call SPARE_FAULT_NAME,faults,master) is sg13g2_inv_1, not sg13g2_inv_2" $(SPARE_CHECKS)/faults.log
+	net=$(call SPARE_FAULT_NOTE,faults,tie); net=$${net#on }; test -n "$$net"; \
+	  grep "FAIL spare tie nets on their own tie cells, dont_touch, at most 8 loads (largest 9)" $(SPARE_CHECKS)/faults.log; \
+	  grep "$$net has 9 loads" $(SPARE_CHECKS)/faults.log; \
+	  grep "$(call SPARE_FAULT_NAME,faults,tie) A on $$net, another group's tie" $(SPARE_CHECKS)/faults.log
+	grep "$(call SPARE_FAULT_NAME,faults,open) B open" $(SPARE_CHECKS)/faults.log
+	grep "FAIL unused spare logic, delay, diode and tie cells dont_touch: 1 not, first $(call SPARE_FAULT_NAME,faults,touch)$$" \
+	  $(SPARE_CHECKS)/faults.log
+	grep "FAIL $(call SPARE_FAULT_NAME,faults,contents)_nand2_3 missing (control group)" $(SPARE_CHECKS)/faults.log
+	grep "FAIL spare cells outside a planned group: 1, first $(call SPARE_FAULT_NAME,faults,contents)_xor2 (sg13g2_xor2_1)" \
+	  $(SPARE_CHECKS)/faults.log
+	grep "FAIL $(call SPARE_FAULT_NAME,faults,missing) missing, a datapath group $(call SPARE_FAULT_NOTE,faults,missing)" \
+	  $(SPARE_CHECKS)/faults.log
+	grep "^FAIL spare cells [0-9]* of [0-9]*, tie cells" $(SPARE_CHECKS)/faults.log
+	grep "FAIL datapath points 80 um or more from every control point" $(SPARE_CHECKS)/faults.log
+	grep "^  near: $(call SPARE_FAULT_NAME,faults,near) at " $(SPARE_CHECKS)/faults.log
+	grep "FAIL free 150 um lattice points away from control points with a datapath group" $(SPARE_CHECKS)/faults.log
+	grep "FAIL datapath points on the 150 um lattice" $(SPARE_CHECKS)/faults.log
+	grep "^  point: $(call SPARE_FAULT_NAME,faults,blocked) at [0-9.]*, [0-9.]* um within " $(SPARE_CHECKS)/faults.log
+	grep "FAIL control points on the 80 um lattice" $(SPARE_CHECKS)/faults.log
+	grep "^  point: $(call SPARE_FAULT_NAME,faults,off_lattice) at [0-9.]*, [0-9.]* um off the lattice" $(SPARE_CHECKS)/faults.log
+	grep "FAIL control groups whose cell holds three control registers" $(SPARE_CHECKS)/faults.log
+	grep "^  unneeded: $(call SPARE_FAULT_NAME,faults,stray) in cell [0-9]*,[0-9]*, 0 control registers in reach" \
+	  $(SPARE_CHECKS)/faults.log
+	grep "FAIL 80 um cells with three control registers 10 um clear of their edges, each with a control group" \
+	  $(SPARE_CHECKS)/faults.log
+	grep "^  uncovered: $(call SPARE_FAULT_NOTE,faults,uncovered)," $(SPARE_CHECKS)/faults.log
+	grep "FAIL obstructions left in the database: 1, first $(call SPARE_FAULT_NOTE,faults,obstruction)" $(SPARE_CHECKS)/faults.log
 	@echo "check_spares rejects $(SPARE_CHECKS)/faults.odb"
 
 # LAYOUT CHECKS

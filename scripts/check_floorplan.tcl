@@ -291,31 +291,47 @@ foreach term [$block getBTerms] {
 expect {$signal_terms > 0} "$signal_terms signal pins checked for side and layer"
 
 # SPARE GROUPS
-# The grid is derived again from the core, the keep-outs and the pins, and
-# group N must stand at its point N.
+# The plan in the database is held to the lattices, keep-outs and control
+# registers derived again from this database, and group N must stand at
+# its planned point.
 if {[info exists ::env(SKIP_SPARES)] && $::env(SKIP_SPARES) ne ""} {
   puts "SKIP spare groups: $::env(SKIP_SPARES)"
+} elseif {[catch {spare_plan $block} plan]} {
+  fail "spare plan: $plan in $::env(PLACED_DB)"
+  puts "spare groups not checked without a plan"
 } else {
-  set grid [spare_grid $block]
-  set points [dict get $grid points]
-  expect {[dict get $grid columns] == 11 && [dict get $grid rows] == 7 && [llength $points] == 58} \
-    [format "spare grid %d x %d at %.2f x %.2f um, %d points clear of keep-outs and pins (11 x 7, 58)" \
-      [dict get $grid columns] [dict get $grid rows] [microns [dict get $grid step_x]] [microns [dict get $grid step_y]] \
-      [llength $points]]
+  set control_count [dict size [plan_of_kind $plan control]]
+  puts "spare plan: [dict size $plan] groups, $control_count control and [expr {[dict size $plan] - $control_count}] datapath"
+  foreach item [spare_plan_review $block $plan] {
+    lassign $item status message details
+    switch $status {
+      pass { pass $message }
+      fail { fail $message }
+      note { puts $message }
+    }
+    foreach line [lrange $details 0 9] {
+      puts "  [join $line {: }]"
+    }
+  }
+
   set groups [spare_groups $block]
-  expect {[dict size $groups] == [llength $points]} "spare groups placed: [dict size $groups] of [llength $points]"
-    set largest 0.0
+  set placed 0
+  foreach prefix [dict keys $plan] {
+    if {[dict exists $groups $prefix]} {
+      incr placed
+    }
+  }
+  expect {$placed == [dict size $plan]} "spare groups placed: $placed of [dict size $plan]"
+  set largest 0.0
   set largest_cell ""
-  for {set number 0} {$number < [llength $points]} {incr number} {
-    lassign [lindex $points $number] point_x point_y
-    if {![dict exists $groups $number]} {
-      if {[dict size $groups]} {
-        fail [format "spare group %s missing at %.2f, %.2f um" [spare_prefix $number] [microns $point_x] [microns $point_y]]
-      }
+  dict for {prefix point} $plan {
+    lassign $point kind point_x point_y
+    if {![dict exists $groups $prefix]} {
+      fail [format "spare group %s missing at %.3f, %.3f um" $prefix [microns $point_x] [microns $point_y]]
       continue
     }
     set worst 0.0
-    dict for {role inst} [dict get $groups $number] {
+    dict for {role inst} [dict get $groups $prefix] {
       lassign [inst_centre $inst] x y
       set distance [microns [expr {hypot($x - $point_x, $y - $point_y)}]]
       set worst [expr {max($worst, $distance)}]
@@ -325,19 +341,17 @@ if {[info exists ::env(SKIP_SPARES)] && $::env(SKIP_SPARES) ne ""} {
       }
     }
     if {$worst > $spare_reach_limit} {
-      fail [format "spare group %s: a cell %.1f um from its point at %.2f, %.2f um" \
-        [spare_prefix $number] $worst [microns $point_x] [microns $point_y]]
+      fail [format "spare group %s: a cell %.1f um from its point at %.3f, %.3f um" \
+        $prefix $worst [microns $point_x] [microns $point_y]]
     }
   }
-  dict for {number members} $groups {
-    if {$number >= [llength $points]} {
-      fail "spare group [spare_prefix $number] has no point on the grid"
+  foreach prefix [lsort -dictionary [dict keys $groups]] {
+    if {![dict exists $plan $prefix]} {
+      fail "spare group $prefix is not in the plan"
     }
   }
-  if {[dict size $groups]} {
-    expect {$largest <= $spare_reach_limit} \
-      [format "spare cells within %.0f um of their grid points, largest %.1f um (%s)" $spare_reach_limit $largest $largest_cell]
-  }
+  expect {$largest <= $spare_reach_limit} \
+    [format "spare cells within %.0f um of their points, largest %.1f um (%s)" $spare_reach_limit $largest $largest_cell]
 }
 
 # ROUTING LAYERS

@@ -20,8 +20,8 @@ proc expect {condition message} {
   }
 }
 
-proc first_of {items} {
-  return [expr {[llength $items] ? ", first [lindex $items 0]" : ""}]
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
 }
 
 if {![file exists $::env(SPARES_DB)]} {
@@ -32,47 +32,54 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 puts "spare cells of $::env(SPARES_DB)"
 
-# GRID AND GROUPS
-set grid [spare_grid $block]
-set points [dict get $grid points]
-set groups [spare_groups $block]
-puts [format "grid %d x %d at %.2f x %.2f um, %d points, %d groups found" [dict get $grid columns] [dict get $grid rows] \
-  [expr {[dict get $grid step_x] / $dbu}] [expr {[dict get $grid step_y] / $dbu}] [llength $points] [dict size $groups]]
-expect {[llength $points] == 58 && [dict size $groups] == [llength $points]} \
-  "spare groups: [dict size $groups] placed, [llength $points] grid points (58)"
-if {![dict size $groups]} {
-  puts "check_spares: no spare group in $::env(SPARES_DB), nothing else was checked"
+# PLAN
+if {[catch {spare_plan $block} plan]} {
+  fail "spare plan: $plan in $::env(SPARES_DB)"
+  puts "check_spares: without the plan nothing else was checked"
   exit 1
 }
-dict for {number members} $groups {
-  if {$number >= [llength $points]} {
-    fail "[spare_prefix $number]: no such point on the grid ([dict size $members] cells)"
+set control_count [dict size [plan_of_kind $plan control]]
+puts "spare plan: [dict size $plan] groups, $control_count control and [expr {[dict size $plan] - $control_count}] datapath"
+foreach item [spare_plan_review $block $plan] {
+  lassign $item status message details
+  switch $status {
+    pass { pass $message }
+    fail { fail $message }
+    note { puts $message }
+  }
+  foreach line [lrange $details 0 9] {
+    puts "  [join $line {: }]"
   }
 }
 
-# CELLS, MASTERS AND PLACEMENT
+# GROUPS
+set groups [spare_groups $block]
+set prefixes [lsort -dictionary [dict keys $groups]]
 set largest 0.0
 set largest_cell ""
 set far {}
 set by_master [dict create]
 set cell_count 0
 set tie_count 0
-for {set number 0} {$number < [llength $points]} {incr number} {
-  set prefix [spare_prefix $number]
-  if {![dict exists $groups $number]} {
-    fail "$prefix missing"
+set expected_cells 0
+set expected_ties 0
+dict for {prefix point} $plan {
+  lassign $point kind point_x point_y
+  foreach {role master} [spare_members $kind] {
+    if {[string match tie* $role]} {
+      incr expected_ties
+    } else {
+      incr expected_cells
+    }
+  }
+  if {![dict exists $groups $prefix]} {
+    fail [format "%s missing, a %s group at %.3f, %.3f um" $prefix $kind [microns $point_x] [microns $point_y]]
     continue
   }
-  set members [dict get $groups $number]
-  lassign [lindex $points $number] point_x point_y
-  set expected {}
-  foreach {role master inputs} $spare_contents {
-    lappend expected $role $master
-  }
-  lappend expected {*}$spare_ties
-  foreach {role master} $expected {
+  set members [dict get $groups $prefix]
+  foreach {role master} [spare_members $kind] {
     if {![dict exists $members $role]} {
-      fail "${prefix}_$role missing"
+      fail "${prefix}_$role missing ($kind group)"
       continue
     }
     set inst [dict get $members $role]
@@ -99,31 +106,64 @@ for {set number 0} {$number < [llength $points]} {incr number} {
       lappend far [format "%s (%.1f um)" [$inst getName] $distance]
     }
   }
-  dict for {role inst} $members {
-    if {$role ni $expected} {
-      fail "[$inst getName] ([[$inst getMaster] getName]) is no member of a spare group"
-    }
-  }
 }
-set expected_cells [expr {[llength $points] * [llength $spare_contents] / 3}]
-set expected_ties [expr {[llength $points] * [llength $spare_ties] / 2}]
 expect {$cell_count == $expected_cells && $tie_count == $expected_ties} \
   "spare cells $cell_count of $expected_cells, tie cells $tie_count of $expected_ties"
 puts "spare and tie cells by master:"
 foreach master [lsort [dict keys $by_master]] {
   puts [format "  %-22s %5d" $master [dict get $by_master $master]]
 }
-expect {![llength $far]} [format "spare cells within %.0f um of their grid points: %d beyond, largest %.1f um (%s)" \
+expect {![llength $far]} [format "spare cells within %.0f um of their group's point: %d beyond, largest %.1f um (%s)" \
   $spare_reach_limit [llength $far] $largest $largest_cell]
 foreach line [lrange $far 0 9] {
   puts "  beyond: $line"
 }
 
+set outside {}
+foreach prefix $prefixes {
+  set members [dict get $groups $prefix]
+  set roles {}
+  if {[dict exists $plan $prefix]} {
+    set roles [dict keys [spare_members [lindex [dict get $plan $prefix] 0]]]
+  }
+  foreach role [lsort -dictionary [dict keys $members]] {
+    set inst [dict get $members $role]
+    if {$role ni $roles} {
+      lappend outside "[$inst getName] ([[$inst getMaster] getName])"
+    }
+  }
+}
+expect {![llength $outside]} "spare cells outside a planned group: [llength $outside][first_item $outside]"
+foreach line [lrange $outside 1 9] {
+  puts "  outside: $line"
+}
+
+# SHARE OF PLACED CELLS
+# Placed cells are counted as make cell-counts counts them: no SRAM, no fill
+# and none of the flow's own antenna diodes.
+set placed 0
+set spare_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set spare [regexp {^spare_[0-9]+_(.+)$} [$inst getName] -> role]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || (!$spare && [$master getType] eq "CORE_ANTENNACELL")} continue
+  incr placed
+  if {$spare && ![string match tie* $role]} {
+    incr spare_cells
+  }
+}
+set share [expr {$placed ? 100.0 * $spare_cells / $placed : 0}]
+lassign $spare_share_limits share_low share_high
+expect {$share >= $share_low && $share <= $share_high} \
+  [format "spare cells %.2f%% of placed cells (%d of %d), about 2%% (%.1f%% to %.1f%%)" $share $spare_cells $placed \
+    $share_low $share_high]
+
 # USE
 set used {}
-dict for {number members} $groups {
-  set prefix [spare_prefix $number]
-  foreach {role master inputs} $spare_contents {
+foreach prefix $prefixes {
+  set members [dict get $groups $prefix]
+  if {![dict exists $plan $prefix]} continue
+  foreach {role master inputs} $spare_contents([lindex [dict get $plan $prefix] 0]) {
     if {![dict exists $members $role]} continue
     set reasons [spare_use [dict get $members $role] $prefix $role]
     if {[llength $reasons]} {
@@ -141,9 +181,8 @@ set used_names [lmap item $used {lindex $item 0}]
 # A used spare is logic now, so its dont_touch is not held either way.
 set loose {}
 set held_flops {}
-dict for {number members} $groups {
-  set prefix [spare_prefix $number]
-  dict for {role inst} $members {
+foreach prefix $prefixes {
+  dict for {role inst} [dict get $groups $prefix] {
     if {$role eq "flop"} {
       if {[$inst isDoNotTouch]} {
         lappend held_flops [$inst getName]
@@ -153,16 +192,17 @@ dict for {number members} $groups {
     }
   }
 }
-expect {![llength $loose]} "unused spare logic, delay, diode and tie cells dont_touch: [llength $loose] not[first_of $loose]"
-expect {![llength $held_flops]} "spare flops free for the tree builder: [llength $held_flops] dont_touch[first_of $held_flops]"
+expect {![llength $loose]} "unused spare logic, delay, diode and tie cells dont_touch: [llength $loose] not[first_item $loose]"
+expect {![llength $held_flops]} "spare flops free for the tree builder: [llength $held_flops] dont_touch[first_item $held_flops]"
 
 # TIES
 set tie_faults {}
 set largest_fanout 0
-dict for {number members} $groups {
-  set prefix [spare_prefix $number]
-  foreach {role master} $spare_ties {
-    if {![dict exists $members $role]} continue
+dict for {prefix point} $plan {
+  if {![dict exists $groups $prefix]} continue
+  set members [dict get $groups $prefix]
+  foreach {role master} [spare_members [lindex $point 0]] {
+    if {![string match tie* $role] || ![dict exists $members $role]} continue
     set inst [dict get $members $role]
     set pin [expr {$role eq "tiehi" ? "L_HI" : "L_LO"}]
     set net_name [expr {$role eq "tiehi" ? "${prefix}_high" : "${prefix}_low_[string range $role 6 end]"}]
@@ -187,7 +227,7 @@ dict for {number members} $groups {
   }
 }
 expect {![llength $tie_faults]} \
-  "spare tie nets on their own tie cells, dont_touch, at most $spare_tie_fanout loads (largest $largest_fanout)[first_of $tie_faults]"
+  "spare tie nets on their own tie cells, dont_touch, at most $spare_tie_fanout loads (largest $largest_fanout)[first_item $tie_faults]"
 foreach line [lrange $tie_faults 1 9] {
   puts "  tie: $line"
 }
@@ -196,9 +236,11 @@ foreach line [lrange $tie_faults 1 9] {
 # RESET_B on the group's high net and the diode its pin open. No spare input
 # of any kind sits on another group's tie.
 set untied {}
-dict for {number members} $groups {
-  set prefix [spare_prefix $number]
-  foreach {role master inputs} $spare_contents {
+foreach prefix $prefixes {
+  set members [dict get $groups $prefix]
+  if {![dict exists $plan $prefix]} continue
+  set kind [lindex [dict get $plan $prefix] 0]
+  foreach {role master inputs} $spare_contents($kind) {
     if {![dict exists $members $role]} continue
     set inst [dict get $members $role]
     set free [expr {[$inst getName] ni $used_names}]
@@ -227,7 +269,7 @@ dict for {number members} $groups {
     }
   }
 }
-expect {![llength $untied]} "unused spare inputs on their own group's ties: [llength $untied] not[first_of $untied]"
+expect {![llength $untied]} "unused spare inputs on their own group's ties: [llength $untied] not[first_item $untied]"
 foreach line [lrange $untied 1 9] {
   puts "  input: $line"
 }
@@ -236,70 +278,126 @@ foreach line [lrange $untied 1 9] {
 # A spare flop's CLK is traced back through buffers, delay cells and
 # inverters to the clk port. A clock gate on the way, any other cell or an
 # odd number of inverters takes the flop off the ungated rising-edge tree.
-# SCE is traced the same way to scan_en.
+# SCE is traced the same way to scan_en. The result is the problem (empty
+# if none) and the number of cells passed.
 proc source_problem {inst pin port} {
   set net [pin_net $inst $pin]
   set inverters 0
   set stages 0
   while {1} {
     if {$net eq "NULL"} {
-      return "$pin open"
+      return [list "$pin open" $stages]
     }
     lassign [driver_of $net] kind driver
     if {$kind eq ""} {
-      return "net [$net getName] has no driver"
+      return [list "net [$net getName] has no driver" $stages]
     }
     if {$kind eq "port"} {
       if {[$driver getName] ne $port} {
-        return "$pin reaches port [$driver getName]"
+        return [list "$pin reaches port [$driver getName]" $stages]
       }
       if {$inverters % 2} {
-        return "$inverters inverters between $pin and $port"
+        return [list "$inverters inverters between $pin and $port" $stages]
       }
-      return ""
+      return [list "" $stages]
     }
     set source [$driver getInst]
     set master [[$source getMaster] getName]
     if {[string match *slgcp* $master]} {
-      return "$pin behind clock gate [$source getName]"
+      return [list "$pin behind clock gate [$source getName]" $stages]
     }
     if {[string match sg13g2_inv_* $master]} {
       incr inverters
     } elseif {![is_buffer [$source getMaster]]} {
-      return "$pin driven by [$source getName] ($master pin [[$driver getMTerm] getName])"
+      return [list "$pin driven by [$source getName] ($master pin [[$driver getMTerm] getName])" $stages]
     }
     if {[incr stages] > 100} {
-      return "$pin more than 100 stages from $port"
+      return [list "$pin more than 100 stages from $port" $stages]
     }
     set net [pin_net $source A]
   }
 }
 
 set flops {}
-dict for {number members} $groups {
-  if {[dict exists $members flop]} {
-    lappend flops [dict get $members flop]
+foreach prefix $prefixes {
+  if {[dict exists $plan $prefix] && [dict exists $groups $prefix flop]} {
+    lappend flops [dict get $groups $prefix flop]
   }
 }
+set enable_port [$block findBTerm scan_en]
+set port_net [expr {$enable_port eq "NULL" ? "NULL" : [$enable_port getNet]}]
 set off_tree {}
 set off_enable {}
+set enable_depths {}
+set enable_fanout 0
 foreach flop $flops {
-  set problem [source_problem $flop CLK clk]
+  lassign [source_problem $flop CLK clk] problem stages
   if {$problem ne ""} {
     lappend off_tree "[$flop getName]: $problem"
   }
-  set problem [source_problem $flop SCE scan_en]
+  lassign [source_problem $flop SCE scan_en] problem stages
+  set net [pin_net $flop SCE]
+  if {$problem eq "" && $net eq $port_net} {
+    set problem "SCE on the scan_en port's own net"
+  }
   if {$problem ne ""} {
     lappend off_enable "[$flop getName]: $problem"
+  } else {
+    lappend enable_depths $stages
+    set loads 0
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        incr loads
+      }
+    }
+    set enable_fanout [expr {max($enable_fanout, $loads)}]
   }
 }
-expect {[llength $flops] == [llength $points] && ![llength $off_tree]} \
-  "spare flops on the ungated clk tree: [expr {[llength $flops] - [llength $off_tree]}] of [llength $flops][first_of $off_tree]"
+expect {[llength $flops] == [dict size $plan] && ![llength $off_tree]} \
+  "spare flops on the ungated clk tree: [expr {[llength $flops] - [llength $off_tree]}] of [llength $flops][first_item $off_tree]"
 foreach line [lrange $off_tree 1 9] {
   puts "  off the tree: $line"
 }
-expect {![llength $off_enable]} \
-  "spare flops with SCE on scan_en: [expr {[llength $flops] - [llength $off_enable]}] of [llength $flops][first_of $off_enable]"
+expect {[llength $flops] == [dict size $plan] && ![llength $off_enable]} \
+  "spare flops with SCE on a net of the scan_en tree below the port: [expr {[llength $flops] - [llength $off_enable]}] of\
+   [llength $flops][first_item $off_enable]"
+foreach line [lrange $off_enable 1 9] {
+  puts "  enable: $line"
+}
+
+# The enable tree's depth, in buffer levels below the port as make
+# fanout-tree counts them.
+set depth 0
+set sinks 0
+set nets [expr {$port_net eq "NULL" ? {} : [list $port_net]}]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set master [[$term getInst] getMaster]
+      if {[is_buffer $master] || [string match sg13g2_inv_* [$master getName]]} {
+        foreach output [[$term getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      } else {
+        incr sinks
+      }
+    }
+  }
+  if {[llength $next]} {
+    incr depth
+  }
+  set nets $next
+}
+if {[llength $enable_depths]} {
+  puts [format "scan_en tree: %d levels below the port, %d sinks; spare SCE at levels %d to %d, on nets of up to %d loads" \
+    $depth $sinks [tcl::mathfunc::min {*}$enable_depths] [tcl::mathfunc::max {*}$enable_depths] $enable_fanout]
+} else {
+  puts "scan_en tree: $depth levels below the port, $sinks sinks; no spare SCE on it"
+}
 
 # SCAN CHAINS
 array unset chain_of
@@ -314,7 +412,7 @@ for {set index 0} {$index < 8} {incr index} {
     lappend chain_of($name) $index
   }
 }
-expect {![llength $broken]} "scan chains traced from scan_out to scan_in: [expr {8 - [llength $broken]}] of 8[first_of $broken]"
+expect {![llength $broken]} "scan chains traced from scan_out to scan_in: [expr {8 - [llength $broken]}] of 8[first_item $broken]"
 set unchained {}
 set shared {}
 foreach flop $flops {
@@ -325,9 +423,20 @@ foreach flop $flops {
     lappend shared "$name (chains [join $chain_of($name) {, }])"
   }
 }
-expect {[llength $flops] == [llength $points] && ![llength $unchained]} \
-  "spare flops on a scan chain: [expr {[llength $flops] - [llength $unchained]}] of [llength $flops][first_of $unchained]"
-expect {![llength $shared]} "spare flops on more than one chain: [llength $shared][first_of $shared]"
+expect {[llength $flops] == [dict size $plan] && ![llength $unchained]} \
+  "spare flops on a scan chain: [expr {[llength $flops] - [llength $unchained]}] of [llength $flops][first_item $unchained]"
+expect {![llength $shared]} "spare flops on more than one chain: [llength $shared][first_item $shared]"
+
+# OBSTRUCTIONS
+# The flow keeps Metal2 over the spare outputs free while it routes and
+# takes the obstructions out at finish.
+set obstructions {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  lappend obstructions [format "%s %.3f %.3f %.3f %.3f um" [[$box getTechLayer] getName] \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+expect {![llength $obstructions]} "obstructions left in the database: [llength $obstructions][first_item $obstructions]"
 
 # SUMMARY
 puts [format "groups %d, spare cells %d, tie cells %d, flops on the tree %d, in chains %d, used %d" \
