@@ -204,7 +204,7 @@ file                              contents, and how it is made
 ``order_tracker_shift_slow.sdc``
 ``order_tracker_shift_fast.sdc``
 ``order_tracker_chains.txt``      scan chains traced in the database, checked against the stitch order
-``order_tracker_spares.txt``      spare cells and ties with master, origin, orientation and use
+``order_tracker_spares.txt``      spare cells and ties with group kind, master, origin, orientation and use
 ``order_tracker.def``             routed layout (``write_def``)
 ================================  ===============================================================
 

@@ -459,61 +459,100 @@ Spare cells
 ~~~~~~~~~~~
 
 We add spare cells after global placement, so that a later logic change
-can be made in the metal layers without moving cells. They stand in 58
-groups on a grid over the core. The grid takes the largest whole number of
-columns and rows at a pitch of at least 150 um, which on the 1,731.84 x
-1,156.68 um core gives 11 columns and 7 rows at a pitch of 157.44 x 165.24
-um. Each group is centred in its cell of the grid. Of the 77 points, 19 are
-left out, because a group there (a box of about 28 x 12 um) would come
-within 12 um of an SRAM keep-out or its centre would lie within 50 um of a
-port pin in both directions.
+can be made in the metal layers without moving cells. Most changes land in
+the control logic, so the spares come in two kinds of group: control groups
+where the control registers lie, and datapath groups on a coarse grid over
+the rest of the core.
+
+* A control register belongs to the register file, the bridge or the stall
+  logic, or is one of at most 10 bits outside the generated lanes, slots
+  and entries. The netlist has 482 of them.
+* Control groups stand on a lattice of the largest whole number of columns
+  and rows at a pitch of at least 80 um, which on the 1,731.84 x 1,156.68 um
+  core gives 21 x 14 cells of 82.47 x 82.62 um. A group is centred in every
+  cell that holds at least three control registers after global placement.
+* Datapath groups keep the grid of release 1.2: the largest whole number of
+  columns and rows at a pitch of at least 150 um, 11 x 7 cells of 157.44 x
+  165.24 um, a group centred in each. A point within 80 um of a control
+  group in both directions is left out, because that group serves it.
+* No group of either kind stands where its box (about 28 x 12 um) would
+  come within 12 um of an SRAM keep-out, or where its centre would lie
+  within 50 um of a port pin in both directions.
+
+On the global placement of release 1.2 this gives 27 control and 42
+datapath groups, 924 spare cells. The spare cells must make about 2% of the
+placed cells, which the checks take as 1.5% to 2.5%.
+
+The spare stage writes the plan into the database as the block's string
+property ``spare_plan``, one line a group (``spare_NN kind x_um y_um``,
+control groups first). The checks and the spare list read each group's
+point and kind from it, and a database without it fails the checks.
 
 Group N holds these cells, named ``spare_NN_`` and the role:
 
-==========================  ========================  =====
-role                        cell                      count
-==========================  ========================  =====
-``inv_0``, ``inv_1``        ``sg13g2_inv_2``          2
-``nand2_0``, ``nand2_1``    ``sg13g2_nand2_2``        2
-``nor2_0``, ``nor2_1``      ``sg13g2_nor2_2``         2
-``a21oi``                   ``sg13g2_a21oi_1``        1
-``o21ai``                   ``sg13g2_o21ai_1``        1
-``mux2``                    ``sg13g2_mux2_1``         1
-``xor2``                    ``sg13g2_xor2_1``         1
-``delay``                   ``sg13g2_dlygate4sd3_1``  1
-``diode``                   ``sg13g2_antennanp``      1
-``flop``                    ``sg13g2_sdfrbpq_1``      1
-``tielo_0`` to ``tielo_2``  ``sg13g2_tielo``          3
-``tiehi``                   ``sg13g2_tiehi``          1
-==========================  ========================  =====
+==========================  ========================  =======  ========
+role                        cell                      control  datapath
+==========================  ========================  =======  ========
+``inv_0``, ``inv_1``        ``sg13g2_inv_2``          2        2
+``nand2_0`` to ``nand2_3``  ``sg13g2_nand2_2``        4        2
+``nor2_0`` to ``nor2_3``    ``sg13g2_nor2_2``         4        2
+``a21oi``                   ``sg13g2_a21oi_1``        1        1
+``o21ai``                   ``sg13g2_o21ai_1``        1        1
+``mux2``                    ``sg13g2_mux2_1``         1        1
+``xor2``                    ``sg13g2_xor2_1``                  1
+``delay``                   ``sg13g2_dlygate4sd3_1``           1
+``diode``                   ``sg13g2_antennanp``               1
+``flop``                    ``sg13g2_sdfrbpq_1``      1        1
+``tielo_0`` and up          ``sg13g2_tielo``          4        3
+``tiehi``                   ``sg13g2_tiehi``          1        1
+==========================  ========================  =======  ========
 
-That is 13 spare cells and four tie cells a group, 754 spare cells and 232
-tie cells in the block.
+A datapath group uses only ``nand2_0``, ``nand2_1``, ``nor2_0`` and
+``nor2_1``. A control group holds 14 spare cells and five tie cells, a
+datapath group 13 and four.
 
 * Every logic input and the flop's ``D`` are tied low by the group's own
-  tie cells (nets ``spare_NN_low_0`` to ``spare_NN_low_2``, at most eight
-  loads each). The flop's ``RESET_B`` is held high by ``spare_NN_tiehi``
-  (net ``spare_NN_high``). The outputs and the diode's pin are open.
+  tie cells (nets ``spare_NN_low_0`` and up, at most eight loads each). The
+  flop's ``RESET_B`` is held high by ``spare_NN_tiehi`` (net
+  ``spare_NN_high``). The outputs and the diode's pin are open.
 * The logic spares, the delay cell, the diode, the ties and the tie nets
   are dont_touch, so that repair does not size or remove them and the
   shared-tie step of detailed placement leaves the groups' ties alone.
-* The flop is left free. Its ``CLK`` is on ``clk`` and its ``SCE`` on
-  ``scan_en``, and the tree builder must connect its clock, so it becomes a
-  sink of the ungated ``clk`` tree and stitching puts it on a scan chain. A
-  change that needs a flop therefore finds one already clocked, in the
-  balanced tree and tested by shift.
+* The flop is left free, so it becomes a sink of the ungated ``clk`` tree
+  and stitching puts it on a scan chain. A change that needs a flop
+  therefore finds one already clocked, in the balanced tree and tested by
+  shift. Its ``CLK`` is taken off ``clk`` before the tree is built and
+  joins a tap of the ungated tree after the skew trims, so that the spread
+  groups do not widen the tree. Its ``SCE`` leaves ``scan_en`` while the
+  port is buffered and repaired, and then joins the nearest net of the
+  enable tree with fewer than eight loads, never the port's own net.
+* From global routing on, every spare but the flops and ties is FIRM, and
+  an obstruction keeps Metal2 free above each of their output pins, so that
+  an ECO can reach the pin with a via. The finish stage removes the
+  obstructions, and none may be left in the finished database.
 
 Legalization may move a spare cell, but every one must stay within 40 um of
-its grid point. A spare counts as used when its output drives a net or one
-of its inputs is on a net other than its group's ties. A change that uses a
-spare must lift its dont_touch first, because OpenROAD refuses to connect a
-pin of a dont_touch cell.
+its group's point. A spare counts as used when its output drives a net or
+one of its inputs is on a net other than its group's ties. A change that
+uses a spare must lift its dont_touch first, because OpenROAD refuses to
+connect a pin of a dont_touch cell.
+
+The checks count the control registers again in the database at hand.
+Legalization moves registers after global placement (by at most 7.3 um in
+the release 1.2 base), so a register within 10 um of a cell's edge may
+have been counted in the neighbouring cell. Every clear cell with three
+control registers at least 10 um inside its edges must have a control
+group, and every control group's cell must hold three, counting those up to
+10 um outside it. The cells in between may go either way, and the checks
+report their count next to the plan's number of control groups.
 
 ``make check-spares`` checks the groups of the finished database, or of an
-ECO's database given as ``SPARES_DB``, and lists the spares used.
-``scripts/check_floorplan.tcl`` derives the grid again from the core, the
-keep-outs and the pins and holds the placed groups to it. ``make spares``
-writes every spare cell and tie with its origin, orientation and use to
+ECO's database given as ``SPARES_DB``, against the plan and lists the
+spares used. It also reports the depth of the enable tree. The plan's
+points are derived again from the core, the keep-outs, the pins and the
+control registers by ``scripts/check_floorplan.tcl`` as well, which holds
+the placed groups to them. ``make spares`` writes every spare cell and tie
+with its group's kind, origin, orientation and use to
 ``build/handoff/order_tracker_spares.txt``.
 
 Sizing

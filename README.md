@@ -247,7 +247,7 @@ Python 3 with NumPy.
 | `make delay-buffers` | the tree builder's balancing buffers of the finished database, chain by chain |
 | `make fanout-tree` | the buffer tree below an input port (`FANOUT_PORT`, default `scan_en`) at a stage of the base (`FANOUT_STAGE`, default `detail_place`), level by level (a diagnostic; it judges nothing) |
 | `make clock-paths` | where the clk tree's late sinks hang: sinks by branch (clock gate, the ungated tree `clk_regs`, or the trunk) at both corners of the finished database with its hand-off SPEF, and the latest sink's path cell by cell (a diagnostic; it judges nothing) |
-| `make check-spares`, `make spares` | the spare cells of the finished database (or `SPARES_DB`) against the specification, and their list with origin and use in `build/handoff` |
+| `make check-spares`, `make spares` | the spare cells of the finished database (or `SPARES_DB`) against its spare plan and the specification, and their list with group kind, origin and use in `build/handoff` |
 | `make final-paths` | `runs/final_paths.txt`'s source: the worst setup and hold paths cut from a sign-off run's listings (`PATHS_SIGNOFF`, `PATHS_LABEL`) into `build/flow/reports` |
 | `make compare-wires`, `make compare-wires-rejects` | the nets whose wiring differs between two databases or DEF files (`COMPARE_START`, `COMPARE_END`), failing on one outside `COMPARE_ALLOWED`, and the check against its bad inputs |
 | `make eco-trial`, `make eco-trial-incremental` | a metal-only ECO routed on a finished database (`ECO_TRIAL_BASE`) by `flow/eco_route.tcl`, and by the router's incremental passes for comparison (`runs/eco_route_trial.rst`) |
