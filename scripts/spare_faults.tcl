@@ -75,12 +75,21 @@ proc write_plan {} {
   [odb::dbStringProperty_find $::block spare_plan] setValue [join $lines \n]
 }
 
+# The spares are FIRM from global routing on, and OpenDB refuses to move a
+# FIRM cell, so the status is lifted for the move and put back after it.
+proc shift_cell {cell dx dy} {
+  set status [$cell getPlacementStatus]
+  $cell setPlacementStatus PLACED
+  lassign [$cell getLocation] x y
+  $cell setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+  $cell setPlacementStatus $status
+}
+
 # The group's cells move with its point, so that only the point is wrong.
 proc move_group {prefix x y} {
   lassign [dict get $::plan $prefix] kind point_x point_y
   dict for {role cell} [dict get $::groups $prefix] {
-    lassign [$cell getLocation] cell_x cell_y
-    $cell setLocation [expr {$cell_x + $x - $point_x}] [expr {$cell_y + $y - $point_y}]
+    shift_cell $cell [expr {$x - $point_x}] [expr {$y - $point_y}]
   }
   dict set ::plan $prefix [list $kind $x $y]
   write_plan
@@ -195,8 +204,7 @@ foreach fault $::env(SPARE_FAULTS) {
     position {
       set prefix [take datapath]
       dict for {role cell} [dict get $groups $prefix] {
-        lassign [$cell getLocation] x y
-        $cell setLocation [expr {$x + 80 * $dbu}] $y
+        shift_cell $cell [expr {80 * $dbu}] 0
       }
       lassign [dict get $plan $prefix] kind x y
       made $fault $prefix "at [microns $x], [microns $y] um"
