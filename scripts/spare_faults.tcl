@@ -45,9 +45,9 @@ proc reconnect {name pin net} {
 }
 
 # TARGETS
-# Each fault takes a group of its own, free in the database at hand, from
-# the end of the plan: the north rows of the datapath groups and the east
-# columns of the control groups. An ECO's database still has those free.
+# Each fault takes a group of its own from the end of the plan, the north
+# rows of the datapath groups and the east columns of the control groups.
+# A group with a used spare is passed over, so an ECO's database serves too.
 set taken {}
 proc take {kind {test ""}} {
   set names [lreverse [dict keys [plan_of_kind $::plan $kind]]]
