@@ -506,57 +506,31 @@ between them, which covers ECO 1 three times over. The plan is stored in
 the database as the block property ``spare_plan``, one line a group with
 its name, kind and point.
 
-=====================  ========================  =======  ========
-role                   cell                      control  datapath
-=====================  ========================  =======  ========
-``inv_0``, ``inv_1``   ``sg13g2_inv_2``          2        2
-``nand2_0`` to ``_3``  ``sg13g2_nand2_2``        4        2
-``nor2_0`` to ``_3``   ``sg13g2_nor2_2``         4        2
-``a21oi``              ``sg13g2_a21oi_1``        1        1
-``o21ai``              ``sg13g2_o21ai_1``        1        1
-``mux2``               ``sg13g2_mux2_1``         1        1
-``xor2``               ``sg13g2_xor2_1``                  1
-``delay``              ``sg13g2_dlygate4sd3_1``           1
-``diode``              ``sg13g2_antennanp``               1
-``flop``               ``sg13g2_sdfrbpq_1``      1        1
-``tielo_N``            ``sg13g2_tielo``          4        3
-``tiehi``              ``sg13g2_tiehi``          1        1
-=====================  ========================  =======  ========
-
-Datapath groups have ``nand2_0``, ``nand2_1``, ``nor2_0`` and ``nor2_1``
-only.
-
-* Every logic input and the flop's ``D`` are tied low by the group's own
-  tie cells (nets ``spare_NN_low_N``, at most eight loads each). The flop's
-  ``RESET_B`` is held high by ``spare_NN_tiehi`` (net ``spare_NN_high``).
-  The outputs and the diode's pin are open.
-* The logic spares, the delay cell, the diode, the ties and the tie nets
-  are dont_touch, so that repair does not size or remove them and the
-  shared-tie step of detailed placement leaves the groups' ties alone.
-* While the base is routed, an obstruction on Metal2 covers every Metal1
-  shape of each spare's output pin, so that no other net runs over it and
-  an ECO can always reach it with a via. The spares are fixed from global
-  routing on, and the obstructions are removed from the finished database.
-  In release 1.2, 175 of 754 spares could not be used because another
-  net's Metal2 lay over the output.
-* The flop is a sink of the ungated ``clk`` tree and sits on a scan chain,
-  so a change that needs a flop finds one already clocked and tested by
-  shift. Its ``CLK`` is on ``clk``, so the tree builder takes it into the
-  ungated tree. Its ``SCE`` leaves ``scan_en`` while the port is buffered
-  and repaired and then joins the nearest net of the enable tree with room
-  under the fanout limit of 8, so the enable tree keeps the depth it has
-  without spares.
-
+=====================  ========================  =======  =
 Legalization may move a spare cell, but every one must stay within 40 um of
 its group's point. A spare counts as used when its output drives a net or
 one of its inputs is on a net other than its group's ties. A change that
 uses a spare must lift its dont_touch first, because OpenROAD refuses to
 connect a pin of a dont_touch cell.
 
+The checks count the control registers again in the database at hand.
+Legalization moves registers after global placement (by at most 7.3 um in
+the release 1.2 base and 5.6 um in the release 1.3 base), so a register
+within 10 um of a cell's edge may have been counted in the neighbouring
+cell. Every clear cell with three control registers at least 10 um inside
+its edges must have a control group, and every control group's cell must
+hold three, counting those up to 10 um outside it. The checks take "about
+2%" as 1.5% to 2.5% of the placed cells.
+
 ``make check-spares`` checks the groups of the finished database, or of an
-ECO's database given as ``SPARES_DB``, against the stored plan and lists the
-spares used. ``make spares`` writes every spare cell and tie with its
-origin, orientation and use to ``build/handoff/order_tracker_spares.txt``.
+ECO's database given as ``SPARES_DB``, against the plan and lists the
+spares used. It also reports the depth of the enable tree and fails on a
+spare ``SCE`` on the port's own net or an obstruction left in the database.
+``scripts/check_floorplan.tcl`` derives the plan's points again from the
+core, the keep-outs, the pins and the control registers and holds the
+placed groups to them. ``make spares`` writes every spare cell and tie with
+its group's kind, origin, orientation and use to
+``build/handoff/order_tracker_spares.txt``.
 
 Sizing
 ------
