@@ -19,10 +19,11 @@ proc is_clock_buffer {master} {
 
 # NETS OF A CLOCK DOMAIN
 # Nets reached from a root net through buffers alone, each with its
-# driver's place, output arrival and load count. Nets of the root delay, the
-# SRAM branches and the planned balance are no taps: a load added behind a
-# delay cell slows it far more than the trim's estimate allows. The clk domain stops at
-# the gates, and a gate's domain is its gated net and the buffers below it.
+# driver's place, output arrival and load count. The clk domain stops at the
+# gates, and a gate's domain is its gated net and the buffers below it. Nets
+# of the root delay, the SRAM branches and the planned balance are no taps,
+# because a load added behind a delay cell slows it far more than the trim's
+# estimate allows.
 proc clock_taps {root} {
   set taps {}
   set nets [list $root]

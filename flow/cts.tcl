@@ -189,16 +189,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set chains {}
 foreach inst [$block getInsts] {
-  if {![string match delaybuf_* [$inst getName]]} continue
+  if {![string match *delaybuf_* [$inst getName]]} continue
   set driver [driver_of [[$inst findITerm A] getNet]]
-  if {$driver ne "" && [string match delaybuf_* [[$driver getInst] getName]]} continue
+  if {$driver ne "" && [string match *delaybuf_* [[$driver getInst] getName]]} continue
   set chain [list $inst]
   while {1} {
     set output [[[lindex $chain end] findITerm X] getNet]
     set loads [lmap term [$output getITerms] {
       expr {[$term isInputSignal] ? $term : [continue]}
     }]
-    if {[llength $loads] != 1 || ![string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} break
+    if {[llength $loads] != 1 || ![string match *delaybuf_* [[[lindex $loads 0] getInst] getName]]} break
     lappend chain [[lindex $loads 0] getInst]
   }
   if {[llength $chain] > 1} {

@@ -26,10 +26,11 @@ estimate_parasitics -placement
 repair_design
 
 # SPARE SCAN ENABLES, JOINED
-# Each spare flop joins the nearest net of the enable tree that has room
-# under the fanout limit of 8.
+# Each spare flop joins the nearest net of the enable tree below the port's
+# own net that has room under the fanout limit of 8.
 set enable_nets {}
-set nets [list [[$block findBTerm scan_en] getNet]]
+set port_net [[$block findBTerm scan_en] getNet]
+set nets [list $port_net]
 while {[llength $nets]} {
   set next {}
   foreach net $nets {
@@ -52,7 +53,7 @@ foreach inst $spare_flops {
   lassign [[$inst findITerm SCE] getAvgXY] found x y
   set best ""
   dict for {net loads} $enable_nets {
-    if {[llength $loads] >= 8} continue
+    if {$net eq $port_net || [llength $loads] >= 8} continue
     foreach term $loads {
       lassign [$term getAvgXY] found load_x load_y
       set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
