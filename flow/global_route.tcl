@@ -77,7 +77,20 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
 
 # ANTENNAS
+# A diode counts as a load, so a net that had eight loads breaks the kit's
+# fanout limit once it takes one. repair_design splits such nets here, on
+# the global routes; left to the ECO stage, it split one with wire-load
+# models and put a buf_1 on 900 um of wire in the scan enable tree (-0.90 ns
+# at sign-off's corner).
 repair_antennas -iterations 5 -ratio_margin 30
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_antennas.rpt
+repair_antennas -iterations 5 -ratio_margin 30
+tee -variable fanout_report -quiet {report_check_types -max_fanout -violators}
+puts "antennas: [regexp -all {VIOLATED} $fanout_report] fanout violations left"
 check_placement -verbose
 check_antennas -report_file $report_dir/antennas.rpt
 global_connect
