@@ -81,13 +81,17 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 # fanout limit once it takes one. repair_design splits such nets here, on
 # the global routes; left to the ECO stage, it split one with wire-load
 # models and put a buf_1 on 900 um of wire in the scan enable tree (-0.90 ns
-# at sign-off's corner).
+# at sign-off's corner). A new net has no routes until the incremental
+# routing ends, so the first round sizes the new buffer blind and the second
+# mends its slew.
 repair_antennas -iterations 5 -ratio_margin 30
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_antennas.rpt
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -global_routing
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_antennas_$round.rpt
+}
 repair_antennas -iterations 5 -ratio_margin 30
 tee -variable fanout_report -quiet {report_check_types -max_fanout -violators}
 puts "antennas: [regexp -all {VIOLATED} $fanout_report] fanout violations left"
