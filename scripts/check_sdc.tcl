@@ -17,7 +17,7 @@ set allowed {
   set_driving_cell set_input_transition set_load set_max_transition set_max_capacitance set_max_fanout
   set_disable_timing set_clock_gating_check set_ideal_network set_units group_path
 }
-set queries {get_ports get_pins get_cells get_nets get_clocks all_inputs all_outputs all_clocks all_registers list}
+set queries {get_ports get_pins get_cells get_nets get_clocks all_inputs all_outputs all_clocks all_registers current_design list}
 set handle [open $sdc]
 set text [read $handle]
 close $handle
