@@ -73,12 +73,14 @@ foreach pass {1 2} {
 # each swap brings that flop 0.01 ns earlier and the latest of all earlier.
 # A larger cell loads the branch above it, which can make another branch
 # the latest.
-for {set round 0} {$round < 8} {incr round} {
+set tried {}
+for {set round 0} {$round < 12} {incr round} {
   set median [dict get $measure median]
   set latest [dict get $measure latest]
   set pin [latest_flop_pin [dict get $measure sinks]]
   set best ""
   foreach cell [clock_path_cells $pin] {
+    if {$cell in $tried} continue
     set sinks [sinks_below [[$cell findITerm [expr {[string match *slgcp* [[$cell getMaster] getName]] ? "GCLK" : "X"}]] getNet]]
     if {[tcl::mathfunc::min {*}[lmap sink $sinks {slow_arrival $sink}]] < $median} continue
     set master [[$cell getMaster] getName]
@@ -99,28 +101,35 @@ for {set round 0} {$round < 8} {incr round} {
   if {[dict get $trial_measure latest] > $latest - 0.005} {
     replace_cell [$cell getName] $master
     puts "clock eco: [$cell getName] kept as $master, the latest flop moved to another branch"
-    break
+    lappend tried $cell
+    continue
   }
   set measure $trial_measure
 }
 
-# Root delay: every sink moves about 0.08 ns at the slow corner and 0.04 ns
-# at the fast one. Only the port registers have an arrival window, so the
-# swap is tried and kept while none of them lands within 0.1 ns of the
+# Root delay: each step down the kit's cells moves every sink about 0.08 ns
+# earlier at the slow corner and 0.04 ns at the fast one. Only the port
+# registers have an arrival window, so a step is tried while the latest sink
+# is over the target, and kept while none of them lands within 0.1 ns of the
 # window's early edge at the slow corner or 0.065 ns at the fast one.
-set swap [root_swap_cell]
-if {$swap ne "" && [dict get $measure latest] > $::clock_latest_target} {
-  lassign $swap inst smaller
+set root_steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+while {[dict get $measure latest] > $::clock_latest_target} {
+  set chain [root_chain]
+  if {![llength $chain]} break
+  set inst [lindex $chain end]
   set larger [[$inst getMaster] getName]
+  set index [lsearch $root_steps $larger]
+  if {$index < 0 || $index == [llength $root_steps] - 1} break
+  set smaller [lindex $root_steps [expr {$index + 1}]]
   replace_cell [$inst getName] $smaller
   set swapped [clock_measure $port_pins "root delay [$inst getName] made $smaller"]
   lassign [root_swap_verdict $swapped] keep reason
-  puts "clock eco: root delay swap [expr {$keep ? "kept" : "undone"}], $reason"
-  if {$keep} {
-    set measure $swapped
-  } else {
+  puts "clock eco: root delay swap to $smaller [expr {$keep ? "kept" : "undone"}], $reason"
+  if {!$keep} {
     replace_cell [$inst getName] $larger
+    break
   }
+  set measure $swapped
 }
 
 # SRAM clocks: no SRAM leads the latest sink by more than the skew target.
