@@ -34,6 +34,21 @@ foreach corner $::env(CORNERS) {
 set port_pins [port_register_pins]
 set measure [clock_measure $port_pins "before"]
 
+# A swap is taken only while the swapped cell's loads see at most 0.2 ns of
+# slew at the slow corner, the clock tree stage's own bound for the 150 ps
+# of the typical corner.
+proc clock_slew_ok {cell} {
+  set net [[$cell findITerm X] getNet]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 0.2} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Subtrees: a subtree of clk whose sinks all come more than 0.08 ns off
 # the median to one side has its root cell, or a cell of the chain that
 # feeds only it, swapped for the kit cell that brings its sinks' mean
@@ -52,7 +67,7 @@ foreach pass {1 2} {
       foreach other [clock_cell_steps $master [expr {$offset < 0 ? 1 : -1}]] {
         replace_cell [$cell getName] $other
         set trial [expr {[mean_slow_arrival $sinks] - $median}]
-        if {abs($trial) < abs([lindex $best 2])} {
+        if {abs($trial) < abs([lindex $best 2]) && [clock_slew_ok $cell]} {
           set best [list $cell $other $trial]
         }
       }
@@ -87,7 +102,7 @@ for {set round 0} {$round < 12} {incr round} {
     foreach other [clock_cell_steps $master -1] {
       replace_cell [$cell getName] $other
       set trial [tcl::mathfunc::max {*}[lmap sink $sinks {slow_arrival $sink}]]
-      if {$best eq "" || $trial < [lindex $best 2]} {
+      if {($best eq "" || $trial < [lindex $best 2]) && [clock_slew_ok $cell]} {
         set best [list $cell $other $trial]
       }
     }
