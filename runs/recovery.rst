@@ -1,0 +1,169 @@
+Base recovery for release 1.3
+=============================
+
+Release 1.2 added spare cells to the base and paid for them in the clock
+tree, the scan enable tree, the reach of the spares and the hold count.
+The base of release 1.3 is built again from the same RTL, testbench, cases
+and limits, with each of those mended in the flow where it arose. This
+record gives each item's cause, fix and figures against the release 1.2
+base. ECO 1 on the new base is in ``eco1.rst``.
+
+Runs
+----
+
+The development runs were made in the working tree at the commits named
+below, with ``THREADS=8``. Synthesis was taken over from the release 1.2
+build, since its inputs had not changed. The flow then ran from the
+floorplan, or from the first stage whose inputs had changed, to the
+finished database.
+
+FIGURE_RUNS
+
+Spare plan
+----------
+
+ECO 1 took 22 gates, nine of them ``nor2`` and five ``nand2``, all around
+the register file. The release 1.2 groups held two of each, so the change
+spread over nine groups and up to 478 um from the register file. The new
+plan (``doc/specification.rst``, Spare cells) puts control groups with four
+``nand2`` and four ``nor2`` at an 80 um pitch wherever three control
+registers lie after global placement, and keeps the 150 um grid elsewhere::
+
+   spares: 26 control groups from 482 control registers at 82.5 x 82.6 um, 41 datapath groups at 157.4 x 165.2 um
+   spares: 897 spare cells and 294 tie cells in 67 groups
+
+Eight control groups lie within 250 um of the register file's flops. The
+global routing of the new base has no overflow, and its wire is 3.9%
+longer than release 1.2's (2,842,380 against 2,736,489 um), from the spares
+and the scan order below. The congestion map at global routing (Metal2
+54.6%, Metal3 51.3% of the derated capacity) shows no hot spot at the
+control groups.
+
+Reachable outputs
+-----------------
+
+Release 1.2 routed its base while the spare outputs had no net, so 175 of
+754 spares ended with another net's Metal2 over the output pin. From global
+routing on, an obstruction on Metal2 now covers every Metal1 shape of each
+spare logic output (3,792 obstructions), and the spares are fixed. The
+finish stage removes them::
+
+   spare outputs: 3792 Metal2 obstructions
+   spare outputs: 3792 obstructions removed
+
+The router gives no access point to a pin without a net, and the base found
+its access points while the obstructions stood, so the ECO finds them again
+in a session of its own (``flow/eco_access.tcl``, ``eco1.rst``).
+
+Scan enable tree
+----------------
+
+The spare flops' ``SCE`` pins were on the ``scan_en`` port's net, so port
+buffering and repair built 19 ``sg13g2_buf_1`` above the existing enable
+tree. Detailed placement now takes them off the port's net while the port
+is buffered and repaired, and joins each to the nearest net of the enable
+tree below the port's own net with room under the fanout limit::
+
+   spare scan enables: 67 joined to 67 nets of the enable tree, farthest 83 um
+
+``make fanout-tree`` on the new base's detailed placement reads 10 levels,
+the depth of release 1.1 (release 1.2: 14). A first version also took the
+port's own net as a candidate, and ``make check-spares`` caught a spare flop
+there; the port's net is now left out.
+
+Clock tree
+----------
+
+The builder's balancing chains (``delaybuf_*``, 93 ``sg13g2_buf_8`` on the
+new placement) are replaced by a planned balance in ``flow/cts.tcl``: each
+chain keeps its last buffer, which drives the branch, and one buffer for
+every 150 um of its span, and the delay of the others is made up by
+``sg13g2_buf_2`` or kit delay cells ahead of the last buffer, fitted on the
+estimate to within 0.066 ns::
+
+   balance: 17 chains, 51 balancing buf_8 replaced by 28 delay cells, worst error 0.066 ns
+
+The skew trims then take back a pass that widens the spread, since a gate
+moved onto a tap slows that tap's other loads, which the trim's estimate of
+the move leaves out. Nets behind the planned balance's cells are no taps.
+
+Hanging the spare flops on taps after the builder was tried and dropped:
+46 of 67 needed a buffer of their own over long wires, and the estimate
+spread went from 2.116-2.591 to 1.995-2.781 ns. The spare flops stay sinks
+of the builder's ungated tree, as in release 1.2.
+
+On the extraction, the clock ECO in ``flow/eco.tcl`` now works in the
+clock-tree script's measure (nominal extraction, mean of early and late at
+each corner):
+
+- Subtrees of ``clk`` whose sinks all lie more than 0.08 ns to one side of
+  the median take the kit cell, for their root or for the chain that feeds
+  only them, that brings their mean nearest the median. This is where the
+  late branches of DR-25 are brought earlier by name on the new tree: the
+  ``u_traceback`` gates' leaf and the gated branches of the lanes. A swap
+  is taken only while its loads see at most 0.2 ns of slew at the slow
+  corner.
+- Cells on the latest flop's path are made faster while the latest flop of
+  all comes earlier.
+- The root delay steps down the kit's cells while the latest sink is over
+  2.55 ns, and a step is kept only while every port register stays at or
+  above 2.2 ns slow and 0.965 ns fast (DR-24). ``make root-swap-rule``
+  checks the rule on four cases, two of them rejects with a port register
+  near the edge.
+- No SRAM leads the latest sink by more than the skew target of 0.45 ns
+  (DR-26).
+
+FIGURE_CLOCK
+
+Hold
+----
+
+The chains are now taken leaf by leaf after the tree is built
+(``flow/post_cts.tcl``), each leaf in the place of its first flop along the
+stitched order, with the ``reg_clk`` part, the lockup latch and the last
+flop kept in place. The hand-off chain check and the scan shift read the
+new order::
+
+   scan order: 8 chains, 4395 scan inputs moved
+
+Register to scan input hold cells fell from 117 to 39. Clock delay cells
+count as clock in ``make cell-counts`` and ``make hold-classes`` (DR-27).
+
+FIGURE_HOLD
+
+Repair buffers
+--------------
+
+``make cell-counts`` classes the repair buffers by the repair that named
+them (``doc/specification.rst``, Repair buffers). The placement and fanout
+trees (4,101 of the 4,318 in release 1.2) follow the kit's fanout limit of
+8, which sign-off's electrical check holds, on nets such as ``scan_en``
+(6,374 loads) and the core reset (1,885 loads). No class comes from a
+stock setting that the design does not need, so none was changed.
+
+Antenna diodes count as loads. A net with eight loads that took a diode at
+global routing broke the fanout limit, and the ECO stage's repair split it
+with wire-load models: a ``sg13g2_buf_1`` on about 900 um of the enable
+tree (1.385 ns of slew, -0.90 ns of setup at sign-off's slow corner). Global
+routing now repairs fanout after the diodes, in two rounds, since the first
+sizes the new buffer before its net is routed.
+
+Data transition
+---------------
+
+The constraints set 1.0 ns in both modes (``doc/specification.rst``, Data
+transition). At the first repair of global placement it found 433 slew
+violations against 146, and that repair inserted 4,656 buffers against
+4,603.
+
+FIGURE_REPAIR
+
+Figures against release 1.2
+---------------------------
+
+FIGURE_TABLE
+
+Not done
+--------
+
+FIGURE_OPEN
