@@ -486,6 +486,35 @@ eco-slew-parse-rejects:
 	grep "eco: 2 slew violations parsed, 3 counted" $(LAYOUT_CHECKS)/slew_count.log
 	@echo "slew report reader rejects both"
 
+# The ECO 1 reader of OpenSTA's slew checks on one net (flow/eco_slew.tcl)
+# on saved reports: it must read both pins of the good one, and fail on a
+# row that it cannot read, on a pin that is not the net's and on a pin of
+# the net without a row.
+NET_SLEW_PARSE = $(OPENROAD) -no_init -exit scripts/parse_net_slew.tcl < /dev/null
+NET_SLEW_PINS = u_regs/core_read_data[9]$$_SDFF_PN0_/D u_regs/_567_/Y
+.PHONY: eco1-slew-parse eco1-slew-parse-rejects
+eco1-slew-parse:
+	@mkdir -p $(LAYOUT_CHECKS)
+	SLEW_REPORT=$(SLEW_CASES)/net_good.rpt SLEW_PINS='$(NET_SLEW_PINS)' $(NET_SLEW_PARSE) > $(LAYOUT_CHECKS)/net_slew.log 2>&1
+	grep "slew check: u_regs/_567_/Y 1.00 0.28 0.72$$" $(LAYOUT_CHECKS)/net_slew.log
+	test $$(grep -c "^slew check: " $(LAYOUT_CHECKS)/net_slew.log) -eq 2
+
+eco1-slew-parse-rejects:
+	@mkdir -p $(LAYOUT_CHECKS)
+	@if SLEW_REPORT=$(SLEW_CASES)/net_unparsed.rpt SLEW_PINS='$(NET_SLEW_PINS)' $(NET_SLEW_PARSE) \
+	  > $(LAYOUT_CHECKS)/net_slew_unparsed.log 2>&1; then \
+	  echo "net slew reader passed $(SLEW_CASES)/net_unparsed.rpt"; exit 1; fi
+	grep "eco slew: unparsed line: u_regs/_567_/Y  *1.00  *1.04 (VIOLATED)" $(LAYOUT_CHECKS)/net_slew_unparsed.log
+	@if SLEW_REPORT=$(SLEW_CASES)/net_good.rpt SLEW_PINS='u_regs/_567_/Y' $(NET_SLEW_PARSE) \
+	  > $(LAYOUT_CHECKS)/net_slew_other.log 2>&1; then \
+	  echo "net slew reader passed a pin of another net in $(SLEW_CASES)/net_good.rpt"; exit 1; fi
+	grep "eco slew: u_regs/core_read_data\[9\]\$$_SDFF_PN0_/D is not a pin of the net" $(LAYOUT_CHECKS)/net_slew_other.log
+	@if SLEW_REPORT=$(SLEW_CASES)/net_good.rpt SLEW_PINS='$(NET_SLEW_PINS) spare_08_mux2/A0' $(NET_SLEW_PARSE) \
+	  > $(LAYOUT_CHECKS)/net_slew_missing.log 2>&1; then \
+	  echo "net slew reader passed $(SLEW_CASES)/net_good.rpt without a row for spare_08_mux2/A0"; exit 1; fi
+	grep "eco slew: no slew check for spare_08_mux2/A0" $(LAYOUT_CHECKS)/net_slew_missing.log
+	@echo "net slew reader rejects all three"
+
 # OWN SCRIPTS
 SCAN_WORK = $(LEVEL_DIR)/scan_sim
 SCAN_NETLIST ?= $(FLOW_WORK)/final.v
@@ -630,7 +659,7 @@ ci:
 	  check-views-rejects eco-slew-parse eco-slew-parse-rejects
 	$(MAKE) --no-print-directory test-eco1
 	$(MAKE) --no-print-directory eco1-gates eco1-gates-rejects eco1-source-rejects eco1-diff-rejects compare-wires-rejects \
-	  compare-arrivals-rejects
+	  compare-arrivals-rejects eco1-slew-parse eco1-slew-parse-rejects
 
 .PHONY: ci-layout
 ci-layout:
