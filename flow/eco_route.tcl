@@ -6,12 +6,16 @@ set eco_report_dir [expr {[info exists report_dir] ? $report_dir : "."}]
 # NETS TO ROUTE
 # Taken from the Tcl list eco_nets when the caller set it, else from
 # ECO_NETS, whose names are split at white space so that escaped bus bits
-# keep their backslashes.
+# keep their backslashes. The caller may also set eco_branches, a dict of
+# nets that keep their wire and the pins they gained.
+if {![info exists eco_branches]} {
+  set eco_branches {}
+}
 if {![info exists eco_nets]} {
   set eco_nets [regexp -all -inline {\S+} [expr {[info exists ::env(ECO_NETS)] ? $::env(ECO_NETS) : ""}]]
 }
-if {![llength $eco_nets]} {
-  error "eco_route: no nets given in eco_nets or ECO_NETS"
+if {![llength $eco_nets] && ![dict size $eco_branches]} {
+  error "eco_route: no nets given in eco_nets, ECO_NETS or eco_branches"
 }
 set eco_listed {}
 foreach name $eco_nets {
@@ -28,6 +32,88 @@ foreach name $eco_nets {
   dict set eco_listed $name $net
 }
 puts "eco_route: [dict size $eco_listed] nets to route"
+
+# BRANCHES
+# The router leaves a net that has a wire as it is and does not join a new
+# pin to it. So the pins that a net gained go for the session onto a net of
+# their own, together with the net's own pin nearest them, and the net
+# itself is held with the others. The branch's wire is added to the net's
+# wire afterwards, and the two meet on that pin. The pin must have a Metal1
+# side of 1.2 um or more, room for the branch's via beside the one of the
+# kept wire; a net without such a pin is routed in full.
+proc move_term {term net} {
+  set inst [$term getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old [$term getNet]
+  if {$old ne "NULL"} {
+    set old_held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $term disconnect
+    $old setDoNotTouch $old_held
+  }
+  $term connect $net
+  $inst setDoNotTouch $held
+}
+
+set branches {}
+set eco_whole {}
+set branch_pin [expr {round(1.2 * [$eco_block getDbUnitsPerMicron])}]
+dict for {name terms} $eco_branches {
+  set net [$eco_block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "eco_route: branch net $name has no wire to keep"
+  }
+  if {[dict exists $eco_listed $name]} {
+    error "eco_route: $name is listed both to route and to keep its wire"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach term $terms {
+    if {[$term getNet] ne $net} {
+      error "eco_route: [[$term getInst] getName]/[[$term getMTerm] getName] is not on $name"
+    }
+    lassign [$term getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set want_x [expr {$sum_x / [llength $terms]}]
+  set want_y [expr {$sum_y / [llength $terms]}]
+  set anchor ""
+  foreach term [$net getITerms] {
+    if {$term in $terms} continue
+    set room 0
+    foreach rect [pin_rects $term] {
+      lassign $rect layer x1 y1 x2 y2
+      if {$layer eq "Metal1" && max($x2 - $x1, $y2 - $y1) >= $branch_pin} {
+        set room 1
+      }
+    }
+    if {!$room} continue
+    lassign [$term getAvgXY] found x y
+    set distance [expr {abs($x - $want_x) + abs($y - $want_y)}]
+    if {$anchor eq "" || $distance < $anchor_distance} {
+      set anchor $term
+      set anchor_distance $distance
+    }
+  }
+  if {$anchor eq ""} {
+    puts "eco_route: $name has no pin with room for a branch, routed in full"
+    odb::dbWire_destroy [$net getWire]
+    dict set eco_listed $name $net
+    lappend eco_whole $name
+    continue
+  }
+  set branch [odb::dbNet_create $eco_block eco_branch_[llength $branches]]
+  set moved [concat $terms [list $anchor]]
+  foreach term $moved {
+    move_term $term $branch
+  }
+  dict set eco_listed [$branch getName] $branch
+  lappend branches [list $net $branch $moved]
+  puts [format "eco_route: %s keeps its wire, branch from %s/%s, %.1f um from its %d new pins" $name \
+    [[$anchor getInst] getName] [[$anchor getMTerm] getName] [expr {$anchor_distance / 1000.0}] [llength $terms]]
+}
 
 # HELD NETS
 # The router's incremental passes move the wires of untouched neighbours
@@ -145,6 +231,7 @@ proc route_listed {listed top report_dir} {
   if {[llength $blockers]} {
     puts "eco_route: violations against held nets: [join $blockers {, }]"
   }
+  set ::eco_blockers $blockers
   set open 0
   dict for {name net} $listed {
     set apart [unjoined_pins $net]
@@ -174,6 +261,11 @@ dict for {name net} $eco_listed {
   }
 }
 
+# A branch that the router could only join by a short or a spacing
+# violation to its own net's held wire is not mended in this session: the
+# router keeps its markers between runs and stops on a net that changed
+# (DRT-0053). Such nets are written out, to be routed in full in a new
+# session (ECO_WHOLE_NETS).
 set eco_top ""
 foreach top $eco_tops {
   set eco_start [clock seconds]
@@ -182,6 +274,15 @@ foreach top $eco_tops {
   if {!$failures} {
     set eco_top $top
     break
+  }
+  set conflicts [lmap entry $branches {
+    expr {[[lindex $entry 0] getName] in $eco_blockers ? [[lindex $entry 0] getName] : [continue]}
+  }]
+  if {[llength $conflicts]} {
+    set out [open $eco_report_dir/branch_conflicts.txt w]
+    puts $out [join $conflicts \n]
+    close $out
+    error "eco_route: the branches of [join $conflicts {, }] meet their own wire; route them in full (ECO_WHOLE_NETS, $eco_report_dir/branch_conflicts.txt)"
   }
   dict for {name net} $eco_listed {
     if {[$net getWire] ne "NULL"} {
@@ -200,11 +301,36 @@ foreach {net hold guides} $held {
   $net clearSpecial
   restore_guides $net $guides
 }
+# BRANCHES JOINED
+# The router writes a branch as plain paths, so it is added to the net's
+# wire as it stands.
+foreach entry $branches {
+  lassign $entry net branch moved
+  foreach term $moved {
+    move_term $term $net
+  }
+  set wire [$branch getWire]
+  if {$wire ne "NULL"} {
+    [$net getWire] append $wire
+    odb::dbWire_destroy $wire
+  }
+  dict unset eco_listed [$branch getName]
+  odb::dbNet_destroy $branch
+  dict set eco_listed [$net getName] $net
+}
+
 # A held wire over a pin that had no net before blocks the new connection
 # on every layer. Such a net must be listed and lose its wire too, or the
 # change must use another spare.
 if {$eco_top eq ""} {
   error "eco_route: no clean routing of the listed nets up to Metal5, see the violations against held nets above"
+}
+foreach entry $branches {
+  set net [lindex $entry 0]
+  set apart [unjoined_pins $net]
+  if {[llength $apart]} {
+    error "eco_route: [$net getName] leaves [join $apart {, }] unjoined after its branch was added"
+  }
 }
 
 # ANTENNAS
@@ -215,4 +341,7 @@ dict for {name net} $eco_listed {
 if {$antenna_nets} {
   error "eco_route: $antenna_nets listed nets break the antenna rule"
 }
-puts "eco_route: [dict size $eco_listed] nets routed up to $eco_top, no violation, no antenna violation"
+puts "eco_route: [dict size $eco_listed] nets routed up to $eco_top, [llength $branches] of them on a kept wire, no violation, no antenna violation"
+if {[llength $eco_whole]} {
+  puts "eco_route: routed in full instead of on a branch: [join $eco_whole {, }]"
+}
