@@ -111,21 +111,28 @@ base-finish:
 
 $(BASE_STAGE_DIR)/finish.odb: base-finish
 
-# Each round of hold and antenna repairs plans in one session, on the
-# extraction, and applies and routes in another (flow/eco1_repair.tcl). The
-# first round whose plan is empty checks the result, and its input is the
-# ECO's database.
+# A tapped net keeps its wire and is routed on a branch to its new pins
+# (flow/eco_route.tcl). When a branch can only be joined by a violation
+# against its own wire, the ECO stops and names the nets, and a second
+# session routes them in full. Each round of hold and antenna repairs plans
+# in one session, on the extraction, and applies and routes in another
+# (flow/eco1_repair.tcl). The first round whose plan is empty checks the
+# result, and its input is the ECO's database.
 ECO1_STAGE_INPUTS = $(BASE_STAGE_DIR)/finish.odb flow/eco1.tcl flow/eco1_repair.tcl flow/eco_route.tcl \
-  flow/wire_shapes.tcl $(COMMON)
+  flow/wire_shapes.tcl flow/eco_slew.tcl $(COMMON)
 ECO1_REPORTS = $(FLOW_WORK)/reports/eco1
 $(STAGE_DIR)/finish.key: $(ECO1_STAGE_INPUTS) FORCE
 	$(call update_key,$(STAGE_SETTINGS))
 
 $(STAGE_DIR)/finish.odb: $(STAGE_DIR)/finish.key
 	@mkdir -p $(LOG_DIR)
-	rm -f $(ECO1_REPORTS)/repairs.txt $(STAGE_DIR)/eco1_round*.odb
+	rm -f $(ECO1_REPORTS)/repairs.txt $(ECO1_REPORTS)/branch_conflicts.txt $(STAGE_DIR)/eco1_round*.odb
 	ECO_BASE_DB=$(BASE_STAGE_DIR)/finish.odb ECO_OUT_DB=$(STAGE_DIR)/eco1_round0.odb REPORT_DIR=$(ECO1_REPORTS) \
-	  $(OPENROAD_RUN) flow/eco1.tcl 2>&1 | tee $(LOG_DIR)/eco1.log
+	  $(OPENROAD_RUN) flow/eco1.tcl 2>&1 | tee $(LOG_DIR)/eco1.log || { \
+	  test -s $(ECO1_REPORTS)/branch_conflicts.txt || exit 1; \
+	  ECO_WHOLE_NETS="$$(cat $(ECO1_REPORTS)/branch_conflicts.txt)" ECO_BASE_DB=$(BASE_STAGE_DIR)/finish.odb \
+	    ECO_OUT_DB=$(STAGE_DIR)/eco1_round0.odb REPORT_DIR=$(ECO1_REPORTS) \
+	    $(OPENROAD_RUN) flow/eco1.tcl 2>&1 | tee $(LOG_DIR)/eco1_whole.log; }
 	@db=$(STAGE_DIR)/eco1_round0.odb; for round in 1 2 3; do \
 	  ECO_STEP=plan ECO_ROUND=$$round ECO_IN_DB=$$db REPORT_DIR=$(ECO1_REPORTS) \
 	    $(OPENROAD_RUN) flow/eco1_repair.tcl 2>&1 | tee $(LOG_DIR)/eco1_plan_$$round.log; \
@@ -569,7 +576,8 @@ OWN_SCRIPTS ?= check-floorplan check-floorplan-rejects clock-tree clock-tree-rej
   scan-shift scan-shift-rejects four-state four-state-rejects engine-bench check-views check-views-rejects \
   eco-slew-parse eco-slew-parse-rejects check-spares check-spares-rejects $(LEVEL_SCRIPTS)
 ifeq ($(LEVEL),eco1)
-LEVEL_SCRIPTS = eco1-gates eco1-gates-rejects eco1-diff eco1-compare compare-wires-rejects compare-arrivals-rejects
+LEVEL_SCRIPTS = eco1-gates eco1-gates-rejects eco1-diff eco1-compare compare-wires-rejects compare-arrivals-rejects \
+  eco1-slew-parse eco1-slew-parse-rejects eco1-rejects
 LEVEL_INPUTS = eco1-source
 endif
 FINAL_CHECKS = FOUR_STATE_NETLIST=$(FLOW_WORK)/final.v CLOCK_TREE_DB=$(FLOW_WORK)/final.odb GATING_DB=$(FLOW_WORK)/final.odb \
@@ -995,6 +1003,33 @@ eco1-gates-rejects:
 	grep "FAIL address 0x02 access 0 write 1 wdata5 1 flag 1 read 000: (1, 1, 0, 0), expected (1, 0, 0, 0)" $(ECO1_DIR)/gates_bad.log
 	grep "gates_bad.tcl: 20 gates, 4816 input cases, 330 wrong" $(ECO1_DIR)/gates_bad.log
 	@echo "check_eco1_gates rejects tests/cases/eco1/gates_bad.tcl"
+
+# ECO 1 ON BAD BASES
+# flow/eco1.tcl must refuse two copies of the base's finished database
+# (scripts/eco1_faults.tcl): one with a Metal2 wire of another net over the
+# output of a free spare, one where every free nor2 within 250 um of the
+# register file already drives a net. It stops before it routes. The base
+# is not rebuilt for this; it must exist.
+ECO1_FAULT_RUN = ECO1_FAULT_DB=$(BASE_STAGE_DIR)/finish.odb ECO1_FAULT=$(1) ECO1_FAULT_OUT=$(ECO1_REJECTS)/$(1).odb \
+  $(OPENROAD_RUN) scripts/eco1_faults.tcl
+ECO1_ON_FAULT = ECO_BASE_DB=$(ECO1_REJECTS)/$(1).odb ECO_OUT_DB=$(ECO1_REJECTS)/$(1)_eco.odb \
+  REPORT_DIR=$(ECO1_REJECTS)/$(1) $(OPENROAD_RUN) flow/eco1.tcl
+
+.PHONY: eco1-rejects
+eco1-rejects:
+	@test -f $(BASE_STAGE_DIR)/finish.odb || { echo "eco1-rejects needs $(BASE_STAGE_DIR)/finish.odb"; exit 1; }
+	@mkdir -p $(ECO1_REJECTS)
+	$(call ECO1_FAULT_RUN,covered) > $(ECO1_REJECTS)/covered_fault.log 2>&1
+	@if $(call ECO1_ON_FAULT,covered) > $(ECO1_REJECTS)/covered.log 2>&1; then \
+	  echo "flow/eco1.tcl passed $(ECO1_REJECTS)/covered.odb"; exit 1; fi
+	grep "eco1: 1 free spares have another net's Metal2 over their output pin, first spare_.* under eco1_fault_cover" \
+	  $(ECO1_REJECTS)/covered.log
+	$(call ECO1_FAULT_RUN,reach) > $(ECO1_REJECTS)/reach_fault.log 2>&1
+	@if $(call ECO1_ON_FAULT,reach) > $(ECO1_REJECTS)/reach.log 2>&1; then \
+	  echo "flow/eco1.tcl passed $(ECO1_REJECTS)/reach.odb"; exit 1; fi
+	grep "eco1: register file centroid at .* free spares within 250 um: .*, 0 nor2," $(ECO1_REJECTS)/reach.log
+	grep "eco1: no free nor2 spare within 250 um of the register file left for " $(ECO1_REJECTS)/reach.log
+	@echo "flow/eco1.tcl rejects both"
 
 # ECO 1 AGAINST THE BASE
 # Only the ECO's own nets may differ from the base's wiring, and every

@@ -3,8 +3,10 @@ source flow/common.tcl
 set ::clock_tree_built 1
 read_libraries
 read_db $::env(ECO_BASE_DB)
+read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source flow/wire_shapes.tcl
 
 # The database keeps a bus bit's brackets escaped in instance names.
 proc find_inst {name} {
@@ -158,11 +160,11 @@ if {$spare_total == 0} {
 puts "eco1: $spare_total spare cells in the base"
 
 # COVERED OUTPUTS
-# A spare's output had no net when the base was routed, so the router kept
-# no access to it and other nets' Metal2 may run straight over the pin.
-# The ECO's router then cannot reach it without a short, so such spares are
-# not used. Wires of the spares' own ties don't count, since a used
-# spare's ties are routed again.
+# The base is routed with Metal2 obstructions over the spare outputs, so no
+# other net's Metal2 may lie over one. A spare covered all the same could
+# not be reached without a short, and a base with such spares is refused
+# rather than worked round. Wires of the spares' own ties don't count,
+# since a used spare's ties are routed again.
 set bin [expr {20 * $dbu}]
 array set pin_boxes {}
 foreach {master kind} $kinds {
@@ -178,6 +180,45 @@ foreach {master kind} $kinds {
     }
   }
 }
+
+proc near_pins {x1 y1 x2 y2} {
+  set found {}
+  for {set column [expr {$x1 / $::bin - 1}]} {$column <= $x2 / $::bin} {incr column} {
+    for {set row [expr {$y1 / $::bin - 1}]} {$row <= $y2 / $::bin} {incr row} {
+      if {[info exists ::pin_boxes($column,$row)]} {
+        lappend found {*}$::pin_boxes($column,$row)
+      }
+    }
+  }
+  return $found
+}
+
+# Metal2 of a wire: segments, the Metal2 boxes of its vias and its patches.
+proc metal2_rects {block wire} {
+  set tech [[$block getDataBase] getTech]
+  set rects {}
+  foreach shape [wire_shapes $wire] {
+    lassign $shape kind name
+    if {$kind eq "via"} {
+      lassign $shape kind name x y
+      set via [$tech findVia $name]
+      if {$via eq "NULL"} {
+        set via [$block findVia $name]
+      }
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] eq "Metal2"} {
+          lappend rects [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    } elseif {$name eq "Metal2"} {
+      lappend rects [lrange $shape 2 5]
+    }
+  }
+  return $rects
+}
+
+# Nets are screened on their path shapes, and a net that comes near a free
+# spare's output is read in full.
 set covered {}
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
@@ -185,34 +226,66 @@ set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL" || [is_tie_net $net]} continue
+  set near 0
   $paths begin $wire
-  while {[$paths getNextPath $path]} {
+  while {!$near && [$paths getNextPath $path]} {
     while {[$paths getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
-      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal2"} continue
-      set x1 [$shape xMin]
-      set y1 [$shape yMin]
-      set x2 [$shape xMax]
-      set y2 [$shape yMax]
-      for {set column [expr {$x1 / $bin - 1}]} {$column <= $x2 / $bin} {incr column} {
-        for {set row [expr {$y1 / $bin - 1}]} {$row <= $y2 / $bin} {incr row} {
-          if {![info exists pin_boxes($column,$row)]} continue
-          foreach entry $pin_boxes($column,$row) {
-            lassign $entry inst box
-            lassign $box px1 py1 px2 py2
-            if {$x1 < $px2 && $x2 > $px1 && $y1 < $py2 && $y2 > $py1} {
-              dict set covered $inst [$net getName]
-            }
-          }
-        }
+      if {[llength [near_pins [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {!$near} continue
+  foreach rect [metal2_rects $block $wire] {
+    lassign $rect x1 y1 x2 y2
+    foreach entry [near_pins $x1 $y1 $x2 $y2] {
+      lassign $entry inst box
+      lassign $box px1 py1 px2 py2
+      if {$x1 < $px2 && $x2 > $px1 && $y1 < $py2 && $y2 > $py1} {
+        dict set covered [$inst getName] [$net getName]
       }
     }
   }
 }
-foreach {master kind} $kinds {
-  set free($kind) [lmap inst $free($kind) {expr {[dict exists $covered $inst] ? [continue] : $inst}}]
+if {[dict size $covered]} {
+  set first [lindex [dict keys $covered] 0]
+  error "eco1: [dict size $covered] free spares have another net's Metal2 over their output pin, first $first under [dict get $covered $first]"
 }
-puts "eco1: [dict size $covered] free spares left out, another net's Metal2 over the output pin"
+puts "eco1: no free spare has another net's Metal2 over its output pin"
+
+# REACH
+# Every cell of the change stands within 250 um of the centroid of the
+# register file's flops, measured along x and y between cell centres, to
+# keep the new wires short.
+set regs_x 0
+set regs_y 0
+set regs_count 0
+foreach inst [$block getInsts] {
+  if {[string match u_regs/* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lassign [centre $inst] x y
+    incr regs_x $x
+    incr regs_y $y
+    incr regs_count
+  }
+}
+set regs_x [expr {$regs_x / $regs_count}]
+set regs_y [expr {$regs_y / $regs_count}]
+set reach [expr {250 * $dbu}]
+
+proc from_regs {inst} {
+  lassign [centre $inst] x y
+  return [expr {abs($x - $::regs_x) + abs($y - $::regs_y)}]
+}
+
+set counts {}
+foreach {master kind} $kinds {
+  set free($kind) [lmap inst $free($kind) {expr {[from_regs $inst] <= $reach ? $inst : [continue]}}]
+  lappend counts "[llength $free($kind)] $kind"
+}
+puts [format "eco1: register file centroid at %.2f, %.2f um; free spares within %.0f um: %s" \
+  [expr {$regs_x / double($dbu)}] [expr {$regs_y / double($dbu)}] [expr {$reach / double($dbu)}] [join $counts {, }]]
 
 # PLACES OF THE TAPS
 # A tap's place is its driver's output pin, a sink's its input pin.
@@ -252,6 +325,9 @@ foreach inst $free(flop) {
     set best $inst
     set best_distance $distance
   }
+}
+if {$best eq ""} {
+  error "eco1: no free spare flop within reach of the register file"
 }
 set flag_flop $best
 set tap(flag) [pin_net $flag_flop Q]
@@ -355,42 +431,20 @@ for {set round 0} {$round < 6} {incr round} {
   }
   foreach {gate kind inputs} $gates {
     if {![dict exists $placed $gate]} {
-      error "eco1: no free $kind spare left for $gate"
+      error "eco1: no free $kind spare within [expr {$reach / $dbu}] um of the register file left for $gate"
     }
     set spare($gate) [dict get $placed $gate]
     set place($gate) [centre $spare($gate)]
   }
 }
 
-# Distance to the register file, from the centroid of its flops.
-set regs_x 0
-set regs_y 0
-set regs_count 0
-foreach inst [$block getInsts] {
-  if {[string match u_regs/* [$inst getName]] && [[$inst getMaster] isSequential]} {
-    lassign [centre $inst] x y
-    incr regs_x $x
-    incr regs_y $y
-    incr regs_count
-  }
-}
-set regs_x [expr {$regs_x / $regs_count}]
-set regs_y [expr {$regs_y / $regs_count}]
-set report [open $report_dir/spares_used.rpt w]
-puts $report [format "%-18s %-6s %-20s %9s %9s %9s" gate kind spare x_um y_um from_regs]
-foreach {gate kind inputs} [concat $gates [list flag flop {}]] {
-  set inst [expr {$gate eq "flag" ? $flag_flop : $spare($gate)}]
-  lassign [centre $inst] x y
-  puts $report [format "%-18s %-6s %-20s %9.2f %9.2f %9.1f" $gate $kind [$inst getName] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {(abs($x - $regs_x) + abs($y - $regs_y)) / double($dbu)}]]
-}
-close $report
-puts [exec cat $report_dir/spares_used.rpt]
-
 # RECONNECTION
 # A spare's own ties lose its inputs; those nets change as well. dont_touch
-# is lifted only while a cell's pins are moved.
+# is lifted only while a cell's pins are moved. Each net keeps the pins it
+# gained, and whether it lost one.
 set changed {}
+set gained {}
+set lost {}
 proc note_changed {net} {
   if {[lsearch -exact $::changed $net] < 0} {
     lappend ::changed $net
@@ -407,12 +461,15 @@ proc move_pin {inst pin net} {
     $term disconnect
     $old setDoNotTouch $old_held
     note_changed $old
+    dict set ::lost $old 1
   }
   $term connect $net
   $inst setDoNotTouch $held
   note_changed $net
+  dict lappend ::gained $net $term
 }
 
+set base_nets [lmap role [array names tap] {set tap($role)}]
 foreach {gate kind inputs} $gates {
   set tap($gate) [odb::dbNet_create $block eco1_$gate]
 }
@@ -429,6 +486,135 @@ foreach {flop pin gate} $sinks {
   move_pin $flop $pin $tap($gate)
 }
 note_changed $tap(flag)
+
+# SLEW OF THE TAPPED NETS
+# A base net's driver was sized for its base loads. The change's pins are
+# weighed on placement parasitics: a tapped net whose slew slack at the slow
+# corner is below 0.25 ns takes its new pins through a pair of free spare
+# inverters next to its driver. The margin covers the estimate's error
+# against the extraction, which reached 0.22 ns on a branch to a kept wire
+# (runs/eco1.rst). The extraction is checked against the limit itself after
+# routing (flow/eco1_repair.tcl).
+source flow/eco_slew.tcl
+set slew_margin 0.25
+proc worst_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+proc driver_term {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  error "eco1: net [$net getName] has no driver"
+}
+
+estimate_parasitics -placement
+set tapped {}
+foreach role [lsort [array names tap]] {
+  set net $tap($role)
+  if {$net ni $base_nets || ![dict exists $gained $net]} continue
+  dict set tapped $role [list $net [worst_slew $net] [lindex [net_slew_worst $net slow] 0]]
+}
+set paired {}
+set used [lmap gate [array names spare] {set spare($gate)}]
+dict for {role entry} $tapped {
+  lassign $entry net slew slack
+  if {$slack >= $slew_margin} continue
+  lassign [[driver_term $net] getAvgXY] found driver_x driver_y
+  set pair {}
+  foreach step {0 1} {
+    set best ""
+    foreach inst $free(inv) {
+      if {$inst in $used} continue
+      lassign [centre $inst] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "eco1: no free inverter pair within reach for [$net getName]"
+    }
+    lappend pair $best
+    lappend used $best
+  }
+  set terms [dict get $gained $net]
+  lassign $pair first second
+  set inverted [odb::dbNet_create $block eco1_${role}_inverted]
+  set buffered [odb::dbNet_create $block eco1_${role}_buffered]
+  set lost_before [dict exists $lost $net]
+  dict unset gained $net
+  foreach term $terms {
+    move_pin [$term getInst] [[$term getMTerm] getName] $buffered
+  }
+  if {!$lost_before} {
+    dict unset lost $net
+  }
+  move_pin $first A $net
+  move_pin $first Y $inverted
+  move_pin $second A $inverted
+  move_pin $second Y $buffered
+  lassign [centre $first] x y
+  dict set paired $role [list $net $first $second [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]]
+}
+if {[dict size $paired]} {
+  estimate_parasitics -placement
+}
+set out [open $report_dir/tapped_slew.rpt w]
+puts $out [format "%-26s %-34s %9s %9s %9s  %s" net driver slew slack after pair]
+dict for {role entry} $tapped {
+  lassign $entry net slew slack
+  set driver [driver_term $net]
+  set pair ""
+  set after ""
+  if {[dict exists $paired $role]} {
+    lassign [dict get $paired $role] net first second distance
+    set pair [format "%s %s, %.1f um from the driver" [$first getName] [$second getName] $distance]
+    set after [format %.3f [worst_slew [[$second findITerm Y] getNet]]]
+  }
+  puts $out [format "%-26s %-34s %9.3f %9.2f %9s  %s" [$net getName] \
+    "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $slew $slack $after $pair]
+}
+close $out
+puts [exec cat $report_dir/tapped_slew.rpt]
+puts [format "eco1: estimated slew at the slow corner, %d of %d tapped nets with less than %.2f ns of slack take an inverter pair" \
+  [dict size $paired] [dict size $tapped] $slew_margin]
+
+# SPARES USED
+set report [open $report_dir/spares_used.rpt w]
+puts $report [format "%-18s %-6s %-20s %9s %9s %9s" gate kind spare x_um y_um from_regs]
+set rows [concat $gates [list flag flop {}]]
+dict for {role entry} $paired {
+  lassign $entry net first second
+  lappend rows "${role}_pair_in" inv $first "${role}_pair_out" inv $second
+}
+set farthest 0
+foreach {gate kind inputs} $rows {
+  if {$gate eq "flag"} {
+    set inst $flag_flop
+  } elseif {[info exists spare($gate)]} {
+    set inst $spare($gate)
+  } else {
+    set inst $inputs
+  }
+  lassign [centre $inst] x y
+  set distance [from_regs $inst]
+  set farthest [expr {max($farthest, $distance)}]
+  puts $report [format "%-18s %-6s %-20s %9.2f %9.2f %9.1f" $gate $kind [$inst getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$distance / double($dbu)}]]
+}
+close $report
+puts [exec cat $report_dir/spares_used.rpt]
+if {$farthest > $reach} {
+  error "eco1: a cell of the change stands [expr {$farthest / double($dbu)}] um from the register file"
+}
+puts [format "eco1: every cell of the change within %.1f um of the register file" [expr {$farthest / double($dbu)}]]
 
 # Every changed net must stay within the kit's fanout limit.
 foreach net $changed {
@@ -447,6 +633,7 @@ foreach net $changed {
 # has nothing to route, so it is held with the others.
 set emptied {}
 set kept {}
+set removed {}
 foreach net $changed {
   if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
     lappend kept $net
@@ -454,6 +641,7 @@ foreach net $changed {
   }
   lappend emptied [$net getName]
   if {[$net getWire] ne "NULL"} {
+    lappend removed {*}[wire_shapes [$net getWire]]
     odb::dbWire_destroy [$net getWire]
   }
 }
@@ -461,22 +649,116 @@ set changed $kept
 puts "eco1: ties left without loads: $emptied"
 puts "eco1: [llength $changed] nets changed: [lmap net $changed {$net getName}]"
 
+# KEPT WIRES
+# A net that only gained pins keeps its base wire and is routed on a branch
+# to them (flow/eco_route.tcl). Any other changed net loses its wire and is
+# routed in full, and so does a net named in ECO_WHOLE_NETS, whose branch
+# met its own wire in an earlier session.
+set whole [regexp -all -inline {\S+} [expr {[info exists ::env(ECO_WHOLE_NETS)] ? $::env(ECO_WHOLE_NETS) : ""}]]
+set eco_branches {}
+set eco_nets {}
+set base_shapes {}
+foreach net $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ![dict exists $lost $net] && [dict exists $gained $net] && [$net getName] ni $whole} {
+    dict set eco_branches [$net getName] [dict get $gained $net]
+    dict set base_shapes [$net getName] [wire_shapes $wire]
+    continue
+  }
+  if {$wire ne "NULL"} {
+    lappend removed {*}[wire_shapes $wire]
+    odb::dbWire_destroy $wire
+  }
+  lappend eco_nets [$net getName]
+}
+puts "eco1: [dict size $eco_branches] nets keep their wire: [dict keys $eco_branches]"
+if {[llength $whole]} {
+  puts "eco1: routed in full as ECO_WHOLE_NETS names them: $whole"
+}
+
+# MASKS
+# The masks from Metal1 up that neither a removed base wire nor a new wire
+# touches are held. New wires are expected on Metal1 to Metal3, the
+# router's first top layer, and are counted again once routed.
+set tech [[ord::get_db] getTech]
+set masks {}
+set metal1 [[$tech findLayer Metal1] getNumber]
+foreach layer [$tech getLayers] {
+  if {[$layer getNumber] >= $metal1 && [$layer getType] in {ROUTING CUT}} {
+    lappend masks [$layer getName]
+  }
+}
+proc layer_counts {block shapes} {
+  set counts {}
+  foreach shape $shapes {
+    foreach layer [shape_layers $block [list $shape]] {
+      dict incr counts $layer
+    }
+  }
+  return $counts
+}
+proc report_masks {file title removed added} {
+  set held {}
+  set out [open $file a]
+  puts $out "$title\n[format "%-10s %8s %8s  %s" mask removed added held]"
+  foreach mask $::masks {
+    set count_removed [expr {[dict exists $removed $mask] ? [dict get $removed $mask] : 0}]
+    set count_added [expr {[dict exists $added $mask] ? [dict get $added $mask] : 0}]
+    set state [expr {$count_removed || $count_added ? "no" : "yes"}]
+    if {$state eq "yes"} {
+      lappend held $mask
+    }
+    puts $out [format "%-10s %8s %8s  %s" $mask $count_removed $count_added $state]
+  }
+  close $out
+  return $held
+}
+set removed_counts [layer_counts $block $removed]
+set expected {}
+foreach mask {Metal1 Via1 Metal2 Via2 Metal3} {
+  dict set expected $mask expected
+}
+close [open $report_dir/masks.rpt w]
+set held [report_masks $report_dir/masks.rpt "Before routing: base wires removed, new wires expected" $removed_counts $expected]
+puts "eco1: before routing, removed base wires touch [dict keys $removed_counts]"
+puts "eco1: before routing, masks held: $held"
+
 # ROUTING
 # Only the changed nets are routed; every other wire, the clock nets above
 # all, is held as it is in the base.
-foreach net $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-set eco_nets [lmap net $changed {$net getName}]
 source flow/eco_route.tcl
 
 if {![design_is_routed]} {
   error "eco1: the design has unrouted nets"
 }
 check_placement -verbose
+
+foreach name $eco_whole {
+  lappend removed {*}[dict get $base_shapes $name]
+  dict unset base_shapes $name
+}
+set removed_counts [layer_counts $block $removed]
+set added {}
+foreach net $changed {
+  if {[$net getWire] eq "NULL"} {
+    error "eco1: [$net getName] has no wire after routing"
+  }
+  set shapes [wire_shapes [$net getWire]]
+  if {[dict exists $base_shapes [$net getName]]} {
+    set before [dict get $base_shapes [$net getName]]
+    foreach shape $before {
+      if {[lsearch -exact $shapes $shape] < 0} {
+        error "eco1: [$net getName] lost a shape of its kept wire: $shape"
+      }
+    }
+    set shapes [lmap shape $shapes {expr {[lsearch -exact $before $shape] < 0 ? $shape : [continue]}}]
+  }
+  lappend added {*}$shapes
+}
+set held [report_masks $report_dir/masks.rpt "\nRouted: base wires removed, new wires" $removed_counts [layer_counts $block $added]]
+puts [exec cat $report_dir/masks.rpt]
+puts "eco1: masks held: $held"
+
 # The comparison with the base allows exactly these nets to differ.
 set out [open $report_dir/changed_nets.txt w]
 foreach name [concat [lmap net $changed {$net getName}] $emptied] {
@@ -489,5 +771,10 @@ write_db $::env(ECO_OUT_DB)
 set out [open $report_dir/eco_pins.txt w]
 foreach {gate kind inputs} $gates {
   puts $out [$spare($gate) getName]/[dict get $output_pin $kind]
+}
+dict for {role entry} $paired {
+  lassign $entry net first second
+  puts $out [$first getName]/Y
+  puts $out [$second getName]/Y
 }
 close $out

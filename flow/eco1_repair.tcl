@@ -38,13 +38,31 @@ if {$step eq "plan"} {
   read_extracted_constraints $report_dir/eco1 $::env(CORNERS)
   set pins [lmap name [read_list $report_dir/eco_pins.txt] {get_pins $name}]
 
-  # A free delay cell or diode has every pin on its group's tie or on no net.
+  # A free delay cell or diode has every pin on its group's tie or on no
+  # net, and stands within 250 um of the centroid of the register file's
+  # flops, as every cell of the change does (flow/eco1.tcl).
+  set regs_x 0
+  set regs_y 0
+  set regs_count 0
+  foreach inst [$block getInsts] {
+    if {[string match u_regs/* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lassign [centre $inst] x y
+      incr regs_x $x
+      incr regs_y $y
+      incr regs_count
+    }
+  }
+  set regs_x [expr {$regs_x / $regs_count}]
+  set regs_y [expr {$regs_y / $regs_count}]
+  set reach [expr {250 * [$block getDbUnitsPerMicron]}]
   set taken {}
   proc nearest_free {master_name x y} {
     set best ""
     foreach inst [$::block getInsts] {
       if {![regexp {^spare_[0-9]+_} [$inst getName]] || [[$inst getMaster] getName] ne $master_name} continue
       if {[lsearch -exact $::taken $inst] >= 0} continue
+      lassign [centre $inst] ix iy
+      if {abs($ix - $::regs_x) + abs($iy - $::regs_y) > $::reach} continue
       set free 1
       foreach term [$inst getITerms] {
         if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
@@ -54,7 +72,6 @@ if {$step eq "plan"} {
         }
       }
       if {!$free} continue
-      lassign [centre $inst] ix iy
       set distance [expr {abs($ix - $x) + abs($iy - $y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $inst
@@ -62,7 +79,7 @@ if {$step eq "plan"} {
       }
     }
     if {$best eq ""} {
-      error "eco1 repair: no free $master_name left"
+      error "eco1 repair: no free $master_name left within reach of the register file"
     }
     lappend ::taken $best
     return $best
@@ -142,6 +159,42 @@ if {$step eq "plan"} {
     }
   }
   puts "eco1: every path through a used spare meets setup and hold at both corners"
+
+  # SLEW OF THE CHANGED NETS
+  # Every changed net must meet its slew limit at both corners on the
+  # extraction. A tie left without loads has nothing to check.
+  source flow/eco_slew.tcl
+  set out [open $report_dir/eco_slews.rpt w]
+  puts $out [format "%-30s %-34s %9s %9s %9s %9s" net driver slow_slew slow_slack fast_slew fast_slack]
+  set over {}
+  set worst ""
+  foreach name $changed_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco1 repair: no net $name"
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver "[[$term getInst] getName]/[[$term getMTerm] getName]"
+      }
+    }
+    lassign [net_slew_worst $net slow] slow_slack slow_slew
+    lassign [net_slew_worst $net fast] fast_slack fast_slew
+    puts $out [format "%-30s %-34s %9.2f %9.2f %9.2f %9.2f" $name $driver $slow_slew $slow_slack $fast_slew $fast_slack]
+    if {$slow_slack < 0 || $fast_slack < 0} {
+      lappend over $name
+    }
+    if {$worst eq "" || $slow_slack < [lindex $worst 0]} {
+      set worst [list $slow_slack $name]
+    }
+  }
+  close $out
+  if {[llength $over]} {
+    error "eco1 repair: [llength $over] changed nets over their slew limit: [join $over {, }] ($report_dir/eco_slews.rpt)"
+  }
+  puts [format "eco1: every changed net meets its slew limit at both corners, least slack %.2f ns at the slow corner (%s)" {*}$worst]
   puts "eco1 repair: round $round, none needed"
   exit
 }
@@ -165,6 +218,7 @@ proc move_pin {inst pin net} {
 
 set fixed {}
 set emptied {}
+set eco_branches {}
 proc note_fixed {net} {
   if {[lsearch -exact $::fixed $net] < 0} {
     lappend ::fixed $net
@@ -180,7 +234,7 @@ foreach action $plan {
   if {$kind eq "diode"} {
     set net [$block findNet [lindex $action 2]]
     move_pin $cell A $net
-    note_fixed $net
+    dict lappend eco_branches [$net getName] [$cell findITerm A]
   } elseif {$kind eq "delay"} {
     set sink [$block findInst [lindex $action 2]]
     set term [$sink findITerm [lindex $action 3]]
@@ -209,13 +263,17 @@ if {!$count} {
   error "eco1 repair: empty plan $plan_file"
 }
 
+# A net that only gains a diode keeps its wire and is routed on a branch to
+# it (flow/eco_route.tcl).
 foreach net $fixed {
+  dict unset eco_branches [$net getName]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 set eco_nets [lmap net $fixed {$net getName}]
 source flow/eco_route.tcl
+lappend eco_nets {*}[dict keys $eco_branches]
 if {![design_is_routed]} {
   error "eco1 repair: the design has unrouted nets"
 }
