@@ -111,14 +111,16 @@ base-finish:
 
 $(BASE_STAGE_DIR)/finish.odb: base-finish
 
-# A tapped net keeps its wire and is routed on a branch to its new pins
+# The spare outputs' access points are found again on a copy of the base
+# (flow/eco_access.tcl), which the ECO then reads. A tapped net keeps its
+# wire and is routed on a branch to its new pins
 # (flow/eco_route.tcl). When a branch can only be joined by a violation
 # against its own wire, the ECO stops and names the nets, and a second
 # session routes them in full. Each round of hold and antenna repairs plans
 # in one session, on the extraction, and applies and routes in another
 # (flow/eco1_repair.tcl). The first round whose plan is empty checks the
 # result, and its input is the ECO's database.
-ECO1_STAGE_INPUTS = $(BASE_STAGE_DIR)/finish.odb flow/eco1.tcl flow/eco1_repair.tcl flow/eco_route.tcl \
+ECO1_STAGE_INPUTS = $(BASE_STAGE_DIR)/finish.odb flow/eco_access.tcl flow/eco1.tcl flow/eco1_repair.tcl flow/eco_route.tcl \
   flow/wire_shapes.tcl flow/eco_slew.tcl $(COMMON)
 ECO1_REPORTS = $(FLOW_WORK)/reports/eco1
 $(STAGE_DIR)/finish.key: $(ECO1_STAGE_INPUTS) FORCE
@@ -127,10 +129,12 @@ $(STAGE_DIR)/finish.key: $(ECO1_STAGE_INPUTS) FORCE
 $(STAGE_DIR)/finish.odb: $(STAGE_DIR)/finish.key
 	@mkdir -p $(LOG_DIR)
 	rm -f $(ECO1_REPORTS)/repairs.txt $(ECO1_REPORTS)/branch_conflicts.txt $(STAGE_DIR)/eco1_round*.odb
-	ECO_BASE_DB=$(BASE_STAGE_DIR)/finish.odb ECO_OUT_DB=$(STAGE_DIR)/eco1_round0.odb REPORT_DIR=$(ECO1_REPORTS) \
+	ECO_BASE_DB=$(BASE_STAGE_DIR)/finish.odb ECO_ACCESS_DB=$(STAGE_DIR)/eco1_access.odb REPORT_DIR=$(ECO1_REPORTS) \
+	  $(OPENROAD_RUN) flow/eco_access.tcl 2>&1 | tee $(LOG_DIR)/eco1_access.log
+	ECO_BASE_DB=$(STAGE_DIR)/eco1_access.odb ECO_OUT_DB=$(STAGE_DIR)/eco1_round0.odb REPORT_DIR=$(ECO1_REPORTS) \
 	  $(OPENROAD_RUN) flow/eco1.tcl 2>&1 | tee $(LOG_DIR)/eco1.log || { \
 	  test -s $(ECO1_REPORTS)/branch_conflicts.txt || exit 1; \
-	  ECO_WHOLE_NETS="$$(cat $(ECO1_REPORTS)/branch_conflicts.txt)" ECO_BASE_DB=$(BASE_STAGE_DIR)/finish.odb \
+	  ECO_WHOLE_NETS="$$(cat $(ECO1_REPORTS)/branch_conflicts.txt)" ECO_BASE_DB=$(STAGE_DIR)/eco1_access.odb \
 	    ECO_OUT_DB=$(STAGE_DIR)/eco1_round0.odb REPORT_DIR=$(ECO1_REPORTS) \
 	    $(OPENROAD_RUN) flow/eco1.tcl 2>&1 | tee $(LOG_DIR)/eco1_whole.log; }
 	@db=$(STAGE_DIR)/eco1_round0.odb; for round in 1 2 3; do \
