@@ -113,10 +113,10 @@ $(BASE_STAGE_DIR)/finish.odb: base-finish
 
 # The spare outputs' access points are found again on a copy of the base
 # (flow/eco_access.tcl), which the ECO then reads. A tapped net keeps its
-# wire and is routed on a branch to its new pins
-# (flow/eco_route.tcl). When a branch can only be joined by a violation
-# against its own wire, the ECO stops and names the nets, and a second
-# session routes them in full. Each round of hold and antenna repairs plans
+# wire and is routed on a branch to its new pins (flow/eco_route.tcl). When
+# the router leaves a branch with a violation, the session stops and names
+# its net, and the next session, up to the third, routes the named nets in
+# full. Each round of hold and antenna repairs plans
 # in one session, on the extraction, and applies and routes in another
 # (flow/eco1_repair.tcl). The first round whose plan is empty checks the
 # result, and its input is the ECO's database.
@@ -131,12 +131,15 @@ $(STAGE_DIR)/finish.odb: $(STAGE_DIR)/finish.key
 	rm -f $(ECO1_REPORTS)/repairs.txt $(ECO1_REPORTS)/branch_conflicts.txt $(STAGE_DIR)/eco1_round*.odb
 	ECO_BASE_DB=$(BASE_STAGE_DIR)/finish.odb ECO_ACCESS_DB=$(STAGE_DIR)/eco1_access.odb REPORT_DIR=$(ECO1_REPORTS) \
 	  $(OPENROAD_RUN) flow/eco_access.tcl 2>&1 | tee $(LOG_DIR)/eco1_access.log
-	ECO_BASE_DB=$(STAGE_DIR)/eco1_access.odb ECO_OUT_DB=$(STAGE_DIR)/eco1_round0.odb REPORT_DIR=$(ECO1_REPORTS) \
-	  $(OPENROAD_RUN) flow/eco1.tcl 2>&1 | tee $(LOG_DIR)/eco1.log || { \
-	  test -s $(ECO1_REPORTS)/branch_conflicts.txt || exit 1; \
-	  ECO_WHOLE_NETS="$$(cat $(ECO1_REPORTS)/branch_conflicts.txt)" ECO_BASE_DB=$(STAGE_DIR)/eco1_access.odb \
-	    ECO_OUT_DB=$(STAGE_DIR)/eco1_round0.odb REPORT_DIR=$(ECO1_REPORTS) \
-	    $(OPENROAD_RUN) flow/eco1.tcl 2>&1 | tee $(LOG_DIR)/eco1_whole.log; }
+	@whole=""; for session in 1 2 3; do \
+	  log=$(LOG_DIR)/eco1$$(test $$session = 1 || echo _session$$session).log; \
+	  echo "eco1 session $$session, routed in full: $$whole"; \
+	  ECO_WHOLE_NETS="$$whole" ECO_BASE_DB=$(STAGE_DIR)/eco1_access.odb ECO_OUT_DB=$(STAGE_DIR)/eco1_round0.odb \
+	    REPORT_DIR=$(ECO1_REPORTS) $(OPENROAD_RUN) flow/eco1.tcl 2>&1 | tee $$log && break; \
+	  test -s $(ECO1_REPORTS)/branch_conflicts.txt -a $$session -lt 3 || exit 1; \
+	  whole="$$whole $$(tr '\n' ' ' < $(ECO1_REPORTS)/branch_conflicts.txt)"; \
+	  rm $(ECO1_REPORTS)/branch_conflicts.txt; \
+	done
 	@db=$(STAGE_DIR)/eco1_round0.odb; for round in 1 2 3; do \
 	  ECO_STEP=plan ECO_ROUND=$$round ECO_IN_DB=$$db REPORT_DIR=$(ECO1_REPORTS) \
 	    $(OPENROAD_RUN) flow/eco1_repair.tcl 2>&1 | tee $(LOG_DIR)/eco1_plan_$$round.log; \

@@ -653,7 +653,7 @@ puts "eco1: [llength $changed] nets changed: [lmap net $changed {$net getName}]"
 # A net that only gained pins keeps its base wire and is routed on a branch
 # to them (flow/eco_route.tcl). Any other changed net loses its wire and is
 # routed in full, and so does a net named in ECO_WHOLE_NETS, whose branch
-# met its own wire in an earlier session.
+# the router left with a violation in an earlier session.
 set whole [regexp -all -inline {\S+} [expr {[info exists ::env(ECO_WHOLE_NETS)] ? $::env(ECO_WHOLE_NETS) : ""}]]
 set eco_branches {}
 set eco_nets {}

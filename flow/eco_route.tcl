@@ -221,11 +221,13 @@ proc route_listed {listed top report_dir} {
   close $file
   set violations [regexp -all -line {^\s*violation type:} $report]
   set blockers {}
+  set ::eco_sources {}
   foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
     foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
       if {![dict exists $listed $name] && $name ni $blockers} {
         lappend blockers $name
       }
+      lappend ::eco_sources $name
     }
   }
   if {[llength $blockers]} {
@@ -261,11 +263,11 @@ dict for {name net} $eco_listed {
   }
 }
 
-# A branch that the router could only join by a short or a spacing
-# violation to its own net's held wire is not mended in this session: the
-# router keeps its markers between runs and stops on a net that changed
-# (DRT-0053). Such nets are written out, to be routed in full in a new
-# session (ECO_WHOLE_NETS).
+# A branch that the router leaves with a violation, most often at the pin
+# that it shares with its own net's held wire, is not mended in this
+# session: the router keeps its markers between runs and stops on a net
+# that changed (DRT-0053). Such nets are written out, to be routed in full
+# in a new session (ECO_WHOLE_NETS).
 set eco_top ""
 foreach top $eco_tops {
   set eco_start [clock seconds]
@@ -275,14 +277,18 @@ foreach top $eco_tops {
     set eco_top $top
     break
   }
-  set conflicts [lmap entry $branches {
-    expr {[[lindex $entry 0] getName] in $eco_blockers ? [[lindex $entry 0] getName] : [continue]}
-  }]
+  set conflicts {}
+  foreach entry $branches {
+    lassign $entry net branch
+    if {[$net getName] in $eco_blockers || [$branch getName] in $eco_sources} {
+      lappend conflicts [$net getName]
+    }
+  }
   if {[llength $conflicts]} {
     set out [open $eco_report_dir/branch_conflicts.txt w]
     puts $out [join $conflicts \n]
     close $out
-    error "eco_route: the branches of [join $conflicts {, }] meet their own wire; route them in full (ECO_WHOLE_NETS, $eco_report_dir/branch_conflicts.txt)"
+    error "eco_route: the branches of [join $conflicts {, }] are left with violations; route them in full (ECO_WHOLE_NETS, $eco_report_dir/branch_conflicts.txt)"
   }
   dict for {name net} $eco_listed {
     if {[$net getWire] ne "NULL"} {
