@@ -259,6 +259,8 @@ Python 3 with NumPy.
 | `make eco1-source-rejects`, `make eco1-diff-rejects` | the copy and the netlist comparison against their bad inputs |
 | `make eco1-gates`, `make eco1-gates-rejects` | the gate list of `flow/eco1.tcl` against ECO 1's register map over every reachable input, and against a wrong list |
 | `make finish LEVEL=eco1` | the ECO on the base's finished database, into `build/eco1/flow`, with rounds of hold and antenna repairs until none is needed (`ECO_HOLD_MARGIN`, `ECO_DIODE_NETS` force them for a trial); with `LEVEL=eco1` every view, hand-off and check target works on the ECO level |
+| `make eco1-rejects LEVEL=eco1` | the ECO on two faulted copies of the base's finished database, which it must refuse: a spare output under another net's Metal2, and no free nor2 within 250 um of the register file |
+| `make eco1-slew-parse`, `make eco1-slew-parse-rejects` | the ECO's reader of a net's slew checks on saved reports, and against its bad inputs |
 | `make eco1-compare`, `make compare-arrivals-rejects` | the ECO's database against the base's: only its own nets' wiring may differ, and every clock sink's arrival within 20 ps at both corners |
 
 `build/` holds every generated file. The hand-off folder is described in
