@@ -252,3 +252,337 @@ Not checked
   kept the gates within 394 um, but the new nets came to 1,179 fF against
   1,074 fF, and one clock net took 8.2 fF, so it was not kept.
 - This was a development run in a working tree, not the release run.
+
+Release 1.3 base
+----------------
+
+The release 1.3 base places 26 control groups of spares (two ``inv``, four
+``nand2``, four ``nor2``, one each of ``a21oi``, ``o21ai``, ``mux2`` and a
+flop) at an 80 um pitch where control registers lie, and 41 datapath
+groups of the release 1.2 mix on the 150 um grid elsewhere, 897 spare
+cells in all. Eight control groups (09, 10, 11, 13, 14, 15, 17 and 18)
+and one datapath group (31) have their point within 250 um of the register
+file. The base is routed with Metal2 obstructions over the spare outputs,
+and its constraints set a data transition limit of 1.0 ns. We rebuilt
+ECO 1 on it without changing the gate-level change; ``make eco1-gates``
+passes the same 22 gates.
+
+The ECO's rules changed as follows:
+
+- Spares are still taken by distance, closest gate and spare pairs first,
+  but only among those within 250 um of the centroid of the register
+  file's flops, along x and y between cell centres (the ``from_regs``
+  column below). The ECO stops when a gate finds none. The repair rounds
+  take delay cells and diodes from the same area.
+- A free spare with another net's Metal2 over its output stops the ECO
+  instead of being left out. Vias' Metal2 and the router's patches now
+  count as well as segments, which raises the release 1.2 base's count
+  from 175 to 176.
+- A tapped base net is timed on placement parasitics with the change in
+  place. Below 0.25 ns of slew slack at the slow corner its new pins go
+  through two free spare inverters nearest its driver.
+- A net that only gained pins keeps its base wire, and only a branch to
+  its new pins is routed (Kept wires, below). Before routing, the ECO
+  lists the masks that the base wires it removes touch, and after routing
+  those that the new wires touch (``masks.rpt``).
+- The last repair round checks every changed net's slew at both corners
+  on the extraction (``eco_slews.rpt``) and stops on any net over its
+  limit.
+- ``flow/eco_access.tcl`` finds the access points again on a copy of the
+  base before the ECO reads it (What failed on the way, below).
+
+``make eco1-rejects`` runs the ECO on two faulted copies of the base's
+finished database. It stopped on both, before routing::
+
+   Error: eco1.tcl, 255 eco1: 1 free spares have another net's Metal2 over their output pin, first spare_10_nand2_2 under eco1_fault_cover
+   Error: eco1.tcl, 439 eco1: no free nor2 spare within 250 um of the register file left for upper_clear_a
+
+The release 1.2 base fails both rules as it is: 176 free spares lie under
+another net's Metal2, and with those left out only 3 free ``nor2`` lie
+within 250 um of its register file, where ECO 1 needs nine.
+
+Runs
+~~~~
+
+==============================  ==========================================================================
+item                            value
+==============================  ==========================================================================
+base                            finished database of a base build of commit e11255e, sha256 a753a878...
+ECO scripts                     commit 9329d97 (the run preceded only its Makefile edit to how the ECO sessions join the names they pass on)
+command                         ``make LEVEL=eco1 finish BASE_WORK=build/base13b THREADS=4 -o base-finish``
+ECO level database              ``build/eco1/flow/final.odb``, sha256 ef34ffa4...
+==============================  ==========================================================================
+
+The base's finished database was copied into ``build/base13b`` (as
+``stages/finish.odb`` and ``final.odb``), and ``BASE_WORK`` was set on the
+command line, with ``-o base-finish`` so that make did not try to bring the
+base level up to date. The stage keys of that build match the flow scripts
+and constraints of e11255e. The ECO stage took 10 min 48 s at four
+threads: 147 s to find the access points, a first ECO session of 272 s in
+the router that stopped on two branches, and a second session that routed
+clean in 32 s.
+
+The same flow ran first on an earlier build of the base (sha256
+7fb362d9..., from the main line at or before 8268392): the same spares, two
+other branches routed in full, the same held masks, and arrivals within
+13.5 ps. That base was rebuilt, so its figures are not given here.
+
+Spares used
+~~~~~~~~~~~
+
+======================  ======  ====================  ==========
+gate                    kind    spare                 from regs
+======================  ======  ====================  ==========
+``upper_clear_a``       nor2    spare_09_nor2_1       109.1
+``upper_clear_b``       nor2    spare_09_nor2_0       116.2
+``upper_set``           nand2   spare_09_nand2_3      119.1
+``listed``              nor2    spare_09_nor2_2       85.6
+``index_43_clear``      nor2    spare_09_nor2_3       84.6
+``index_43_any``        inv     spare_09_inv_1        135.9
+``index_zero``          nor2    spare_10_nor2_0       25.5
+``index_43_not_both``   nand2   spare_09_nand2_0      127.8
+``index_writable``      mux2    spare_09_mux2         119.2
+``write_access_n``      nand2   spare_10_nand2_0      45.1
+``flag_set``            a21oi   spare_10_a21oi        42.1
+``index_six``           nor2    spare_10_nor2_2       19.7
+``status_select_n``     nand2   spare_10_nand2_2      38.8
+``status_select``       inv     spare_10_inv_1        51.7
+``clear_term_n``        nand2   spare_11_nand2_1      104.4
+``flag_clear``          nor2    spare_10_nor2_1       22.6
+``flag_hold_n``         nor2    spare_11_nor2_1       98.1
+``flag_next``           nor2    spare_11_nor2_0       101.0
+``read5_n``             a21oi   spare_11_a21oi        124.6
+``read5_new``           inv     spare_10_inv_0        53.7
+``read8_new``           mux2    spare_10_mux2         36.1
+``read9_new``           mux2    spare_14_mux2         53.6
+flag (flop)             flop    spare_11_flop         107.4
+======================  ======  ====================  ==========
+
+Distances are in um from the register file's flop centroid (995.06,
+142.29 um). The change takes groups 09, 10, 11 and 14, all control
+groups, and its farthest cell stands 135.9 um away (release 1.2: 477.6
+um). From the log::
+
+   eco1: no free spare has another net's Metal2 over its output pin
+   eco1: register file centroid at 995.06, 142.29 um; free spares within 250 um: 18 inv, 34 nand2, 34 nor2, 9 a21oi, 9 o21ai, 9 mux2, 1 xor2, 1 delay, 1 diode, 9 flop
+   eco1: flag flop spare_11_flop, 68.6 um from the status register
+   eco1: reset taken from u_regs/net14676, driver 44.6 um from the flag's flop
+   eco1: every cell of the change within 135.9 um of the register file
+
+Tapped nets and inverter pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule is estimated slew against the limit: a tapped net whose slew
+slack at the slow corner, on placement parasitics with the change in
+place, is under 0.25 ns takes a pair. On this base the 16 tapped nets
+estimate 0.18 to 0.50 ns, the least slack being 0.50 ns on ``u_regs/access``
+(``tapped_slew.rpt``), so no net took a pair and no spare inverter was
+used for one::
+
+   eco1: estimated slew at the slow corner, 0 of 16 tapped nets with less than 0.25 ns of slack take an inverter pair
+
+The old read data net of bit 9, driven by ``u_regs/_567_`` (the
+``sg13g2_nand4_1`` that reached 1.04 ns in release 1.2), estimates 0.485
+ns and reads 0.57 ns on the extraction, since its mux now stands 53.6 um
+from the register file.
+
+We set the margin from a trial on a scratch copy of the release 1.2 base,
+with covered spares left out and the reach raised to 600 um so that the
+spares of release 1.2 could be taken again. There the extraction read up
+to 0.22 ns more than the estimate on a tapped net (``u_regs/access``,
+0.404 against 0.62 ns, whose branch left a pin 111 um from its new load),
+0.17 ns more on ``u_regs/_079_`` and 0.13 ns more on ``u_regs/_075_``. In
+that trial two nets took a pair: ``bridge_address[2]`` (estimate 0.929
+ns) through ``spare_00_inv_0`` and ``spare_00_inv_1``, 116 um from its
+driver, and ``u_regs/_075_`` (0.883 ns) through ``spare_01_inv_1`` and
+``spare_01_inv_0``. The nearest free inverters to ``_567_`` were 267 um
+away there, so that net still read 1.01 ns on the extraction, and the
+slew check of the last repair round stopped the trial. On this base eight
+control groups, each with two inverters, lie within 250 um of the
+register file.
+
+Kept wires
+~~~~~~~~~~
+
+A tapped net that only gained pins used to lose its whole wire, and in
+release 1.2 the wires of ``u_regs/access`` and ``bridge_write_data[5]``
+had reached Metal5. We tried on copies of the release 1.2 base whether
+the router joins a new pin to a net's kept wire. It does not. With the
+net listed and its old guides kept, with fresh guides from
+``global_route`` or with none, ``detailed_route`` left the wire exactly as
+it was and the new pin unjoined. A block pin laid on the kept wire as the
+anchor of a separate branch net stopped the router (an abort in
+``FlexDRWorker::initNet_term``).
+
+What works is a branch net for the session: the new pins and the net's
+own pin nearest them move onto it, the net is held with all others, and
+after routing the branch's paths are appended to the net's wire, so the
+two meet on that pin. The pin needs a Metal1 side of 1.2 um, room for a
+second via. With any pin as the anchor, the router left 9 of 13
+branches of the release 1.2 trial shorted to the kept wire at the pin
+they share. When the router leaves a
+branch with a violation, the session stops and names its net, and the
+next session routes that net in full (at most three sessions), because a
+second routing in one session stopped the router (DRT-0053). The
+extraction joins every branch to its net: on the release 1.2 trial each
+of the five nets we traced in the SPEF formed one resistor network over
+all its pins.
+
+On this base 13 nets qualified. The first session stopped::
+
+   eco_route: violations against held nets: bridge_address\[2\], net16257
+   eco_route: top layer Metal3, 3 violations, 0 nets with unjoined pins
+   eco_route: routing up to Metal3 took 272 s
+   Error: eco1.tcl, 729 eco_route: the branches of bridge_address\[2\], bridge_write are left with violations; route them in full (ECO_WHOLE_NETS, build/eco1/flow/reports/eco1/branch_conflicts.txt)
+
+and the second routed 38 nets and 11 branches clean::
+
+   eco_route: top layer Metal3, 0 violations, 0 nets with unjoined pins
+   eco_route: 50 nets routed up to Metal3, 11 of them on a kept wire, no violation, no antenna violation
+
+The 11 nets that kept their wires are ``bridge_address[0]``, ``[1]``,
+``[3]`` to ``[7]``, ``u_regs/access``, ``bridge_write_data[5]``, the flag
+flop's output ``spare_11_flop_scan_loop`` and the reset net
+``u_regs/net14676``. ``bridge_write_data[5]`` reaches Metal5 and
+``u_regs/access``, ``bridge_address[1]`` and ``u_regs/net14676`` reach
+Metal4 in the base.
+
+Masks
+~~~~~
+
+``masks.rpt`` counts the shapes that touch each mask, a via counted on its
+cut and both metals. Before routing, the removed base wires belong to the
+nets that lost a pin (the three old read data nets ``u_regs/_058_``,
+``_075_`` and ``_079_``, and the ties of the used spares) and to the two
+nets named by the first session; new wires are expected on Metal1 to
+Metal3. The table gives the removed shapes, counted before routing, and
+the added ones, counted after it:
+
+=========  ==========  ==========  ====
+mask       removed     added       held
+=========  ==========  ==========  ====
+Metal1     117         148         no
+Via1       117         148         no
+Metal2     428         739         no
+Via2       94          213         no
+Metal3     184         379         no
+Via3       15          0           no
+Metal4     23          0           no
+Via4       0           0           yes
+Metal5     0           0           yes
+TopVia1    0           0           yes
+TopMetal1  0           0           yes
+TopVia2    0           0           yes
+TopMetal2  0           0           yes
+=========  ==========  ==========  ====
+
+Via3 and Metal4 change only by removed wires: the three old read data
+nets and three spare ties (``spare_09_low_1``, ``spare_10_low_3``,
+``spare_11_low_2``) reached Metal4 in the base. The ``[frozen]`` layers of
+``signoff/order_tracker_eco1.toml`` are now Via4, Metal5, TopVia1,
+TopMetal1, TopVia2 and TopMetal2. ``signoff run
+signoff/order_tracker_eco1.toml --only frozen --out build/signoff-frozen-b
+-j 4``, with the base's database at ``build/flow/final.odb``, passed::
+
+   PASS  frozen       12 of 12 items passed, 73 s
+
+with 0 cells added, removed, resized or moved and 52 nets rerouted. Via4
+and Metal5 stay held only while ``bridge_write_data[5]`` keeps its wire.
+Had its branch been left with a violation, that net would have been
+routed in full and both masks would have changed.
+
+Slew and timing of the ECO's nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the last repair round on the extraction (``eco_slews.rpt``,
+``eco_paths.rpt``). Every one of the 50 changed nets with a load meets
+the 1.0 ns limit at both corners; the two ties left without loads have
+nothing to check. The nets with the least slack:
+
+==========================  =====================================  ==========  =========
+net                         driver                                 slew, slow  slew, fast
+==========================  =====================================  ==========  =========
+``bridge_write_data[5]``    ``u_bridge.bridge_write_data[5]`` Q    0.62        0.23
+``u_regs/_075_``            ``u_regs/_567_`` (nand4_1)             0.57        0.21
+``u_regs/access``           ``u_regs/_323_``                       0.54        0.20
+``eco1_read5_n``            ``spare_11_a21oi``                     0.41        0.15
+``u_regs/_079_``            ``u_regs/_585_``                       0.41        0.15
+``bridge_address[2]``       ``u_bridge.bridge_address[2]`` Q       0.38        0.15
+==========================  =====================================  ==========  =========
+
+Worst paths through a used spare:
+
+=====================  ====================  ===================  ========================
+check                  slow                  fast                 endpoint (slow)
+=====================  ====================  ===================  ========================
+setup, path delay      +4.483 ns             +6.772 ns            ``core_read_data[5]``
+setup, clk             +5.463 ns             +7.008 ns            ``core_read_data[9]``
+hold, clk              +0.832 ns             +0.297 ns            ``spare_11_flop/D``
+=====================  ====================  ===================  ========================
+
+The flow's own timing of the whole ECO level reads setup WNS -0.901 ns
+and hold WNS +0.038 ns, the same as the base's finish stage: the failing
+endpoint is the scan enable of ``u_engine``'s lane 5 clock gate, on no
+path of the change.
+
+Against the base
+~~~~~~~~~~~~~~~~
+
+``make eco1-compare`` (with ``BASE_WORK=build/base13b``, after ``make
+clock-tree`` at both levels) passed::
+
+   nets: 43782, wiring differs on 52, 52 of them allowed
+   clock nets with other wiring: 0
+   guides differ on 0 nets outside the allowed list
+   instances: 251171, 0 added, removed, moved or changed
+   sinks 6235 at the start, 6235 at the end, largest difference 0.0067 ns
+   sinks 6235 at the start, 6235 at the end, largest difference 0.0028 ns
+
+The largest moves are 6.7 ps at the slow corner and 2.8 ps at the fast
+corner, on ``reg_clk`` registers of the bridge
+(``u_bridge.bridge_write_data``); no ``clk`` sink moved by more than 5 ps. Insertion and skew
+read 2.555 and 0.442 ns at the slow corner at both levels, and the 139 port
+registers stay in both windows.
+
+What failed on the way
+~~~~~~~~~~~~~~~~~~~~~~
+
+- On the base as built, the router reached none of the 14 spare outputs
+  that the ECO took (``DRT-0215`` pin not covered by guide, then
+  ``DRT-0218``). The base found its access points while the obstructions
+  covered the outputs, and the router gives none to a pin without a net.
+  ``flow/eco_access.tcl`` now puts each unconnected spare output on a net
+  of its own for a ``pin_access`` in a session of its own. Run in the
+  ECO's own session before the nets were held, ``pin_access`` left the
+  router with 1,278 violations, because the router keeps what it read
+  for the rest of a session.
+- ``sta::max_slew_check_limit`` gave 0.38 ns, the limit of some other pin,
+  and the release 1.2 trial paired tapped nets until the free inverters
+  ran out. The limit is now
+  read per pin from ``report_check_types -max_slew -net``
+  (``flow/eco_slew.tcl``, with ``make eco1-slew-parse-rejects``).
+- A branch of ``bridge_write`` shorted with a held net (``net16257``) on
+  Metal2 while only conflicts with a branch's own wire stopped the
+  session. The session then raised the top layer to Metal4 and the router
+  stopped (``DRT-0155`` on a branch's Metal4 guide). Any violation on a
+  branch now stops the session.
+
+Not checked
+~~~~~~~~~~~
+
+- Sign-off of the level was not run beyond ``frozen``: no DRC, LVS,
+  antenna, equivalence, gate-level simulation, power or hand-off views of
+  this ECO level. ``eco1-diff`` was not run, since it needs the base
+  netlist and the patched copy synthesized.
+- ``make check-spares`` and ``check-spares-rejects`` fail on this base and
+  on the ECO level, because ``scripts/check_spares.tcl`` here still checks
+  the release 1.2 grid (58 groups, 11 x 7); they were not updated here.
+- No inverter pair was routed on this base; the pairs have been routed
+  and extracted only in the release 1.2 trial. The repair rounds' diode on
+  a branch has not run.
+- Which branches the router leaves with violations can change from one
+  base to the next (two different pairs of nets on the two builds). The
+  held Via4 and Metal5 depend on ``bridge_write_data[5]`` keeping its
+  wire.
+- The base's setup violation (-0.901 ns, ``u_engine``'s scan enables) is
+  the base's.
