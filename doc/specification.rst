@@ -436,11 +436,16 @@ The tree is built as follows (``runs/clock_power.rst``):
   of at most eight sinks, and a buffer that drives more than eight leaves is
   split into groups of eight that lie together. Every leaf, a buffer that
   drives only sinks, is then made ``sg13g2_buf_4``.
+* The builder's balancing chains of ``sg13g2_buf_8`` (``delaybuf_*``) keep
+  their last buffer and one buffer for every 150 um of their span. The
+  delay of the others is made up by ``sg13g2_buf_2`` or kit delay cells
+  ahead of the last buffer, fitted on the estimate to within 0.07 ns.
 * A ``sg13g2_buf_16`` beside the ``clk`` pin drives the wire to the tree's
   root.
-* Three passes of skew trim on placement estimates move a gate whose flops
-  are more than 0.06 ns off the median to another tap, and a register more
-  than 0.1 ns off its domain's median to another net of its domain.
+* Up to three passes of skew trim on placement estimates move a gate whose
+  flops are more than 0.06 ns off the median to another tap, and a register
+  more than 0.1 ns off its domain's median to another net of its domain. A
+  pass that widens the spread is taken back and ends the trim.
 * Each SRAM hangs from a tap through one to three ``sg13g2_buf_4``, 0.25 ns
   ahead of the median flop and no more than 0.45 ns ahead of the latest
   (placement estimate).
@@ -448,9 +453,22 @@ The tree is built as follows (``runs/clock_power.rst``):
   ahead of the pin driver sets the root delay. Delay cells slow down from
   the fast to the slow corner by about 2.14 times, close to the tree's
   2.17, where buffers alone slow down by 1.83 times.
-* On the extraction, the ECO swaps the root delay cell or an SRAM's branch
-  buffers for delay cells of the same width where the latest flop or an
-  SRAM would break the insertion or skew limit.
+* On the extraction, the clock ECO works in the clock-tree check's measure.
+  A subtree whose sinks all lie more than 0.08 ns to one side of the median
+  takes the kit cell (at its root or on the chain that feeds only it) that
+  brings it nearest, and cells on the latest flop's path are made faster
+  while the latest flop comes earlier, each swap only while its loads see
+  at most 0.2 ns of slew at the slow corner. The root delay then steps down
+  the kit's cells while the latest sink is over 2.55 ns, and a step is kept
+  only while every port register stays at least 0.1 ns inside the slow
+  window's early edge (2.2 ns) and 0.065 ns inside the fast one (0.965 ns),
+  a sixth of that window. An SRAM that leads the latest sink by more than
+  0.45 ns has its branch buffers swapped for delay cells.
+
+For release 1.3 the targets are tighter than the limits: insertion at most
+2.55 ns and skew at most 0.45 ns at the slow corner, and every port
+register at least 0.1 ns inside both edges of its window at the slow corner
+and 0.065 ns at the fast one.
 
 Scan
 ~~~~
