@@ -244,3 +244,51 @@ ECO script were written.
        at most eight loads, with a ``sg13g2_tiehi`` for the flop's reset.
      - sign-off ``electrical`` at ``order_tracker``; ``make check-spares``
        (largest tie fanout 8)
+   * - DR-24
+     - The root-delay swap can put a port register out of its window, and
+       its rule never reads the fast corner.
+     - high
+     - The clock ECO judges each step of the root delay in the clock-tree
+       check's measure at both corners, and keeps it only while every port
+       register stays at or above 2.2 ns slow and 0.965 ns fast
+       (``flow/eco.tcl``, ``root_swap_verdict`` in ``flow/clock_trim.tcl``).
+     - ``make root-swap-rule`` (four cases, two of them rejects with a port
+       register near the edge, in CI); ``scripts/clock_tree.tcl`` at both
+       corners on both levels (``runs/recovery.rst``)
+   * - DR-25
+     - The late end is not set by the spare flops, so leaves of their own
+       for them do not reach 2.55 ns.
+     - high
+     - On the extraction, subtrees whose sinks all lie late (or early) take
+       the kit cell that brings them nearest the median, and cells on the
+       latest flop's path are made faster while the latest flop comes
+       earlier; the root delay steps down while the latest sink is over
+       2.55 ns.
+     - ``scripts/clock_tree.tcl`` on the base (``runs/recovery.rst``,
+       Clock tree); the clock ECO's log names each cell it changed
+   * - DR-26
+     - The SRAMs' clock lead is bounded by the wrong figure.
+     - medium
+     - An SRAM that leads the latest sink by more than the skew target of
+       0.45 ns has its branch buffers swapped for delay cells; the chains
+       are ordered by leaf so that scan neighbours share a clock.
+     - ``scripts/clock_tree.tcl`` (skew over flops and SRAM clock pins);
+       ``make hold-classes`` register-to-SRAM class (``runs/recovery.rst``,
+       Hold)
+   * - DR-27
+     - The hold count takes in clock delay cells.
+     - medium
+     - A cell that drives a clock net is classed as clock before any test
+       on its master, in ``make cell-counts`` and ``make hold-classes``.
+     - ``make cell-classes-rejects`` in CI (the root delay cell among its
+       cases); ``make hold-classes`` on the new base lists the clock delay
+       cells it leaves out, ``clk_root_delay_0`` among them
+   * - DR-28
+     - Keeping new wires low does not hold Via4 and Metal5.
+     - medium
+     - Before routing, the ECO lists the masks that the removed base wires
+       and the new wires touch (``masks.rpt``); a tapped net keeps its base
+       wire and is routed on a branch where the router allows it, and a net
+       whose branch meets a violation is routed in full.
+     - ``frozen`` at ``order_tracker_eco1``, whose layers follow the ECO's
+       mask report (``runs/eco1.rst``, Release 1.3 base)

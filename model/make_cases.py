@@ -354,15 +354,22 @@ The folders ``floorplan``, ``clock_gating``, ``scan``, ``four_state``,
 ``interface_timing``, ``views``, ``eco_slew`` and ``eco_route`` are
 written by hand too. They hold the bad inputs that the layout checks, the
 gate-level simulations, the interface timing script, the view checks, the
-ECO's reader of OpenSTA's slew report and the wire comparison must reject
-(the ``*-rejects`` targets of the Makefile); ``eco_slew/good.rpt`` is the
-report that the reader must read. In ``eco_route``, net ``b`` of
+ECO's readers of OpenSTA's slew reports and the wire comparison must reject
+(the ``*-rejects`` targets of the Makefile); ``eco_slew/good.rpt`` and
+``eco_slew/net_good.rpt`` are the reports that the readers must read. In
+``eco_slew/net_unparsed.rpt`` the row of ``u_regs/_567_/Y`` has lost its
+limit. In ``eco_route``, net ``b`` of
 ``moved.def`` lies 0.42 um lower than in ``start.def`` and net ``a`` 2.52 um
 higher, and net ``a`` of ``open.def`` has lost its via onto ``u_b/A``.
 In ``arrivals_moved.txt`` the clock of ``u_b`` arrives 22 ps later than in
 ``arrivals_start.txt`` and ``u_c`` is missing.
 ``eco1/gates_bad.tcl`` is a gate list of ECO 1 whose upper address decode
 is an ``o21ai`` that reads its inputs the wrong way round.
+``cell_classes/classes.tcl``, written by hand as well, gives the cell
+classing of ``make cell-counts`` and ``make hold-classes`` a few named cells
+with their expected classes, among them two clock delay cells, and four
+buffer names that no rule takes and that must stop the count
+(``make cell-classes-rejects``).
 
 Cases
 -----
