@@ -100,14 +100,15 @@ registers = ["u_ridge.window_term*", "u_engine.root_last_pass", "u_engine.lanes_
 reason = "read_slang makes the eight window taps a memory, and memory_share in the memory pass of synth merges their ports into wide ones, so memory_map builds the taps as two 132-bit words and no tap flop keeps its name. At LANES = 16 the last pass runs every lane, so unload_last_pass only repeats the other term of unload_end. The abc of synth's fine step drops that term, and the opt_clean after it removes the five pass flags, which then feed nothing"
 
 # ECO 1 is wired into spare cells of the base's finished database. Its new
-# wires lie on Metal1 to Metal3, a tapped net keeps its base wire where its
-# branch can be routed, and the nets that lose their wires reach Metal4
-# through Via3 at most on the release 1.3 base, so the masks below are held
-# unchanged (runs/eco1.rst, Release 1.3 base).
+# wires lie on Metal1 to Metal3, and a tapped net keeps its base wire where
+# its branch can be routed. The nets that lose their wires, the ties of the
+# used spares among them, reached Metal5 on the last build of the release
+# 1.3 base, so only the masks below are held unchanged (runs/eco1.rst,
+# Release 1.3 base).
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[goal]]
 figure = "cells_added"
