@@ -304,28 +304,31 @@ within 250 um of its register file, where ECO 1 needs nine.
 Runs
 ~~~~
 
-==============================  ==========================================================================
-item                            value
-==============================  ==========================================================================
-base                            finished database of a base build of commit e11255e, sha256 a753a878...
-ECO scripts                     commit 9329d97 (the run preceded only its Makefile edit to how the ECO sessions join the names they pass on)
-command                         ``make LEVEL=eco1 finish BASE_WORK=build/base13b THREADS=4 -o base-finish``
-ECO level database              ``build/eco1/flow/final.odb``, sha256 ef34ffa4...
-==============================  ==========================================================================
+==================  ==========================================================================
+item                value
+==================  ==========================================================================
+base                finished database of a base build of commit ef8a3c8, sha256 b56be672...
+ECO scripts         commit eac078a
+command             ``make LEVEL=eco1 finish BASE_WORK=build/base13c THREADS=4 -o base-finish``
+ECO level           ``build/eco1/flow/final.odb``, sha256 191da4e5...
+==================  ==========================================================================
 
-The base's finished database was copied into ``build/base13b`` (as
+The base's finished database was copied into ``build/base13c`` (as
 ``stages/finish.odb`` and ``final.odb``), and ``BASE_WORK`` was set on the
 command line, with ``-o base-finish`` so that make did not try to bring the
 base level up to date. The stage keys of that build match the flow scripts
-and constraints of e11255e. The ECO stage took 10 min 48 s at four
-threads: 147 s to find the access points, a first ECO session of 272 s in
-the router that stopped on two branches, and a second session that routed
-clean in 32 s.
+and constraints of ef8a3c8, and its own timing reads setup WNS +0.098 ns
+and hold WNS +0.034 ns. The ECO stage took 13 min 27 s at four threads:
+178 s to find the access points, a first ECO session of 411 s in the
+router that stopped on three branches, and a second session that routed
+clean in 33 s.
 
-The same flow ran first on an earlier build of the base (sha256
-7fb362d9..., from the main line at or before 8268392): the same spares, two
-other branches routed in full, the same held masks, and arrivals within
-13.5 ps. That base was rebuilt, so its figures are not given here.
+The flow ran first on two earlier builds of the base (sha256 7fb362d9...
+and a753a878..., the second of commit e11255e). Both took the same spares
+as below, both met the slew limit and passed ``make eco1-compare``
+(arrivals within 13.5 and 6.7 ps), and two different pairs of tapped nets
+were routed in full. On both, Via4 and Metal5 stayed as they were and
+sign-off's ``frozen`` passed with them listed. Those bases were rebuilt.
 
 Spares used
 ~~~~~~~~~~~
@@ -383,7 +386,7 @@ used for one::
 
 The old read data net of bit 9, driven by ``u_regs/_567_`` (the
 ``sg13g2_nand4_1`` that reached 1.04 ns in release 1.2), estimates 0.485
-ns and reads 0.57 ns on the extraction, since its mux now stands 53.6 um
+ns and reads 0.50 ns on the extraction, since its mux now stands 53.6 um
 from the register file.
 
 We set the margin from a trial on a scratch copy of the release 1.2 base,
@@ -420,129 +423,129 @@ after routing the branch's paths are appended to the net's wire, so the
 two meet on that pin. The pin needs a Metal1 side of 1.2 um, room for a
 second via. With any pin as the anchor, the router left 9 of 13
 branches of the release 1.2 trial shorted to the kept wire at the pin
-they share. When the router leaves a
-branch with a violation, the session stops and names its net, and the
-next session routes that net in full (at most three sessions), because a
-second routing in one session stopped the router (DRT-0053). The
-extraction joins every branch to its net: on the release 1.2 trial each
-of the five nets we traced in the SPEF formed one resistor network over
-all its pins.
+they share. When the router leaves a branch with a violation, the session
+stops and names its net, and the next session routes that net in full (at
+most three sessions), because a second routing in one session stopped
+the router (DRT-0053). The extraction joins every branch to its net: on
+the release 1.2 trial each of the five nets we traced in the SPEF formed
+one resistor network over all its pins.
 
 On this base 13 nets qualified. The first session stopped::
 
-   eco_route: violations against held nets: bridge_address\[2\], net16257
-   eco_route: top layer Metal3, 3 violations, 0 nets with unjoined pins
-   eco_route: routing up to Metal3 took 272 s
-   Error: eco1.tcl, 729 eco_route: the branches of bridge_address\[2\], bridge_write are left with violations; route them in full (ECO_WHOLE_NETS, build/eco1/flow/reports/eco1/branch_conflicts.txt)
+   eco_route: violations against held nets: bridge_write_data\[5\], net16257, bridge_address\[2\]
+   eco_route: top layer Metal3, 6 violations, 0 nets with unjoined pins
+   eco_route: routing up to Metal3 took 411 s
+   Error: eco1.tcl, 729 eco_route: the branches of bridge_address\[2\], bridge_write, bridge_write_data\[5\] are left with violations; ...
 
-and the second routed 38 nets and 11 branches clean::
+and the second routed 40 nets and 10 branches clean::
 
    eco_route: top layer Metal3, 0 violations, 0 nets with unjoined pins
-   eco_route: 50 nets routed up to Metal3, 11 of them on a kept wire, no violation, no antenna violation
+   eco_route: 50 nets routed up to Metal3, 10 of them on a kept wire, no violation, no antenna violation
 
-The 11 nets that kept their wires are ``bridge_address[0]``, ``[1]``,
-``[3]`` to ``[7]``, ``u_regs/access``, ``bridge_write_data[5]``, the flag
-flop's output ``spare_11_flop_scan_loop`` and the reset net
-``u_regs/net14676``. ``bridge_write_data[5]`` reaches Metal5 and
-``u_regs/access``, ``bridge_address[1]`` and ``u_regs/net14676`` reach
-Metal4 in the base.
+The 10 nets that kept their wires are ``bridge_address[0]``, ``[1]``,
+``[3]`` to ``[7]``, ``u_regs/access``, the flag flop's output
+``spare_11_flop_scan_loop`` and the reset net ``u_regs/net14676``; of
+these, ``u_regs/access``, ``bridge_address[1]`` and ``u_regs/net14676``
+reach Metal4 in the base. ``bridge_write_data[5]``, which reaches Metal5,
+was routed in full.
 
 Masks
 ~~~~~
 
 ``masks.rpt`` counts the shapes that touch each mask, a via counted on its
-cut and both metals. Before routing, the removed base wires belong to the
-nets that lost a pin (the three old read data nets ``u_regs/_058_``,
-``_075_`` and ``_079_``, and the ties of the used spares) and to the two
-nets named by the first session; new wires are expected on Metal1 to
-Metal3. The table gives the removed shapes, counted before routing, and
-the added ones, counted after it:
+cut and both metals. The removed base wires belong to the nets that lost
+a pin (the three old read data nets ``u_regs/_058_``, ``_075_`` and
+``_079_``, and the ties of the used spares) and to the three nets named
+by the first session; new wires are expected on Metal1 to Metal3. Before
+the first session routed, the check already listed Via4 and Metal5 as
+changed, since the tie ``spare_09_low_0`` reaches Metal5 in this base.
+The table gives the removed shapes, counted before routing, and the added
+ones, counted after it:
 
 =========  ==========  ==========  ====
 mask       removed     added       held
 =========  ==========  ==========  ====
-Metal1     117         148         no
-Via1       117         148         no
-Metal2     428         739         no
-Via2       94          213         no
-Metal3     184         379         no
-Via3       15          0           no
-Metal4     23          0           no
-Via4       0           0           yes
-Metal5     0           0           yes
+Metal1     125         155         no
+Via1       125         155         no
+Metal2     445         736         no
+Via2       101         216         no
+Metal3     215         365         no
+Via3       23          0           no
+Metal4     44          0           no
+Via4       4           0           no
+Metal5     6           0           no
 TopVia1    0           0           yes
 TopMetal1  0           0           yes
 TopVia2    0           0           yes
 TopMetal2  0           0           yes
 =========  ==========  ==========  ====
 
-Via3 and Metal4 change only by removed wires: the three old read data
-nets and three spare ties (``spare_09_low_1``, ``spare_10_low_3``,
-``spare_11_low_2``) reached Metal4 in the base. The ``[frozen]`` layers of
-``signoff/order_tracker_eco1.toml`` are now Via4, Metal5, TopVia1,
-TopMetal1, TopVia2 and TopMetal2. ``signoff run
-signoff/order_tracker_eco1.toml --only frozen --out build/signoff-frozen-b
+Via3 to Metal5 change only by removed wires: ``bridge_write_data[5]`` and
+the tie ``spare_09_low_0`` reached Metal5, and the three old read data
+nets and the ties ``spare_09_low_1``, ``spare_10_low_3`` and
+``spare_11_low_3`` Metal4. The held masks are therefore TopVia1,
+TopMetal1, TopVia2 and TopMetal2, the ``[frozen]`` layers of
+``signoff/order_tracker_eco1.toml``. ``signoff run
+signoff/order_tracker_eco1.toml --only frozen --out build/signoff-frozen-c2
 -j 4``, with the base's database at ``build/flow/final.odb``, passed::
 
-   PASS  frozen       12 of 12 items passed, 73 s
+   PASS  frozen       10 of 10 items passed, 70 s
 
-with 0 cells added, removed, resized or moved and 52 nets rerouted. Via4
-and Metal5 stay held only while ``bridge_write_data[5]`` keeps its wire.
-Had its branch been left with a violation, that net would have been
-routed in full and both masks would have changed.
+with 0 cells added, removed, resized or moved and 52 nets rerouted. With
+Via4 and Metal5 also listed, as the two earlier builds allowed, it failed::
+
+   fail layer/Via4: 2 changes: bridge_write_data[5] (Via4_YX gone from 935.52 213.78), spare_09_low_0 (Via4_YX gone from 950.4 50.82)
 
 Slew and timing of the ECO's nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From the last repair round on the extraction (``eco_slews.rpt``,
 ``eco_paths.rpt``). Every one of the 50 changed nets with a load meets
-the 1.0 ns limit at both corners; the two ties left without loads have
-nothing to check. The nets with the least slack:
+the 1.0 ns limit at both corners, the least slack being 0.50 ns; the two
+ties left without loads have nothing to check. The nets with the highest
+slew:
 
-==========================  =====================================  ==========  =========
+==========================  =====================================  ==========  ==========
 net                         driver                                 slew, slow  slew, fast
-==========================  =====================================  ==========  =========
-``bridge_write_data[5]``    ``u_bridge.bridge_write_data[5]`` Q    0.62        0.23
-``u_regs/_075_``            ``u_regs/_567_`` (nand4_1)             0.57        0.21
-``u_regs/access``           ``u_regs/_323_``                       0.54        0.20
+==========================  =====================================  ==========  ==========
+``u_regs/_075_``            ``u_regs/_567_`` (nand4_1)             0.50        0.19
+``u_regs/access``           ``u_regs/_323_``                       0.50        0.18
+``bridge_write_data[5]``    ``u_bridge.bridge_write_data[5]`` Q    0.49        0.19
 ``eco1_read5_n``            ``spare_11_a21oi``                     0.41        0.15
 ``u_regs/_079_``            ``u_regs/_585_``                       0.41        0.15
-``bridge_address[2]``       ``u_bridge.bridge_address[2]`` Q       0.38        0.15
-==========================  =====================================  ==========  =========
+``bridge_address[2]``       ``u_bridge.bridge_address[2]`` Q       0.37        0.15
+==========================  =====================================  ==========  ==========
 
 Worst paths through a used spare:
 
-=====================  ====================  ===================  ========================
-check                  slow                  fast                 endpoint (slow)
-=====================  ====================  ===================  ========================
-setup, path delay      +4.483 ns             +6.772 ns            ``core_read_data[5]``
-setup, clk             +5.463 ns             +7.008 ns            ``core_read_data[9]``
-hold, clk              +0.832 ns             +0.297 ns            ``spare_11_flop/D``
-=====================  ====================  ===================  ========================
+=====================  ==========  ==========  ========================
+check                  slow        fast        endpoint
+=====================  ==========  ==========  ========================
+setup, path delay      +4.526 ns   +6.785 ns   ``core_read_data[5]``
+setup, clk             +5.574 ns   +7.042 ns   ``core_read_data[9]``
+hold, clk              +0.818 ns   +0.293 ns   ``spare_11_flop/D``
+=====================  ==========  ==========  ========================
 
-The flow's own timing of the whole ECO level reads setup WNS -0.901 ns
-and hold WNS +0.038 ns, the same as the base's finish stage: the failing
-endpoint is the scan enable of ``u_engine``'s lane 5 clock gate, on no
-path of the change.
+The flow's own timing of the whole ECO level reads setup WNS +0.098 ns
+and hold WNS +0.035 ns (base: +0.098 and +0.034 ns).
 
 Against the base
 ~~~~~~~~~~~~~~~~
 
-``make eco1-compare`` (with ``BASE_WORK=build/base13b``, after ``make
+``make eco1-compare`` (with ``BASE_WORK=build/base13c``, after ``make
 clock-tree`` at both levels) passed::
 
-   nets: 43782, wiring differs on 52, 52 of them allowed
+   nets: 43764, wiring differs on 52, 52 of them allowed
    clock nets with other wiring: 0
-   guides differ on 0 nets outside the allowed list
-   instances: 251171, 0 added, removed, moved or changed
-   sinks 6235 at the start, 6235 at the end, largest difference 0.0067 ns
-   sinks 6235 at the start, 6235 at the end, largest difference 0.0028 ns
+   compare_wires: PASS build/base13c/final.odb against build/eco1/flow/final.odb
+   sinks 6235 at the start, 6235 at the end, largest difference 0.0052 ns
+   sinks 6235 at the start, 6235 at the end, largest difference 0.0021 ns
 
-The largest moves are 6.7 ps at the slow corner and 2.8 ps at the fast
-corner, on ``reg_clk`` registers of the bridge
-(``u_bridge.bridge_write_data``); no ``clk`` sink moved by more than 5 ps. Insertion and skew
-read 2.555 and 0.442 ns at the slow corner at both levels, and the 139 port
-registers stay in both windows.
+No guide outside the ECO's nets changed and no cell was added, removed,
+moved or changed. The largest moves are 5.2 ps at the slow corner and 2.1
+ps at the fast corner, on ``u_regs/cfg_harmonics[3]`` and ``[2]``.
+Insertion and skew read 2.550 and 0.442 ns at the slow corner at both
+levels, and the 139 port registers stay in both windows.
 
 What failed on the way
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -574,15 +577,14 @@ Not checked
   antenna, equivalence, gate-level simulation, power or hand-off views of
   this ECO level. ``eco1-diff`` was not run, since it needs the base
   netlist and the patched copy synthesized.
-- ``make check-spares`` and ``check-spares-rejects`` fail on this base and
-  on the ECO level, because ``scripts/check_spares.tcl`` here still checks
-  the release 1.2 grid (58 groups, 11 x 7); they were not updated here.
+- ``make check-spares`` fails on the ECO level (and did so on the earlier
+  builds, with ``check-spares-rejects``), because ``scripts/check_spares.tcl``
+  of this branch still checks the release 1.2 grid (58 groups, 11 x 7).
 - No inverter pair was routed on this base; the pairs have been routed
   and extracted only in the release 1.2 trial. The repair rounds' diode on
   a branch has not run.
-- Which branches the router leaves with violations can change from one
-  base to the next (two different pairs of nets on the two builds). The
-  held Via4 and Metal5 depend on ``bridge_write_data[5]`` keeping its
-  wire.
-- The base's setup violation (-0.901 ns, ``u_engine``'s scan enables) is
-  the base's.
+- Which branches the router leaves with violations changes from one base
+  build to the next (a different set on each of the three builds), and so
+  does the top layer of the ties and old nets that lose their wires. A
+  rebuilt base can therefore hold fewer or more masks than this one; the
+  check before routing says which.
