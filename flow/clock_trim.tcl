@@ -504,22 +504,6 @@ proc clock_measure {port_pins label} {
   return $measure
 }
 
-# The last cell of the root delay chain and the next smaller kit cell, or
-# nothing when the chain is empty or already ends on the smallest.
-proc root_swap_cell {} {
-  set chain [root_chain]
-  if {![llength $chain]} {
-    return ""
-  }
-  set inst [lindex $chain end]
-  set steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
-  set index [lsearch $steps [[$inst getMaster] getName]]
-  if {$index < 0 || $index == [llength $steps] - 1} {
-    return ""
-  }
-  return [list $inst [lindex $steps [expr {$index + 1}]]]
-}
-
 # {keep reason} for a measure taken after the swap.
 proc root_swap_verdict {measure} {
   set slow [lindex [dict get $measure port_slow] 0]

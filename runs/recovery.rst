@@ -17,7 +17,24 @@ build, since its inputs had not changed. The flow then ran from the
 floorplan, or from the first stage whose inputs had changed, to the
 finished database.
 
-FIGURE_RUNS
+==================  ====================================  =========================================
+attempt             commit (flow to the finished base)    result
+==================  ====================================  =========================================
+base 1              8268392                               routed; flow read -0.702 ns setup at
+                                                          finish, not signed off
+base 2              e11255e, with the clock ECO of        routed; sign-off failed slack (-0.901 ns),
+                    fda293a                               electrical (1.385 ns slew) and clocks
+                                                          (164.9 ps clock slew); DRC and LVS passed
+base 3              4253bdc, with the clock ECO of        routed; sign-off below
+                    ef8a3c8
+==================  ====================================  =========================================
+
+Base 1 sized 272 leaf buffers up on the extraction (the late-leaf rule of
+the first clock ECO), which moved 0.02 ns and made the ECO stage reroute
+1,371 nets. Base 2 and base 3 are described in the sections below. The
+sign-off of base 3 ran with ``make signoff-level LEVEL=base THREADS=8
+SIGNOFF_FLAGS=`` in the working tree from commit bf3635d on, whose later
+commits changed only records, documents and the ECO level's files.
 
 Spare plan
 ----------
@@ -113,7 +130,30 @@ each corner):
 - No SRAM leads the latest sink by more than the skew target of 0.45 ns
   (DR-26).
 
-FIGURE_CLOCK
+``scripts/clock_tree.tcl`` on the finished base 3 (own script
+``clock-tree`` of its sign-off run), against the release 1.2 base:
+
+==============================  ==========================  ==========================
+figure                          release 1.2 base            release 1.3 base 3
+==============================  ==========================  ==========================
+insertion, skew (slow)          2.623, 0.510 ns             2.550, 0.442 ns
+port registers, slow            2.324 to 2.623 ns           2.313 to 2.498 ns
+port registers, fast            1.036 to 1.146 ns           0.995 to 1.078 ns
+earliest sink (slow)            2.168 ns (``u_ridge``)      2.108 ns (``u_frame1`` SRAM)
+==============================  ==========================  ==========================
+
+The port registers lie 0.213 and 0.202 ns inside the slow window and 0.095
+and 0.222 ns inside the fast one, against targets of 0.1 and 0.065 ns. The
+insertion meets its target of 2.55 ns with no margin. The clock ECO's own
+lines on base 3::
+
+   clock measure before: sinks 2.130 to 2.678 ns (u_frame0/u_macro/A_CLK to u_traceback/read_pointer[0]$_DFF_PN0_/CLK), skew 0.549 ns; port registers 2.349 to 2.654 ns slow, 1.036 to 1.162 ns fast
+   clock eco: root delay swap to sg13g2_dlygate4sd1_1 kept, earliest port register 2.310 ns slow and 0.997 ns fast
+   clock eco: root delay swap to sg13g2_buf_2 undone, earliest port register 2.148 ns slow, under 2.200 ns
+   clock measure after: sinks 2.106 to 2.553 ns (u_frame1/u_macro/A_CLK to u_interp/coef_step[0]$_DFF_P_/CLK), skew 0.446 ns; port registers 2.310 to 2.501 ns slow, 0.997 to 1.084 ns fast
+
+The second step of the root delay, to ``sg13g2_buf_2``, was refused by the
+rule, as DR-24 asks: it would have put a port register at 2.148 ns.
 
 Hold
 ----
@@ -129,7 +169,27 @@ new order::
 Register to scan input hold cells fell from 117 to 39. Clock delay cells
 count as clock in ``make cell-counts`` and ``make hold-classes`` (DR-27).
 
-FIGURE_HOLD
+``make hold-classes`` on the finished databases:
+
+====================  ==================  ==================
+class                 release 1.2 base    release 1.3 base 3
+====================  ==================  ==================
+register to SRAM      178                 164
+input port to flop    143                 143
+register to scan      117                 42
+register to port      76                  82
+register to flop      24                  13
+others                10                  9
+total                 548                 453
+====================  ==================  ==================
+
+The total misses the target of 400. The two port classes (225 cells) are
+set by the arrival windows: an input is held only 0.4 ns after the mean
+arrival at the fast corner, and the registers at the ports lie within the
+window as the clock targets ask. The SRAM class follows the SRAM's own
+hold time (about 0.33 ns fast) against launching flops that now arrive
+with the rest of the tree; clocking those flops later within their setup
+slack was not tried in this round.
 
 Repair buffers
 --------------
@@ -156,7 +216,11 @@ transition). At the first repair of global placement it found 433 slew
 violations against 146, and that repair inserted 4,656 buffers against
 4,603.
 
-FIGURE_REPAIR
+``make cell-counts`` on base 3 classes 4,525 repair buffers (release 1.2:
+4,318): 3,146 placement trees and 1,157 fanout buffers (4,303 against
+4,101), 203 port buffers, 12 wire buffers, 2 slew or capacitance buffers
+and 5 setup buffers. The 1.0 ns limit and the longer scan wiring account
+for the rise.
 
 Figures against release 1.2
 ---------------------------

@@ -21,6 +21,13 @@ on that commit with an empty HOME. Release 1.2 adds spare cells to the
 base of release 1.1 (commit 7c6799a, `runs/release_1.1.rst`) and makes a
 first functional change, ECO 1, as a metal-only change on them.
 
+Release 1.3 is under way and not yet made: its base has been built again
+with the recovery of `runs/recovery.rst`, ECO 1 has been rebuilt on it
+(`runs/eco1.rst`, Release 1.3 base), and both levels of the development
+build have passed sign-off (Release 1.3, below). The release run on a
+clean checkout is still to be made, so the figures in the next section stay
+those of release 1.2.
+
 | level | configuration | what it is |
 |---|---|---|
 | `order_tracker` | `signoff/order_tracker.toml` | the base: release 1.1 with 58 groups of spare cells; RTL, testbench and cases unchanged |
@@ -133,6 +140,44 @@ signoff THREADS=8` of commit 7ae3109 and `--release` at both levels,
   release 1.2 levels, but no `make signoff` has run with them yet. The
   metal areas sum unmerged shapes and read a few percent high
   (`doc/integration.rst`, Antenna figures).
+
+## Release 1.3 (under way)
+
+Release 1.3 rebuilds the base from the same RTL, testbench, cases and
+limits, mending what the spares cost release 1.2 at its causes, and carries
+ECO 1 onto the new base with its script. Landed so far:
+
+- **Spare plan.** Control groups with four `nand2` and four `nor2` at an
+  80 um pitch where control registers lie, the 150 um grid elsewhere: 26
+  and 41 groups, 897 spares, 2.01% of the placed cells
+  (`doc/specification.rst`, Spare cells). The plan is stored in the
+  database and the spare checks read it.
+- **Reachable outputs.** Metal2 obstructions over every spare output while
+  the base is routed, removed at finish; the ECO finds no covered output.
+- **Scan enable.** Spare `SCE` pins join the enable tree below the port
+  after repair: 10 levels at detailed placement (release 1.2: 14).
+- **Clock.** The builder's balancing chains become a planned balance of
+  kit delay cells; the clock ECO balances subtrees on the extraction in the
+  clock-tree script's measure, steps the root delay down only while every
+  port register stays clear of its window's edge at both corners
+  (`make root-swap-rule`), and bounds the SRAMs' lead by the skew target.
+- **Hold.** Chains are ordered by clock leaf after the tree is built;
+  clock delay cells count as clock in `make cell-counts` and
+  `make hold-classes`, which also class the repair buffers.
+- **Data transition.** 1.0 ns in both modes (`doc/specification.rst`,
+  Data transition).
+- **Abstract.** Each signal pin also carries `ANTENNAPARTIALMETALAREA` and
+  `ANTENNAPARTIALCUTAREA` by layer, checked against the DEF by
+  `make check-views`.
+- **ECO 1 on the new base.** Every gate within 136 um of the register
+  file, no inverter pair needed, ten tapped nets keep their base wires.
+
+Development build, not the release run: the base of commit ef8a3c8 (flow
+to the finished database, `runs/recovery.rst`), the ECO level of commit
+28b46d3, each signed off with `make signoff-level THREADS=8
+SIGNOFF_FLAGS=` at commit 454e714 or its parent. Against release 1.2:
+
+FIGURE_README_TABLE
 
 ## Release 1.2
 
