@@ -225,9 +225,66 @@ for the rise.
 Figures against release 1.2
 ---------------------------
 
-FIGURE_TABLE
+=================================  ======================  =====================  =====================
+figure                             release 1.2 base        1.3 target             release 1.3 base 3
+=================================  ======================  =====================  =====================
+clk insertion, skew (slow)         2.623, 0.510 ns         at most 2.55, 0.45 ns  2.550, 0.442 ns
+port registers inside the window   0.077 ns slow           0.1 slow, 0.065 fast   0.202 slow, 0.095 fast
+clock, block power (typical)       10.40, 23.95 mW         at most 9.8, 23.5 mW   PCLK, PBLK mW
+hold cells                         548                     at most 400            453
+``scan_en`` tree depth             14 levels               at most 10             10 (detailed place)
+builder's balancing ``buf_8``      82                      planned balance        44
+repair buffers                     4,318                   classified             4,525
+placed cells                       44,296                                         44,576
+setup, hold (sign-off, func)       +0.189, +0.048 ns       slack >= 0             SETUP, HOLD ns
+DRC, LVS                           pass, pass              clean                  DRC_BASE
+=================================  ======================  =====================  =====================
+
+.. image:: recovery_layout.png
+   :width: 600
+
+The picture is the finished base 3, cells coloured by unit, SRAMs grey and
+the spare groups black: the control groups gather round the register file
+at the south centre and along the units' sequencers. The routed wire
+density of each 40 um bin on its busiest layer (``make pictures``) peaks at
+46% of the tracks, as in release 1.2, and the wire grew 2% on Metal2, 4% on
+Metal3 and 18% on Metal4::
+
+   congestion_picture: wire length Metal2 582 mm, Metal3 923 mm, Metal4 307 mm, Metal5 251 mm; busiest bin at 46% of its tracks
+
+.. image:: recovery_congestion.png
+   :width: 400
+
+``make clock-paths`` on base 3, the latest and earliest branches::
+
+   sinks 6156, 2.166 to 2.591
+   gate u_interp/u_coef_gate.u_cell                                  5   2.585   2.591
+   tree clk_regs                                                   224   2.298   2.584
+   gate u_engine/gen_group[0].gen_lane[3].u_lane/u_gate.u_cell     121   2.547   2.579
+   trunk clk                                                        11   2.166   2.450
+   gate u_engine/gen_group[0].gen_lane[5].u_lane/u_gate.u_cell     121   2.221   2.279
+   gate u_ridge/u_datapath_gate.u_cell                             536   2.284   2.547
+
+That script reads the hand-off SPEF of the slow corner (12% more wire
+capacitance), so its figures run a few tens of ps over the clock-tree
+script's. The late ``u_writer`` leaf and ``u_integrator``'s speed gate of
+release 1.2 are gone from the late end, and ``u_ridge``'s datapath branch no
+longer starts the tree (2.284 against 2.168 ns).
+
+``make fanout-tree`` on base 3's detailed placement::
+
+   levels 10, widest net 8 loads
+   port net loads: 2, first fanout8928 fanout9615
 
 Not done
 --------
 
-FIGURE_OPEN
+- The power goals are missed (PCLK and PBLK mW against 9.8 and 23.5 mW);
+  where the clock power goes on the new tree was not analysed.
+- Hold cells are 453 against 400; clocking the flops that launch into the
+  SRAMs later was not tried.
+- The insertion meets 2.55 ns with no margin.
+- The input and output port classes of hold were not changed: the windows
+  set them.
+- The release run of 1.3 has not been made; every figure here is from the
+  development build.

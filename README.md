@@ -72,25 +72,45 @@ signoff THREADS=8` of commit 7ae3109 and `--release` at both levels,
 
 ## What is open
 
-`signoff/pending` is empty. Open, none of them a sign-off item:
+Release 1.2 is signed off with an empty `signoff/pending`. The development
+build of release 1.3 misses sign-off items that stand in `signoff/pending`
+with their figures, and the release run of 1.3 has not been made. Open:
 
-- Hold cells: 548 in the base (512 at release 1.1): 178 register to SRAM,
-  143 input port to flop, 117 register to scan input, 76 register to
-  output port, 24 register to flop and 10 others (`make hold-classes` on
-  the release 1.2 build). The SRAM's own hold (about
-  0.85 ns slow, 0.33 ns fast) and the arrival window's -0.4 ns at the
-  inputs are their causes. The worst setup path runs through none of
-  them.
-- The tree builder's own balancing buffers remain: 82 `sg13g2_buf_8`
-  named `*delaybuf_*` in the release 1.2 base, in 23 chains of up to 10
-  above clock gates, H-tree branches and `reg_clk`'s flops (`make
-  delay-buffers`). At release 1.1 (87 of them) they took 1.18 mW of the
-  clock's 10.11 mW (`runs/clock_power.rst`, The tree builder's balancing
-  buffers); their share was not measured again. They were not replaced.
-- The ECO sizes up the driver of a net over a slew limit on the
-  extraction by one drive step only, and reads the extraction from before
-  its own edits; a net that one step does not mend, or that the ECO's
-  rerouting lengthens, is left to sign-off's electrical check.
+- **Power (1.3).** The goals of 9.8 mW for the clock and 23.5 mW for the
+  block are missed on the release 1.3 base: PCLK and PBLK mW (release 1.2:
+  10.40 and 23.95 mW). The planned balance, the leaf order and the spare
+  plan brought them down; what is left was not analysed in this round.
+  One attempt of the three that the rules ask for.
+- **Hold cells (1.3).** 453 against the target of 400 (release 1.2: 548):
+  164 register to SRAM, 143 input port, 82 output port, 42 register to
+  scan input, 22 others. The port classes are set by the arrival windows'
+  -0.4 ns at the fast corner and the SRAM class by the SRAM's own hold;
+  clocking the flops that launch into the SRAMs later within their setup
+  slack was not tried. One attempt.
+- **Clock insertion (1.3).** 2.550 ns against the target of at most
+  2.55 ns: met with no margin. A second step of the root delay was refused
+  by the swap rule, since it would have put a port register at 2.148 ns.
+- **Scan enable depth (1.3).** 10 levels at detailed placement, the target;
+  12 at finish, where the repairs after the clock tree and the antenna
+  diodes add levels (`make check-spares`).
+- **Record.** `runs/signoff.csv` holds release 1.2's figures, and the
+  development runs of 1.3 ran without `--record`, so sign-off's `record`
+  check fails on the figures that moved (setup slack, wire length). The
+  release run records them.
+- ECO 1 on the 1.3 base holds only TopVia1, TopMetal1, TopVia2 and
+  TopMetal2: three tapped nets whose branches met a violation were routed
+  in full, and one of them (`bridge_write_data[5]`) reached Metal5 in the
+  base, so Via4 and Metal5 change (`runs/eco1.rst`, Release 1.3 base).
+  Spare ties are routed up to Metal5 in the base, which costs those masks
+  whenever a used spare's tie is rerouted.
+- The base finds its pin access points while the spare outputs are under
+  their obstructions, and the router gives none to a pin without a net,
+  so the ECO finds them again in a session of its own
+  (`flow/eco_access.tcl`, about 3 min).
+- The ECO stage of the base sizes up the driver of a net over a slew limit
+  on the extraction by one drive step only, and reads the extraction from
+  before its own edits; a net that one step does not mend, or that the
+  ECO's rerouting lengthens, is left to sign-off's electrical check.
 - Mutant survivors: the bridge's capture enable, a lane's clock-gate `run`
   term (killed by the engine bench, which signoff's mutant run does not
   use) and `read_odd`'s reset; see `tb/README.rst`.
@@ -100,46 +120,21 @@ signoff THREADS=8` of commit 7ae3109 and `--release` at both levels,
   any seed of the stalls run.
 - `make interface-timing` reads output hold at the slow corner 0.024 ns
   (base) and 0.026 ns (ECO level) worse through the timing models than in
-  the flow's own timing (release 1.2 build; 0.029 ns at release 1.1). The cause
-  is the table's method: its budgets come from a session with a driving
-  cell on the clock ports, and the models start at an ideal clock edge
-  (`doc/integration.rst`, Port timing). The table was left as it is;
-  `make check-port-timing`, which compares like with like, agrees to 1 ps.
-- With the spares, the base's tree is later and wider: 2.623 ns insertion
-  and 0.510 ns skew at the slow corner, and the latest port register at
-  2.623 ns, 0.077 ns inside its window. Traced with `make clock-paths`
-  (`runs/spares.rst`, Why the tree is later and wider): the clock ECO's
-  root-delay swap, which took release 1.1's whole tree about 0.08 ns
-  earlier, is barred when any flop is before 2.22 ns, and the base's
-  earliest (`u_ridge`'s datapath branch) came at 2.167 ns; behind the root
-  the sinks spread 0.068 ns further early and 0.020 ns late, the late end
-  on the ungated tree `clk_regs` that the spare flops joined. Not changed.
-- The spare flops' `SCE` pins join the `scan_en` port's net itself, so
-  detailed placement buffers the port and builds 19 `sg13g2_buf_1` above
-  the existing enable tree, five levels deeper (`make fanout-tree`,
-  `runs/spares.rst`, Notes). The flow read -3.7 ns on shift setup before
-  the clock tree; the repair after it mended that (sign-off +4.19 ns).
-  Not changed.
-- ECO 1 leaves the clock wires as they were, but its new wires add
-  coupling to them: one gated branch of `u_writer` took 7.8 fF more and
-  its five sinks arrive 12.7 ps later at the slow corner. A free track
-  beside every clock wire left the router with 17 violations and was not
-  kept (`runs/eco1.rst`).
+  the flow's own timing (release 1.2 build). The cause is the table's
+  method: its budgets come from a session with a driving cell on the clock
+  ports, and the models start at an ideal clock edge (`doc/integration.rst`,
+  Port timing). `make check-port-timing`, which compares like with like,
+  agrees to 1 ps. Not run on the 1.3 build.
 - The ECO's hold and antenna repairs with a group's delay cell or diode
   (`flow/eco1_repair.tcl`, DR-20) have run only on a copy with a raised
-  hold margin and a named net; ECO 1 itself needed none (worst hold +0.19
-  ns at the fast corner).
-- ECO 1's gates lie up to 478 um from the register file, since near
-  spares ran out or had another net's Metal2 over their outputs. Its
-  tapped nets lose old wires on Metal4 and Metal5, so those masks change
-  too; only TopVia1, TopMetal1, TopVia2 and TopMetal2 are held.
-- The metal and cut areas of the block's own wire from each pin to its
-  cells (`ANTENNAPARTIALMETALAREA`, `ANTENNAPARTIALCUTAREA`) came after
-  release 1.2, so the release's hand-off abstracts lack them. They were
-  written and checked against the DEF on the finished databases of both
-  release 1.2 levels, but no `make signoff` has run with them yet. The
-  metal areas sum unmerged shapes and read a few percent high
-  (`doc/integration.rst`, Antenna figures).
+  hold margin and a named net; ECO 1 itself needed none. An inverter pair
+  for a weak tapped driver has not been routed on the 1.3 base, since no
+  tapped net needed one.
+- The wire antenna figures of the abstract (`ANTENNAPARTIALMETALAREA`,
+  `ANTENNAPARTIALCUTAREA`) are checked against the DEF by `make
+  check-views` on the 1.3 development build at both levels; the release
+  1.2 hand-off abstracts lack them. The metal areas sum unmerged shapes and
+  read a few percent high (`doc/integration.rst`, Antenna figures).
 
 ## Release 1.3 (under way)
 
@@ -177,7 +172,20 @@ to the finished database, `runs/recovery.rst`), the ECO level of commit
 28b46d3, each signed off with `make signoff-level THREADS=8
 SIGNOFF_FLAGS=` at commit 454e714 or its parent. Against release 1.2:
 
-FIGURE_README_TABLE
+| figure | release 1.2 base | 1.3 target | release 1.3 base | ECO 1 on it | by |
+|---|---|---|---|---|---|
+| clk insertion, skew (slow) | 2.623, 0.510 ns | at most 2.55, 0.45 ns | 2.550, 0.442 ns | ECO_CLOCK | `scripts/clock_tree.tcl` |
+| port registers inside the window | 0.077 ns (slow, upper edge) | at least 0.1 ns slow, 0.065 ns fast | 0.202 ns slow, 0.095 ns fast (2.313-2.498, 0.995-1.078 ns) | ECO_PORTS | same |
+| clock and block power (typical, workload) | 10.40, 23.95 mW | at most 9.8, 23.5 mW | PCLK, PBLK mW (missed) | ECO_POWER | sign-off goals |
+| hold cells | 548 | at most 400 | 453 (missed) | 453 | `make hold-classes` |
+| `scan_en` tree depth | 14 levels | at most 10 | 10 at detailed placement, 12 at finish | the same | `make fanout-tree`, `make check-spares` |
+| spares left out by the ECO | 175 of 754 | 0 | n/a | 0 (a covered output stops the ECO) | ECO log |
+| ECO gates from the register file | up to 478 um | at most 250 um | n/a | at most 135.9 um | ECO record |
+| builder's balancing `sg13g2_buf_8` | 82 | planned balance | 44 left (93 built, 51 replaced by 28 delay cells and `sg13g2_buf_2`) | the same | `flow/cts.tcl` log |
+| setup, hold (sign-off, func) | +0.189, +0.048 ns | slack >= 0 | SETUP, HOLD ns | ECO_TIMING | sign-off |
+| DRC, LVS | pass, pass | clean | DRC_BASE | DRC_ECO | sign-off |
+| placed cells | 44,296 | | 44,576, 1,191 spare and tie cells | the same, 23 spares used | `make cell-counts` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | VERDICT_BASE | VERDICT_ECO | sign-off |
 
 ## Release 1.2
 
