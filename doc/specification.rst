@@ -520,7 +520,10 @@ On the release 1.3 base this gives 26 control groups (from 482 control
 registers) and 41 datapath groups: 897 spare cells and 294 tie cells, 2.0%
 of the placed cells. Eight control groups lie within 250 um of the register
 file's flops, with 32 ``nor2``, 32 ``nand2``, 8 ``mux2`` and 16 inverters
-between them, which covers ECO 1 three times over. The plan is stored in
+between them, which covers ECO 1 three times over. The denser groups cost
+no routing headroom: the global routing of that base has no overflow, and
+its busiest 40 um bin uses 46% of its tracks, as in release 1.2
+(``runs/recovery.rst``). The plan is stored in
 the database as the block property ``spare_plan``, one line a group with
 its name, kind and point.
 

@@ -330,6 +330,20 @@ as below, both met the slew limit and passed ``make eco1-compare``
 were routed in full. On both, Via4 and Metal5 stayed as they were and
 sign-off's ``frozen`` passed with them listed. Those bases were rebuilt.
 
+The ECO level that sign-off judged was built again in the main build,
+with ``make LEVEL=eco1 finish THREADS=8`` at commit bf3635d on the same
+base (the base's stage keys held at ``THREADS=8``). It took the same 23
+cells, routed the same three nets in full after their branches met a
+violation (``bridge_address[2]``, ``bridge_write``,
+``bridge_write_data[5]``), and its own checks read::
+
+   eco1: every cell of the change within 135.9 um of the register file
+   eco1: masks held: TopVia1 TopMetal1 TopVia2 TopMetal2
+   eco1: every changed net meets its slew limit at both corners, least slack 0.50 ns at the slow corner (u_regs/access)
+   sinks 6235 at the start, 6235 at the end, largest difference 0.0052 ns
+   sinks 6235 at the start, 6235 at the end, largest difference 0.0021 ns
+   instances: 251273, 0 added, removed, moved or changed
+
 Spares used
 ~~~~~~~~~~~
 
