@@ -527,7 +527,47 @@ its busiest 40 um bin uses 46% of its tracks, as in release 1.2
 the database as the block property ``spare_plan``, one line a group with
 its name, kind and point.
 
-=====================  ========================  =======  =
+=====================  ========================  =======  ========
+role                   cell                      control  datapath
+=====================  ========================  =======  ========
+``inv_0``, ``inv_1``   ``sg13g2_inv_2``          2        2
+``nand2_0`` to ``_3``  ``sg13g2_nand2_2``        4        2
+``nor2_0`` to ``_3``   ``sg13g2_nor2_2``         4        2
+``a21oi``              ``sg13g2_a21oi_1``        1        1
+``o21ai``              ``sg13g2_o21ai_1``        1        1
+``mux2``               ``sg13g2_mux2_1``         1        1
+``xor2``               ``sg13g2_xor2_1``                  1
+``delay``              ``sg13g2_dlygate4sd3_1``           1
+``diode``              ``sg13g2_antennanp``               1
+``flop``               ``sg13g2_sdfrbpq_1``      1        1
+``tielo_N``            ``sg13g2_tielo``          4        3
+``tiehi``              ``sg13g2_tiehi``          1        1
+=====================  ========================  =======  ========
+
+Datapath groups have ``nand2_0``, ``nand2_1``, ``nor2_0`` and ``nor2_1``
+only.
+
+* Every logic input and the flop's ``D`` are tied low by the group's own
+  tie cells (nets ``spare_NN_low_N``, at most eight loads each). The flop's
+  ``RESET_B`` is held high by ``spare_NN_tiehi`` (net ``spare_NN_high``).
+  The outputs and the diode's pin are open.
+* The logic spares, the delay cell, the diode, the ties and the tie nets
+  are dont_touch, so that repair does not size or remove them and the
+  shared-tie step of detailed placement leaves the groups' ties alone.
+* While the base is routed, an obstruction on Metal2 covers every Metal1
+  shape of each spare's output pin, so that no other net runs over it and
+  an ECO can always reach it with a via. The spares are fixed from global
+  routing on, and the obstructions are removed from the finished database.
+  In release 1.2, 175 of 754 spares could not be used because another
+  net's Metal2 lay over the output.
+* The flop is a sink of the ungated ``clk`` tree and sits on a scan chain,
+  so a change that needs a flop finds one already clocked and tested by
+  shift. Its ``CLK`` is on ``clk``, so the tree builder takes it into the
+  ungated tree. Its ``SCE`` leaves ``scan_en`` while the port is buffered
+  and repaired and then joins the nearest net of the enable tree below the
+  port's own net with room under the fanout limit of 8, so the enable tree
+  keeps the depth it has without spares.
+
 Legalization may move a spare cell, but every one must stay within 40 um of
 its group's point. A spare counts as used when its output drives a net or
 one of its inputs is on a net other than its group's ties. A change that

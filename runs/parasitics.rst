@@ -213,15 +213,15 @@ load to zero and reads the corner's SPEF again before it writes the model.
 group on the rising edge: flat, then the model's difference before (run
 6's hand-off, same script) and after:
 
-==========  ======  ==========  ============  ===========
-group       corner  flat (ns)   model before  model after
-==========  ======  ==========  ============  ===========
-``reg_*``   slow    1.412       +92 ps        -1 ps
-``res_*``   slow    4.080       +107 ps       -1 ps
-``speed_*`` slow    4.084       +107 ps       -1 ps
-``reg_*``   fast    0.590       +39 ps        -1 ps
-``speed_*`` fast    1.762       +44 ps        -1 ps
-==========  ======  ==========  ============  ===========
+===========  ======  ==========  ============  ===========
+group        corner  flat (ns)   model before  model after
+===========  ======  ==========  ============  ===========
+``reg_*``    slow    1.412       +92 ps        -1 ps
+``res_*``    slow    4.080       +107 ps       -1 ps
+``speed_*``  slow    4.084       +107 ps       -1 ps
+``reg_*``    fast    0.590       +39 ps        -1 ps
+``speed_*``  fast    1.762       +44 ps        -1 ps
+===========  ======  ==========  ============  ===========
 
 The "before" column is the difference between the group maxima that run
 6's own check printed (its flat figures belong to run 6's layout). After the
