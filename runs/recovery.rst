@@ -230,14 +230,14 @@ figure                             release 1.2 base        1.3 target           
 =================================  ======================  =====================  =====================
 clk insertion, skew (slow)         2.623, 0.510 ns         at most 2.55, 0.45 ns  2.550, 0.442 ns
 port registers inside the window   0.077 ns slow           0.1 slow, 0.065 fast   0.202 slow, 0.095 fast
-clock, block power (typical)       10.40, 23.95 mW         at most 9.8, 23.5 mW   PCLK, PBLK mW
+clock, block power (typical)       10.40, 23.95 mW         at most 9.8, 23.5 mW   10.14, 23.76 mW
 hold cells                         548                     at most 400            453
 ``scan_en`` tree depth             14 levels               at most 10             10 (detailed place)
 builder's balancing ``buf_8``      82                      planned balance        44
 repair buffers                     4,318                   classified             4,525
 placed cells                       44,296                                         44,576
-setup, hold (sign-off, func)       +0.189, +0.048 ns       slack >= 0             SETUP, HOLD ns
-DRC, LVS                           pass, pass              clean                  DRC_BASE
+setup, hold (sign-off, func)       +0.189, +0.048 ns       slack >= 0             +0.098, +0.034 ns
+DRC, LVS                           pass, pass              clean                  pass (2,931 s), pass
 =================================  ======================  =====================  =====================
 
 .. image:: recovery_layout.png
@@ -279,7 +279,7 @@ longer starts the tree (2.284 against 2.168 ns).
 Not done
 --------
 
-- The power goals are missed (PCLK and PBLK mW against 9.8 and 23.5 mW);
+- The power goals are missed (10.14 and 23.76 mW against 9.8 and 23.5 mW);
   where the clock power goes on the new tree was not analysed.
 - Hold cells are 453 against 400; clocking the flops that launch into the
   SRAMs later was not tried.

@@ -35,12 +35,18 @@ ECO 1 attempt 3     21c4b77, tree         ECO, sign-off    +0.189    0      +0.0
 release 1.2 base    7ae3109, clean        GDS, sign-off    +0.189    0      +0.048     0         pass  1,223,530   44,296
 release 1.2 ECO 1   7ae3109, clean        ECO, sign-off    +0.189    0      +0.048     0         pass  1,223,530   44,296
 1.3 base 1          8268392               finish (flow)    -0.702    -1.0   +0.049     0         n/a   n/a         n/a
-1.3 ECO on base 1   9329d97               ECO (flow)       n/a       n/a    n/a        n/a       n/a   n/a         n/a
-1.3 base 2          e11255e               GDS, sign-off    -0.901    -2.40  +0.038     0         pass  n/a         n/a
-1.3 ECO on base 2   9329d97               ECO (flow)       n/a       n/a    n/a        n/a       n/a   n/a         n/a
-1.3 base 3          ef8a3c8               GDS, sign-off    SETUP_R   0      HOLD_R     0         DRC_R 1,226,172   44,576
-1.3 ECO on base 3   bf3635d               ECO, sign-off    ECO_SETUP_R 0    ECO_HOLD_R 0         ECO_DRC_R 1,226,172   44,576
+1.3 ECO, base 1     9329d97               ECO (flow)       n/a       n/a    n/a        n/a       n/a   n/a         n/a
+1.3 base 2          e11255e               GDS, sign-off    -0.901    -2.40  +0.038     0         pass  1,226,609   n/a
+1.3 ECO, base 2     9329d97               ECO (flow)       n/a       n/a    n/a        n/a       n/a   n/a         n/a
+1.3 base 3          ef8a3c8               GDS, sign-off    +0.098    0      +0.034     0         pass  1,226,172   44,576
+1.3 ECO, base 3     bf3635d               ECO, sign-off    ECOS      0      ECOH       0         ECOD  1,226,172   44,576
 ==================  ====================  ===============  ========  =====  =========  ========  ====  ==========  ======
+
+The 1.3 rows are development builds of the base recovery
+(``recovery.rst``) and of ECO 1 on the new base (``eco1.rst``, Release 1.3
+base). Bases 1 and 2 and the ECO runs on them were rebuilt; the ECO rows
+marked "flow" give only the ECO's own checks. The sign-off of base 3 failed
+only ``goals`` (power) and ``record``, both now in ``signoff/pending``.
 
 The synthesis area is the logic alone; the placed area counts every placed
 instance, SRAMs included. The first synthesis ran on the tree of 37c8cc5

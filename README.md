@@ -77,7 +77,7 @@ build of release 1.3 misses sign-off items that stand in `signoff/pending`
 with their figures, and the release run of 1.3 has not been made. Open:
 
 - **Power (1.3).** The goals of 9.8 mW for the clock and 23.5 mW for the
-  block are missed on the release 1.3 base: PCLK and PBLK mW (release 1.2:
+  block are missed on the release 1.3 base: 10.14 and 23.76 mW (release 1.2:
   10.40 and 23.95 mW). The planned balance, the leaf order and the spare
   plan brought them down; what is left was not analysed in this round.
   One attempt of the three that the rules ask for.
@@ -176,16 +176,16 @@ SIGNOFF_FLAGS=` at commit 454e714 or its parent. Against release 1.2:
 |---|---|---|---|---|---|
 | clk insertion, skew (slow) | 2.623, 0.510 ns | at most 2.55, 0.45 ns | 2.550, 0.442 ns | ECO_CLOCK | `scripts/clock_tree.tcl` |
 | port registers inside the window | 0.077 ns (slow, upper edge) | at least 0.1 ns slow, 0.065 ns fast | 0.202 ns slow, 0.095 ns fast (2.313-2.498, 0.995-1.078 ns) | ECO_PORTS | same |
-| clock and block power (typical, workload) | 10.40, 23.95 mW | at most 9.8, 23.5 mW | PCLK, PBLK mW (missed) | ECO_POWER | sign-off goals |
+| clock and block power (typical, workload) | 10.40, 23.95 mW | at most 9.8, 23.5 mW | 10.14, 23.76 mW (missed) | ECO_POWER | sign-off goals |
 | hold cells | 548 | at most 400 | 453 (missed) | 453 | `make hold-classes` |
 | `scan_en` tree depth | 14 levels | at most 10 | 10 at detailed placement, 12 at finish | the same | `make fanout-tree`, `make check-spares` |
 | spares left out by the ECO | 175 of 754 | 0 | n/a | 0 (a covered output stops the ECO) | ECO log |
 | ECO gates from the register file | up to 478 um | at most 250 um | n/a | at most 135.9 um | ECO record |
 | builder's balancing `sg13g2_buf_8` | 82 | planned balance | 44 left (93 built, 51 replaced by 28 delay cells and `sg13g2_buf_2`) | the same | `flow/cts.tcl` log |
-| setup, hold (sign-off, func) | +0.189, +0.048 ns | slack >= 0 | SETUP, HOLD ns | ECO_TIMING | sign-off |
-| DRC, LVS | pass, pass | clean | DRC_BASE | DRC_ECO | sign-off |
+| setup, hold (sign-off, func) | +0.189, +0.048 ns | slack >= 0 | +0.098, +0.034 ns | ECO_TIMING | sign-off |
+| DRC, LVS | pass, pass | clean | pass (2,931 s), pass | DRC_ECO | sign-off |
 | placed cells | 44,296 | | 44,576, 1,191 spare and tie cells | the same, 23 spares used | `make cell-counts` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | VERDICT_BASE | VERDICT_ECO | sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed; `goals` (power) and `record` failed and are now listed in `signoff/pending` | VERDICT_ECO | sign-off |
 
 ## Release 1.2
 
