@@ -344,6 +344,15 @@ violation (``bridge_address[2]``, ``bridge_write``,
    sinks 6235 at the start, 6235 at the end, largest difference 0.0021 ns
    instances: 251273, 0 added, removed, moved or changed
 
+Its sign-off, ``make signoff-level LEVEL=eco1 THREADS=8 SIGNOFF_FLAGS=``
+from commit 28b46d3, passed 29 checks, ``frozen`` (10 of 10, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 held) and DRC (3,161 s) among them, with
+setup +0.098 ns and hold +0.035 ns. It failed ``goals`` on power (10.139
+and 23.756 mW against 9.8 and 23.5) and ``record`` on the wire length
+against release 1.2's figures; both stand in ``signoff/pending``::
+
+   SIGNOFF FAIL order_tracker_eco1 (not signed off): 29 passed; failed: goals, record; not applicable: rebuilt, levels, faults
+
 Spares used
 ~~~~~~~~~~~
 

@@ -39,7 +39,7 @@ release 1.2 ECO 1   7ae3109, clean        ECO, sign-off    +0.189    0      +0.0
 1.3 base 2          e11255e               GDS, sign-off    -0.901    -2.40  +0.038     0         pass  1,226,609   n/a
 1.3 ECO, base 2     9329d97               ECO (flow)       n/a       n/a    n/a        n/a       n/a   n/a         n/a
 1.3 base 3          ef8a3c8               GDS, sign-off    +0.098    0      +0.034     0         pass  1,226,172   44,576
-1.3 ECO, base 3     bf3635d               ECO, sign-off    ECOS      0      ECOH       0         ECOD  1,226,172   44,576
+1.3 ECO, base 3     bf3635d               ECO, sign-off    +0.098    0      +0.035     0         pass  1,226,172   44,576
 ==================  ====================  ===============  ========  =====  =========  ========  ====  ==========  ======
 
 The 1.3 rows are development builds of the base recovery

@@ -22,11 +22,12 @@ base of release 1.1 (commit 7c6799a, `runs/release_1.1.rst`) and makes a
 first functional change, ECO 1, as a metal-only change on them.
 
 Release 1.3 is under way and not yet made: its base has been built again
-with the recovery of `runs/recovery.rst`, ECO 1 has been rebuilt on it
-(`runs/eco1.rst`, Release 1.3 base), and both levels of the development
-build have passed sign-off (Release 1.3, below). The release run on a
-clean checkout is still to be made, so the figures in the next section stay
-those of release 1.2.
+with the recovery of `runs/recovery.rst`, and ECO 1 has been rebuilt on it
+(`runs/eco1.rst`, Release 1.3 base). On the development build every check
+of the command passes at both levels but the power goals and the record of
+release 1.2's figures, which stand in `signoff/pending` (Release 1.3,
+below). The release run on a clean checkout is still to be made, so the
+figures in the next section stay those of release 1.2.
 
 | level | configuration | what it is |
 |---|---|---|
@@ -167,25 +168,27 @@ ECO 1 onto the new base with its script. Landed so far:
 - **ECO 1 on the new base.** Every gate within 136 um of the register
   file, no inverter pair needed, ten tapped nets keep their base wires.
 
-Development build, not the release run: the base of commit ef8a3c8 (flow
-to the finished database, `runs/recovery.rst`), the ECO level of commit
-28b46d3, each signed off with `make signoff-level THREADS=8
-SIGNOFF_FLAGS=` at commit 454e714 or its parent. Against release 1.2:
+Development build, not the release run: the base's flow of commit ef8a3c8
+to the finished database (`runs/recovery.rst`, base 3) and the ECO level
+built on it at commit bf3635d, each signed off with `make signoff-level
+THREADS=8 SIGNOFF_FLAGS=` in the working tree (the base from bf3635d, the
+ECO level from 28b46d3, whose later commits changed records and documents).
+Against release 1.2:
 
 | figure | release 1.2 base | 1.3 target | release 1.3 base | ECO 1 on it | by |
 |---|---|---|---|---|---|
-| clk insertion, skew (slow) | 2.623, 0.510 ns | at most 2.55, 0.45 ns | 2.550, 0.442 ns | ECO_CLOCK | `scripts/clock_tree.tcl` |
-| port registers inside the window | 0.077 ns (slow, upper edge) | at least 0.1 ns slow, 0.065 ns fast | 0.202 ns slow, 0.095 ns fast (2.313-2.498, 0.995-1.078 ns) | ECO_PORTS | same |
-| clock and block power (typical, workload) | 10.40, 23.95 mW | at most 9.8, 23.5 mW | 10.14, 23.76 mW (missed) | ECO_POWER | sign-off goals |
+| clk insertion, skew (slow) | 2.623, 0.510 ns | at most 2.55, 0.45 ns | 2.550, 0.442 ns | 2.550, 0.442 ns, every sink within 5.2 ps of the base | `scripts/clock_tree.tcl` |
+| port registers inside the window | 0.077 ns (slow, upper edge) | at least 0.1 ns slow, 0.065 ns fast | 0.202 ns slow, 0.095 ns fast (2.313-2.498, 0.995-1.078 ns) | the same | same |
+| clock and block power (typical, workload) | 10.40, 23.95 mW | at most 9.8, 23.5 mW | 10.14, 23.76 mW (missed) | 10.14, 23.76 mW (missed) | sign-off goals |
 | hold cells | 548 | at most 400 | 453 (missed) | 453 | `make hold-classes` |
 | `scan_en` tree depth | 14 levels | at most 10 | 10 at detailed placement, 12 at finish | the same | `make fanout-tree`, `make check-spares` |
 | spares left out by the ECO | 175 of 754 | 0 | n/a | 0 (a covered output stops the ECO) | ECO log |
 | ECO gates from the register file | up to 478 um | at most 250 um | n/a | at most 135.9 um | ECO record |
 | builder's balancing `sg13g2_buf_8` | 82 | planned balance | 44 left (93 built, 51 replaced by 28 delay cells and `sg13g2_buf_2`) | the same | `flow/cts.tcl` log |
-| setup, hold (sign-off, func) | +0.189, +0.048 ns | slack >= 0 | +0.098, +0.034 ns | ECO_TIMING | sign-off |
-| DRC, LVS | pass, pass | clean | pass (2,931 s), pass | DRC_ECO | sign-off |
+| setup, hold (sign-off, func) | +0.189, +0.048 ns | slack >= 0 | +0.098, +0.034 ns | +0.098, +0.035 ns | sign-off |
+| DRC, LVS | pass, pass | clean | pass (2,931 s), pass | pass (3,161 s), pass | sign-off |
 | placed cells | 44,296 | | 44,576, 1,191 spare and tie cells | the same, 23 spares used | `make cell-counts` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed; `goals` (power) and `record` failed and are now listed in `signoff/pending` | VERDICT_ECO | sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed; `goals` (power) and `record` failed and are now listed in `signoff/pending` | SIGNOFF FAIL, 29 checks passed, `frozen` among them; `goals` (power) and `record` failed and are now listed in `signoff/pending` | sign-off |
 
 ## Release 1.2
 
