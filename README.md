@@ -304,6 +304,7 @@ Python 3 with NumPy.
 | `make final`, `make views` | the routed database, GDS, netlists, LEF, Liberty and SPEF at both corners, SDC and DEF |
 | `make synth`, `make place`, `make cts`, `make global-route`, `make detail-route` | the flow's stages, each redone only when its inputs change |
 | `make pictures` | the layout, density and routed wire density pictures |
+| `make root-swap-rule`, `make cell-classes-rejects` | the clock ECO's rule for the root delay on cases with a port register near its window's edge, and the cell classing of the counts on named cells; both in CI |
 | `make delay-buffers` | the tree builder's balancing buffers of the finished database, chain by chain |
 | `make fanout-tree` | the buffer tree below an input port (`FANOUT_PORT`, default `scan_en`) at a stage of the base (`FANOUT_STAGE`, default `detail_place`), level by level (a diagnostic; it judges nothing) |
 | `make clock-paths` | where the clk tree's late sinks hang: sinks by branch (clock gate, the ungated tree `clk_regs`, or the trunk) at both corners of the finished database with its hand-off SPEF, and the latest sink's path cell by cell (a diagnostic; it judges nothing) |
