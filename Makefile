@@ -233,6 +233,20 @@ pictures: $(STAGE_DIR)/finish.odb $(VIEW_DIR)/$(DESIGN_NAME).def
 COUNT_DB ?= $(STAGE_DIR)/finish.odb
 HOLD_DB ?= $(STAGE_DIR)/finish.odb
 
+# Power of a stage database on placement estimates, with the workload
+# activity of this level's last sign-off run: for judging the clock tree
+# before routing (runs/clock_power.rst). Not sign-off's figure.
+# The database is not made here: name one that is built.
+POWER_DB ?= $(STAGE_DIR)/post_cts.odb
+.PHONY: stage-power
+stage-power:
+	@mkdir -p $(FLOW_WORK)/reports
+	@POWER_DB=$(POWER_DB) POWER_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl POWER_PORTS=$(SIGNOFF_OUT)/power/ports.sdc \
+	  POWER_LIBS="$(TYP_LIB_FILES)" POWER_OUT=$(FLOW_WORK)/reports/stage_power.tsv \
+	  $(OPENROAD) -no_init -threads 1 -exit < /dev/null scripts/stage_power.tcl > $(FLOW_WORK)/reports/stage_power.log 2>&1; \
+	  status=$$?; grep "^stage power\|Error" $(FLOW_WORK)/reports/stage_power.log; \
+	  test $$status -eq 0 && grep -q "^stage power" $(FLOW_WORK)/reports/stage_power.log
+
 .PHONY: cell-counts cell-classes-rejects
 cell-counts: $(COUNT_DB)
 	@mkdir -p $(FLOW_WORK)/reports
@@ -732,7 +746,7 @@ ci:
 	$(MAKE) --no-print-directory test
 	$(MAKE) --no-print-directory ci-layout
 	$(MAKE) --no-print-directory bench-rejects scan-shift-rejects four-state four-state-rejects clock-gating-rejects engine-bench \
-	  check-views-rejects eco-slew-parse eco-slew-parse-rejects cell-classes-rejects root-swap-rule
+	  check-views-rejects eco-slew-parse eco-slew-parse-rejects cell-classes-rejects root-swap-rule least-power-swap
 	$(MAKE) --no-print-directory test-eco1
 	$(MAKE) --no-print-directory eco1-gates eco1-gates-rejects eco1-source-rejects eco1-diff-rejects compare-wires-rejects \
 	  compare-arrivals-rejects eco1-slew-parse eco1-slew-parse-rejects
@@ -747,6 +761,11 @@ ci-layout:
 .PHONY: root-swap-rule
 root-swap-rule:
 	$(OPENROAD_RUN) tests/cases/clock/root_swap.tcl
+
+# The clock ECO's choice of the least power among swaps near the best.
+.PHONY: least-power-swap
+least-power-swap:
+	$(OPENROAD_RUN) tests/cases/clock/least_power_swap.tcl
 
 # An openroad script with the flow's settings, for inspection: make tcl SCRIPT=file.tcl
 .PHONY: tcl

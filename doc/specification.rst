@@ -436,16 +436,24 @@ The tree is built as follows (``runs/clock_power.rst``):
   of at most eight sinks, and a buffer that drives more than eight leaves is
   split into groups of eight that lie together. Every leaf, a buffer that
   drives only sinks, is then made ``sg13g2_buf_4``.
+* Every other buffer of the builder becomes ``sg13g2_buf_4`` where that
+  keeps the slew at its loads within 0.15 ns at the slow corner and delays
+  them by at most 0.03 ns (placement estimate). The builder's branch and
+  subtree roots are ``sg13g2_buf_8``, and on the first release 1.3 base
+  they drew 3.1 of the clock's 10.14 mW at sign-off, half of it their own
+  internal power (``runs/clock_power.rst``).
 * The builder's balancing chains of ``sg13g2_buf_8`` (``delaybuf_*``) keep
-  their last buffer and one buffer for every 150 um of their span. The
-  delay of the others is made up by ``sg13g2_buf_2`` or kit delay cells
+  their last buffer and one buffer for every 150 um of their span, each
+  made ``sg13g2_buf_4`` where the slew at its loads stays within 0.15 ns.
+  The delay of the others is made up by ``sg13g2_buf_2`` or kit delay cells
   ahead of the last buffer, fitted on the estimate to within 0.07 ns.
 * A ``sg13g2_buf_16`` beside the ``clk`` pin drives the wire to the tree's
   root.
 * Up to three passes of skew trim on placement estimates move a gate whose
   flops are more than 0.06 ns off the median to another tap, and a register
   more than 0.1 ns off its domain's median to another net of its domain. A
-  pass that widens the spread is taken back and ends the trim.
+  gate trim or a register trim that widens the spread is taken back, each
+  on its own, and ends the trim.
 * Each SRAM hangs from a tap through one to three ``sg13g2_buf_4``, 0.25 ns
   ahead of the median flop and no more than 0.45 ns ahead of the latest
   (placement estimate).
@@ -458,7 +466,10 @@ The tree is built as follows (``runs/clock_power.rst``):
   takes the kit cell (at its root or on the chain that feeds only it) that
   brings it nearest, and cells on the latest flop's path are made faster
   while the latest flop comes earlier, each swap only while its loads see
-  at most 0.2 ns of slew at the slow corner. The root delay then steps down
+  at most 0.2 ns of slew at the slow corner. Of the swaps that come within
+  0.02 ns of the best (0.005 ns on the latest flop's path) the one of least
+  power is taken: a delay cell or ``sg13g2_buf_2``, then ``sg13g2_buf_4``,
+  ``sg13g2_buf_8`` and ``sg13g2_buf_16``. The root delay then steps down
   the kit's cells while the latest sink is over 2.55 ns, and a step is kept
   only while every port register stays at least 0.1 ns inside the slow
   window's early edge (2.2 ns) and 0.065 ns inside the fast one (0.965 ns),
@@ -469,6 +480,20 @@ For release 1.3 the targets are tighter than the limits: insertion at most
 2.55 ns and skew at most 0.45 ns at the slow corner, and every port
 register at least 0.1 ns inside both edges of its window at the slow corner
 and 0.065 ns at the fast one.
+
+Power
+~~~~~
+
+Sign-off's power run (typical corner, the ``+test=workload`` bench at the
+signed-off period, extracted parasitics) gives the goals of release 1.3 at
+both levels: the clock at most 9.8 mW and the block at most 23.5 mW
+(release 1.2: 10.40 and 23.95 mW). The clock's share is its buffers, delay
+cells, dummy loads and gates; the flops' own clock pins count as
+sequential. Of the clock tree's power, about half went to the internal
+power of its buffers, so the tree uses ``sg13g2_buf_4`` wherever its slew
+and balance allow (Clock tree, above). ``make stage-power`` estimates the
+figures on a stage database with placement estimates and a sign-off run's
+activity, for judging a tree before routing; it is not the sign-off figure.
 
 Scan
 ~~~~

@@ -625,3 +625,37 @@ proc clock_path_cells {pin} {
   }
   return $cells
 }
+
+# Clock cells by the power they draw on the same load, least first: the
+# kit's delay cells and buf_2, then buf_4, buf_8 and buf_16. The clock ECO's
+# swaps take a larger cell only where it gains more than a tolerance over
+# a smaller one; in release 1.3's first base, 28 swaps to buf_16 gained
+# 0.04 to 0.06 ns each over buf_4 and added about 0.4 mW of the clock's
+# 10.14 mW.
+proc clock_cell_rank {master} {
+  switch -- $master {
+    sg13g2_buf_16 { return 3 }
+    sg13g2_buf_8 { return 2 }
+    sg13g2_buf_4 { return 1 }
+    default { return 0 }
+  }
+}
+
+# Of the candidates {cell master score}, where a lower score is better, the
+# one of least rank among those within the tolerance of the best score.
+proc least_power_swap {candidates tolerance} {
+  if {![llength $candidates]} {
+    return ""
+  }
+  set best [tcl::mathfunc::min {*}[lmap candidate $candidates {lindex $candidate 2}]]
+  set chosen ""
+  foreach candidate $candidates {
+    lassign $candidate cell master score
+    if {$score > $best + $tolerance} continue
+    if {$chosen eq "" || [clock_cell_rank $master] < [clock_cell_rank [lindex $chosen 1]] || \
+        ([clock_cell_rank $master] == [clock_cell_rank [lindex $chosen 1]] && $score < [lindex $chosen 2])} {
+      set chosen $candidate
+    }
+  }
+  return $chosen
+}

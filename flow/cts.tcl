@@ -179,6 +179,61 @@ foreach inst [$block getInsts] {
 }
 puts "leaves: $resized clock buffers driving only sinks made sg13g2_buf_4"
 
+# BRANCHES
+# The builder makes every branch and subtree root a buf_8. On release
+# 1.3's first base about 360 of them drew 3.1 of the clock's 10.14 mW at
+# sign-off, half of it their own internal power. Where a buf_4 holds the
+# slew at its loads within 0.15 ns at the slow corner and delays them by at
+# most 0.03 ns, the branch becomes a buf_4: its smaller input also speeds
+# the branch above it, so the builder's balance mostly holds. A bound of
+# 0.06 ns took 300 of 357 in place of 210 but widened the spread after the
+# trim from 0.55 to 0.61 ns on the estimate (runs/clock_power.rst).
+proc load_pins {inst} {
+  set pins {}
+  foreach term [[[$inst findITerm X] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      lappend pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+proc downsize_clock_buffers {cells label tolerance} {
+  set made 0
+  set kept 0
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    set pins [load_pins $inst]
+    set before [tcl::mathfunc::max {*}[lmap pin $pins {late_arrival $pin}]]
+    replace_cell [$inst getName] sg13g2_buf_4
+    set slew 0
+    foreach pin $pins {
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    set after [tcl::mathfunc::max {*}[lmap pin $pins {late_arrival $pin}]]
+    if {$slew > 0.15 || $after > $before + $tolerance} {
+      replace_cell [$inst getName] $master
+      incr kept
+    } else {
+      incr made
+    }
+  }
+  puts "branches $label: $made of [llength $cells] clock buffers made sg13g2_buf_4, $kept kept"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set branches {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16} || [string match *delaybuf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    lappend branches $inst
+  }
+}
+downsize_clock_buffers $branches "of the tree" 0.03
+flop_spread "branches downsized"
+
 # BALANCE
 # The builder balances branches with chains of buf_8 (delaybuf_*), most of
 # them there for their delay alone. A chain keeps its last buffer, which
@@ -257,6 +312,7 @@ set delay_steps {sg13g2_buf_2 0.12 sg13g2_dlygate4sd1_1 0.26 sg13g2_dlygate4sd2_
 set step_names [dict keys $delay_steps]
 set replaced 0
 set fits {}
+set chain_cells {}
 foreach chain $chains {
   set head [lindex $chain 0]
   set tail [lindex $chain end]
@@ -291,9 +347,15 @@ foreach chain $chains {
     odb::dbNet_destroy $output
     incr replaced
   }
+  lappend chain_cells {*}$kept $tail
   lappend fits [dict create tail $tail driver $driver source $source wanted $wanted span $span \
     length [llength $chain] kept [llength $kept] masters {} done 0]
 }
+
+# The buffers that a chain keeps drive its wire and its branch; the delay
+# cells fitted below make up what a buf_4 in their place takes longer.
+estimate_parasitics -placement
+downsize_clock_buffers $chain_cells "of the balancing chains" 1.0
 
 # Fitting, all chains in each round: the largest step that stays under
 # the shortfall is added, and the last cell is taken one step down while
@@ -345,7 +407,7 @@ foreach fit $fits {
     set error [expr {[chain_delay $driver $tail] - $wanted}]
     set worst_error [expr {max($worst_error, abs($error))}]
     incr added [llength $masters]
-    puts [format "balance %s: %d buf_8, %.0f um, %.3f ns; now %d buf_8 and %s, %+.3f ns" [$tail getName] $length $span \
+    puts [format "balance %s: %d buf_8, %.0f um, %.3f ns; now %d buffers and %s, %+.3f ns" [$tail getName] $length $span \
       $wanted [expr {$kept + 1}] [expr {[llength $masters] ? [join $masters ,] : "no delay cell"}] $error]
   }
 }
@@ -372,9 +434,11 @@ $root_driver setPlacementStatus PLACED
 # SKEW TRIM
 # Placement estimates misjudged the routed tree by 0.051 ns (one standard
 # deviation) from one sink to the next in run 6, so the trim stops at
-# 0.06 ns for gates and 0.1 ns for single registers. A pass that widens the
-# spread is taken back, and the trim ends there: a gate moved onto a tap
-# slows that tap's other loads, which the estimate of the move leaves out.
+# 0.06 ns for gates and 0.1 ns for single registers. A gate trim or a sink
+# trim that widens the spread is taken back, and the trim ends there: a gate
+# or register moved onto a tap slows that tap's other loads, which the
+# estimate of the move leaves out. Each is judged on its own, since a gate
+# trim that narrows the spread was lost with the sink trim after it.
 set_propagated_clock [all_clocks]
 set ::trim_count 0
 estimate_parasitics -placement
@@ -385,13 +449,21 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   trim_gates cts$pass $median 0.06
   estimate_parasitics -placement
   lassign [flop_spread "after gate trim $pass"] median earliest latest
+  if {$latest - $earliest > $spread + 0.01} {
+    restore_clock_connections $connections cts$pass
+    estimate_parasitics -placement
+    lassign [flop_spread "gate trim $pass taken back"] median earliest latest
+    break
+  }
+  set connections [clock_connections]
+  set spread [expr {$latest - $earliest}]
   trim_sinks cts$pass $median 0.1
   estimate_parasitics -placement
   lassign [flop_spread "after trim $pass"] median earliest latest
   if {$latest - $earliest > $spread + 0.01} {
-    restore_clock_connections $connections cts$pass
+    restore_clock_connections $connections cts${pass}_sinks
     estimate_parasitics -placement
-    lassign [flop_spread "trim $pass taken back"] median earliest latest
+    lassign [flop_spread "sink trim $pass taken back"] median earliest latest
     break
   }
   puts "skew trim cts$pass: [remove_idle_buffers] idle buffers removed"

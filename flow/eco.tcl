@@ -61,20 +61,23 @@ foreach pass {1 2} {
   foreach root [outlying_subtrees $clk_net $median 0.08] {
     lassign $root inst sinks
     set offset [expr {[mean_slow_arrival $sinks] - $median}]
-    set best [list "" "" $offset]
+    set candidates {}
     foreach cell [concat [list $inst] [private_chain $inst]] {
       set master [[$cell getMaster] getName]
       foreach other [clock_cell_steps $master [expr {$offset < 0 ? 1 : -1}]] {
         replace_cell [$cell getName] $other
         set trial [expr {[mean_slow_arrival $sinks] - $median}]
-        if {abs($trial) < abs([lindex $best 2]) && [clock_slew_ok $cell]} {
-          set best [list $cell $other $trial]
+        if {abs($trial) < abs($offset) && [clock_slew_ok $cell]} {
+          lappend candidates [list $cell $other [expr {abs($trial)}] $trial]
         }
       }
       replace_cell [$cell getName] $master
     }
-    lassign $best cell other trial
-    if {$cell eq "" || abs($trial) > abs($offset) - 0.02} continue
+    # The least power within 0.02 ns of the best.
+    set best [least_power_swap $candidates 0.02]
+    if {$best eq ""} continue
+    lassign $best cell other score trial
+    if {abs($trial) > abs($offset) - 0.02} continue
     replace_cell [$cell getName] $other
     puts [format "clock eco: %d sinks below %s %+.3f ns off the median, %s made %s, now %+.3f ns" [llength $sinks] \
       [$inst getName] $offset [$cell getName] $other $trial]
@@ -93,7 +96,7 @@ for {set round 0} {$round < 12} {incr round} {
   set median [dict get $measure median]
   set latest [dict get $measure latest]
   set pin [latest_flop_pin [dict get $measure sinks]]
-  set best ""
+  set candidates {}
   foreach cell [clock_path_cells $pin] {
     if {$cell in $tried} continue
     set sinks [sinks_below [[$cell findITerm [expr {[string match *slgcp* [[$cell getMaster] getName]] ? "GCLK" : "X"}]] getNet]]
@@ -102,12 +105,14 @@ for {set round 0} {$round < 12} {incr round} {
     foreach other [clock_cell_steps $master -1] {
       replace_cell [$cell getName] $other
       set trial [tcl::mathfunc::max {*}[lmap sink $sinks {slow_arrival $sink}]]
-      if {($best eq "" || $trial < [lindex $best 2]) && [clock_slew_ok $cell]} {
-        set best [list $cell $other $trial]
+      if {[clock_slew_ok $cell]} {
+        lappend candidates [list $cell $other $trial]
       }
     }
     replace_cell [$cell getName] $master
   }
+  # The least power within 0.005 ns of the best.
+  set best [least_power_swap $candidates 0.005]
   if {$best eq "" || [lindex $best 2] > [slow_arrival $pin] - 0.01} break
   lassign $best cell other trial
   set master [[$cell getMaster] getName]

@@ -369,7 +369,10 @@ is an ``o21ai`` that reads its inputs the wrong way round.
 classing of ``make cell-counts`` and ``make hold-classes`` a few named cells
 with their expected classes, among them two clock delay cells, and four
 buffer names that no rule takes and that must stop the count
-(``make cell-classes-rejects``).
+(``make cell-classes-rejects``). ``clock/root_swap.tcl`` and
+``clock/least_power_swap.tcl``, written by hand, give the clock ECO's rule
+for the root delay and its choice of the least-power swap cases with their
+expected outcomes (``make root-swap-rule``, ``make least-power-swap``).
 
 Cases
 -----

@@ -266,3 +266,72 @@ worst setup path each adds 0.11 to 0.14 ns at the slow corner, where the
 root's ``sg13g2_dlygate4sd1_1`` adds 0.29 ns for 6.6 uW. Delay cells in
 their place, or a tree that needs less balancing, are a further saving that
 no routed attempt has tried.
+
+Release 1.3: buffers by their power
+-----------------------------------
+
+The first release 1.3 base (``runs/recovery.rst``) read 10.139 mW of clock
+against the goal of 9.8. Sign-off's instance list of that run, summed by
+name and cell, puts 3.1 mW in about 360 ``sg13g2_buf_8`` of the builder's
+branches and subtree roots (1.56 mW of it their internal power), 0.68 mW in
+the 44 balancing ``sg13g2_buf_8`` that the chains keep, and 0.70 mW in 32
+``sg13g2_buf_16``, 28 of which the clock ECO had made out of ``sg13g2_buf_4``
+to bring a subtree 0.04 to 0.06 ns nearer the median. The 1,137 leaves,
+already ``sg13g2_buf_4``, take 3.2 mW, and the 152 gates 0.39 mW.
+
+Each change was tried on that base's ``stitch.odb`` through the tree stage
+and the post-tree repair alone (``flow/cts.tcl`` and ``flow/post_cts.tcl``
+run by ``make tcl`` into scratch folders, four threads), and its clock
+power estimated by ``scripts/stage_power.tcl`` on placement estimates with
+that run's workload activity. The spread is the tree stage's last
+``flop_spread`` line (late arrival at the slow corner, placement estimate,
+flops only); the estimate reads about 0.3 mW above sign-off's extraction on
+the finished database (10.44 against 10.14 mW).
+
+======  ===========  ===========  ======  =============  ====  ===========
+try     made buf_4   flops (ns)   median  setup / hold   hold  clock (mW)
+======  ===========  ===========  ======  =============  ====  ===========
+base    --           2.568-2.952  2.762   +0.100/+0.039  130   10.056
+A       all          2.567-3.253  2.898   --             --    8.989 (T)
+B       328 of 357   2.539-3.001  2.741   +0.047/+0.047  231   9.404 (T)
+C       391 of 421   2.486-3.082  2.784   --             --    9.168 (T)
+D       210 of 357   2.341-2.886  2.587   +0.090/+0.033  107   9.659
+E       300 of 357   2.404-3.014  2.624   +0.049/+0.033  24    9.414
+F       164 of 357   2.368-2.975  2.676   --             --    --
+======  ===========  ===========  ======  =============  ====  ===========
+
+* base: the first base's flow (``ef8a3c8``).
+* A: the builder given only ``sg13g2_buf_4``.
+* B: every builder buffer whose loads keep a slew within 0.15 ns made
+  ``buf_4``, before the chains are balanced.
+* C: the same after balancing, the chains' buffers included.
+* D: slew within 0.15 ns and each buffer's loads at most 0.03 ns later;
+  the chains' kept buffers by slew alone, before their delay cells are
+  fitted; gate and register trims taken back each on its own. This is the
+  flow.
+* E and F: as D, with 0.06 and 0.015 ns.
+
+Setup and hold are the post-tree repair's closing line, and hold the hold
+buffers it added. (T) marks an estimate on the tree stage's database, the
+others are on the post-tree database; the first base read 10.062 mW there.
+
+A builder that has only ``buf_4`` builds a tree 0.14 ns later at the median
+and 0.3 ns wider. Downsizing by slew alone breaks the builder's balance:
+the chains, fitted to the builder's delays, then balance the wrong thing,
+and the late end moves out. Bounding each buffer's added delay at its loads
+keeps the spread before the trim where the builder left it (0.536 against
+0.547 ns). The trim of the flow's first try took back its first pass whole,
+because the register trim after a gate trim that had narrowed the spread
+widened it again; gate trim and register trim are now judged and taken
+back each on its own. The 0.03 ns bound is taken over 0.06 for the wider
+spread and the post-tree setup slack (+0.049 ns) of the latter.
+
+The clock ECO now takes, of the swaps that come within 0.02 ns of the best
+(0.005 ns on the latest flop's path), the one of least power. Run on the
+first base's extraction (its clock section alone, the rest of
+``flow/eco.tcl`` left out), it made 4 ``sg13g2_buf_16`` where the old rule
+made 28, and ended at sinks 2.106 to 2.553 ns with skew 0.446 ns and port
+registers at 2.310 to 2.517 ns slow and 0.997 to 1.085 ns fast
+(``scripts/clock_tree.tcl``'s measure), where the old rule ended at 2.550,
+0.442, and 2.313 to 2.498 / 0.995 to 1.078. Its clock estimate on placement
+parasitics fell from 10.436 to 10.273 mW.

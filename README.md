@@ -25,9 +25,10 @@ Release 1.3 is under way and not yet made: its base has been built again
 with the recovery of `runs/recovery.rst`, and ECO 1 has been rebuilt on it
 (`runs/eco1.rst`, Release 1.3 base). On the development build every check
 of the command passes at both levels but the power goals and the record of
-release 1.2's figures, which stand in `signoff/pending` (Release 1.3,
-below). The release run on a clean checkout is still to be made, so the
-figures in the next section stay those of release 1.2.
+release 1.2's figures (Release 1.3, below). A second attempt at the power
+goals changes the clock tree, and the release run on a clean checkout is
+to judge it, so `signoff/pending` is empty again and the figures in the
+next section stay those of release 1.2.
 
 | level | configuration | what it is |
 |---|---|---|
@@ -73,15 +74,16 @@ signoff THREADS=8` of commit 7ae3109 and `--release` at both levels,
 
 ## What is open
 
-Release 1.2 is signed off with an empty `signoff/pending`. The development
-build of release 1.3 misses sign-off items that stand in `signoff/pending`
-with their figures, and the release run of 1.3 has not been made. Open:
+Release 1.2 is signed off with an empty `signoff/pending`. The first
+development build of release 1.3 missed the power goals and the record,
+and the release run of 1.3 has not been made. Open:
 
 - **Power (1.3).** The goals of 9.8 mW for the clock and 23.5 mW for the
   block are missed on the release 1.3 base: 10.14 and 23.76 mW (release 1.2:
   10.40 and 23.95 mW). The planned balance, the leaf order and the spare
-  plan brought them down; what is left was not analysed in this round.
-  One attempt of the three that the rules ask for.
+  plan brought them down. The second attempt (Release 1.3, Clock power)
+  takes the builder's branches to `sg13g2_buf_4` and the clock ECO's swaps
+  to the least power; it is not yet routed.
 - **Hold cells (1.3).** 453 against the target of 400 (release 1.2: 548):
   164 register to SRAM, 143 input port, 82 output port, 42 register to
   scan input, 22 others. The port classes are set by the arrival windows'
@@ -157,6 +159,14 @@ ECO 1 onto the new base with its script. Landed so far:
   clock-tree script's measure, steps the root delay down only while every
   port register stays clear of its window's edge at both corners
   (`make root-swap-rule`), and bounds the SRAMs' lead by the skew target.
+- **Clock power, second attempt.** The builder's branches, subtree roots
+  and the chains' kept buffers become `sg13g2_buf_4` where slew and
+  balance allow (210 of 357 and 21 of 22 on the first base's placement);
+  gate and register trims are taken back each on its own; the clock ECO
+  takes the least-power swap within 0.02 ns of the best
+  (`make least-power-swap`). Judged on the tree stage of the first base:
+  9.66 mW of clock on the estimate against 10.06 (`runs/clock_power.rst`,
+  Release 1.3: buffers by their power). Not yet routed.
 - **Hold.** Chains are ordered by clock leaf after the tree is built;
   clock delay cells count as clock in `make cell-counts` and
   `make hold-classes`, which also class the repair buffers.
@@ -188,7 +198,7 @@ Against release 1.2:
 | setup, hold (sign-off, func) | +0.189, +0.048 ns | slack >= 0 | +0.098, +0.034 ns | +0.098, +0.035 ns | sign-off |
 | DRC, LVS | pass, pass | clean | pass (2,931 s), pass | pass (3,161 s), pass | sign-off |
 | placed cells | 44,296 | | 44,576, 1,191 spare and tie cells | the same, 23 spares used | `make cell-counts` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed; `goals` (power) and `record` failed and are now listed in `signoff/pending` | SIGNOFF FAIL, 29 checks passed, `frozen` among them; `goals` (power) and `record` failed and are now listed in `signoff/pending` | sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed; `goals` (power) and `record` failed; their rows left `signoff/pending` with the second power attempt, whose release run judges them | SIGNOFF FAIL, 29 checks passed, `frozen` among them; `goals` (power) and `record` failed; their rows left `signoff/pending` with the second power attempt, whose release run judges them | sign-off |
 
 ## Release 1.2
 
@@ -305,6 +315,8 @@ Python 3 with NumPy.
 | `make synth`, `make place`, `make cts`, `make global-route`, `make detail-route` | the flow's stages, each redone only when its inputs change |
 | `make pictures` | the layout, density and routed wire density pictures |
 | `make root-swap-rule`, `make cell-classes-rejects` | the clock ECO's rule for the root delay on cases with a port register near its window's edge, and the cell classing of the counts on named cells; both in CI |
+| `make least-power-swap` | the clock ECO's choice of the least-power swap within a tolerance of the best, on seven cases; in CI |
+| `make stage-power POWER_DB=...` | clock and block power of a stage database on placement estimates with the activity of this level's last sign-off run (an estimate for judging a tree, not sign-off's figure) |
 | `make delay-buffers` | the tree builder's balancing buffers of the finished database, chain by chain |
 | `make fanout-tree` | the buffer tree below an input port (`FANOUT_PORT`, default `scan_en`) at a stage of the base (`FANOUT_STAGE`, default `detail_place`), level by level (a diagnostic; it judges nothing) |
 | `make clock-paths` | where the clk tree's late sinks hang: sinks by branch (clock gate, the ungated tree `clk_regs`, or the trunk) at both corners of the finished database with its hand-off SPEF, and the latest sink's path cell by cell (a diagnostic; it judges nothing) |
