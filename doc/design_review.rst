@@ -254,7 +254,11 @@ ECO script were written.
        (``flow/eco.tcl``, ``root_swap_verdict`` in ``flow/clock_trim.tcl``).
      - ``make root-swap-rule`` (four cases, two of them rejects with a port
        register near the edge, in CI); ``scripts/clock_tree.tcl`` at both
-       corners on both levels (``runs/recovery.rst``)
+       corners on both levels (``runs/recovery.rst``). In the release run
+       (``runs/release_1.3.rst``) the tree stage built no root delay cell,
+       so no swap was made, and the lighter tree put a port register at
+       2.174 ns slow and 0.960 ns fast, inside the windows but under the
+       2.2 and 0.965 ns that the rule keeps (README, What is open)
    * - DR-25
      - The late end is not set by the spare flops, so leaves of their own
        for them do not reach 2.55 ns.
@@ -291,4 +295,6 @@ ECO script were written.
        wire and is routed on a branch where the router allows it, and a net
        whose branch meets a violation is routed in full.
      - ``frozen`` at ``order_tracker_eco1``, whose layers follow the ECO's
-       mask report (``runs/eco1.rst``, Release 1.3 base)
+       mask report (``runs/eco1.rst``, Release 1.3 base); in the release run
+       every tapped net kept its base wire and Via4 to TopMetal2 were held
+       (``make eco1-compare``, ``runs/release_1.3.rst``)

@@ -6,7 +6,7 @@ flat in IHP SG13G2 with six ``RM_IHPSG13_1P_512x32_c2_bm_bist`` SRAMs
 inside. These notes give what the chip needs to place it, feed it, clock it
 and time it. The ports and their protocols are in ``doc/interface.rst``, the
 design in ``doc/specification.rst``. Layout and timing figures come from
-the release run of release 1.2 (commit 7ae3109, ``runs/release_1.2.rst``)
+the release run of release 1.3 (commit 815e27b, ``runs/release_1.3.rst``)
 at the ECO level, ``order_tracker_eco1``, unless noted.
 
 Outline and pins
@@ -69,7 +69,7 @@ cross the block over its whole width and feed it where they cross our
 straps of the same net, through TopVia2 arrays that the chip places. Every
 crossing is a feed point, so the closer the chip's straps, the more feed
 points. The block's own static drop is judged by ``signoff`` with every
-TopMetal1 pin as a source: 0.071% (0.85 mV) at 23.9 mW (typical corner, workload
+TopMetal1 pin as a source: 0.063% (0.76 mV) at 23.0 mW (typical corner, workload
 run). The drop of the chip's TopMetal2 straps and of a sparse set of feed
 points comes on top of it, and the limit is 3% a rail for the block and the
 chip's grid together.
@@ -77,25 +77,25 @@ chip's grid together.
 Clocks
 ------
 
-``clk`` (122.88 MHz, 8.138 ns) enters at the south edge. A delay cell
-(``sg13g2_dlygate4sd2_1``; ``sg13g2_dlygate4sd1_1`` in release 1.1) and
-an ``sg13g2_buf_16`` beside the pin delay
-the whole tree so that our registers see the clock inside the agreed
-arrival window. The FFT and the capture
+``clk`` (122.88 MHz, 8.138 ns) enters at the south edge and drives an
+``sg13g2_buf_16`` beside the pin. The flow puts delay cells ahead of it
+until our registers' mean arrival lies near the middle of the agreed
+arrival window; in release 1.3 the tree alone reaches it, and no delay
+cell stands there (``sg13g2_dlygate4sd2_1`` in release 1.2). The FFT and the capture
 buffer must meet the same window at their port registers, since data
 crosses between us unretimed:
 
 ======  ===============  =================================================
 corner  window (ns)      our port registers (ns)
 ======  ===============  =================================================
-slow    2.1 to 2.7       2.323 to 2.622
-fast    0.9 to 1.3       1.036 to 1.146
+slow    2.1 to 2.7       2.174 to 2.430
+fast    0.9 to 1.3       0.960 to 1.036
 ======  ===============  =================================================
 
-Insertion delay over every flop and SRAM clock pin is 2.622 ns at the
-slow corner, and skew 0.510 ns (1.152 ns and 0.215 ns fast). The SRAMs are
-clocked 0.37 to 0.47 ns ahead of the latest flop. ``reg_clk`` (40 MHz),
-0.771 ns and 0.032 ns slow, has a small tree of its own in the south gap and crosses to ``clk`` only through
+Insertion delay over every flop and SRAM clock pin is 2.531 ns at the
+slow corner, and skew 0.564 ns (1.082 ns and 0.206 ns fast). The SRAMs are
+clocked 0.26 to 0.46 ns ahead of the latest flop. ``reg_clk`` (40 MHz),
+0.841 ns and 0.070 ns slow, has a small tree of its own in the south gap and crosses to ``clk`` only through
 synchronizers. The two clocks are asynchronous to each other.
 
 At the shared edges the neighbours must meet our port budgets
@@ -113,13 +113,16 @@ Each was written in a session that loaded only its own corner and that
 corner's SPEF, with ``clk`` and ``reg_clk`` entering as ideal edges. The
 models carry neither the SDC's clock uncertainty nor its 5% derates, so a
 top that times with them should keep its own derates. Their port timing
-agrees with flat timing of the hand-off netlist and SPEF to 1 ps at every
-port at both corners (``make check-port-timing``, release run). Worst slack by
-interface on the release run's ECO database, from ``make interface-timing``: the flow's
+agrees with flat timing of the hand-off netlist and SPEF to 5 ps at every
+port at both corners (``make check-port-timing``, release 1.3 run; 1 ps at
+release 1.2). Worst slack by
+interface on the release 1.3 run's ECO database, from ``make interface-timing``
+(run on that build after the release checks): the flow's
 own timing with the SDC's derates and uncertainty, and the models' with
-neither. The models read the inputs and output setup better than the flow,
-by about those margins; output hold at the slow corner reads 0.026 ns worse
-in the model (0.029 ns at release 1.1). That is the table's method, not the model: the model session
+neither. The models read every interface better than the flow, by about
+those margins. At release 1.2 output hold at the slow corner read 0.026 ns
+worse in the model (0.029 ns at release 1.1); at release 1.3 it reads
+0.005 ns better. The difference is the table's method, not the model: the model session
 takes each output's budget from the flow's session, whose SDC puts a
 ``sg13g2_buf_4`` driving cell on ``clk`` and ``reg_clk`` as well, while the
 model's arcs start at an ideal edge on the clock port. Timed by hand in
@@ -136,14 +139,14 @@ with the clock.
 =============  ======  =====  ===========  ============
 interface      corner  check  flow (ns)    model (ns)
 =============  ======  =====  ===========  ============
-input ports    slow    setup  0.252        0.529
-input ports    slow    hold   0.196        0.330
-input ports    fast    setup  2.048        2.142
-input ports    fast    hold   0.051        0.100
-output ports   slow    setup  0.812        1.060
-output ports   slow    hold   0.461        0.435
-output ports   fast    setup  2.044        2.143
-output ports   fast    hold   0.051        0.122
+input ports    slow    setup  0.085        0.298
+input ports    slow    hold   0.191        0.307
+input ports    fast    setup  1.976        2.055
+input ports    fast    hold   0.049        0.090
+output ports   slow    setup  1.112        1.387
+output ports   slow    hold   0.477        0.482
+output ports   fast    setup  2.283        2.381
+output ports   fast    hold   0.065        0.119
 =============  ======  =====  ===========  ============
 
 Resets
@@ -168,8 +171,8 @@ Its budgets are 10 ns in and out. The register map is in
 Test
 ----
 
-Scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 777 or 778
-flops with the 58 spare flops included, shifted at 25 MHz with
+Scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 778 or 779
+flops with the 67 spare flops included, shifted at 25 MHz with
 ``test_mode`` and ``scan_en`` high and both clocks driven from one
 waveform. One chain opens with the 79
 ``reg_clk`` flops and passes to its ``clk`` flops through a lockup latch
@@ -229,7 +232,7 @@ our pins:
   buffered input counts that buffer's input only.
 * An output carries ``ANTENNADIFFAREA``, the diffusion area of its driver.
   An output whose net also fed cell inputs would carry both figures. None
-  does in release 1.2.
+  does in release 1.3.
 * Every pin carries ``ANTENNAPARTIALMETALAREA`` and
   ``ANTENNAPARTIALCUTAREA`` for each layer of its net's routed wire inside
   the block.
@@ -239,26 +242,30 @@ Each area is the kit's LEF figure for the cell pin, with the layer and
 pins reach gives its figure on Metal1. The SRAM's LEF carries figures too
 (gate area on Metal2 and Metal3, diffusion area on Metal2), and they would
 be summed in the same way, but no pin's net reaches an SRAM. The figures of
-release 1.2, the same at both levels (the abstract is one file), in um2:
+release 1.3, the same at both levels (the abstract is one file), in um2:
 
 ==========================================  ==========  ======  ====================================================
 cells on the net                            figure      um2     pins
 ==========================================  ==========  ======  ====================================================
 one ``sg13g2_dlygate4sd3_1`` (hold cell)    gate area   0.1092  ``cap_channel[2:0]``, ``cap_data[23:0]``,
                                                                 ``cap_valid``, ``spec_data[31:0]``, ``spec_last``,
-                                                                ``reg_addr[7,4]``, ``scan_in[6:5,3]``
-one ``sg13g2_dlygate4sd2_1``                gate area   0.1092  ``clk``
-one ``sg13g2_buf_1``                        gate area   0.1807  ``reg_addr[6:5,3:0]``, ``reg_wdata[31:0]``,
-                                                                ``reg_req``, ``reg_write``, ``reg_rst_n``,
-                                                                ``res_ready``, ``rst_n``, ``scan_en``
-one ``sg13g2_buf_2``                        gate area   0.2132  ``spec_valid``, ``scan_in[7,4,2:0]``
+                                                                ``reg_addr[4,0]``, ``reg_wdata[26,24,22]``,
+                                                                ``scan_in[6:5]``
+one ``sg13g2_buf_1``                        gate area   0.1807  ``reg_addr[7:5,3:1]``,
+                                                                ``reg_wdata[31:27,25,23,21:0]``, ``reg_req``,
+                                                                ``reg_write``, ``reg_rst_n``, ``res_ready``,
+                                                                ``rst_n``
+one ``sg13g2_buf_2``                        gate area   0.2132  ``spec_valid``, ``scan_in[7,4:0]``
+``sg13g2_buf_4`` and ``dlygate4sd1_1``      gate area   0.4238  ``reg_clk``
+``sg13g2_buf_2`` and ``sg13g2_buf_4``       gate area   0.5278  ``scan_en``
 ``o21ai_1``, ``inv_1``, two ``nand2_1``     gate area   1.0044  ``test_mode``
-two ``sg13g2_buf_8``                        gate area   1.4508  ``reg_clk``
+one ``sg13g2_buf_16``                       gate area   1.4508  ``clk``
 ``sg13g2_buf_1`` driver                     diffusion   0.7086  ``reg_ack``, ``reg_rdata[31:0]``, ``spec_ready``,
-                                                                ``speed_data[31:15]``
+                                                                ``speed_data[31:15]``, ``speed_valid``,
+                                                                ``res_valid``, ``res_data[10,2]``
 ``sg13g2_buf_2`` driver                     diffusion   0.7068  ``scan_out[7:0]``
-``sg13g2_dlygate4sd3_1`` driver             diffusion   0.6772  ``res_channel[2:0]``, ``res_data[23:0]``,
-                                                                ``res_valid``, ``speed_valid``
+``sg13g2_dlygate4sd3_1`` driver             diffusion   0.6772  ``res_channel[2:0]``,
+                                                                ``res_data[23:11,9:3,1:0]``
 ``sg13g2_tielo`` (tied low)                 diffusion   0.2992  ``speed_data[14:0]``
 ==========================================  ==========  ======  ====================================================
 
@@ -276,40 +283,42 @@ pin's own shape, which the abstract draws, is not counted. The shapes are
 not merged, so the metal area errs high where they overlap, at bends and
 under vias. A one-off merge of the same shapes in KLayout on the release 1.2
 base, not part of the flow, gave 3.3% less metal over all pins and 7.0%
-less on the worst pin (``clk``).
+less on the worst pin (``clk``); it was not repeated on release 1.3.
 
 The wire areas are written by the same script, and ``make check-views`` sums
 them again from the DEF's routed wires, with the widths and vias of the
-kit's technology LEF, and allows 0.001 um2. On the release 1.2 base and the
-release 1.2 ECO level (commit 7ae3109) the script gives the same figures,
-since ECO 1 rerouted no port net: 4.10 to 37.01 um2 of metal (``spec_data[29]``
-and ``test_mode``) and 0.072 to 0.397 um2 of cut area, and the check finds
-every pin equal to the DEF's figure. The hand-off folders of the release 1.2
-run were written before the script gave wire areas, so their abstracts carry
-gate and diffusion areas only. A rebuild of the views adds them.
+kit's technology LEF, and allows 0.001 um2. On the release 1.3 base and
+ECO level (commit 815e27b) the check finds every pin equal to the DEF's
+figure: 4.10 to 50.40 um2 of metal (``spec_data[29]`` and ``scan_en``)
+and 0.072 to 0.469 um2 of cut area (``res_channel[0]`` and
+``test_mode``). ECO 1 reroutes no port net, so both levels carry one
+abstract. The hand-off folders of the release 1.2 run were written before
+the script gave wire areas, so their abstracts carry gate and diffusion
+areas only.
 
 For the chip, the figure that matters is the ratio of metal to gate area on
 an input whose net reaches no driver, against the kit's cumulative ratio of
-200 on the metal layers. Our own wire uses up to 90 of it. The largest ratio
-of each bus from the script's run on the release 1.2 base, with the metal
-that the chip's own wire may add to the pin under that ratio (200 times the
-gate area, less ours):
+200 on the metal layers. Our own wire uses up to 96 of it. The largest ratio
+of each bus from the release 1.3 abstract, with the metal that the chip's
+own wire may add to the pin under that ratio (200 times the gate area, less
+ours):
 
 ==================  ===========  ===========  =====  =============
 pin                 metal (um2)  gate (um2)   ratio  room (um2)
 ==================  ===========  ===========  =====  =============
-``cap_data[6]``     9.8667       0.1092       90.4   11.97
-``res_ready``       13.5296      0.1807       74.9   22.61
-``scan_in[3]``      8.0167       0.1092       73.4   13.82
-``reg_addr[7]``     7.9447       0.1092       72.8   13.90
-``cap_channel[2]``  6.4247       0.1092       58.8   15.42
-``clk``             6.0647       0.1092       55.5   15.78
+``scan_en``         50.4005      0.5278       95.5   55.16
+``cap_data[19]``    8.4645       0.1092       77.5   13.38
+``res_ready``       13.3856      0.1807       74.1   22.75
+``reg_clk``         30.5325      0.4238       72.0   54.23
+``reg_wdata[12]``   12.8847      0.1807       71.3   23.26
+``cap_channel[2]``  6.5547       0.1092       60.0   15.29
+``reg_addr[4]``     6.5047       0.1092       59.6   15.34
 ==================  ===========  ===========  =====  =============
 
-The other input buses are between 54.2 (``spec_data[8]``) and 22.1
-(``reg_clk``). On ``cap_data[6]`` the room is about 60 um of 0.2 um wire on
-Metal2 to Metal5. The same wires with the same gates passed the kit's
-antenna rules on our own GDS.
+The other input buses are between 54.2 (``spec_data[8]``) and 5.2
+(``clk``, behind its ``sg13g2_buf_16``). On ``cap_data[19]`` the room is
+about 67 um of 0.2 um wire on Metal2 to Metal5. The same wires with the
+same gates passed the kit's antenna rules on our own GDS.
 
 What rests on estimates
 -----------------------

@@ -499,8 +499,8 @@ Scan
 ~~~~
 
 Every flop is replaced by its scan twin before the power grid is built, and
-the flops are stitched by placement into eight chains of 777 or 778 flops,
-the 58 spare flops included.
+the flops are stitched by placement into eight chains of 778 or 779 flops,
+the 67 spare flops included (777 or 778 with the 58 of release 1.2).
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and each port meets a
 buffer. The chains take stripes of the core from west to east, and each
 stripe is walked in eight columns, up and down in turn, so that a chain
@@ -675,31 +675,35 @@ cells, and the clock gates are counted apart from the rest of the logic.
 =========================  ==========  ============
 class                      cells       area (um2)
 =========================  ==========  ============
-logic                      35,500      648,158
+logic                      35,500      648,552
 clock gates                152         4,688
 tie cells                  634         4,601
-spare cells and ties       986         12,944
+spare cells and ties       1,191       15,330
 scan lockup latch          1           29
-clock tree cells           1,836       31,175
-clock tree dummy loads     323         2,268
-hold buffers               546         8,916
-repair buffers             4,318       32,327
-placed cells               44,296
+clock tree cells           1,796       28,815
+clock tree dummy loads     317         2,087
+hold buffers               541         8,834
+repair buffers             4,529       34,178
+placed cells               44,661
 =========================  ==========  ============
 
-The figures are from the finished databases of the release 1.2 run
-(``runs/release_1.2.rst``), which give the same counts at both levels. So
-the planned size is 35,652 logic cells with the clock gates and about 44,300
-placed cells, of which about 7,000 come from the clock tree, hold and
-repair. The antenna diodes (19), the fill cells and the six SRAMs are not
-counted.
+The figures are from the finished base database of the release 1.3 run
+(``runs/release_1.3.rst``); the ECO level places the same cells. So the
+planned size is 35,652 logic cells with the clock gates and about 44,700
+placed cells, of which about 7,200 come from the clock tree, hold and
+repair. The antenna diodes (32), the fill cells and the six SRAMs are not
+counted. Release 1.2 placed 44,296 (986 spare cells and ties, 548 hold
+buffers).
 
 Repair buffers
 ~~~~~~~~~~~~~~
 
 The count splits the repair buffers by the step that named them. Each name
 is a prefix and a number, matched on the last part of the hierarchical name,
-and a buffer or delay cell that no rule takes stops the count.
+and a buffer or delay cell that no rule takes stops the count. The table
+gives the release 1.2 run; the release 1.3 base has 203 port, 3,146
+placement, 1,155 fanout, 2 slew_cap, 11 wire and 12 setup buffers
+(``runs/release_1.3.rst``).
 
 ============  ====================================  ==========================  =====  ============
 repair        names                                 made by                     cells  area (um2)

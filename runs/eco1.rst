@@ -611,3 +611,16 @@ Not checked
   does the top layer of the ties and old nets that lose their wires. A
   rebuilt base can therefore hold fewer or more masks than this one; the
   check before routing says which.
+
+In the release run of 1.3 (``release_1.3.rst``, commit 815e27b) the base
+has the lighter clock tree of ``clock_power.rst`` but the same placement up
+to the tree, so the ECO took the same spares with the same distances
+(every cell within 135.9 um of the register file). All 13 tapped nets kept
+their base wires and were routed on branches in one session; none was
+routed in full. ``make eco1-compare`` found 53 nets with other wiring,
+all of them on the allowed list, and no clock net or instance changed.
+The removed wires lay on Via1 to Metal4 and the new ones on Via1 to
+Metal3, so Via4, Metal5 and the four top masks are the base's. Every clock
+sink arrives within 7.2 ps (slow) and 2.8 ps (fast) of the base.
+Sign-off at the level: SIGNOFF PASS with 30 checks, ``frozen`` 0 cells
+added, removed, resized or moved and 53 nets rerouted.

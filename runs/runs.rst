@@ -40,13 +40,21 @@ release 1.2 ECO 1   7ae3109, clean        ECO, sign-off    +0.189    0      +0.0
 1.3 ECO, base 2     9329d97               ECO (flow)       n/a       n/a    n/a        n/a       n/a   n/a         n/a
 1.3 base 3          ef8a3c8               GDS, sign-off    +0.098    0      +0.034     0         pass  1,226,172   44,576
 1.3 ECO, base 3     bf3635d               ECO, sign-off    +0.098    0      +0.035     0         pass  1,226,172   44,576
+1.3 power, 0.06 ns  92ed829, clean        sign-off, part   n/a       n/a    n/a        0         n/a   n/a         n/a
+release 1.3 base    815e27b, clean        GDS, sign-off    +0.085    0      +0.023     0         pass  1,225,607   44,661
+release 1.3 ECO 1   815e27b, clean        ECO, sign-off    +0.085    0      +0.023     0         pass  1,225,607   44,661
 ==================  ====================  ===============  ========  =====  =========  ========  ====  ==========  ======
 
 The 1.3 rows are development builds of the base recovery
 (``recovery.rst``) and of ECO 1 on the new base (``eco1.rst``, Release 1.3
 base). Bases 1 and 2 and the ECO runs on them were rebuilt; the ECO rows
 marked "flow" give only the ECO's own checks. The sign-off of base 3 failed
-only ``goals`` (power) and ``record``, both now in ``signoff/pending``.
+only ``goals`` (power) and ``record``. The release rows are the release
+run of 1.3 (``release_1.3.rst``), with the clock power of
+``clock_power.rst`` (Release 1.3: buffers by their power); the row "1.3
+power, 0.06 ns" is the clone that ran beside it with the looser branch
+bound, whose sign-off failed ``electrical`` (one SRAM address pin at
+0.646 ns) and was stopped during DRC.
 
 The synthesis area is the logic alone; the placed area counts every placed
 instance, SRAMs included. The first synthesis ran on the tree of 37c8cc5

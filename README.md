@@ -7,113 +7,108 @@ an eight-frame ridge recursion, integrates the speed to shaft angle, and
 resamples eight 24-bit capture channels at fixed angle steps with a cubic
 Farrow interpolator. The core clock is 122.88 MHz, the register port 40 MHz.
 It holds six 512x32 SRAMs and, at `LANES` = 16, 35,652 logic cells and
-44,296 placed cells, 986 of them spare cells and their ties, in a
+44,661 placed cells, 1,191 of them spare cells and their ties, in a
 1,767.36 x 1,194.48 um outline.
 
-![Routed layout of the release 1.2 base, cells coloured by unit, SRAMs grey, spare groups black](runs/spares.png)
+![Routed layout of the release 1.3 base, cells coloured by unit, SRAMs grey, spare groups black](runs/release_1.3_layout.png)
 
-The design is **signed off** at release 1.2, commit 7ae3109: `make
+The design is **signed off** at release 1.3, commit 815e27b: `make
 signoff THREADS=8` on a clean checkout of it with an empty HOME built both
 levels and gave SIGNOFF PASS at each, with `signoff/pending` empty and
 every own script passing, and `signoff run ... --release` then passed at
-both levels on the same build (`runs/release_1.2.rst`). `.ci/run` passed
-on that commit with an empty HOME. Release 1.2 adds spare cells to the
-base of release 1.1 (commit 7c6799a, `runs/release_1.1.rst`) and makes a
-first functional change, ECO 1, as a metal-only change on them.
-
-Release 1.3 is under way and not yet made: its base has been built again
-with the recovery of `runs/recovery.rst`, and ECO 1 has been rebuilt on it
-(`runs/eco1.rst`, Release 1.3 base). On the development build every check
-of the command passes at both levels but the power goals and the record of
-release 1.2's figures (Release 1.3, below). A second attempt at the power
-goals changes the clock tree, and the release run on a clean checkout is
-to judge it, so `signoff/pending` is empty again and the figures in the
-next section stay those of release 1.2.
+both levels on the same build (`runs/release_1.3.rst`). `.ci/run` passed
+on that commit with an empty HOME. Release 1.3 builds the base of release
+1.2 again from the same RTL, testbench, cases and limits, mending what the
+spares cost at its causes (`runs/recovery.rst`) and cutting the clock's
+power (`runs/clock_power.rst`), and carries ECO 1 onto the new base
+(`runs/eco1.rst`). Release 1.2 (commit 7ae3109, `runs/release_1.2.rst`)
+added spare cells to the base of release 1.1 and made the first
+functional change, ECO 1, as a metal-only change on them.
 
 | level | configuration | what it is |
 |---|---|---|
-| `order_tracker` | `signoff/order_tracker.toml` | the base: release 1.1 with 58 groups of spare cells; RTL, testbench and cases unchanged |
+| `order_tracker` | `signoff/order_tracker.toml` | the base: the design of release 1.1 with 67 groups of spare cells (26 control, 41 datapath); RTL, testbench and cases unchanged |
 | `order_tracker_eco1` | `signoff/order_tracker_eco1.toml` | the base's finished database with ECO 1 wired into its spares, metal only; the chip receives this one |
 
 ## Targets and results
 
-Every figure is from the release run of release 1.2 (a clean `make
-signoff THREADS=8` of commit 7ae3109 and `--release` at both levels,
-`runs/release_1.2.rst`) unless the row says otherwise.
+Every figure is from the release run of release 1.3 (a clean `make
+signoff THREADS=8` of commit 815e27b and `--release` at both levels,
+`runs/release_1.3.rst`) unless the row says otherwise.
 
 | target | specification | base `order_tracker` | ECO 1 `order_tracker_eco1` | where |
 |---|---|---|---|---|
-| core clock, setup, func | 8.138 ns, slack >= 0 at every corner | +0.189 ns at the slow corner (`u_sums/u_macro` to `u_ridge/sum_capture[15]`) | +0.189 ns, the same path | sign-off |
-| hold, func | slack >= 0 | +0.048 ns at the fast corner (`u_ridge/backptr_write_data[20]` to `u_backptr/u_macro`) | +0.048 ns, the same path | sign-off |
-| scan shift, 25 MHz | setup and hold met | +4.192 ns (recovery, `rst_n`) and +0.048 ns | +3.458 ns (`bridge_address[2]` to `u_regs/core_read_data[9]` through the ECO's mux) and +0.049 ns | sign-off |
+| core clock, setup, func | 8.138 ns, slack >= 0 at every corner | +0.085 ns at the slow corner (`scan_en` to a lane gate's `SCE`) | +0.085 ns, the same path | sign-off |
+| hold, func | slack >= 0 | +0.023 ns at the fast corner (`u_traceback/backptr_read_address[6]` to `u_backptr/u_macro`) | +0.023 ns, the same path | sign-off |
+| scan shift, 25 MHz | setup and hold met | +4.089 ns and +0.023 ns | +4.086 ns and +0.023 ns | sign-off |
 | register clock | 25 ns | met (all 39 slack items passed) | met | sign-off |
-| clock insertion and skew, slow | <= 2.7 ns, <= 0.6 ns | 2.623 ns, 0.510 ns over 6,141 flops and 6 SRAM clock pins | 2.622 ns, 0.510 ns | `scripts/clock_tree.tcl` |
-| clk port registers in the arrival window | 2.1 to 2.7 ns slow, 0.9 to 1.3 ns fast | 2.324 to 2.623 ns, 1.036 to 1.146 ns (139 registers) | 2.323 to 2.622 ns, 1.036 to 1.146 ns | same |
-| scan | eight chains, 25 MHz shift | 8 chains of 777 or 778 flops with the 58 spare flops, one lockup latch, flushed through every chain | the same | `scripts/scan_shift.py` |
+| clock insertion and skew, slow | <= 2.7 ns, <= 0.6 ns | 2.531 ns, 0.564 ns over 6,150 flops and 6 SRAM clock pins | 2.531 ns, 0.564 ns | `scripts/clock_tree.tcl` |
+| clk port registers in the arrival window | 2.1 to 2.7 ns slow, 0.9 to 1.3 ns fast | 2.174 to 2.430 ns, 0.960 to 1.036 ns (139 registers) | the same | same |
+| scan | eight chains, 25 MHz shift | 8 chains of 778 or 779 flops with the 67 spare flops, one lockup latch, flushed through every chain | the same | `scripts/scan_shift.py` |
 | no control output unknown after reset | four-state simulation | passes on the routed netlist | passes, with the ECO's bench | `scripts/four_state.py` |
-| flops behind clock gates | >= 85% | 96.4% (5,994 of 6,220) | 96.4% | `scripts/clock_gating.tcl` |
+| flops behind clock gates | >= 85% | 96.2% (5,994 of 6,229) | 96.2% | `scripts/clock_gating.tcl` |
 | outline (fixed at RTL freeze) | die <= 2,112,000 um2 | 1,767.36 x 1,194.48 um = 2,111,076 um2, core 1,731.84 x 1,156.68 um | the same | goal, `scripts/check_floorplan.tcl` |
 | routing layers, supply pins | signals Metal1 to Metal5, supply on TopMetal1, nothing on TopMetal2 | met | met | same, and sign-off grid and routing |
 | LVS | clean | pass | pass | sign-off |
-| DRC | clean, no waiver | pass (the kit's deck on the GDS, 2,574 s; SRAMs as black boxes, density not checked) | pass (2,689 s) | sign-off |
+| DRC | clean, no waiver | pass (the kit's deck on the GDS, 2,770 s; SRAMs as black boxes, density not checked) | pass (2,404 s) | sign-off |
 | antennas | no violation | none | none | sign-off |
-| static IR drop | <= 3% a rail | 0.071% (0.85 mV, VSS) at 23.9 mW, every TopMetal1 pin a source | the same | sign-off |
+| static IR drop | <= 3% a rail | 0.063% (0.76 mV, VSS) at 23.0 mW, every TopMetal1 pin a source | the same | sign-off |
 | frame latency | <= PASSES x 1,024 + 1,100 = 33,868 cycles | 33,342 cycles (margin 526) | the same | goal |
 | coverage | 90% lines and branches | 100% and 100% (two exclusions with reasons) | 100% and 100% on the patched copy | sign-off |
 | mutants | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off |
 | equivalence | every register proved or listed with its synthesis step | 6,128 of 6,179 proved against the RTL; window taps and five pass flags listed with their steps | 6,129 of 6,180 against the patched RTL; `equiv` 6,163 of 6,163 against the patched netlist | sign-off `rtl`, `equiv` |
 | idle lanes (DR-4) | no sum past candidate 511 | engine bench at 20 and 48 lanes passes against the model | passes | `make engine-bench` |
 | stalls | bit-exact, no sample lost or repeated | seed 2 passes on the routed netlist (seeds 2, 5, 11, 23 on RTL at release 1.1) | seed 2 passes on the routed netlist | `runs/stalls.rst`, sign-off `gatesim` |
-| power, typical corner, workload run | clock <= 13.5 mW, block <= 28.0 mW | 10.40 mW clock, 23.95 mW block (release 1.1: 10.11 and 23.36 mW) | 10.40 mW, 23.95 mW | sign-off power and goals |
-| placed cells | about 33,000 planned | 44,296: 35,652 logic, 634 ties, 986 spares and their ties, 1 latch, 2,157 clock (1,834 buffers, 323 dummy loads), 548 hold, 4,318 repair, 19 diodes | the same, 23 spares used | `make cell-counts` |
-| spare cells | groups on a grid of about 150 um, flops on the ungated tree and in the chains (`doc/specification.rst`, Spare cells) | 58 groups, 754 spares and 232 ties; 58 of 58 flops on the ungated clk tree and in chains | 23 used, 731 free | `make check-spares` |
-| ECO 1, metal only | no cell added, removed or moved | n/a | 0 added, 0 removed, 0 resized, 0 moved; 56 nets rerouted; TopVia1, TopMetal1, TopVia2, TopMetal2 unchanged | sign-off `frozen` and goals, `make eco1-compare` |
-| hand-off models | port timing within 30 ps of flat timing | within 1 ps at every port, both corners | within 1 ps | `make check-views` |
-| abstract antenna figures | gate or diffusion area on every signal pin | 222 pins, 0 wrong against the DEF | the same file | `make check-views` |
+| power, typical corner, workload run | clock <= 13.5 mW, block <= 28.0 mW; release 1.3 goals 9.8 and 23.5 mW | 9.43 mW clock, 23.04 mW block (release 1.2: 10.40 and 23.95 mW) | 9.43 mW, 23.04 mW | sign-off power and goals |
+| placed cells | about 33,000 planned | 44,661: 35,500 logic, 634 ties, 1,191 spares and their ties, 1 latch, 2,265 clock (1,796 buffers and delay cells, 152 gates, 317 dummy loads), 541 hold, 4,529 repair, 32 diodes | the same, 23 spares used | `make cell-counts` |
+| spare cells | control groups at about 80 um, datapath groups on the 150 um grid, flops on the ungated tree and in the chains (`doc/specification.rst`, Spare cells) | 26 control and 41 datapath groups, 897 spares and 294 ties; 67 of 67 flops on the ungated clk tree and in chains | 23 used, 874 free | `make check-spares` |
+| ECO 1, metal only | no cell added, removed or moved | n/a | 0 added, 0 removed, 0 resized, 0 moved; 53 nets rerouted; every gate within 135.9 um of the register file; Via4 to TopMetal2 unchanged | sign-off `frozen` and goals, `make eco1-compare` |
+| hand-off models | port timing within 30 ps of flat timing | within 5 ps at every port, both corners | within 5 ps | `make check-views` |
+| abstract antenna figures | gate or diffusion area, and partial metal and cut areas by layer, on every signal pin | 222 pins, 0 wrong against the DEF | the same file | `make check-views` |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | sign-off |
 
 ## What is open
 
-Release 1.2 is signed off with an empty `signoff/pending`. The first
-development build of release 1.3 missed the power goals and the record,
-and the release run of 1.3 has not been made. Open:
+Release 1.3 is signed off with an empty `signoff/pending`. Open:
 
-- **Power (1.3).** The goals of 9.8 mW for the clock and 23.5 mW for the
-  block are missed on the release 1.3 base: 10.14 and 23.76 mW (release 1.2:
-  10.40 and 23.95 mW). The planned balance, the leaf order and the spare
-  plan brought them down. The second attempt (Release 1.3, Clock power)
-  takes the builder's branches to `sg13g2_buf_4` and the clock ECO's swaps
-  to the least power; it is not yet routed.
-- **Hold cells (1.3).** 453 against the target of 400 (release 1.2: 548):
-  164 register to SRAM, 143 input port, 82 output port, 42 register to
-  scan input, 22 others. The port classes are set by the arrival windows'
-  -0.4 ns at the fast corner and the SRAM class by the SRAM's own hold;
-  clocking the flops that launch into the SRAMs later within their setup
-  slack was not tried. One attempt.
-- **Clock insertion (1.3).** 2.550 ns against the target of at most
-  2.55 ns: met with no margin. A second step of the root delay was refused
-  by the swap rule, since it would have put a port register at 2.148 ns.
-- **Scan enable depth (1.3).** 10 levels at detailed placement, the target;
-  12 at finish, where the repairs after the clock tree and the antenna
-  diodes add levels (`make check-spares`).
-- **Record.** `runs/signoff.csv` holds release 1.2's figures, and the
-  development runs of 1.3 ran without `--record`, so sign-off's `record`
-  check fails on the figures that moved (setup slack, wire length). The
-  release run records them.
-- ECO 1 on the 1.3 base holds only TopVia1, TopMetal1, TopVia2 and
-  TopMetal2: three tapped nets whose branches met a violation were routed
-  in full, and one of them (`bridge_write_data[5]`) reached Metal5 in the
-  base, so Via4 and Metal5 change (`runs/eco1.rst`, Release 1.3 base).
-  Spare ties are routed up to Metal5 in the base, which costs those masks
-  whenever a used spare's tie is rerouted.
+- **Clock skew (1.3).** 0.564 ns at the slow corner against the job's
+  target of 0.45 ns (limit 0.6 ns); the first 1.3 base had 0.442 ns with
+  larger buffers and missed the power goals. The `sg13g2_buf_4` branches
+  widen the tree's spread before the trim (`runs/clock_power.rst`), and
+  the clock ECO, which measured 0.514 ns on the extraction, swapped 247
+  cells whose rerouted nets then moved the late end 0.04 ns later
+  (`u_ring/tap_data`, 2.531 ns). One attempt at both targets together.
+- **Port register margin (1.3).** 2.174 ns at the slow corner and 0.960 ns
+  at the fast one: inside the windows (2.1 and 0.9 ns) but 26 ps and 5 ps
+  short of the job's margins of 0.1 and 0.065 ns. The lighter tree needed
+  no root delay cell, so the root can't be stepped to move the port
+  registers as a whole. One attempt.
+- **Hold cells (1.3).** 541 against the target of 400 (first 1.3 base: 453,
+  release 1.2: 548): 218 register to SRAM, 125 input port, 74 output port,
+  63 register to scan input, 61 others. The wider spread adds to the
+  register-to-SRAM class; the port classes are set by the arrival windows'
+  -0.4 ns at the fast corner. Clocking the flops that launch into the SRAMs
+  later within their setup slack was not tried. Two attempts.
+- **Scan enable depth (1.3).** 10 levels at detailed placement, the target,
+  on the development build; 11 at finish in the release run, where the
+  repairs after the clock tree and the antenna diodes add levels (`make
+  check-spares`).
+- **Data slew at the SRAMs.** Sign-off's worst data-pin slew is
+  `u_cost0/u_macro/A_DIN[17]` at 0.589 ns against the SRAM's 0.5952 ns,
+  6 ps inside. The ECO stage of the base sizes up the driver of a net over
+  a slew limit on the extraction by one drive step only, and reads the
+  extraction from before its own edits; a net that one step does not mend,
+  or that the ECO's rerouting lengthens, is left to sign-off's electrical
+  check. A second clone of the release run with a 0.06 ns branch bound
+  (commit 92ed829) failed `electrical` on `u_cost1/u_macro/A_ADDR[3]`
+  (0.646 ns) that way (`runs/release_1.3.rst`).
+- Spare ties are routed up to Metal5 in the base, which costs those masks
+  whenever a used spare's tie is rerouted; ECO 1 on the release base
+  reroutes none that high.
 - The base finds its pin access points while the spare outputs are under
   their obstructions, and the router gives none to a pin without a net,
   so the ECO finds them again in a session of its own
   (`flow/eco_access.tcl`, about 3 min).
-- The ECO stage of the base sizes up the driver of a net over a slew limit
-  on the extraction by one drive step only, and reads the extraction from
-  before its own edits; a net that one step does not mend, or that the
-  ECO's rerouting lengthens, is left to sign-off's electrical check.
 - Mutant survivors: the bridge's capture enable, a lane's clock-gate `run`
   term (killed by the engine bench, which signoff's mutant run does not
   use) and `read_odd`'s reset; see `tb/README.rst`.
@@ -121,13 +116,13 @@ and the release run of 1.3 has not been made. Open:
   planned size is in `doc/specification.rst`, Planned size.
 - DR-18 (a stall rising in the cycle of a speed pulse) is not reached by
   any seed of the stalls run.
-- `make interface-timing` reads output hold at the slow corner 0.024 ns
-  (base) and 0.026 ns (ECO level) worse through the timing models than in
-  the flow's own timing (release 1.2 build). The cause is the table's
-  method: its budgets come from a session with a driving cell on the clock
-  ports, and the models start at an ideal clock edge (`doc/integration.rst`,
-  Port timing). `make check-port-timing`, which compares like with like,
-  agrees to 1 ps. Not run on the 1.3 build.
+- `make interface-timing` on the release 1.3 build reads every interface
+  better through the timing models than in the flow's own timing
+  (`doc/integration.rst`, Port timing). At release 1.2 it read output hold
+  at the slow corner 0.024 ns (base) and 0.026 ns (ECO level) worse through
+  the models; the cause was the table's method (a driving cell on the clock
+  ports in the flow's session), not the models. `make check-views`, which
+  compares like with like, agrees to 5 ps on the release 1.3 build.
 - The ECO's hold and antenna repairs with a group's delay cell or diode
   (`flow/eco1_repair.tcl`, DR-20) have run only on a copy with a raised
   hold margin and a named net; ECO 1 itself needed none. An inverter pair
@@ -135,15 +130,16 @@ and the release run of 1.3 has not been made. Open:
   tapped net needed one.
 - The wire antenna figures of the abstract (`ANTENNAPARTIALMETALAREA`,
   `ANTENNAPARTIALCUTAREA`) are checked against the DEF by `make
-  check-views` on the 1.3 development build at both levels; the release
-  1.2 hand-off abstracts lack them. The metal areas sum unmerged shapes and
-  read a few percent high (`doc/integration.rst`, Antenna figures).
+  check-views` at both levels of the release 1.3 run. The metal areas sum
+  unmerged shapes and read a few percent high (`doc/integration.rst`,
+  Antenna figures).
 
-## Release 1.3 (under way)
+## Release 1.3
 
-Release 1.3 rebuilds the base from the same RTL, testbench, cases and
-limits, mending what the spares cost release 1.2 at its causes, and carries
-ECO 1 onto the new base with its script. Landed so far:
+Release 1.3 is commit 815e27b. It rebuilds the base from the same RTL,
+testbench, cases and limits, mending what the spares cost release 1.2 at
+its causes, cuts the clock's power, and carries ECO 1 onto the new base
+with its script:
 
 - **Spare plan.** Control groups with four `nand2` and four `nor2` at an
   80 um pitch where control registers lie, the 150 um grid elsewhere: 26
@@ -153,20 +149,21 @@ ECO 1 onto the new base with its script. Landed so far:
 - **Reachable outputs.** Metal2 obstructions over every spare output while
   the base is routed, removed at finish; the ECO finds no covered output.
 - **Scan enable.** Spare `SCE` pins join the enable tree below the port
-  after repair: 10 levels at detailed placement (release 1.2: 14).
+  after repair: 10 levels at detailed placement on the development build
+  (release 1.2: 14), 11 at finish in the release run.
 - **Clock.** The builder's balancing chains become a planned balance of
   kit delay cells; the clock ECO balances subtrees on the extraction in the
   clock-tree script's measure, steps the root delay down only while every
   port register stays clear of its window's edge at both corners
   (`make root-swap-rule`), and bounds the SRAMs' lead by the skew target.
-- **Clock power, second attempt.** The builder's branches, subtree roots
-  and the chains' kept buffers become `sg13g2_buf_4` where slew and
-  balance allow (210 of 357 and 21 of 22 on the first base's placement);
-  gate and register trims are taken back each on its own; the clock ECO
-  takes the least-power swap within 0.02 ns of the best
-  (`make least-power-swap`). Judged on the tree stage of the first base:
-  9.66 mW of clock on the estimate against 10.06 (`runs/clock_power.rst`,
-  Release 1.3: buffers by their power). Not yet routed.
+- **Clock power.** The builder's branches, subtree roots and the chains'
+  kept buffers become `sg13g2_buf_4` where the slew stays within 0.15 ns
+  and a branch's loads come at most 0.03 ns later (210 of 357 and 21 of
+  22); gate and register trims are taken back each on its own; the clock
+  ECO takes the least-power swap within 0.02 ns of the best (`make
+  least-power-swap`). `make stage-power` estimates a stage database's
+  power with a sign-off run's activity (`runs/clock_power.rst`, Release
+  1.3: buffers by their power).
 - **Hold.** Chains are ordered by clock leaf after the tree is built;
   clock delay cells count as clock in `make cell-counts` and
   `make hold-classes`, which also class the repair buffers.
@@ -176,29 +173,39 @@ ECO 1 onto the new base with its script. Landed so far:
   `ANTENNAPARTIALCUTAREA` by layer, checked against the DEF by
   `make check-views`.
 - **ECO 1 on the new base.** Every gate within 136 um of the register
-  file, no inverter pair needed, ten tapped nets keep their base wires.
+  file, no inverter pair needed, all 13 tapped nets keep their base wires.
 
-Development build, not the release run: the base's flow of commit ef8a3c8
-to the finished database (`runs/recovery.rst`, base 3) and the ECO level
-built on it at commit bf3635d, each signed off with `make signoff-level
-THREADS=8 SIGNOFF_FLAGS=` in the working tree (the base from bf3635d, the
-ECO level from 28b46d3, whose later commits changed records and documents).
-Against release 1.2:
+The release run, on a clean clone of 815e27b with an empty HOME, took
+2 h 35 min for `make signoff THREADS=8` (both levels from nothing, DRC
+2,770 s and 2,404 s), then `--release` at both levels
+(`runs/release_1.3.rst`). The first base of 1.3 (`runs/recovery.rst`, base
+3, development build at ef8a3c8 with its ECO level at bf3635d) met the
+clock targets but missed the power goals; the release's tree trades clock
+margin for power. To rebuild the release, run `make signoff THREADS=8` on
+a clean checkout of 815e27b, then `signoff run signoff/order_tracker.toml
+--release` and `signoff run signoff/order_tracker_eco1.toml --release`,
+each with its own `--out`. Against release 1.2 and that first base:
 
-| figure | release 1.2 base | 1.3 target | release 1.3 base | ECO 1 on it | by |
-|---|---|---|---|---|---|
-| clk insertion, skew (slow) | 2.623, 0.510 ns | at most 2.55, 0.45 ns | 2.550, 0.442 ns | 2.550, 0.442 ns, every sink within 5.2 ps of the base | `scripts/clock_tree.tcl` |
-| port registers inside the window | 0.077 ns (slow, upper edge) | at least 0.1 ns slow, 0.065 ns fast | 0.202 ns slow, 0.095 ns fast (2.313-2.498, 0.995-1.078 ns) | the same | same |
-| clock and block power (typical, workload) | 10.40, 23.95 mW | at most 9.8, 23.5 mW | 10.14, 23.76 mW (missed) | 10.14, 23.76 mW (missed) | sign-off goals |
-| hold cells | 548 | at most 400 | 453 (missed) | 453 | `make hold-classes` |
-| `scan_en` tree depth | 14 levels | at most 10 | 10 at detailed placement, 12 at finish | the same | `make fanout-tree`, `make check-spares` |
-| spares left out by the ECO | 175 of 754 | 0 | n/a | 0 (a covered output stops the ECO) | ECO log |
-| ECO gates from the register file | up to 478 um | at most 250 um | n/a | at most 135.9 um | ECO record |
-| builder's balancing `sg13g2_buf_8` | 82 | planned balance | 44 left (93 built, 51 replaced by 28 delay cells and `sg13g2_buf_2`) | the same | `flow/cts.tcl` log |
-| setup, hold (sign-off, func) | +0.189, +0.048 ns | slack >= 0 | +0.098, +0.034 ns | +0.098, +0.035 ns | sign-off |
-| DRC, LVS | pass, pass | clean | pass (2,931 s), pass | pass (3,161 s), pass | sign-off |
-| placed cells | 44,296 | | 44,576, 1,191 spare and tie cells | the same, 23 spares used | `make cell-counts` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed; `goals` (power) and `record` failed; their rows left `signoff/pending` with the second power attempt, whose release run judges them | SIGNOFF FAIL, 29 checks passed, `frozen` among them; `goals` (power) and `record` failed; their rows left `signoff/pending` with the second power attempt, whose release run judges them | sign-off |
+| figure | release 1.2 base | 1.3 target | first 1.3 base (development) | release 1.3 base | release 1.3 ECO 1 | by |
+|---|---|---|---|---|---|---|
+| clock and block power (typical, workload) | 10.40, 23.95 mW | at most 9.8, 23.5 mW | 10.14, 23.76 mW (missed) | 9.43, 23.04 mW | 9.43, 23.04 mW | sign-off goals |
+| clk insertion, skew (slow) | 2.623, 0.510 ns | at most 2.55, 0.45 ns | 2.550, 0.442 ns | 2.531, 0.564 ns (skew missed) | 2.531, 0.564 ns, every sink within 7.2 ps of the base | `scripts/clock_tree.tcl` |
+| port registers inside the window | 0.077 ns (slow, upper edge) | at least 0.1 ns slow, 0.065 ns fast | 0.202 ns slow, 0.095 ns fast | 0.074 ns slow, 0.060 ns fast (2.174-2.430, 0.960-1.036 ns; missed) | the same | same |
+| clock slew (typical) | 99.6 ps | at most 150 ps (limit) | 126.6 ps | 136.1 ps | 136.1 ps | sign-off `clocks` |
+| hold cells | 548 | at most 400 | 453 (missed) | 541 (missed) | 541 | `make hold-classes` |
+| `scan_en` tree depth | 14 levels | at most 10 | 10 at detailed placement, 12 at finish | 11 at finish | the same | `make fanout-tree`, `make check-spares` |
+| spares left out by the ECO | 175 of 754 | 0 | 0 | n/a | 0 (a covered output stops the ECO) | ECO log |
+| ECO gates from the register file | up to 478 um | at most 250 um | at most 135.9 um | n/a | at most 135.9 um | ECO record |
+| masks held by ECO 1 | TopVia1 to TopMetal2 | those and every mask the change does not touch | TopVia1 to TopMetal2 | n/a | Via4, Metal5, TopVia1 to TopMetal2 | `make eco1-compare` |
+| builder's balancing `sg13g2_buf_8` | 82 | planned balance | 44 left | 1 left (53 replaced by 20 delay cells, 21 kept as `sg13g2_buf_4`) | the same | `flow/cts.tcl` log |
+| setup, hold (sign-off, func) | +0.189, +0.048 ns | slack >= 0 | +0.098, +0.034 ns | +0.085, +0.023 ns | +0.085, +0.023 ns | sign-off |
+| DRC, LVS | pass, pass | clean | pass (2,931 s), pass | pass (2,770 s), pass | pass (2,404 s), pass | sign-off |
+| placed cells | 44,296 | | 44,576 | 44,661, 1,191 spare and tie cells | the same, 23 spares used | `make cell-counts` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (`goals`, `record`) | SIGNOFF PASS; `--release` PASS | SIGNOFF PASS; `--release` PASS | sign-off |
+
+The release's misses of the job's own targets (skew, port margin, hold
+cells) are listed under What is open with their causes. Every limit of the
+specification is met at both levels.
 
 ## Release 1.2
 
