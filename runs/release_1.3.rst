@@ -31,10 +31,12 @@ finished database took 40 min (``finish.odb`` at 17:02:45), the ECO level's fini
 the base's sign-off. Sign-off's DRC took 2,770 s at the base and 2,404 s at the ECO
 level. ``signoff/pending`` was empty.
 
-A second clone, of commit 92ed829 (the same flow with a bound of 0.06 ns
-in place of 0.03 on a branch's added delay, ``clock_power.rst``), ran side
-by side on the other seven cores. Its power passed (the clock estimate on
-its ECO database was 9.70 mW against 9.74 for 815e27b), but sign-off's
+A second clone, of commit 92ed829 (one line on 815e27b, kept off main:
+the same flow with a bound of 0.06 ns in place of 0.03 on a branch's added
+delay, ``clock_power.rst``), ran side by side on cores 7 to 14, one of
+them shared with the release run, until 17:28. Its power passed (the clock
+estimate of ``scripts/stage_power.tcl``'s method on its ECO database was
+9.70 mW against 9.74 for 815e27b), but sign-off's
 ``electrical`` failed on one routed data net, ``u_cost1/u_macro/A_ADDR[3]``
 at 0.646 ns against the SRAM's 0.5952 ns at the slow corner, and the run
 was stopped during the base's DRC.

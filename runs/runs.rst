@@ -53,7 +53,7 @@ only ``goals`` (power) and ``record``. The release rows are the release
 run of 1.3 (``release_1.3.rst``), with the clock power of
 ``clock_power.rst`` (Release 1.3: buffers by their power); the row "1.3
 power, 0.06 ns" is the clone that ran beside it with the looser branch
-bound, whose sign-off failed ``electrical`` (one SRAM address pin at
+bound (commit 92ed829, one line on 815e27b, kept off main), whose sign-off failed ``electrical`` (one SRAM address pin at
 0.646 ns) and was stopped during DRC.
 
 The synthesis area is the logic alone; the placed area counts every placed

@@ -100,7 +100,7 @@ Release 1.3 is signed off with an empty `signoff/pending`. Open:
   extraction from before its own edits; a net that one step does not mend,
   or that the ECO's rerouting lengthens, is left to sign-off's electrical
   check. A second clone of the release run with a 0.06 ns branch bound
-  (commit 92ed829) failed `electrical` on `u_cost1/u_macro/A_ADDR[3]`
+  (commit 92ed829, one line on 815e27b, kept off main) failed `electrical` on `u_cost1/u_macro/A_ADDR[3]`
   (0.646 ns) that way (`runs/release_1.3.rst`).
 - Spare ties are routed up to Metal5 in the base, which costs those masks
   whenever a used spare's tie is rerouted; ECO 1 on the release base
