@@ -141,17 +141,24 @@ module sample_ring
 
   // OVERFLOW
   // A beat of sample m overwrites sample m-8, which tap n-1 of a sample n <= m-7 still reads.
+  // A lower SAMPLE_OFFSET can also move the needed sample behind the ring with no beat at
+  // all, so the step of the lead to eight or more is flagged as well.
   logic [15:0] write_lead;
   logic        overwrites_needed;
+  logic        tap_lost;
+  logic        tap_lost_seen;
 
   assign write_lead = sample_count - needed_sample;
   assign overwrites_needed = ~write_lead[15] & (write_lead >= 16'd7);
+  assign tap_lost = ~write_lead[15] & (write_lead >= 16'd8);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_overflow <= 1'b0;
+      tap_lost_seen <= 1'b0;
     end else begin
-      ring_overflow <= capture_valid & overwrites_needed;
+      ring_overflow <= (capture_valid & overwrites_needed) | (tap_lost & ~tap_lost_seen);
+      tap_lost_seen <= tap_lost;
     end
   end
 
