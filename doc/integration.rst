@@ -179,8 +179,12 @@ waveform. One chain opens with the 79
 (``sg13g2_dllrq_1``, open while ``reg_clk`` is low), so the two clock pins
 may be driven together. ``order_tracker_chains.txt`` in the hand-off folder
 lists each chain's ports, length and flops in shift order, and the latch.
-``test_mode`` and ``scan_en`` must be 0 in functional use; in ``func`` the
-SDC holds them so by case analysis.
+``test_mode`` and ``scan_en`` must be 0 in functional use. In ``func`` the
+SDC holds ``test_mode`` at 0 by case analysis, but ``scan_en`` is timed as
+an input with the test pins' budget of a quarter of the period (2.03 ns
+after the mean clock arrival), because a capture edge may follow the last
+shift at the functional period (*Order tracker specification*, High-fanout
+trees). The chip must time ``scan_en`` in ``func`` too.
 
 Hand-off views
 --------------

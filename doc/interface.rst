@@ -66,7 +66,12 @@ and ``spec_ready`` low. ``spec_ready`` does not depend on ``spec_valid`` in
 the same cycle. A frame is 512 beats with ``spec_last`` on beat 511.
 
 * While the engine follows the frame being written, ``spec_ready`` is high at
-  most every second cycle. Otherwise it can be high in every cycle.
+  most every second cycle. Otherwise it can be high in every cycle. The
+  engine starts to follow two or three cycles after word 0 is written, so up
+  to the first five beats of a frame can be accepted in consecutive cycles.
+  A stalled engine does not start a frame, and the writer may then take a
+  beat in every cycle. An engine that already follows keeps following
+  through a stall, and ``spec_ready`` stays high at most every second cycle.
 * ``spec_ready`` is low while no frame buffer is free, while an early
   ``spec_last`` is being completed with zero words, and while the core is in
   reset.
@@ -83,8 +88,10 @@ Capture stream
 
 A beat is taken in every cycle with ``cap_valid`` high. There is no ready.
 Channels come 0 to 7 in order, and the beat of channel 7 completes a sample.
-Beats while the core is in reset are ignored, and sample numbering starts at
-0 with the first beat after ``rst_n`` is released.
+Beats while the core is in reset are ignored. Beats at the first two rising
+edges of ``clk`` after ``rst_n`` rises are ignored too, because the reset
+synchronizer still holds the core, and sample 0, channel 0 is the first beat
+after them.
 
 Resampled stream
 ----------------
@@ -135,9 +142,9 @@ address      name                access  reset         contents
 0x08         ``HARMONICS``       RW      8             bits 3:0, 1 to 8, taken at each frame's first beat
 0x0C         ``PENALTY``         RW      256           bits 15:0, taken at each frame's first beat
 0x10         ``ANGLE_STEP``      RW      0x04000000    bits 31:0, Q0.32 revolutions, not 0, taken at each speed block
-0x14         ``SAMPLE_OFFSET``   RW      640           bits 13:0, refused once the first speed has reached the integrator
+0x14         ``SAMPLE_OFFSET``   RW      640           bits 13:0, refused once the first speed has reached the integrator, a value behind the ring sets ``RING_OVERFLOW``
 0x18         ``STATUS``          R/W1C   0             sticky flags below; writing 1 clears a flag
-0x1C         ``FRAME_COUNT``     R       0             bits 31:0, frames accepted since ``rst_n``
+0x1C         ``FRAME_COUNT``     R       0             bits 31:0, frames since ``rst_n``, counted at each first beat
 ===========  ==================  ======  ============  ===================================================
 
 The interpolator takes one instant every 24 ``clk`` cycles, so at the
@@ -151,14 +158,17 @@ check applies to the field. ``STATUS`` bits:
 =====  ====================  ===================================================
 bit    name                  set when
 =====  ====================  ===================================================
-0      ``FRAME_ERROR``       a frame ended early or without ``spec_last``
-1      ``RING_OVERFLOW``     a capture beat overwrote a sample still needed
+0      ``FRAME_ERROR``       the beat ending a frame was accepted: an early ``spec_last``, or beat 511 without it
+1      ``RING_OVERFLOW``     a capture beat overwrote a sample still needed, or a lower
+                             ``SAMPLE_OFFSET`` moved a needed sample behind the ring
 2      ``SPEED_OVERFLOW``    a speed found the integrator's queue full
 3      ``WRITE_REFUSED``     a register write was out of range or too late
 4      ``SPEED_STARTED``     the first speed has reached the integrator (read only)
 =====  ====================  ===================================================
 
-A flag that is set in the same cycle as a write clears it stays set.
+A flag that is set in the same cycle as a write clears it stays set. The
+first speed reaches the integrator's queue one cycle before its
+``speed_valid`` pulse, and ``SPEED_STARTED`` reads 1 from the pulse on.
 
 Resets
 ------
@@ -179,10 +189,10 @@ Accesses after a reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A register transfer that starts in the first ``reg_clk`` cycle after
-``reg_rst_n`` is released completes normally. A spectrum beat offered in the
-first ``clk`` cycle after ``rst_n`` is released is accepted within the reset
-synchronizer's two cycles; the first capture beat accepted is sample 0,
-channel 0.
+``reg_rst_n`` is released completes normally. ``spec_ready`` first rises
+with the third rising ``clk`` edge after ``rst_n`` rises, so a spectrum beat
+offered at once is accepted at the fourth. Capture beats at the first two
+edges are ignored (see Capture stream).
 
 A register transfer in flight when a reset comes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,6 +218,11 @@ Where requests meet
   that starts after the write reaches the core; which one depends on timing.
 * ``SAMPLE_OFFSET`` written in the same cycle as the first speed reaches the
   integrator is refused.
+* ``SAMPLE_OFFSET`` written below the samples that the ring still holds is
+  taken. If sample ``SAMPLE_OFFSET`` - 1 is older than the eight newest
+  samples, ``STATUS.RING_OVERFLOW`` is set three ``clk`` cycles after the
+  register takes the value, before any result that reads the lost samples.
+  Those results are given from what the ring holds.
 * A ``STATUS`` flag set in the cycle in which software clears it stays set.
 * ``res_ready`` low during a frame's arrival stalls the engine but never the
   writer, so no spectrum beat is lost.

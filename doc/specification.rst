@@ -194,8 +194,11 @@ because the FFT is taken as 2,048 real points at the sample rate, a bin is
 2^-11 revolutions per sample and f is in 1/64 bin. The largest f is
 65,472, so the speed fits 32 bits. Every frame number from 0 gets exactly one
 speed, in order, so F frames give F - 7 speeds. It is given on ``speed_valid``/``speed_data`` and put in a
-queue of four entries for the integrator. If the queue is full, the speed is
-not queued and ``STATUS.SPEED_OVERFLOW`` is set.
+queue of four entries for the integrator. The integrator takes a block's
+speed out of the queue as soon as it has passed the last sample of the
+block before (block 0's as soon as it is queued), so the four entries hold
+the speeds after the one in use. If the queue is full, the speed is not
+queued and ``STATUS.SPEED_OVERFLOW`` is set.
 
 Frame latency
 ~~~~~~~~~~~~~
@@ -203,13 +206,19 @@ Frame latency
 The latency of frame t is counted from the cycle that accepts its first beat
 to the ``speed_valid`` pulse of frame t's traceback. With no stall and the
 FFT sending beats as fast as ``spec_ready`` takes them, it is at most
-``PASSES`` x 1,024 + 1,100 cycles. The testbench prints it as ``FIGURE
+``PASSES`` x 1,024 + 1,100 cycles for a frame whose first beat finds the
+engine free, as every frame does at the system period of 38,400 cycles. A
+frame whose first beat is accepted while the engine still works on the
+frame before waits for it. Sent back to back, frames take 66,111 cycles
+from the first beat at 16 lanes and 23,119 at 48, and their speeds come
+32,770 and 11,266 cycles apart. The testbench prints it as ``FIGURE
 frame_cycles`` and ``PASSES`` as ``FIGURE frame_passes``.
 
 Angle integration
 -----------------
 
-Samples are numbered from 0 after ``rst_n`` on the capture stream. Speed j
+Samples are numbered from 0 on the capture stream, from the first beat
+taken after ``rst_n`` (*Order tracker interface*, Capture stream). Speed j
 applies to samples ``SAMPLE_OFFSET`` + 64j to ``SAMPLE_OFFSET`` + 64j + 63,
 so which speed meets which sample depends on the data alone. Samples before
 ``SAMPLE_OFFSET`` give no output.
@@ -246,8 +255,12 @@ stall.
 A beat of sample m overwrites sample m-8 of its channel. If sample m-8 is
 still needed, that is, if the oldest instant not yet interpolated, or the
 integrator's current sample, is at sample n <= m-7 (so that tap n-1 <= m-8),
-``STATUS.RING_OVERFLOW`` is set and that sample's data is lost. The integrator
-normally runs two samples behind the newest complete sample, so it may fall
+``STATUS.RING_OVERFLOW`` is set and that sample's data is lost. Before the
+first speed the integrator's sample follows ``SAMPLE_OFFSET``, so a lower
+value can put tap n-1 behind the ring with no beat at all. The flag is
+therefore also set when the newest complete sample steps to eight or more
+ahead of n, and a result read from the lost slots never leaves before it.
+The integrator normally runs two samples behind the newest complete sample, so it may fall
 three more samples (1,800 cycles at the system sample rate) behind before a
 sample is lost. This bounds how long the DSP may hold ``res_ready`` low and
 how late a speed may be.
