@@ -437,10 +437,13 @@ set ::clock_skew_target 0.45
 set ::port_floor {slow 2.2 fast 0.965}
 
 # Placement estimates read later than the extraction. On release 1.3's base
-# the tree stage's estimate less its extraction was 0.193 ns at the slow
-# corner and 0.145 ns at the fast one over every sink (0.056 and 0.045 ns
-# standard deviation), so the tree stage sets these biases and the ECO,
-# which reads the extraction, leaves them at zero.
+# the tree stage's estimate less the nominal extraction was 0.193 ns at the
+# slow corner and 0.145 ns at the fast one over every sink (0.056 and 0.045
+# ns standard deviation). The corners' own wires move the slow latest sink
+# about 0.045 ns later (2.550 against 2.591 ns on that base, 2.623 against
+# 2.673 ns on release 1.2's), and the fast one by the same share of its
+# shorter arrival, about 0.018 ns earlier. The tree stage sets these biases,
+# and the ECO, which reads the extraction, leaves them at zero.
 set ::clock_bias {slow 0.0 fast 0.0}
 
 proc slow_arrival {pin} {

@@ -6,7 +6,7 @@ read_stage stitch
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 source flow/clock_trim.tcl
-set ::clock_bias {slow -0.193 fast -0.145}
+set ::clock_bias {slow -0.148 fast -0.163}
 
 set block [ord::get_db_block]
 set ::block $block

@@ -20,17 +20,14 @@ foreach inst [$block getInsts] {
 }
 # CLOCK
 # The extraction is the first figure close enough to judge the tree, and
-# the clock is judged here as scripts/clock_tree.tcl measures it: on the
-# nominal extraction, the mean of the early and late arrival at each corner.
-# Both corners are loaded, so the late arrival is the slow corner's and the
-# early one the fast corner's, each taken back by the SDC's 5% derate. A
-# swap of equal width needs no legalization, and only the cell's own nets
-# are routed again.
+# the clock is judged here as scripts/clock_tree.tcl measures it: each
+# corner on its own scaled extraction, the mean of the early and late
+# arrival. Both corners are loaded, so the late arrival is the slow corner's
+# and the early one the fast corner's, each taken back by the SDC's 5%
+# derate. A swap of equal width needs no legalization, and only the cell's
+# own nets are routed again.
 source flow/clock_trim.tcl
 set ::block $block
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $stage_dir/extract_typ.spef
-}
 set port_pins [port_register_pins]
 protect_clock_paths $port_pins
 
@@ -65,11 +62,6 @@ while {[dict get $measure latest] > $::clock_latest_target} {
 }
 set measure [clock_measure $port_pins "after"]
 puts "clock eco: misses after the trim [expr {[llength [clock_misses $measure]] ? [join [clock_misses $measure] {, }] : "none"}]"
-
-# The repairs below time the scaled extraction again.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $stage_dir/extract_$corner.spef
-}
 
 # SLEW ON ROUTED WIRES
 # An sg13g2_or2_1 driving u_backptr A_MEN over 0.08 pF of routed wire gave

@@ -19,7 +19,7 @@ set last_round $::env(ECO_LAST_ROUND)
 set settled_file $report_dir/clock_settled.txt
 if {$::env(ECO_STEP) eq "check"} {
   set spef $stage_dir/eco_round$round
-  extract_corners $spef [concat $::env(CORNERS) typ]
+  extract_corners $spef $::env(CORNERS)
   read_extracted_constraints $spef $::env(CORNERS)
   set report_dir $report_dir/round$round
   file mkdir $report_dir
@@ -49,9 +49,6 @@ if {$::env(ECO_STEP) eq "check"} {
   # CLOCK
   source flow/clock_trim.tcl
   set ::block $block
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner ${spef}_typ.spef
-  }
   set measure [clock_measure [port_register_pins] "round $round"]
   set misses [clock_misses $measure]
   if {[llength $misses]} {
@@ -103,13 +100,10 @@ foreach action $plan {
 }
 
 # CLOCK TRIM
-# Measured on the nominal extraction of this round, as in the ECO stage.
+# Measured on the scaled extraction of this round, as in the ECO stage.
 if {$clock_plan} {
   source flow/clock_trim.tcl
   set ::block $block
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $stage_dir/eco_round${round}_typ.spef
-  }
   set port_pins [port_register_pins]
   protect_clock_paths $port_pins
   clock_round_trim $port_pins "eco round $round"
@@ -124,9 +118,6 @@ if {$clock_plan} {
     set out [open $settled_file w]
     puts $out "round $round"
     close $out
-  }
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $stage_dir/eco_round${round}_$corner.spef
   }
 }
 

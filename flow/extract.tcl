@@ -10,9 +10,9 @@ read_db $stage_dir/detail_route.odb
 write_db $stage_dir/extract.odb
 
 # The platform's rules are nominal. Sign-off times the slow corner with 12%
-# more wire capacitance and the fast corner with 12% less, and so does the ECO.
-# The nominal file (typ) gives the clock-tree script's measure to the clock ECO.
-extract_corners $stage_dir/extract [concat $::env(CORNERS) typ]
+# more wire capacitance and the fast corner with 12% less, and so do the ECO,
+# its clock trim and the clock-tree script.
+extract_corners $stage_dir/extract $::env(CORNERS)
 
 # EXTRACTED TIMING
 read_extracted_constraints $stage_dir/extract $::env(CORNERS)

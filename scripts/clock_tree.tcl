@@ -36,17 +36,17 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
   if {![file exists $rules]} {
     error "clock_tree: extraction rules $rules do not exist"
   }
-  # The rules hold a single model, which serves either corner.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  set spef [file rootname $::env(CLOCK_TREE_REPORT)].spef
-  write_spef $spef
-  read_spef $spef
-  set parasitics "extracted ($routed routed nets)"
+  # The rules are nominal, so the corner's wire capacitance is scaled as
+  # sign-off scales it.
+  set prefix [file rootname $::env(CLOCK_TREE_REPORT)]
+  extract_corners $prefix [list $corner]
+  read_spef ${prefix}_$corner.spef
+  set parasitics [format "extracted (%d routed nets), wire capacitance x%.2f" $routed \
+    [dict get $::wire_cap_scale $corner]]
 } else {
   # read_constraints has sourced the platform's setRC.tcl.
   estimate_parasitics -placement
