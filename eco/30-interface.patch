@@ -9,7 +9,7 @@
  ``reg_clk``            in     1       register-port clock, 40 MHz, asynchronous to ``clk``
  ``reg_rst_n``          in     1       register-port reset, active low, asynchronous assertion
  ``spec_valid``         in     1       spectrum beat valid
-@@ -122,15 +122,27 @@
+@@ -129,15 +129,27 @@
  Registers
  ~~~~~~~~~
  
@@ -42,22 +42,26 @@
  0x04         ``F0_BASE``         RW      1024          bits 16:0, 192 to 64,961, taken at each frame's first beat
  0x08         ``HARMONICS``       RW      8             bits 3:0, 1 to 8, taken at each frame's first beat
  0x0C         ``PENALTY``         RW      256           bits 15:0, taken at each frame's first beat
-@@ -156,9 +168,13 @@
+@@ -164,11 +176,15 @@
  2      ``SPEED_OVERFLOW``    a speed found the integrator's queue full
  3      ``WRITE_REFUSED``     a register write was out of range or too late
  4      ``SPEED_STARTED``     the first speed has reached the integrator (read only)
 +5      ``ADDRESS_REFUSED``   a write went to ``ID``, ``FRAME_COUNT`` or an address not listed
  =====  ====================  ===================================================
  
--A flag that is set in the same cycle as a write clears it stays set.
+-A flag that is set in the same cycle as a write clears it stays set. The
+-first speed reaches the integrator's queue one cycle before its
+-``speed_valid`` pulse, and ``SPEED_STARTED`` reads 1 from the pulse on.
 +Bits 31:6 read zero. Every flag is cleared by ``rst_n``, and every flag but
 +``SPEED_STARTED`` by writing 1 to its bit (``ADDRESS_REFUSED`` with bit 5).
 +``reg_rst_n`` leaves the flags as they are. A flag that is set in the same
-+cycle as a write clears it stays set.
++cycle as a write clears it stays set. The first speed reaches the
++integrator's queue one cycle before its ``speed_valid`` pulse, and
++``SPEED_STARTED`` reads 1 from the pulse on.
  
  Resets
  ------
-@@ -213,3 +229,19 @@
+@@ -228,3 +244,19 @@
    writer, so no spectrum beat is lost.
  * Ring overflow: data of the overwritten sample is lost, the output goes on,
    and the flag stays set until cleared.
