@@ -799,15 +799,20 @@ proc aim_leaf {name terms wanted {choice ""}} {
   set x [expr {$sum_x / [llength $terms]}]
   set y [expr {$sum_y / [llength $terms]}]
   if {$choice eq ""} {
+    # A group with no free tap of its domain within 300 um looks further,
+    # because its registers are already off their own nets.
     set best ""
-    for {set count 1} {$count <= 3} {incr count} {
-      set found [nearest_tap $::taps $x $y [expr {$wanted - $count * $::tap_delay}] "" 300]
-      if {$found ne "" && ($best eq "" || [lindex $found 2] < [lindex $best 2])} {
-        set best [list {*}$found $count]
+    foreach reach {300 1000} {
+      for {set count 1} {$count <= 3} {incr count} {
+        set found [nearest_tap $::taps $x $y [expr {$wanted - $count * $::tap_delay}] "" $reach]
+        if {$found ne "" && ($best eq "" || [lindex $found 2] < [lindex $best 2])} {
+          set best [list {*}$found $count]
+        }
       }
+      if {$best ne ""} break
     }
     if {$best eq ""} {
-      error "clock trim: no tap within reach of $name"
+      error "clock trim: no tap within reach of $name ([dict size $::taps] taps in domain [$root getName])"
     }
     set choice [list [lindex $best 1] [lindex $best 5]]
   }
