@@ -15,7 +15,7 @@
  
    localparam int BEATS_FULL = 0;
    localparam int BEATS_PAUSE = 1;
-@@ -1642,8 +1643,9 @@
+@@ -1650,8 +1651,9 @@
      for (int address = 0; address < 256; address++)
        if (!listed_address(address))
          reg_write_word(8'(address), 32'hFFFF_FFFF);
@@ -26,7 +26,7 @@
  
      // Fields and ranges
      for (int check = 0; check < FIELD_CHECKS; check++)
-@@ -1661,13 +1663,16 @@
+@@ -1669,13 +1671,16 @@
      wait_cycles(4);
      wait_spec_ready();
      reg_expect(REG_FRAME_COUNT, 32'd1, "FRAME_COUNT after a one-beat frame");
@@ -47,8 +47,8 @@
      reg_write_word(REG_STATUS, 32'hFFFF_FFF7);
      reg_expect(REG_STATUS, 32'd0, "STATUS after clearing FRAME_ERROR");
  
-@@ -1913,6 +1918,294 @@
-     reg_expect(REG_STATUS, case_status(13), "STATUS after clearing SPEED_OVERFLOW");
+@@ -2006,6 +2011,294 @@
+     offset_at_ring_edge();
    endtask
  
 +  // ADDRESS_REFUSED
@@ -342,10 +342,10 @@
    // MAIN
    string test_name = "workload";
    int seed = 1;
-@@ -1958,6 +2251,7 @@
-       "band_edges":     test_band_edges();
+@@ -2052,6 +2345,7 @@
        "top_candidates": test_top_candidates();
        "descent":        test_descent();
+       "offset_back":    test_offset_back();
 +      "address_refused": test_address_refused();
        default:          fail({"unknown test ", test_name});
      endcase
@@ -379,22 +379,22 @@
  malformed           ``+test=malformed``          malformed case, 8 frames, early ``spec_last`` while the engine follows, a frame   DR-6, DR-7
                      ``+reg_ratio=3``             without ``spec_last``, ``FRAME_ERROR`` and ``FRAME_COUNT`` between frames,
                                                   bit-exact
-@@ -114,9 +115,13 @@
-                                                  frame, capture held in block 0 until speed 5 meets the full speed queue
-                                                  (``SPEED_OVERFLOW`` set by speed 5 and not by speed 4), blocks 0 to 4 bit-exact,
-                                                  no result of block 5
+@@ -118,9 +119,13 @@
+                     ``+reg_ratio=3``             samples 0 to 1,199 (``RING_OVERFLOW`` set while the first result waits, results
+                                                  counted but not compared, three speeds exact), then after ``rst_n`` leads of
+                                                  seven (flag clear) and eight (flag set), twice (see Moving SAMPLE_OFFSET back)
 +address_refused     ``+test=address_refused``    ``ADDRESS_REFUSED`` from every address, alone and with nothing else changed,      revision 0x02
 +                                                 its write-one-to-clear, each reset at every ``reg_clk`` cycle of a refused write
 +                                                 and of a ``STATUS`` read, ``rst_n`` and ``reg_rst_n`` in mid-traffic (see
 +                                                 Refused addresses)
  ==================  ===========================  ================================================================================  ===============
  
--The eight runs take 25.5 s of simulation in all under ``signoff`` (its
-+The eight runs of revision 0x01 take 25.5 s of simulation in all under ``signoff`` (its
- figure ``rtl_simulation_s``), of which the descent run takes 4.2 s. On a
- busy build machine the same runs read up to 36 s. The stall test below
- made the stalls run grow from 402,720 to 415,848 cycles, and on one loaded
-@@ -124,6 +129,10 @@
+-The nine runs take 30.1 s of simulation in all under ``signoff`` (its
++The nine runs of revision 0x01 take 30.1 s of simulation in all under ``signoff`` (its
+ figure ``rtl_simulation_s``, from ``make test TEST_JOBS=7`` on a shared
+ build machine), of which the offset_back run takes 3.9 s (354,822 cycles)
+ and the descent run 4.6 s. A second ``make test`` on the same tree under
+@@ -132,6 +137,10 @@
  after it. With ``LANES`` at 16 a frame is 32,768 cycles and every run with
  a speed needs at least eight frames, so the runs cannot be much shorter.
  
@@ -405,7 +405,7 @@
  The stall test
  --------------
  
-@@ -216,6 +225,76 @@
+@@ -262,6 +271,76 @@
  clears, a cycle further each time. At least three beats must fall in the
  last two ``reg_clk`` periods before ``reg_ack``.
  
@@ -482,7 +482,7 @@
  Mutant survivors
  ----------------
  
-@@ -244,6 +323,12 @@
+@@ -290,6 +369,12 @@
    set ``read_odd`` keeps its own clock running, so it toggles to 0 at the
    next edge. Every reset lasts at least 13 ``clk`` cycles.
  
@@ -495,7 +495,7 @@
  Three mutants that survived before are caught now. The registers run
  catches the register file's acknowledge term,
  and the descent run catches bit 7 of lane 2's window maximum and the ridge's
-@@ -416,7 +501,7 @@
+@@ -476,7 +561,7 @@
  and ``scan_out`` are sampled at every edge of either clock from the first
  ``clk`` edge in reset to the end, and any X or Z bit fails the run. Every
  transfer must be acknowledged and released within 64 ``reg_clk`` cycles, the
@@ -504,7 +504,7 @@
  ``spec_ready`` must rise after the release, so that a netlist that does
  nothing cannot pass. Data outputs are not checked, and the count of their
  unknown bits at the end is only printed.
-@@ -444,3 +529,7 @@
+@@ -504,3 +589,7 @@
  ``scan-shift-rejects``     ``tests/cases/scan``, 46 cells                  ``good.v`` PASS, ``broken.v`` rejected on chains 2, 5 and 6  0.4 s
  ``scan-shift``             ``build/flow/final.v``                          not run: the flow does not write ``final.v`` yet
  =========================  ==============================================  ===========================================================  ======

@@ -375,6 +375,9 @@ module order_tracker_tb;
   int capture_gap = CAPTURE_GAP;
   int capture_hold_at = -1;
   bit capture_paced = 1;
+  bit case_capture = 1;
+  bit compare_results = 1;
+  int results_unchecked = 0;
 
   function automatic void clear_progress();
     speeds_received = 0;
@@ -390,6 +393,7 @@ module order_tracker_tb;
     exempt_first_instant = 0;
     exempt_below_sample = -1;
     speeds_in_stall = 0;
+    results_unchecked = 0;
     for (int c = 0; c < 8; c++)
       channel_results[c] = 0;
     previous_channel = 7;
@@ -421,6 +425,8 @@ module order_tracker_tb;
     capture_gap = CAPTURE_GAP;
     capture_hold_at = -1;
     capture_paced = 1;
+    case_capture = 1;
+    compare_results = 1;
   endfunction
 
   // CORE OUTPUT MONITOR
@@ -517,7 +523,9 @@ module order_tracker_tb;
     if (channel != (previous_channel + 1) % 8)
       fail($sformatf("result %0d has channel %0d after channel %0d", index, channel, previous_channel));
     previous_channel = channel;
-    if (8 * angle + channel >= result_total) begin
+    if (!compare_results)
+      results_unchecked++;
+    else if (8 * angle + channel >= result_total) begin
       fail($sformatf("unexpected result on channel %0d for angle index %0d (%h)", channel, angle, res_data));
     end
     else begin
@@ -1110,7 +1118,7 @@ module order_tracker_tb;
     capture_sample = 0;
     capture_channel = 0;
     capture_wait = 0;
-    capture_mode = CAPTURE_CASE;
+    capture_mode = case_capture ? CAPTURE_CASE : CAPTURE_IDLE;
     spectrum_frames = frames;
     frame_index = 0;
     spectrum_step = STEP_BEFORE;
@@ -1913,6 +1921,91 @@ module order_tracker_tb;
     reg_expect(REG_STATUS, case_status(13), "STATUS after clearing SPEED_OVERFLOW");
   endtask
 
+  // SAMPLE_OFFSET MOVED BACK
+  // Until the first speed the integrator's sample follows SAMPLE_OFFSET, so a
+  // lower value written after many samples can leave its taps behind the ring
+  // with no capture beat at all.
+  localparam int BEHIND_SAMPLES = 1200;
+  localparam int BEHIND_OFFSET = 500;
+  localparam int HIGH_OFFSET = 3000;
+  localparam logic [31:0] BEHIND_ANGLE_STEP = 32'h0100_0000;
+
+  // The ring holds samples 1,192 to 1,199 when SAMPLE_OFFSET moves to 500, so
+  // every result of blocks 0 to 2 reads other samples. They are counted by
+  // channel and angle index but not compared.
+  task automatic offset_behind_ring();
+    reg_write_word(REG_SAMPLE_OFFSET, 32'(HIGH_OFFSET));
+    reg_write_word(REG_ANGLE_STEP, BEHIND_ANGLE_STEP);
+    capture_channel = 0;
+    send_capture_beats(8 * BEHIND_SAMPLES);
+    wait_cycles(4);
+    reg_expect(REG_STATUS, 32'd0, "STATUS after samples 0 to 1,199 with SAMPLE_OFFSET 3,000");
+    reg_write_word(REG_SAMPLE_OFFSET, 32'(BEHIND_OFFSET));
+    reg_expect(REG_SAMPLE_OFFSET, 32'(BEHIND_OFFSET), "SAMPLE_OFFSET moved back");
+    reg_expect(REG_STATUS, FLAG_RING_OVERFLOW, "STATUS after SAMPLE_OFFSET 500 with samples 0 to 1,199 in");
+
+    // Instants of the run
+    sample_offset = BEHIND_OFFSET;
+    angle_step = BEHIND_ANGLE_STEP;
+    sample_total = BEHIND_SAMPLES;
+    predict_instants();
+
+    // Ten frames with res_ready low until the first result waits
+    case_capture = 0;
+    compare_results = 0;
+    res_ready_request = 1'b0;
+    start_case(10, 3, results_before_block(3));
+    samples_sent = BEHIND_SAMPLES;
+    `WAIT_UNTIL(res_valid === 1'b1);
+    reg_expect(REG_STATUS, FLAG_SPEED_STARTED | FLAG_RING_OVERFLOW,
+               "STATUS with the first result of SAMPLE_OFFSET 500 waiting");
+    res_ready_request = 1'b1;
+    finish_case();
+    if (results_received != results_wanted)
+      fail($sformatf("%0d results, expected %0d", results_received, results_wanted));
+    $display("%0d results of samples %0d to %0d left without comparison", results_unchecked,
+             BEHIND_OFFSET, BEHIND_OFFSET + 3 * 64 - 1);
+    check_case_end(FLAG_SPEED_STARTED | FLAG_RING_OVERFLOW);
+    reg_write_word(REG_STATUS, FLAG_RING_OVERFLOW);
+    reg_expect(REG_STATUS, FLAG_SPEED_STARTED, "STATUS after clearing RING_OVERFLOW");
+    case_capture = 1;
+    compare_results = 1;
+  endtask
+
+  // With samples 0 to 1,199 in, SAMPLE_OFFSET 1,193 leaves tap 1,192 as the
+  // oldest sample of the ring and 1,192 puts its tap one sample older. The
+  // second round checks that a lead of seven arms the flag again.
+  task automatic offset_at_ring_edge();
+    int lead_seven;
+    lead_seven = BEHIND_SAMPLES - 7;
+    check_outputs = 0;
+    reg_write_word(REG_SAMPLE_OFFSET, 32'(HIGH_OFFSET));
+    capture_channel = 0;
+    send_capture_beats(8 * BEHIND_SAMPLES);
+    wait_cycles(4);
+    reg_expect(REG_STATUS, 32'd0, "STATUS after rst_n and samples 0 to 1,199 with SAMPLE_OFFSET 3,000");
+
+    for (int round = 1; round <= 2; round++) begin
+      reg_write_word(REG_SAMPLE_OFFSET, 32'(lead_seven));
+      reg_expect(REG_SAMPLE_OFFSET, 32'(lead_seven), $sformatf("SAMPLE_OFFSET at a lead of seven, round %0d", round));
+      reg_expect(REG_STATUS, 32'd0, $sformatf("STATUS at a lead of seven (SAMPLE_OFFSET %0d), round %0d",
+                                              lead_seven, round));
+      reg_write_word(REG_SAMPLE_OFFSET, 32'(lead_seven - 1));
+      reg_expect(REG_STATUS, FLAG_RING_OVERFLOW, $sformatf("STATUS at a lead of eight (SAMPLE_OFFSET %0d), round %0d",
+                                                           lead_seven - 1, round));
+      reg_write_word(REG_STATUS, FLAG_RING_OVERFLOW);
+      reg_expect(REG_STATUS, 32'd0, $sformatf("STATUS after clearing RING_OVERFLOW at a lead of eight, round %0d",
+                                              round));
+    end
+  endtask
+
+  task automatic test_offset_back();
+    offset_behind_ring();
+    pulse_reset(1'b1, 1'b0, 1'b0);
+    wait_cycles(20);
+    offset_at_ring_edge();
+  endtask
+
   // MAIN
   string test_name = "workload";
   int seed = 1;
@@ -1958,6 +2051,7 @@ module order_tracker_tb;
       "band_edges":     test_band_edges();
       "top_candidates": test_top_candidates();
       "descent":        test_descent();
+      "offset_back":    test_offset_back();
       default:          fail({"unknown test ", test_name});
     endcase
     wait_cycles(10);
