@@ -25,7 +25,8 @@ module angle_integrator
   output logic [MU_W-1:0]     instant_mu,
   input  logic                instant_ready,
 
-  output logic [15:0]         integrator_sample
+  output logic [15:0]         integrator_sample,
+  output logic                offset_moved       // sample moved to a new SAMPLE_OFFSET
 );
 
   // The integrator keeps the distance from phase to target instead of both.
@@ -126,6 +127,14 @@ module angle_integrator
 
   always_ff @(posedge sample_clk) begin
     sample <= started ? sample + 16'd1 : cfg_sample_offset;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_moved <= 1'b0;
+    end else begin
+      offset_moved <= run & ~started & (sample != cfg_sample_offset);
+    end
   end
 
   // DISTANCE

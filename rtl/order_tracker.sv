@@ -144,6 +144,7 @@ module order_tracker
   logic [MU_W-1:0]             instant_mu;
   logic                        instant_ready;
   logic [15:0]                 integrator_sample;
+  logic                        offset_moved;
 
   // SAMPLE TAPS
   logic [2:0]                  tap_slot;
@@ -407,6 +408,7 @@ module order_tracker
     .tap_channel   (tap_channel),
     .tap_data      (tap_data),
     .needed_sample (needed_sample),
+    .offset_moved  (offset_moved),
     .ring_overflow (ring_overflow)
   );
 
@@ -426,7 +428,8 @@ module order_tracker
     .instant_sample    (instant_sample),
     .instant_mu        (instant_mu),
     .instant_ready     (instant_ready),
-    .integrator_sample (integrator_sample)
+    .integrator_sample (integrator_sample),
+    .offset_moved      (offset_moved)
   );
 
   // INTERPOLATOR

@@ -19,6 +19,7 @@ module sample_ring
 
   // OVERFLOW
   input  logic [15:0]         needed_sample,
+  input  logic                offset_moved,
   output logic                ring_overflow
 );
 
@@ -142,7 +143,8 @@ module sample_ring
   // OVERFLOW
   // A beat of sample m overwrites sample m-8, which tap n-1 of a sample n <= m-7 still reads.
   // A lower SAMPLE_OFFSET can also move the needed sample behind the ring with no beat at
-  // all, so the step of the lead to eight or more is flagged as well.
+  // all, so the step of the lead to eight or more is flagged as well, and so is every
+  // further move of the offset while the lead stays there.
   logic [15:0] write_lead;
   logic        overwrites_needed;
   logic        tap_lost;
@@ -157,7 +159,7 @@ module sample_ring
       ring_overflow <= 1'b0;
       tap_lost_seen <= 1'b0;
     end else begin
-      ring_overflow <= (capture_valid & overwrites_needed) | (tap_lost & ~tap_lost_seen);
+      ring_overflow <= (capture_valid & overwrites_needed) | (tap_lost & (~tap_lost_seen | offset_moved));
       tap_lost_seen <= tap_lost;
     end
   end
