@@ -259,7 +259,8 @@ integrator's current sample, is at sample n <= m-7 (so that tap n-1 <= m-8),
 first speed the integrator's sample follows ``SAMPLE_OFFSET``, so a lower
 value can put tap n-1 behind the ring with no beat at all. The flag is
 therefore also set when the newest complete sample steps to eight or more
-ahead of n, and a result read from the lost slots never leaves before it.
+ahead of n, and again whenever n moves to a new ``SAMPLE_OFFSET`` that is as
+far behind. A result read from the lost slots never leaves before the flag.
 The integrator normally runs two samples behind the newest complete sample, so it may fall
 three more samples (1,800 cycles at the system sample rate) behind before a
 sample is lost. This bounds how long the DSP may hold ``res_ready`` low and
