@@ -47,7 +47,7 @@
      reg_write_word(REG_STATUS, 32'hFFFF_FFF7);
      reg_expect(REG_STATUS, 32'd0, "STATUS after clearing FRAME_ERROR");
  
-@@ -2006,6 +2011,294 @@
+@@ -2024,6 +2029,294 @@
      offset_at_ring_edge();
    endtask
  
@@ -342,7 +342,7 @@
    // MAIN
    string test_name = "workload";
    int seed = 1;
-@@ -2052,6 +2345,7 @@
+@@ -2070,6 +2363,7 @@
        "top_candidates": test_top_candidates();
        "descent":        test_descent();
        "offset_back":    test_offset_back();
@@ -379,10 +379,10 @@
  malformed           ``+test=malformed``          malformed case, 8 frames, early ``spec_last`` while the engine follows, a frame   DR-6, DR-7
                      ``+reg_ratio=3``             without ``spec_last``, ``FRAME_ERROR`` and ``FRAME_COUNT`` between frames,
                                                   bit-exact
-@@ -118,9 +119,13 @@
-                     ``+reg_ratio=3``             samples 0 to 1,199 (``RING_OVERFLOW`` set while the first result waits, results
-                                                  counted but not compared, three speeds exact), then after ``rst_n`` leads of
-                                                  seven (flag clear) and eight (flag set), twice (see Moving SAMPLE_OFFSET back)
+@@ -120,9 +121,13 @@
+                                                  seven (flag clear) and eight (flag set), twice, then after a clear a move to a
+                                                  lead of 100 that must set the flag and a rewrite of that value that must not
+                                                  (see Moving SAMPLE_OFFSET back)
 +address_refused     ``+test=address_refused``    ``ADDRESS_REFUSED`` from every address, alone and with nothing else changed,      revision 0x02
 +                                                 its write-one-to-clear, each reset at every ``reg_clk`` cycle of a refused write
 +                                                 and of a ``STATUS`` read, ``rst_n`` and ``reg_rst_n`` in mid-traffic (see
@@ -394,7 +394,7 @@
  figure ``rtl_simulation_s``, from ``make test TEST_JOBS=7`` on a shared
  build machine), of which the offset_back run takes 3.9 s (354,822 cycles)
  and the descent run 4.6 s. A second ``make test`` on the same tree under
-@@ -132,6 +137,10 @@
+@@ -134,6 +139,10 @@
  after it. With ``LANES`` at 16 a frame is 32,768 cycles and every run with
  a speed needs at least eight frames, so the runs cannot be much shorter.
  
@@ -405,7 +405,7 @@
  The stall test
  --------------
  
-@@ -262,6 +271,76 @@
+@@ -271,6 +280,76 @@
  clears, a cycle further each time. At least three beats must fall in the
  last two ``reg_clk`` periods before ``reg_ack``.
  
@@ -482,7 +482,7 @@
  Mutant survivors
  ----------------
  
-@@ -290,6 +369,12 @@
+@@ -299,6 +378,12 @@
    set ``read_odd`` keeps its own clock running, so it toggles to 0 at the
    next edge. Every reset lasts at least 13 ``clk`` cycles.
  
@@ -495,7 +495,7 @@
  Three mutants that survived before are caught now. The registers run
  catches the register file's acknowledge term,
  and the descent run catches bit 7 of lane 2's window maximum and the ridge's
-@@ -476,7 +561,7 @@
+@@ -486,7 +571,7 @@
  and ``scan_out`` are sampled at every edge of either clock from the first
  ``clk`` edge in reset to the end, and any X or Z bit fails the run. Every
  transfer must be acknowledged and released within 64 ``reg_clk`` cycles, the
@@ -504,7 +504,7 @@
  ``spec_ready`` must rise after the release, so that a netlist that does
  nothing cannot pass. Data outputs are not checked, and the count of their
  unknown bits at the end is only printed.
-@@ -504,3 +589,7 @@
+@@ -514,3 +599,7 @@
  ``scan-shift-rejects``     ``tests/cases/scan``, 46 cells                  ``good.v`` PASS, ``broken.v`` rejected on chains 2, 5 and 6  0.4 s
  ``scan-shift``             ``build/flow/final.v``                          not run: the flow does not write ``final.v`` yet
  =========================  ==============================================  ===========================================================  ======

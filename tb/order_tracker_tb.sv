@@ -1975,9 +1975,13 @@ module order_tracker_tb;
   // With samples 0 to 1,199 in, SAMPLE_OFFSET 1,193 leaves tap 1,192 as the
   // oldest sample of the ring and 1,192 puts its tap one sample older. The
   // second round checks that a lead of seven arms the flag again.
+  // After the clear at a lead of eight, a further move must set the flag again
+  // and a rewrite of the same value must not.
   task automatic offset_at_ring_edge();
     int lead_seven;
+    int lead_hundred;
     lead_seven = BEHIND_SAMPLES - 7;
+    lead_hundred = BEHIND_SAMPLES - 100;
     check_outputs = 0;
     reg_write_word(REG_SAMPLE_OFFSET, 32'(HIGH_OFFSET));
     capture_channel = 0;
@@ -1997,6 +2001,20 @@ module order_tracker_tb;
       reg_expect(REG_STATUS, 32'd0, $sformatf("STATUS after clearing RING_OVERFLOW at a lead of eight, round %0d",
                                               round));
     end
+
+    // Further move behind the ring
+    reg_write_word(REG_SAMPLE_OFFSET, 32'(lead_hundred));
+    reg_expect(REG_SAMPLE_OFFSET, 32'(lead_hundred), "SAMPLE_OFFSET at a lead of 100");
+    reg_expect(REG_STATUS, FLAG_RING_OVERFLOW, $sformatf("STATUS after a further move to SAMPLE_OFFSET %0d",
+                                                         lead_hundred));
+    reg_write_word(REG_STATUS, FLAG_RING_OVERFLOW);
+    reg_expect(REG_STATUS, 32'd0, "STATUS after clearing RING_OVERFLOW at a lead of 100");
+    wait_cycles(20);
+    reg_expect(REG_STATUS, 32'd0, "STATUS 20 cycles after the clear at a lead of 100");
+
+    // Same value again
+    reg_write_word(REG_SAMPLE_OFFSET, 32'(lead_hundred));
+    reg_expect(REG_STATUS, 32'd0, $sformatf("STATUS after SAMPLE_OFFSET %0d written again", lead_hundred));
   endtask
 
   task automatic test_offset_back();
