@@ -780,10 +780,12 @@ proc remove_leaf_chain {name} {
 # from the tap of that domain and through the number of buffers that bring
 # it nearest the wanted late arrival, or from a given {tap count}. Returns
 # the tap and count.
-proc aim_leaf {name terms wanted {choice ""}} {
+proc aim_leaf {name terms wanted {choice ""} {optional 0}} {
   set root [clock_domain [lindex $terms 0]]
   remove_leaf_chain $name
+  set nets {}
   foreach term $terms {
+    lappend nets [$term getNet]
     if {[$term getNet] ne "NULL"} {
       $term disconnect
     }
@@ -799,17 +801,20 @@ proc aim_leaf {name terms wanted {choice ""}} {
   set x [expr {$sum_x / [llength $terms]}]
   set y [expr {$sum_y / [llength $terms]}]
   if {$choice eq ""} {
-    # A group with no free tap of its domain within 300 um looks further,
-    # because its registers are already off their own nets.
     set best ""
-    foreach reach {300 1000} {
-      for {set count 1} {$count <= 3} {incr count} {
-        set found [nearest_tap $::taps $x $y [expr {$wanted - $count * $::tap_delay}] "" $reach]
-        if {$found ne "" && ($best eq "" || [lindex $found 2] < [lindex $best 2])} {
-          set best [list {*}$found $count]
-        }
+    for {set count 1} {$count <= 3} {incr count} {
+      set found [nearest_tap $::taps $x $y [expr {$wanted - $count * $::tap_delay}] "" 300]
+      if {$found ne "" && ($best eq "" || [lindex $found 2] < [lindex $best 2])} {
+        set best [list {*}$found $count]
       }
-      if {$best ne ""} break
+    }
+    # An optional group with no free tap of its domain within reach goes
+    # back to its own nets. A tap further away gave leaves 0.4 ns late.
+    if {$best eq "" && $optional && "NULL" ni $nets} {
+      foreach term $terms net $nets {
+        $term connect $net
+      }
+      return ""
     }
     if {$best eq ""} {
       error "clock trim: no tap within reach of $name ([dict size $::taps] taps in domain [$root getName])"
@@ -828,14 +833,25 @@ proc aim_leaf {name terms wanted {choice ""}} {
 
 # Groups {name terms wanted}, aimed, then hung again twice with the wanted
 # time corrected by the error that the estimate reads at their registers.
-# A group ends on the hanging that came nearest.
-proc aim_leaves {groups label} {
+# A group ends on the hanging that came nearest. Optional groups without a
+# tap in reach are left out, and the groups aimed are returned. Their
+# registers' former clock nets are kept, so that the caller can hang a
+# group that came out late back on them.
+proc aim_leaves {groups label {optional 0}} {
   set choices {}
   set best {}
+  set aimed {}
   foreach group $groups {
     lassign $group name terms wanted
-    dict set choices $name [aim_leaf $name $terms $wanted]
+    set choice [aim_leaf $name $terms $wanted "" $optional]
+    if {$choice eq ""} {
+      puts "aimed leaves $label: $name has no free tap within reach, left on its nets"
+      continue
+    }
+    dict set choices $name $choice
+    lappend aimed $group
   }
+  set groups $aimed
   for {set pass 1} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
     set corrected 0
@@ -865,7 +881,9 @@ proc aim_leaves {groups label} {
     }
   }
   puts "aimed leaves $label: $restored groups hung again as in their nearest pass"
-  remove_idle_buffers
+  if {!$optional} {
+    remove_idle_buffers
+  }
   estimate_parasitics -placement
 
   # A leaf still off its aim has its last cell stepped towards it, every
@@ -916,6 +934,7 @@ proc aim_leaves {groups label} {
     }
   }
   puts [format "aimed leaves %s tuned: worst error %.3f ns" $label $worst]
+  return $groups
 }
 
 proc leaf_error {name wanted} {

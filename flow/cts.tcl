@@ -465,10 +465,10 @@ foreach group $launch_groups {
     lappend launch_nets $term [[$term getNet] getName]
   }
 }
-aim_leaves $launch_groups launch
+set launch_groups [aim_leaves $launch_groups launch 1]
 
 # A launch leaf that still comes out late would set the latest sink, so
-# its registers go back to their own nets where those are left.
+# its registers go back to their own nets, which aim_leaves keeps.
 set returned 0
 foreach group $launch_groups {
   lassign $group name terms wanted
