@@ -23,8 +23,8 @@ proc is_clock_buffer {master} {
 # gates, and a gate's domain is its gated net and the buffers below it. Nets
 # of the root delay, the SRAM branches and the planned balance are no taps,
 # because a load added behind a delay cell slows it far more than the trim's
-# estimate allows. The aimed leaves of the port registers and the SRAM
-# launch registers are no taps either, so that no trim moves them.
+# estimate allows. The aimed leaves of the port registers are no taps
+# either, so that no trim moves them.
 proc clock_taps {root} {
   set taps {}
   set nets [list $root]
@@ -35,8 +35,7 @@ proc clock_taps {root} {
       if {$driver ne "" && ![string match clk_sram_* [[$driver getInst] getName]] \
           && ![string match *_balance_* [[$driver getInst] getName]] \
           && ![string match clk_root_delay_* [[$driver getInst] getName]] \
-          && ![string match clk_port_* [[$driver getInst] getName]] \
-          && ![string match clk_launch_* [[$driver getInst] getName]]} {
+          && ![string match clk_port_* [[$driver getInst] getName]]} {
         lassign [$driver getAvgXY] found x y
         set loads [expr {[llength [$net getITerms]] - 1}]
         set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
@@ -594,7 +593,7 @@ proc outlying_subtrees {root_net median margin} {
           lappend next $output
           continue
         }
-        if {[string match clk_port_* [$inst getName]] || [string match clk_launch_* [$inst getName]]} continue
+        if {[string match clk_port_* [$inst getName]]} continue
         set sinks [sinks_below $output]
         if {[aimed_below $sinks]} {
           lappend next $output
@@ -780,12 +779,10 @@ proc remove_leaf_chain {name} {
 # from the tap of that domain and through the number of buffers that bring
 # it nearest the wanted late arrival, or from a given {tap count}. Returns
 # the tap and count.
-proc aim_leaf {name terms wanted {choice ""} {optional 0}} {
+proc aim_leaf {name terms wanted {choice ""}} {
   set root [clock_domain [lindex $terms 0]]
   remove_leaf_chain $name
-  set nets {}
   foreach term $terms {
-    lappend nets [$term getNet]
     if {[$term getNet] ne "NULL"} {
       $term disconnect
     }
@@ -808,16 +805,8 @@ proc aim_leaf {name terms wanted {choice ""} {optional 0}} {
         set best [list {*}$found $count]
       }
     }
-    # An optional group with no free tap of its domain within reach goes
-    # back to its own nets. A tap further away gave leaves 0.4 ns late.
-    if {$best eq "" && $optional && "NULL" ni $nets} {
-      foreach term $terms net $nets {
-        $term connect $net
-      }
-      return ""
-    }
     if {$best eq ""} {
-      error "clock trim: no tap within reach of $name ([dict size $::taps] taps in domain [$root getName])"
+      error "clock trim: no tap within reach of $name"
     }
     set choice [list [lindex $best 1] [lindex $best 5]]
   }
@@ -833,25 +822,14 @@ proc aim_leaf {name terms wanted {choice ""} {optional 0}} {
 
 # Groups {name terms wanted}, aimed, then hung again twice with the wanted
 # time corrected by the error that the estimate reads at their registers.
-# A group ends on the hanging that came nearest. Optional groups without a
-# tap in reach are left out, and the groups aimed are returned. Their
-# registers' former clock nets are kept, so that the caller can hang a
-# group that came out late back on them.
-proc aim_leaves {groups label {optional 0}} {
+# A group ends on the hanging that came nearest.
+proc aim_leaves {groups label} {
   set choices {}
   set best {}
-  set aimed {}
   foreach group $groups {
     lassign $group name terms wanted
-    set choice [aim_leaf $name $terms $wanted "" $optional]
-    if {$choice eq ""} {
-      puts "aimed leaves $label: $name has no free tap within reach, left on its nets"
-      continue
-    }
-    dict set choices $name $choice
-    lappend aimed $group
+    dict set choices $name [aim_leaf $name $terms $wanted]
   }
-  set groups $aimed
   for {set pass 1} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
     set corrected 0
@@ -881,9 +859,7 @@ proc aim_leaves {groups label {optional 0}} {
     }
   }
   puts "aimed leaves $label: $restored groups hung again as in their nearest pass"
-  if {!$optional} {
-    remove_idle_buffers
-  }
+  remove_idle_buffers
   estimate_parasitics -placement
 
   # A leaf still off its aim has its last cell stepped towards it, every
@@ -934,7 +910,6 @@ proc aim_leaves {groups label {optional 0}} {
     }
   }
   puts [format "aimed leaves %s tuned: worst error %.3f ns" $label $worst]
-  return $groups
 }
 
 proc leaf_error {name wanted} {
@@ -1059,65 +1034,6 @@ proc port_leaf_groups {port_pins aim} {
   return $groups
 }
 
-# SRAM LAUNCH REGISTERS
-# Registers of clk whose data reach an SRAM input, with the worst setup
-# slack of the paths that they launch.
-proc sram_launch_registers {} {
-  set pins {}
-  foreach inst [sram_instances] {
-    foreach term [$inst getITerms] {
-      if {![$term isInputSignal] || [[$term getMTerm] getName] eq "A_CLK" || [$term getNet] eq "NULL" \
-          || [[$term getNet] getSigType] ne "SIGNAL"} continue
-      lappend pins [get_pins [$inst getName]/[[$term getMTerm] getName]]
-    }
-  }
-  set found {}
-  foreach path [find_timing_paths -to $pins -path_delay min -group_path_count 100000 -endpoint_path_count 100 \
-      -unique_paths_to_endpoint] {
-    set start [get_property $path startpoint]
-    if {[llength [get_ports -quiet [get_full_name $start]]]} continue
-    set cell [get_cells -of_objects $start]
-    if {[get_property $cell ref_name] eq $::env(SRAM) || [string match *slgcp* [get_property $cell ref_name]]} continue
-    foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
-      dict set found [get_full_name $pin] $pin
-    }
-  }
-  set registers {}
-  dict for {name pin} $found {
-    set path [find_timing_paths -from $pin -path_delay max -group_path_count 1]
-    if {![llength $path]} continue
-    lappend registers [list $pin [get_property $path slack]]
-  }
-  return $registers
-}
-
-# Launch registers clocked later by what their setup slack allows less the
-# margin, but no later than the latest flop, in groups that share a new
-# leaf. Port registers are left alone.
-proc launch_leaf_groups {registers port_pins latest margin least} {
-  set ports [lmap pin $port_pins {get_full_name $pin}]
-  set domains {}
-  foreach register $registers {
-    lassign $register pin slack
-    if {[get_full_name $pin] in $ports} continue
-    set time [late_arrival $pin]
-    set wanted [expr {min($latest, $time + $slack - $margin)}]
-    if {$wanted < $time + $least} continue
-    set term [sta::sta_to_db_pin $pin]
-    lassign [$term getAvgXY] found x y
-    dict lappend domains [[clock_domain $term] getName] [list $term $x $y $wanted]
-  }
-  set groups {}
-  set index 0
-  dict for {domain pins} $domains {
-    foreach cluster [pin_clusters $pins] {
-      set wanted [tcl::mathfunc::min {*}[lmap pin $cluster {lindex $pin 3}]]
-      lappend groups [list clk_launch_[incr index] [lmap pin $cluster {lindex $pin 0}] $wanted]
-    }
-  }
-  return $groups
-}
-
 # PROTECTED CELLS
 # The clock cells on a port register's path take no power swap.
 proc protect_clock_paths {pins} {
@@ -1147,7 +1063,7 @@ proc aimed_below {pins} {
 proc set_aimed_pins {} {
   set ::aimed_pins {}
   foreach inst [$::block getInsts] {
-    if {![string match clk_port_* [$inst getName]] && ![string match clk_launch_* [$inst getName]]} continue
+    if {![string match clk_port_* [$inst getName]]} continue
     foreach term [[[$inst findITerm X] getNet] getITerms] {
       if {[$term isInputSignal] && ![is_clock_buffer [[[$term getInst] getMaster] getName]]} {
         dict set ::aimed_pins [[$term getInst] getName]/[[$term getMTerm] getName] 1

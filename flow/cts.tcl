@@ -450,47 +450,6 @@ if {[aim_port_gates $port_groups]} {
 estimate_parasitics -placement
 clock_measure $port_pins "port leaves"
 
-# SRAM LAUNCH LEAVES
-# Every SRAM input needs about 0.85 ns of hold, bought with hold cells. The
-# registers that launch into an SRAM are clocked later where their setup
-# slack allows it, keeping 0.3 ns of it for the repairs after the tree, and
-# no later than 0.1 ns inside the latest sink's target. Their leaves are aimed like
-# the port registers' and held by the ECO. A later register also needs more
-# hold on the scan link into it.
-set launch_latest [expr {($::clock_latest_target - 0.1 - [dict get $::clock_bias slow]) * 1.05}]
-set launch_groups [launch_leaf_groups [sram_launch_registers] $port_pins $launch_latest 0.3 0.08]
-set launch_nets {}
-foreach group $launch_groups {
-  foreach term [lindex $group 1] {
-    lappend launch_nets $term [[$term getNet] getName]
-  }
-}
-set launch_groups [aim_leaves $launch_groups launch 1]
-
-# A launch leaf that still comes out late would set the latest sink, so
-# its registers go back to their own nets, which aim_leaves keeps.
-set returned 0
-foreach group $launch_groups {
-  lassign $group name terms wanted
-  if {[leaf_error $name $wanted] <= 0.03} continue
-  set back {}
-  foreach {term net} $launch_nets {
-    if {$term in $terms} {
-      lappend back $term [$block findNet $net]
-    }
-  }
-  if {"NULL" in [dict values $back]} continue
-  remove_leaf_chain $name
-  foreach {term net} $back {
-    $term connect $net
-  }
-  incr returned
-}
-remove_idle_buffers
-puts "launch leaves: $returned of [llength $launch_groups] late groups taken back"
-estimate_parasitics -placement
-flop_spread "launch leaves"
-
 # POWER SWAPS
 # A buf_4 switches half the internal energy of a buf_8. The builder's
 # branches and the buffers that the balancing chains keep become buf_4
