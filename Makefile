@@ -115,7 +115,7 @@ $(eval $(call stage_rules,finish,$(STAGE_DIR)/eco.odb))
 # when three rounds of repair leave a slew or a timing miss; a clock figure
 # that the trim cannot mend is left to the record.
 ECO_STAGE_INPUTS = $(STAGE_DIR)/extract.odb flow/eco.tcl flow/eco_round.tcl flow/clock_trim.tcl flow/routed_slew.tcl \
-  flow/slew_check.tcl flow/slew_fix.tcl $(SPARE_ROUTES) flow/spare_metal4.tcl $(COMMON)
+  flow/slew_check.tcl flow/slew_fix.tcl $(SPARE_ROUTES) $(COMMON)
 ECO_REPORTS = $(FLOW_WORK)/reports/eco
 $(STAGE_DIR)/eco.key: $(ECO_STAGE_INPUTS) FORCE
 	$(call update_key,$(STAGE_SETTINGS))

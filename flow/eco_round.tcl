@@ -157,7 +157,7 @@ dict for {name net} $touched {
 }
 puts "eco round $round: [dict size $touched] nets rerouted"
 global_route -end_incremental
-source flow/spare_metal4.tcl
+source flow/spare_routes.tcl
 lower_spare_guides $block [spare_nets $block]
 set route_args [list -output_drc $report_dir/drc_round$round.rpt -verbose 1]
 detailed_route {*}$route_args
@@ -168,7 +168,7 @@ for {set pass 0} {$pass < 3 && [check_antennas -report_file $report_dir/antennas
   check_placement -verbose
   detailed_route {*}$route_args
 }
-reroute_spare_nets_closed $block $route_args
+reroute_spare_nets $block $route_args
 check_antennas -report_file $report_dir/antennas.rpt
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose

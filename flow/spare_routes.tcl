@@ -97,15 +97,20 @@ proc spare_nets_above {block nets} {
 # routed again on its lowered guides, up to three rounds. Lowered guides
 # alone left a few nets above Metal3, so the router's top layer is held at
 # Metal3 for these passes; the nets it routes then are the spare nets and
-# any neighbour it rips up, which it reroutes low as well.
+# any neighbour it rips up, which it reroutes low as well. A pass that
+# leaves as many nets above Metal3 as before ends the rounds, because a
+# further one took as long and changed nothing, and a Metal4 obstruction
+# over such a net did not keep it low either.
 proc reroute_spare_nets {block route_args} {
   set nets [spare_nets $block]
   lower_spare_guides $block $nets
+  set last -1
   for {set round 1} {1} {incr round} {
     set above [spare_nets_above $block $nets]
     puts "spare routes: [llength $above] of [llength $nets] spare nets above Metal3[expr {[llength $above] ? \
       ", first [[lindex $above 0] getName]" : ""}]"
-    if {![llength $above] || $round > 3} break
+    if {![llength $above] || $round > 3 || [llength $above] == $last} break
+    set last [llength $above]
     foreach net $above {
       odb::dbWire_destroy [$net getWire]
     }
