@@ -93,7 +93,12 @@ fast    0.9 to 1.3       0.960 to 1.036
 ======  ===============  =================================================
 
 Insertion delay over every flop and SRAM clock pin is 2.531 ns at the
-slow corner, and skew 0.564 ns (1.082 ns and 0.206 ns fast). The SRAMs are
+slow corner, and skew 0.564 ns (1.082 ns and 0.206 ns fast). These
+figures and the table above are release 1.3's, timed on the nominal
+extraction at both corners. Timed on each corner's own wires, as sign-off
+times them, another base of this tree read 0.05 to 0.06 ns later at the
+slow corner and 0.02 to 0.03 ns earlier at the fast one
+(``runs/offset_and_clock.rst``). The SRAMs are
 clocked 0.26 to 0.46 ns ahead of the latest flop. ``reg_clk`` (40 MHz),
 0.841 ns and 0.070 ns slow, has a small tree of its own in the south gap and crosses to ``clk`` only through
 synchronizers. The two clocks are asynchronous to each other.

@@ -497,10 +497,10 @@ The tree is built as follows (``runs/clock_power.rst``):
   centre (2.4 ns). The tree's fast to slow ratio of about 0.43 puts that
   near 1.03 ns at the fast corner. Where no tap of a gated domain reaches
   the aim, the gate moves to another tap of ``clk`` first.
-* The registers that launch into an SRAM input are clocked later, on leaves
-  of their own, by their setup slack less 0.3 ns and no later than 0.1 ns
-  inside the latest sink's target, since every SRAM input needs about
-  0.85 ns of hold.
+* The registers that launch into an SRAM input stay on the tree as built.
+  Leaves of their own, clocked later by their setup slack, took 12 hold
+  cells off a development build, but on a later placement they set the
+  latest sink 0.2 to 0.5 ns late (``runs/offset_and_clock.rst``).
 * The builder's other buffers become ``sg13g2_buf_4`` where the slew at
   their loads stays within 0.15 ns at the slow corner and the tree measured
   after the swap, at both corners, still meets every clock target or
