@@ -25,11 +25,23 @@ power (`runs/clock_power.rst`), and carries ECO 1 onto the new base
 added spare cells to the base of release 1.1 and made the first
 functional change, ECO 1, as a metal-only change on them.
 
+Two faults of release 1.3 are mended in the sources since then and not yet
+in a signed-off layout (`runs/offset_and_clock.rst`). A lower
+`SAMPLE_OFFSET` written before the first speed could move the needed
+sample behind the sample ring, and results read from overwritten slots
+left without `STATUS.RING_OVERFLOW`; the RTL sets the flag since commits
+6ae45e5 and e9f1336, and the bench run `offset_back` checks it. The
+clock-tree check timed both corners on the nominal extraction, where
+sign-off scales the wire capacitance by 1.12 (slow) and 0.88 (fast); it
+and the clock ECO measure each corner on its own wires since commit
+42372c1. The release 1.3 clock figures below are from the old measure.
+
 Release 1.4 is not made yet. Its flow has landed: planned `scan_en` and
 core reset trees, a 90% aim on every data-pin slew with rounds after the
-ECO stage's edits, clock windows for the port registers, later clocks for
-the SRAM launch registers, spare nets on Metal1 to Metal3, and ECO 1 held
-to the same slew aim and to declared masks. Its development build
+ECO stage's edits, clock windows for the port registers, spare nets on
+Metal1 to Metal3, and ECO 1 held to the same slew aim and to declared
+masks. The later clocks for the SRAM launch registers were removed again
+after the development build (`runs/offset_and_clock.rst`). Its development build
 (`runs/margins.rst`) passed sign-off's timing, electrical, power, clock
 and IR checks but has had no whole sign-off run (section Release 1.4
 below).
@@ -51,8 +63,8 @@ signoff THREADS=8` of commit 815e27b and `--release` at both levels,
 | hold, func | slack >= 0 | +0.023 ns at the fast corner (`u_traceback/backptr_read_address[6]` to `u_backptr/u_macro`) | +0.023 ns, the same path | sign-off |
 | scan shift, 25 MHz | setup and hold met | +4.089 ns and +0.023 ns | +4.086 ns and +0.023 ns | sign-off |
 | register clock | 25 ns | met (all 39 slack items passed) | met | sign-off |
-| clock insertion and skew, slow | <= 2.7 ns, <= 0.6 ns | 2.531 ns, 0.564 ns over 6,150 flops and 6 SRAM clock pins | 2.531 ns, 0.564 ns | `scripts/clock_tree.tcl` |
-| clk port registers in the arrival window | 2.1 to 2.7 ns slow, 0.9 to 1.3 ns fast | 2.174 to 2.430 ns, 0.960 to 1.036 ns (139 registers) | the same | same |
+| clock insertion and skew, slow | <= 2.7 ns, <= 0.6 ns | 2.531 ns, 0.564 ns over 6,150 flops and 6 SRAM clock pins, on nominal wires (the check then in use) | 2.531 ns, 0.564 ns | `scripts/clock_tree.tcl` |
+| clk port registers in the arrival window | 2.1 to 2.7 ns slow, 0.9 to 1.3 ns fast | 2.174 to 2.430 ns, 0.960 to 1.036 ns (139 registers), on nominal wires | the same | same |
 | scan | eight chains, 25 MHz shift | 8 chains of 778 or 779 flops with the 67 spare flops, one lockup latch, flushed through every chain | the same | `scripts/scan_shift.py` |
 | no control output unknown after reset | four-state simulation | passes on the routed netlist | passes, with the ECO's bench | `scripts/four_state.py` |
 | flops behind clock gates | >= 85% | 96.2% (5,994 of 6,229) | 96.2% | `scripts/clock_gating.tcl` |
@@ -80,6 +92,18 @@ signoff THREADS=8` of commit 815e27b and `--release` at both levels,
 
 Release 1.3 is signed off with an empty `signoff/pending`. Open:
 
+- **Ring and clock-check mends not laid out.** The RTL and check changes
+  above need a new base and sign-off at both levels. Attempts A to D of
+  `runs/offset_and_clock.rst` rebuilt the base: A to C were stopped at the
+  tree stage or the ECO's clock trim, and D (RTL e9f1336, flow b4efc11)
+  ran to `make final`. On D every clock limit holds on the corners' own
+  wires: insertion 2.603 ns and skew 0.569 ns at the slow corner, port
+  registers 2.149 to 2.569 ns slow and 0.902 to 1.072 ns fast, 2 ps
+  inside the fast window's early edge. `make check-spares` fails D on
+  2 tie nets above Metal3. `signoff run --only
+  slack,electrical,power,clocks,ir` passed on D (setup +0.102 ns, hold
+  +0.045 ns, 22.99 mW, clock 9.37 mW); no `make signoff` has run on it.
+
 - **Release 1.3 misses.** The signed-off release keeps its misses of the
   1.3 targets: skew 0.564 ns against 0.45, port registers 26 ps (slow) and
   5 ps (fast) short of their margins, 541 hold cells against 400, an
@@ -90,21 +114,25 @@ Release 1.3 is signed off with an empty `signoff/pending`. Open:
   (`runs/margins.rst`, commit 38ba139) ran only `signoff run --only
   slack,electrical,power,clocks,ir`; DRC, LVS, the function checks, the
   goals and `make signoff` at either level have not run on it.
-- **Spare net above Metal3 (1.4).** One of 246 spare nets,
-  `spare_46_flop_scan_loop` (the 166 um scan link from `spare_46_flop` to
-  `spare_50_flop`), keeps a 3.4 um jog on Metal4 after three reroutes with
-  the router's top layer at Metal3, so `make check-spares` fails the
-  development build (release 1.3: 44 of 312). Lowering the guides alone
-  had left 4 (`runs/spare_ties.rst`).
-- **Hold cells (1.4, third attempt).** 527 against the target of 400
-  (release 1.3: 541): 206 register to SRAM, 131 input port, 88 register to
-  port, 69 register to scan input, 33 others (`make hold-classes`). The
-  SRAM launch registers clocked later took 12 cells from the SRAM class,
-  within the skew target's cap; the port classes grew as the port
+- **Spare nets above Metal3 (1.4).** After the detailed-route stage's
+  reroutes with the router's top layer at Metal3, one of 246 spare nets
+  stayed above Metal3 on the development build (`spare_46_flop_scan_loop`)
+  and one to three tie nets on attempts A and B of
+  `runs/offset_and_clock.rst` (release 1.3: 44 of 312), so `make
+  check-spares` fails them. A Metal4 obstruction over such a net did not
+  keep it low either, and each reroute pass takes about 20 minutes, so the
+  passes now stop when one makes no progress.
+- **Hold cells (1.4, third attempt).** 527 against the target of 400 on
+  the development build (release 1.3: 541): 206 register to SRAM, 131
+  input port, 88 register to port, 69 register to scan input, 33 others
+  (`make hold-classes`). The SRAM launch registers clocked later took 12
+  cells from the SRAM class there, but on the placement of the ring mend
+  they set the latest sink 0.2 to 0.5 ns late, and they are removed, so
+  the third attempt is withdrawn. The port classes grew as the port
   registers moved to the middle of their windows, and the input class is
   set by the windows' -0.4 ns at the fast corner.
-- **Clock (1.4).** On the development build skew is 0.448 ns and insertion
-  2.544 ns at the slow corner, and the port registers sit 0.139 ns
+- **Clock (1.4).** On the development build, measured on nominal wires,
+  skew is 0.448 ns and insertion 2.544 ns at the slow corner, and the port registers sit 0.139 ns
   (slow) and 0.070 ns (fast) inside their windows, meeting the targets by
   2 ps, 6 ps, 39 ps and 5 ps. Sign-off's own skew figure reads 0.466 ns.
   The margins are thin, and the release run has to show them again.
