@@ -94,13 +94,14 @@ proc spare_nets_above {block nets} {
 }
 
 # A spare net that the router took above Metal3 loses its wire and is
-# routed again on its lowered guides, up to three rounds. Lowered guides
-# alone left a few nets above Metal3, so the router's top layer is held at
-# Metal3 for these passes; the nets it routes then are the spare nets and
-# any neighbour it rips up, which it reroutes low as well. A pass that
-# leaves as many nets above Metal3 as before ends the rounds, because a
-# further one took as long and changed nothing, and a Metal4 obstruction
-# over such a net did not keep it low either.
+# routed again on its lowered guides, up to three rounds, with the stage's
+# own layer range. The detailed router reads its layer range once, when it
+# first reads the design in a session, so a narrower range set between
+# passes does not hold the spare nets low. It does change the access points
+# of the Metal4 port pins, which then took a Via3 down to a Metal3 pad that
+# broke the minimum area rule and shorted to a neighbour along the die's
+# edge, so the range is left as it is. A pass that leaves as many nets
+# above Metal3 as before ends the rounds.
 proc reroute_spare_nets {block route_args} {
   set nets [spare_nets $block]
   lower_spare_guides $block $nets
@@ -114,9 +115,7 @@ proc reroute_spare_nets {block route_args} {
     foreach net $above {
       odb::dbWire_destroy [$net getWire]
     }
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-Metal3
     detailed_route {*}$route_args
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   }
   return [llength $above]
 }
