@@ -1144,7 +1144,7 @@ ECO1_SOURCES = $(shell git ls-files -- $(ECO1_TREES) 2>/dev/null)
 # $(1) folder, $(2) files in it, $(3) settings
 define update_key_in
 	@mkdir -p $(dir $@)
-	@new=$@.new.$$$$; { cd $(1) && sha256sum $(2); echo "$(3)"; } > $$new; \
+	@new=$@.new.$$$$; { (cd $(1) && sha256sum $(2)); echo "$(3)"; } > $$new; \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@ changed"; fi
 endef
 
