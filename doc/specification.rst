@@ -716,9 +716,12 @@ only.
   layers down, onto Metal2 and Metal3 of the same direction, after global
   routing and after the ECO stage's incremental routing. A net that the
   detailed router still takes above Metal3 loses its wire and is routed
-  again with the router's top layer held at Metal3, up to three times
-  (``flow/spare_routes.tcl``). In the release 1.3 base, 44 of the 312
-  such nets reached Metal4 and 9 of them Metal5.
+  again on its lowered guides, up to three times, with the stage's own
+  layer range (``flow/spare_routes.tcl``): the detailed router reads its
+  range only when it first reads the design in a session, and a narrower
+  range set between passes moved the Metal4 port pins' access onto Metal3.
+  In the release 1.3 base, 44 of the 312 such nets reached Metal4 and 9
+  of them Metal5.
 * The flop is a sink of the ungated ``clk`` tree and sits on a scan chain,
   so a change that needs a flop finds one already clocked and tested by
   shift. Its ``CLK`` is on ``clk``, so the tree builder takes it into the
