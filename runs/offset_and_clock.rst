@@ -97,7 +97,9 @@ Runs
 
 We built the base again from synthesis with ``THREADS=8`` in stages, each
 on its own build folder, and stopped or restarted where a stage showed a
-fault. No attempt has reached sign-off yet.
+fault. Attempt D reached ``make signoff-level`` at both levels and failed
+routing, DRC and LVS on one fault of the flow; attempt E mends it and is
+the base that was signed off.
 
 =========  =====================  ==================  ==========================================================
 attempt    RTL, flow              reached             what it showed
@@ -112,10 +114,16 @@ B          e9f1336, 296266b       ECO clock trim      spare nets 18, 2, 1, 1; th
 C          e9f1336, 4321e36       tree stage          late launch leaves taken back: 2.671 ns, skew 0.639 ns on
                                                       the stage's estimate, against 2.486 and 0.420 ns before
                                                       the launch leaves; stopped
-D          e9f1336, b4efc11       finish, views       spare nets 22, 6, 5 after detailed route, 10, 4 in the ECO
+D          e9f1336, b4efc11       sign-off, failed    spare nets 22, 6, 5 after detailed route, 10, 4 in the ECO
                                                       stage and 2 at finish; clock limits met on the corners'
-                                                      own wires (below); flow timing at finish setup +0.103 ns,
-                                                      hold +0.044 ns
+                                                      own wires; flow timing at finish setup +0.103 ns, hold
+                                                      +0.044 ns; sign-off failed routing, DRC and LVS on the
+                                                      Metal4 port pins (below)
+E          e9f1336, 5b9e22f       sign-off            D's stages up to the tree's repair, routed again without
+                                                      the reroute passes' layer range; spare nets 22, 6, 5 after
+                                                      detailed route, 10, 4 in the ECO stage and 2 after its
+                                                      rounds; SIGNOFF PASS at both levels; the fast port window
+                                                      missed by under 0.5 ps at one register
 =========  =====================  ==================  ==========================================================
 
 The launch leaves, the third attempt at fewer hold cells in the plan of
@@ -140,59 +148,156 @@ rework them now. Without them the tree stage of attempt D read::
    clock measure legalized: sinks 2.032 to 2.531 ns (u_frame0/u_macro/A_CLK to u_engine/pass_f0[7]$_DFF_P_/CLK), skew 0.499 ns; port registers 2.251 to 2.467 ns slow, 0.968 to 1.062 ns fast
    clock targets at the tree stage: misses port_fast_early 0.007
 
-Spare nets above Metal3
------------------------
+Attempt D's sign-off
+--------------------
 
-The detailed-route stage reroutes a spare net that went above Metal3 with
-the router's top layer at Metal3. In attempts A and B one to three tie
-nets stayed on Metal4 (``spare_26_low_0``, ``spare_02_low_0``,
-``spare_02_low_1`` and ``spare_10_low_0``), so ``make check-spares``
-would fail. ``spare_02_low_0`` runs 20 um on Metal4 down a spare group's
-column of gates. On attempt A's detailed-route database we rerouted those
-three with a Metal4 obstruction first over their Metal4 shapes and then
-over their whole extent (a ``flow/spare_metal4.tcl`` that is not kept):
-both left 3 of 3 above Metal3. Each pass costs about 20 minutes, because
-two Metal2 shorts between a tie net and the spare outputs' obstructions
-(``spare_26_low_0``, ``spare_28_low_0``) last through most of the
-router's iterations. The rounds now stop when a pass leaves as many nets
-above Metal3 as before (b4efc11).
+``make signoff-level LEVEL=base THREADS=8`` on attempt D gave SIGNOFF FAIL:
+25 checks passed, and ``routing``, ``drc`` and ``lvs`` failed, all on one
+fault at the port pins::
 
-Not run
--------
+   FAIL  routing      4 of 8 items passed, 413 s
+           fail rules/Min_Area/Metal3: 158 in .../signoff/routing/violations.txt: cap_channel[0] at 1378.560 1194.060 um, ...
+           fail shorts: 27 shorts: reg_wdata[15] to reg_wdata[16] on Metal3 at 932.160 0.393 um, ...
+   FAIL  lvs          9 of 10 items passed, 621 s
+           fail shorts: 1 shorts: reg_wdata[23] [hold18827/A (943.44, 24.57)] with reg_wdata[26] [hold18825/A (946.32, 20.79)] with reg_wdata[27] [hold18824/A (950.64, 20.79)]
+   FAIL  drc          3 of 5 items passed, 3774 s
+           fail rule/M3.b: 2 of '5.17. M3.b: Min. Metal3 space or notch: 0.21 μm.' at (931.44, 0.39) in order_tracker, (931.92, 0.29) in order_tracker
+           fail rule/M3.d: 131 of 'Min. Metal3 area (µm²) = 0.144' at (1381.44, 1194.06) in order_tracker, ...
 
-Attempt D ran to ``make final`` (views and GDS). On its finished database
-the ECO first read skew 0.691 ns (latest 2.604 ns), its trim brought that
-to 0.572 ns, and two repair rounds on new extractions left it settled::
+Each of the 158 port pins on the north and south edges, on Metal4, had a
+Via3 inside the pin down to a Metal3 pad below the minimum area, and
+``reg_wdata[15]`` ran on Metal3 along the south edge from x = 931.6 to
+957.7 um under its neighbours' pins. The same 158 Via3 are in attempt D's
+detailed-route, extraction and ECO databases and in the detailed-route
+database of an earlier attempt, so the detailed-route stage made them.
 
-   clock measure eco before: sinks 1.913 to 2.604 ns (u_frame0/u_macro/A_CLK to u_engine/pass_f0[7]$_DFF_P_/CLK), skew 0.691 ns; port registers 2.151 to 2.549 ns slow, 0.902 to 1.068 ns fast
-   eco round 3: clock misses latest 0.053, skew 0.119, port_slow_early 0.051, port_fast_early 0.063, left as the last trim found no swap
-   eco: build/flow/stages/eco_round2.odb taken, clean at round 3
+The cause is the spare nets' reroute passes (``flow/spare_routes.tcl``,
+since 38ba139): each pass set the layer range to Metal2 to Metal3 with
+``set_routing_layers`` in the session of the stage's first route. We
+probed D's databases in scratch sessions, none of them kept:
 
-``make clock-tree`` on ``finish.odb``, each corner on its own wires:
+- The passes held no net low. The detailed router reads its range when it
+  first reads the design in a session; attempt E, routed without the
+  range, gave the same counts after each pass (22, 6, 5, 5) as D.
+- What the range did change was the ports' access: the ports on Metal4
+  were above it, and each pass's pin access reached them from Metal3.
+- ``detailed_route -top_routing_layer Metal3`` stops with DRT-0510 (the
+  option is deprecated for ``set_routing_layers``), and a fresh session
+  whose range is Metal2 to Metal3 stops with DRT-0415 on ``cap_channel[0]``,
+  a routed net whose port pin is on Metal4. No pass over the routed base
+  can hold that range.
+- A fresh session on D's ECO database at the full range, with a Metal4
+  obstruction over the extent of each spare net still above Metal3, took
+  583 router violations to 0 in about 6 minutes, removed the 158 Via3,
+  and left ``spare_50_flop_scan_loop`` (pins 170 um apart) on Metal4.
+
+The passes now keep the stage's range (546b2b2). The spare nets above
+Metal3 stay a miss of the 1.4 target.
+
+The other checks of D's base passed. D's ``eco1`` level, its ECO 1
+flow and sign-off run without ``--record``, failed the same three, and
+``gatesim``, ``size`` and ``equiv``, which found no synthesised netlist of
+the patched copy, and ``record``, which compared with release 1.3's
+recorded figures. Its own scripts passed but ``check-spares``,
+``check-spares-rejects`` and ``eco1-diff``. ``eco1-diff`` and the missing
+netlist have one cause: since 8f955b0 the key of the copy's synthesis ran
+``cd`` in the shell that then looked for its temporary file. The key is
+computed in a subshell since b8df354, and ``make eco1-diff LEVEL=eco1``
+then passed on attempt E's copy (``PASS the netlists differ exactly as
+expected``).
+
+Attempt E
+---------
+
+Attempt E is commit 5b9e22f (RTL of e9f1336, flow of 546b2b2) built with
+``make final THREADS=8`` on a build folder that held attempt D's stages:
+synthesis to the tree's repair matched their keys and were kept, and
+global routing onward ran again, 18:08 to 20:06 UTC on 2026-12-26 on
+eight cores (detailed route 46 min, ECO stage and rounds 65 min). The
+routed databases have no Via3 inside a port pin. The ECO took round 2's
+database, clean at round 3.
+
+``make clock-tree`` on ``final.odb``, each corner on its own wires:
 
 =====================================  ====================  =====================  ==================
-figure                                 attempt D             limit                  target of 1.4
+figure                                 attempt E             limit                  target of 1.4
 =====================================  ====================  =====================  ==================
-insertion, skew, slow                  2.603, 0.569 ns       2.7, 0.6 ns            2.55, 0.45 ns
-port registers, slow (139)             2.149 to 2.569 ns     2.1 to 2.7 ns          0.1 ns inside
-port registers, fast                   0.902 to 1.072 ns     0.9 to 1.3 ns          0.065 ns inside
-insertion, skew, fast                  1.078, 0.231 ns       n/a                    n/a
+insertion, skew, slow                  2.604, 0.575 ns       2.7, 0.6 ns            2.55, 0.45 ns
+port registers, slow (139)             2.144 to 2.570 ns     2.1 to 2.7 ns          0.1 ns inside
+port registers, fast                   0.900 to 1.072 ns     0.9 to 1.3 ns          0.065 ns inside
+insertion, skew, fast                  1.078, 0.234 ns       n/a                    n/a
 hold cells (``make hold-classes``)     552                   n/a                    400
 placed cells (``make cell-counts``)    44,613                n/a                    n/a
 spare nets above Metal3                2 of 255              n/a                    none
 =====================================  ====================  =====================  ==================
 
-Every clock limit holds, the fast port registers by 2 ps at the window's
-early edge. The port leaf ``clk_port_6`` stays 0.25 ns early at the slow
-corner, because each round takes its swap back when the tree measured
-after it misses a target by more than before. ``make check-spares`` fails
-on ``spare_08_low_1`` and one more tie net (Via3, Metal4).
+The fast corner's window is missed: ``u_writer/zero_filling`` arrives at
+0.900 ns as printed, below 0.9 ns by less than 0.5 ps, so ``make
+clock-tree`` fails at the fast corner (``FAIL clk port registers within the
+arrival window 0.9 to 1.3 ns: 1 of 139 outside``). The register hangs on
+the port leaf ``clk_port_6`` (the only load of ``clk_port_6_3``), which the ECO's rounds read 0.256 ns early
+against its aim at the slow corner; each round swapped its driver and took
+the swap back, because the tree measured after it missed a target by more
+than before. The slow corner and every other clock limit hold.
+``make check-spares`` fails on ``spare_08_low_1`` and
+``spare_50_flop_scan_loop`` (Via3, Metal4), and with it
+``check-spares-rejects``, which first needs the database itself to pass.
 
-``signoff run signoff/order_tracker.toml --only
-slack,electrical,power,clocks,ir`` on attempt D passed all five checks::
+Sign-off of attempt E
+---------------------
 
-   figures: power_mw=22.985 period_ns=8.138 setup_slack_ns=0.10225 hold_slack_ns=0.044625
+``make signoff-level LEVEL=base THREADS=8`` and ``make signoff-level
+LEVEL=eco1 THREADS=8`` ran side by side on attempt E's build folder,
+pinned to cores 0 to 7 and 7 to 14, from 20:17 UTC on 2026-12-26, with the
+limits' lock beside the checkout, so that ``lock`` compared it. The ECO 1
+level's flow built its finished database by 20:26. The base's sign-off
+ended at 21:16 and the ECO level's at 21:34. ``signoff/pending`` was empty.
+Each level wrote its 16 figures to ``runs/signoff.csv`` (``--record``),
+in place of release 1.3's.
 
-Its report gives clock power 9.374 mW, sign-off's skew 0.487 ns and port
-skew 0.306 ns. Not run on attempt D: ``make signoff`` at either level,
-DRC, LVS, the function checks, the goals and ECO 1.
+Closing lines of the base::
+
+    PASS  drc          3 of 3 items passed, 2896 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_frame_cycles=33342 bench_frame_passes=32 synth_cells=37624 die_area_um2=2.1111e+06 core_area_um2=2.0032e+06 cell_area_um2=7.6007e+05 wire_length_um=2.0739e+06 power_mw=22.981 period_ns=8.138 setup_slack_ns=0.10218 hold_slack_ns=0.045948 timed_endpoints=36116 exceptions=13 excepted_endpoints=4804 max_delays_ns=8.138 frame_latency_margin=526
+    SIGNOFF PASS order_tracker: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and of the ECO level::
+
+    PASS  frozen       12 of 12 items passed, 177 s
+    PASS  drc          3 of 3 items passed, 3376 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS order_tracker_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Sign-off's figures, base and ECO level: setup +0.102 ns at the slow corner
+(``res_ready`` to ``u_interp/store_count[0]``) at both; hold +0.046 ns at
+the fast corner (``u_traceback/speed_valid`` to ``speed_valid``) at both;
+scan shift setup +4.936 and +4.236 ns; power 22.98 mW, clock 9.37 mW;
+static IR drop 0.058% (VDD); skew 0.487 ns; routing with 0 violations and
+0 shorts; LVS clean; 0 DRC markers. At the ECO level ``frozen`` found no
+change to ports, pins, outline, base layers, clock tree, or Via4 to
+TopMetal2, and the goals 0 cells added, removed and moved.
+
+Of the project's own scripts, three fail at each level and every other
+passes:
+
+- ``clock-tree``: the fast corner's window, as above;
+- ``check-spares``: 2 spare nets above Metal3 (of 255 at the base, of 272
+  at the ECO level, where ECO 1's new nets count too);
+- ``check-spares-rejects``, which stops when the database itself fails
+  ``check-spares``.
+
+At the base the passing ones are check-floorplan, clock-gating,
+scan-shift and four-state, each with its rejects, clock-tree-rejects,
+engine-bench, check-views and check-views-rejects, eco-slew-parse and
+its rejects, fanout-tree and data-slew with their rejects. At the ECO
+level the same, and eco1-gates, eco1-gates-rejects, eco1-diff,
+eco1-compare (51 nets rewired, all on the allowed list; every clock sink
+within 11.9 ps of the base at the slow corner), compare-wires-rejects,
+compare-arrivals-rejects, eco1-slew-parse and its rejects, eco1-rejects,
+eco1-masks and eco1-masks-rejects.
+
+@@RELEASE@@

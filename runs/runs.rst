@@ -46,10 +46,12 @@ release 1.3 ECO 1   815e27b, clean        ECO, sign-off    +0.085    0      +0.0
 fanout trees        0dc91fd               finish (flow)    +0.109    0      -0.009     n/a       n/a   1,235,583   n/a
 clock windows       80ed123               finish (flow)    +0.061    0      +0.024     n/a       n/a   n/a         44,700
 1.4 margins build   38ba139               sign-off, part   +0.181    0      +0.018     0         n/a   1,237,773   44,559
-offset A            988dc06, RTL 6ae45e5   detailed route   +0.072    0      +0.049     n/a       n/a   1,234,861   n/a
-offset B            296266b, RTL e9f1336   ECO, stopped     +0.301    0      +0.036     n/a       n/a   1,235,868   n/a
-offset C            4321e36, RTL e9f1336   tree, stopped    n/a       n/a    n/a        n/a       n/a   n/a         n/a
-offset D            b4efc11, RTL e9f1336   finish (flow)    +0.103    0      +0.044     0         n/a   1,238,401   44,613
+offset A            988dc06/6ae45e5       detailed route   +0.072    0      +0.049     n/a       n/a   1,234,861   n/a
+offset B            296266b/e9f1336       ECO, stopped     +0.301    0      +0.036     n/a       n/a   1,235,868   n/a
+offset C            4321e36/e9f1336       tree, stopped    n/a       n/a    n/a        n/a       n/a   n/a         n/a
+offset D            b4efc11/e9f1336       sign-off, fail   +0.102    0      +0.045     0         fail  1,238,401   44,613
+offset E            5b9e22f/e9f1336       GDS, sign-off    +0.102    0      +0.046     0         pass  1,238,392   44,613
+offset E, ECO 1     5b9e22f/e9f1336       ECO, sign-off    +0.102    0      +0.046     0         pass  1,238,392   44,613
 ==================  ====================  ===============  ========  =====  =========  ========  ====  ==========  ======
 
 The 1.3 rows are development builds of the base recovery
@@ -70,8 +72,12 @@ the clock windows, the low spare nets and the ECO stage's rounds
 (``margins.rst``); its figures are from ``signoff run --only
 slack,electrical,power,clocks,ir``, and DRC was not run. The "offset"
 rows rebuild the base with the sample ring's mend and the clock check on
-each corner's own wires (``offset_and_clock.rst``); their figures are the
-flow's own at the stage reached, and A to C were stopped there.
+each corner's own wires (``offset_and_clock.rst``); their commit column
+gives the flow's commit and then the RTL's. The figures of A to C
+are the flow's own at the stage reached, where they were stopped; those of
+D and E are sign-off's. D's sign-off failed routing, DRC and LVS on the
+port pins' Metal3 pads; E is the signed-off base, and its ECO 1 level the
+signed-off ECO level.
 
 The synthesis area is the logic alone; the placed area counts every placed
 instance, SRAMs included. The first synthesis ran on the tree of 37c8cc5

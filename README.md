@@ -6,136 +6,150 @@ estimates shaft speed with a harmonic sum over 512 candidate fundamentals and
 an eight-frame ridge recursion, integrates the speed to shaft angle, and
 resamples eight 24-bit capture channels at fixed angle steps with a cubic
 Farrow interpolator. The core clock is 122.88 MHz, the register port 40 MHz.
-It holds six 512x32 SRAMs and, at `LANES` = 16, 35,652 logic cells and
-44,661 placed cells, 1,191 of them spare cells and their ties, in a
+It holds six 512x32 SRAMs and, at `LANES` = 16, 35,483 logic cells and
+44,613 placed cells, 1,146 of them spare cells and their ties, in a
 1,767.36 x 1,194.48 um outline.
 
-![Routed layout of the release 1.3 base, cells coloured by unit, SRAMs grey, spare groups black](runs/release_1.3_layout.png)
+![Routed layout of the signed-off base (attempt E), cells coloured by unit, SRAMs grey, spare groups black](runs/offset_e_layout.png)
 
-The design is **signed off** at release 1.3, commit 815e27b: `make
-signoff THREADS=8` on a clean checkout of it with an empty HOME built both
-levels and gave SIGNOFF PASS at each, with `signoff/pending` empty and
-every own script passing, and `signoff run ... --release` then passed at
-both levels on the same build (`runs/release_1.3.rst`). `.ci/run` passed
-on that commit with an empty HOME. Release 1.3 builds the base of release
-1.2 again from the same RTL, testbench, cases and limits, mending what the
-spares cost at its causes (`runs/recovery.rst`) and cutting the clock's
-power (`runs/clock_power.rst`), and carries ECO 1 onto the new base
-(`runs/eco1.rst`). Release 1.2 (commit 7ae3109, `runs/release_1.2.rst`)
-added spare cells to the base of release 1.1 and made the first
-functional change, ECO 1, as a metal-only change on them.
+The design is **signed off** at commit 5b9e22f: base attempt E of
+`runs/offset_and_clock.rst` (RTL e9f1336, flow 546b2b2) gave SIGNOFF PASS
+at both levels in `make signoff-level THREADS=8`, with the lock compared
+and `signoff/pending` empty. It was built in a build folder that kept the
+stages of attempt D whose content keys matched (synthesis to the tree's
+repair) and ran again from global routing, with a HOME of its own, not
+from an empty checkout. Two of the project's own scripts fail at both
+levels and are open below: `make clock-tree`, where one port register
+arrives at the fast corner less than 0.5 ps before its window, and `make
+check-spares`, with 2 of 255 spare nets on Metal4, a target of release
+1.4.
 
-Two faults of release 1.3 are mended in the sources since then and not yet
-in a signed-off layout (`runs/offset_and_clock.rst`). A lower
-`SAMPLE_OFFSET` written before the first speed could move the needed
-sample behind the sample ring, and results read from overwritten slots
-left without `STATUS.RING_OVERFLOW`; the RTL sets the flag since commits
-6ae45e5 and e9f1336, and the bench run `offset_back` checks it. The
-clock-tree check timed both corners on the nominal extraction, where
-sign-off scales the wire capacitance by 1.12 (slow) and 0.88 (fast); it
-and the clock ECO measure each corner on its own wires since commit
-42372c1. The release 1.3 clock figures below are from the old measure.
+This base mends two faults of release 1.3. A lower `SAMPLE_OFFSET`
+written before the first speed could move the needed sample behind the
+sample ring, and results read from overwritten slots left without
+`STATUS.RING_OVERFLOW`; the RTL sets the flag (commits 6ae45e5 and
+e9f1336) and the bench run `offset_back` checks it. The clock-tree check
+timed both corners on the nominal extraction, where sign-off scales the
+wire capacitance by 1.12 (slow) and 0.88 (fast); it and the clock ECO now
+measure each corner on its own wires (commit 42372c1), and every clock
+figure below is on those wires. The base is built with the flow of release
+1.4 (planned `scan_en` and core reset trees, a 90% aim on data-pin slews,
+clock windows for the port registers, spare nets lowered to Metal3, ECO
+rounds), without the SRAM launch leaves. Release 1.4 itself, with its
+targets, is deferred; its figures are in section Release 1.4.
 
-Release 1.4 is not made yet. Its flow has landed: planned `scan_en` and
-core reset trees, a 90% aim on every data-pin slew with rounds after the
-ECO stage's edits, clock windows for the port registers, spare nets on
-Metal1 to Metal3, and ECO 1 held to the same slew aim and to declared
-masks. The later clocks for the SRAM launch registers were removed again
-after the development build (`runs/offset_and_clock.rst`). Its development build
-(`runs/margins.rst`) passed sign-off's timing, electrical, power, clock
-and IR checks but has had no whole sign-off run (section Release 1.4
-below).
+Release 1.3 (commit 815e27b, `runs/release_1.3.rst`) is the previous
+signed-off design: the base of release 1.2 built again with the recovery
+of `runs/recovery.rst` and the clock power of `runs/clock_power.rst`, and
+ECO 1 carried onto it (`runs/eco1.rst`). Release 1.2 (commit 7ae3109,
+`runs/release_1.2.rst`) added spare cells to the base of release 1.1 and
+made the first functional change, ECO 1, as a metal-only change on them.
 
 | level | configuration | what it is |
 |---|---|---|
-| `order_tracker` | `signoff/order_tracker.toml` | the base: the design of release 1.1 with 67 groups of spare cells (26 control, 41 datapath); RTL, testbench and cases unchanged |
+| `order_tracker` | `signoff/order_tracker.toml` | the base: the RTL of release 1.1 with the sample ring's mend, and 68 groups of spare cells (29 control, 39 datapath) |
 | `order_tracker_eco1` | `signoff/order_tracker_eco1.toml` | the base's finished database with ECO 1 wired into its spares, metal only; the chip receives this one |
 
 ## Targets and results
 
-Every figure is from the release run of release 1.3 (a clean `make
-signoff THREADS=8` of commit 815e27b and `--release` at both levels,
-`runs/release_1.3.rst`) unless the row says otherwise.
+Every figure is from the sign-off of attempt E (commit 5b9e22f, `make
+signoff-level THREADS=8` at each level, `runs/offset_and_clock.rst`,
+Attempt E) unless the row says otherwise. Clock figures are each corner on
+its own wires.
 
 | target | specification | base `order_tracker` | ECO 1 `order_tracker_eco1` | where |
 |---|---|---|---|---|
-| core clock, setup, func | 8.138 ns, slack >= 0 at every corner | +0.085 ns at the slow corner (`scan_en` to a lane gate's `SCE`) | +0.085 ns, the same path | sign-off |
-| hold, func | slack >= 0 | +0.023 ns at the fast corner (`u_traceback/backptr_read_address[6]` to `u_backptr/u_macro`) | +0.023 ns, the same path | sign-off |
-| scan shift, 25 MHz | setup and hold met | +4.089 ns and +0.023 ns | +4.086 ns and +0.023 ns | sign-off |
+| core clock, setup, func | 8.138 ns, slack >= 0 at every corner | +0.102 ns at the slow corner (`res_ready` to `u_interp/store_count[0]`) | +0.102 ns, the same path | sign-off |
+| hold, func | slack >= 0 | +0.046 ns at the fast corner (`u_traceback/speed_valid` to `speed_valid`; register to register +0.047 ns, `u_ridge/read_position[6]` to `u_cost0/u_macro`) | +0.046 ns, the same paths | sign-off |
+| scan shift, 25 MHz | setup and hold met | +4.936 ns and +0.046 ns | +4.236 ns and +0.046 ns | sign-off |
 | register clock | 25 ns | met (all 39 slack items passed) | met | sign-off |
-| clock insertion and skew, slow | <= 2.7 ns, <= 0.6 ns | 2.531 ns, 0.564 ns over 6,150 flops and 6 SRAM clock pins, on nominal wires (the check then in use) | 2.531 ns, 0.564 ns | `scripts/clock_tree.tcl` |
-| clk port registers in the arrival window | 2.1 to 2.7 ns slow, 0.9 to 1.3 ns fast | 2.174 to 2.430 ns, 0.960 to 1.036 ns (139 registers), on nominal wires | the same | same |
-| scan | eight chains, 25 MHz shift | 8 chains of 778 or 779 flops with the 67 spare flops, one lockup latch, flushed through every chain | the same | `scripts/scan_shift.py` |
+| clock insertion and skew, slow | <= 2.7 ns, <= 0.6 ns | 2.604 ns, 0.575 ns over 6,153 flops and 6 SRAM clock pins | 2.604 ns, 0.575 ns | `scripts/clock_tree.tcl` |
+| clk port registers in the arrival window | 2.1 to 2.7 ns slow, 0.9 to 1.3 ns fast | 2.144 to 2.570 ns slow; **missed at fast**: 0.900 to 1.072 ns, `u_writer/zero_filling` under 0.9 ns by less than 0.5 ps (139 registers) | the same, missed | same |
+| scan | eight chains, 25 MHz shift | 8 chains of 779 flops with the 68 spare flops, one lockup latch, flushed through every chain | the same | `scripts/scan_shift.py` |
 | no control output unknown after reset | four-state simulation | passes on the routed netlist | passes, with the ECO's bench | `scripts/four_state.py` |
-| flops behind clock gates | >= 85% | 96.2% (5,994 of 6,229) | 96.2% | `scripts/clock_gating.tcl` |
+| flops behind clock gates | >= 85% | 96.2% (5,994 of 6,232) | 96.2% | `scripts/clock_gating.tcl` |
 | outline (fixed at RTL freeze) | die <= 2,112,000 um2 | 1,767.36 x 1,194.48 um = 2,111,076 um2, core 1,731.84 x 1,156.68 um | the same | goal, `scripts/check_floorplan.tcl` |
 | routing layers, supply pins | signals Metal1 to Metal5, supply on TopMetal1, nothing on TopMetal2 | met | met | same, and sign-off grid and routing |
 | LVS | clean | pass | pass | sign-off |
-| DRC | clean, no waiver | pass (the kit's deck on the GDS, 2,770 s; SRAMs as black boxes, density not checked) | pass (2,404 s) | sign-off |
+| DRC | clean, no waiver | pass (the kit's deck on the GDS, 2,896 s; SRAMs as black boxes, density not checked) | pass (3,376 s) | sign-off |
 | antennas | no violation | none | none | sign-off |
-| static IR drop | <= 3% a rail | 0.063% (0.76 mV, VSS) at 23.0 mW, every TopMetal1 pin a source | the same | sign-off |
+| static IR drop | <= 3% a rail | 0.058% (0.69 mV, VDD) at 22.98 mW, every TopMetal1 pin a source | the same | sign-off |
 | frame latency | <= PASSES x 1,024 + 1,100 = 33,868 cycles | 33,342 cycles (margin 526) | the same | goal |
 | coverage | 90% lines and branches | 100% and 100% (two exclusions with reasons) | 100% and 100% on the patched copy | sign-off |
 | mutants | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off |
-| equivalence | every register proved or listed with its synthesis step | 6,128 of 6,179 proved against the RTL; window taps and five pass flags listed with their steps | 6,129 of 6,180 against the patched RTL; `equiv` 6,163 of 6,163 against the patched netlist | sign-off `rtl`, `equiv` |
+| equivalence | every register proved or listed with its synthesis step | 6,130 of 6,181 proved against the RTL; window taps and five pass flags listed with their synthesis steps; `equiv` 6,164 of 6,164 against the synthesised netlist | 6,131 of 6,182 against the patched RTL; `equiv` 6,165 of 6,165 against the patched netlist | sign-off `rtl`, `equiv` |
 | idle lanes (DR-4) | no sum past candidate 511 | engine bench at 20 and 48 lanes passes against the model | passes | `make engine-bench` |
 | stalls | bit-exact, no sample lost or repeated | seed 2 passes on the routed netlist (seeds 2, 5, 11, 23 on RTL at release 1.1) | seed 2 passes on the routed netlist | `runs/stalls.rst`, sign-off `gatesim` |
-| power, typical corner, workload run | clock <= 13.5 mW, block <= 28.0 mW; release 1.3 goals 9.8 and 23.5 mW | 9.43 mW clock, 23.04 mW block (release 1.2: 10.40 and 23.95 mW) | 9.43 mW, 23.04 mW | sign-off power and goals |
-| placed cells | about 33,000 planned | 44,661: 35,500 logic, 634 ties, 1,191 spares and their ties, 1 latch, 2,265 clock (1,796 buffers and delay cells, 152 gates, 317 dummy loads), 541 hold, 4,529 repair, 32 diodes | the same, 23 spares used | `make cell-counts` |
-| spare cells | control groups at about 80 um, datapath groups on the 150 um grid, flops on the ungated tree and in the chains (`doc/specification.rst`, Spare cells) | 26 control and 41 datapath groups, 897 spares and 294 ties; 67 of 67 flops on the ungated clk tree and in chains | 23 used, 874 free | `make check-spares` |
-| ECO 1, metal only | no cell added, removed or moved | n/a | 0 added, 0 removed, 0 resized, 0 moved; 53 nets rerouted; every gate within 135.9 um of the register file; Via4 to TopMetal2 unchanged | sign-off `frozen` and goals, `make eco1-compare` |
-| hand-off models | port timing within 30 ps of flat timing | within 5 ps at every port, both corners | within 5 ps | `make check-views` |
+| ring overflow after a lower `SAMPLE_OFFSET` | `RING_OVERFLOW` set before a result reads a lost tap (`doc/interface.rst`) | bench run `offset_back` passes on the RTL, the synthesised and the routed netlist | passes | sign-off `bench`, `gatesim` |
+| power, typical corner, workload run | clock <= 13.5 mW, block <= 28.0 mW; goals 9.8 and 23.5 mW | 9.37 mW clock, 22.98 mW block (release 1.3: 9.43 and 23.04 mW) | 9.37 mW, 22.98 mW | sign-off power and goals |
+| placed cells | about 33,000 planned | 44,613: 35,483 logic, 634 ties, 1,146 spares and their ties, 1 latch, 2,309 clock (1,832 buffers and delay cells, 152 gates, 325 dummy loads), 1,365 in the `scan_en` and reset trees, 552 hold, 3,123 repair, 20 diodes | the same, 23 spares used | `make cell-counts` |
+| spare cells | control groups at about 80 um, datapath groups on the 150 um grid, flops on the ungated tree and in the chains (`doc/specification.rst`, Spare cells) | 29 control and 39 datapath groups, 913 spares and 233 ties; 68 of 68 flops on the ungated clk tree and in chains; **2 of 255 spare nets above Metal3** (1.4 target missed) | 23 used, 890 free; the same 2 nets, of 272 spare nets at this level | `make check-spares` |
+| ECO 1, metal only | no cell added, removed or moved | n/a | 0 added, 0 removed, 0 resized, 0 moved; 51 nets rewired; every gate within 133.2 um of the register file; Via4 to TopMetal2 unchanged | sign-off `frozen` and goals, `make eco1-compare` |
+| hand-off models | port timing within 30 ps of flat timing | within 1 ps at every port, both corners | within 1 ps | `make check-views` |
 | abstract antenna figures | gate or diffusion area, and partial metal and cut areas by layer, on every signal pin | 222 pins, 0 wrong against the DEF | the same file | `make check-views` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | sign-off |
+
+The release 1.3 figures of each row are in `runs/release_1.3.rst`; its
+clock figures there are on nominal wires.
 
 ## What is open
 
-Release 1.3 is signed off with an empty `signoff/pending`. Open:
+The base of attempt E is signed off at both levels with an empty
+`signoff/pending`. Open:
 
-- **Ring and clock-check mends not laid out.** The RTL and check changes
-  above need a new base and sign-off at both levels. Attempts A to D of
-  `runs/offset_and_clock.rst` rebuilt the base: A to C were stopped at the
-  tree stage or the ECO's clock trim, and D (RTL e9f1336, flow b4efc11)
-  ran to `make final`. On D every clock limit holds on the corners' own
-  wires: insertion 2.603 ns and skew 0.569 ns at the slow corner, port
-  registers 2.149 to 2.569 ns slow and 0.902 to 1.072 ns fast, 2 ps
-  inside the fast window's early edge. `make check-spares` fails D on
-  2 tie nets above Metal3. `signoff run --only
-  slack,electrical,power,clocks,ir` passed on D (setup +0.102 ns, hold
-  +0.045 ns, 22.99 mW, clock 9.37 mW); no `make signoff` has run on it.
-
-- **Release 1.3 misses.** The signed-off release keeps its misses of the
-  1.3 targets: skew 0.564 ns against 0.45, port registers 26 ps (slow) and
-  5 ps (fast) short of their margins, 541 hold cells against 400, an
-  eleven-level `scan_en` tree with +0.085 ns of setup, and
+- **Fast port window (own check).** `make clock-tree` fails at both
+  levels at the fast corner: `u_writer/zero_filling`, the only load of
+  `clk_port_6_3` on the port leaf `clk_port_6`, arrives at 0.900 ns as
+  printed, under the window's 0.9 ns by less than 0.5 ps. The ECO stage's
+  clock trim read that leaf 0.256 ns early against its aim at the slow
+  corner, swapped its driver in each round and took the swap back, because
+  the tree after it missed the 1.4 targets (latest sink, skew) by more
+  (`runs/offset_and_clock.rst`, Attempt E). Sign-off's timing of the
+  ports, with the clock as routed, passes at every corner. The window is
+  the specification's limit and is not changed; mending it needs the
+  trim to put a limit's miss before a target's, and a new run from the
+  tree stage.
+- **Spare nets above Metal3 (1.4 target).** 2 of 255 spare nets stay on
+  Metal4 on attempt E (`spare_08_low_1`, `spare_50_flop_scan_loop`), so
+  `make check-spares` and `check-spares-rejects` fail at both levels
+  (release 1.3: 44 of 312). The reroute passes' narrower layer range held
+  no net low and moved the Metal4 port pins' access onto Metal3 pads,
+  which failed attempt D's sign-off; the passes keep the stage's range
+  since 546b2b2. The router refuses a Metal2 to Metal3 range on the
+  routed base (DRT-0415 on a net whose port pin is on Metal4), and a trial
+  with Metal4 obstructions over the two nets left the 170 um scan link
+  `spare_50_flop_scan_loop` on Metal4 (`runs/offset_and_clock.rst`,
+  Attempt D's sign-off).
+- **Release 1.3 misses.** The previous signed-off release keeps its
+  misses of the 1.3 targets: skew 0.564 ns against 0.45, port registers
+  26 ps (slow) and 5 ps (fast) short of their margins, 541 hold cells
+  against 400, an eleven-level `scan_en` tree with +0.085 ns of setup, and
   `u_cost0/u_macro/A_DIN[17]` 6 ps inside its slew limit
-  (`runs/release_1.3.rst`). The 1.4 flow below mends each at its cause.
+  (`runs/release_1.3.rst`), all on nominal wires. Attempt E, built with
+  the 1.4 flow, mends the tree and slew misses (section Release 1.4).
 - **Release 1.4 not made.** The development build of the 1.4 flow
   (`runs/margins.rst`, commit 38ba139) ran only `signoff run --only
-  slack,electrical,power,clocks,ir`; DRC, LVS, the function checks, the
-  goals and `make signoff` at either level have not run on it.
-- **Spare nets above Metal3 (1.4).** After the detailed-route stage's
-  reroutes with the router's top layer at Metal3, one of 246 spare nets
-  stayed above Metal3 on the development build (`spare_46_flop_scan_loop`)
-  and one to three tie nets on attempts A and B of
-  `runs/offset_and_clock.rst` (release 1.3: 44 of 312), so `make
-  check-spares` fails them. A Metal4 obstruction over such a net did not
-  keep it low either, and each reroute pass takes about 20 minutes, so the
-  passes now stop when one makes no progress.
-- **Hold cells (1.4, third attempt).** 527 against the target of 400 on
-  the development build (release 1.3: 541): 206 register to SRAM, 131
-  input port, 88 register to port, 69 register to scan input, 33 others
-  (`make hold-classes`). The SRAM launch registers clocked later took 12
-  cells from the SRAM class there, but on the placement of the ring mend
-  they set the latest sink 0.2 to 0.5 ns late, and they are removed, so
-  the third attempt is withdrawn. The port classes grew as the port
-  registers moved to the middle of their windows, and the input class is
-  set by the windows' -0.4 ns at the fast corner.
-- **Clock (1.4).** On the development build, measured on nominal wires,
-  skew is 0.448 ns and insertion 2.544 ns at the slow corner, and the port registers sit 0.139 ns
-  (slow) and 0.070 ns (fast) inside their windows, meeting the targets by
-  2 ps, 6 ps, 39 ps and 5 ps. Sign-off's own skew figure reads 0.466 ns.
-  The margins are thin, and the release run has to show them again.
+  slack,electrical,power,clocks,ir`. Its detailed-route stage already
+  had the reroute passes' narrower layer range, and its routing was never
+  checked by sign-off. Attempt E is the first base of that flow with a
+  whole sign-off; the 1.4 targets it misses are listed in section
+  Release 1.4.
+- **Hold cells (1.4, third attempt).** 552 on attempt E against the
+  target of 400 (release 1.3: 541; 1.4 development build: 527): 173
+  register to SRAM, 188 input port to flop, 78 register to port, 74
+  register to scan input, 39 others (`make hold-classes`). The SRAM
+  launch registers clocked later took 12 cells from the SRAM class on the
+  development build, but on the placement of the ring mend they set the
+  latest sink 0.2 to 0.5 ns late, and they are removed, so the third
+  attempt is withdrawn. The port classes grew as the port registers moved
+  to the middle of their windows, and the input class is set by the
+  windows' -0.4 ns at the fast corner.
+- **Clock (1.4).** On attempt E, each corner on its own wires, the
+  slow corner's insertion is 2.604 ns and skew 0.575 ns against the 1.4
+  targets of 2.55 and 0.45 ns, and the port registers sit 0.044 ns (slow)
+  and 0 ns (fast) inside their windows against 0.1 and 0.065 ns.
+  Sign-off's own skew figure reads 0.487 ns. The development build met
+  those targets by 2 to 39 ps on nominal wires.
 - The base finds its pin access points while the spare outputs are under
   their obstructions, and the router gives none to a pin without a net,
   so the ECO finds them again in a session of its own
@@ -173,34 +187,33 @@ Release 1.3 is signed off with an empty `signoff/pending`. Open:
   unmerged shapes and read a few percent high (`doc/integration.rst`,
   Antenna figures).
 
-## Release 1.4 (in progress)
+## Release 1.4 (deferred)
 
 Release 1.4 rebuilds the base from the same RTL, testbench, cases,
-constraints and outline, and ECO 1 on it with its script. The flow below
-has landed; the release run has not been made. Figures are from the
-development build of commit 38ba139 (`runs/margins.rst`): the flow's own
-checks at finish and `signoff run --only slack,electrical,power,clocks,ir`
-on the base. ECO 1, rebuilt on this base by its script, kept the flag
-flop's reset on its tree leaf, held Via4, Metal5 and the four top masks,
-left every changed net at least 0.298 ns inside the 90% slew aim and gave
-setup +0.182 ns and hold +0.019 ns on the flow's timing, and kept every
-clock sink within 9.4 ps of the base (`make eco1-compare`); it has had no
-sign-off run.
+constraints and outline, and ECO 1 on it with its script. Its flow has
+landed and built the signed-off attempt E (with the ring's mend in the
+RTL and without the SRAM launch leaves); the release itself is deferred.
+The development build is commit 38ba139 (`runs/margins.rst`): the flow's
+own checks at finish and `signoff run --only
+slack,electrical,power,clocks,ir` on the base, with clock figures on
+nominal wires. Attempt E's figures are from its sign-off and own scripts
+(`runs/offset_and_clock.rst`), with clock figures on each corner's own
+wires.
 
-| figure | release 1.3 base | 1.4 development build | 1.4 target | measured by |
-|---|---|---|---|---|
-| `scan_en` tree | 11 levels, `buf_1` and `buf_2`, 0.59 ns slew | 5 levels, `buf_4` to `buf_16`, 0.204 ns | at most 6 levels, no `buf_1`/`buf_2`, 0.35 ns | `make fanout-tree` |
-| `scan_en` setup, func, slow | +0.085 ns | +2.002 ns | at least +1.0 ns | `make fanout-tree` |
-| core reset tree | stock repair | 4 levels, recovery +5.401/+6.822 ns, removal +1.386/+0.570 ns (slow/fast) | planned, met | `make fanout-tree` |
-| worst data pin of its limit | 99.0% (`u_cost0/u_macro/A_DIN[17]`) | 89.5% (`u_backptr/u_macro/A_ADDR[3]`) | at most 90% | `make data-slew` |
-| clk insertion, skew, slow | 2.531, 0.564 ns | 2.544, 0.448 ns | at most 2.55, 0.45 ns | `scripts/clock_tree.tcl` |
-| port registers, slow / fast | 2.174 to 2.430, 0.960 to 1.036 ns | 2.239 to 2.502, 0.970 to 1.085 ns | 0.1 ns / 0.065 ns inside the windows | same |
-| hold cells | 541 | 527 | at most 400 (missed) | `make hold-classes` |
-| spare nets above Metal3 | 44 of 312 | 1 of 246 | none (missed) | `make check-spares` |
-| clock, block power | 9.43, 23.04 mW | 9.51, 23.13 mW | at most 9.8, 23.5 mW | sign-off power |
-| setup, hold slack | +0.085, +0.023 ns | +0.181, +0.018 ns | not negative | sign-off slack |
-| worst functional setup, slow / fast | +0.093 / +1.977 ns | +0.181 / +2.053 ns | n/a | `runs/margins_paths.txt` |
-| placed cells | 44,661 | 44,559 (1,364 in the two trees) | n/a | `make cell-counts` |
+| figure | release 1.3 base | 1.4 development build | attempt E | 1.4 target | measured by |
+|---|---|---|---|---|---|
+| `scan_en` tree | 11 levels, `buf_1` and `buf_2`, 0.59 ns slew | 5 levels, `buf_4` to `buf_16`, 0.204 ns | 5 levels, 0.188 ns | at most 6 levels, no `buf_1`/`buf_2`, 0.35 ns | `make fanout-tree` |
+| `scan_en` setup, func, slow | +0.085 ns | +2.002 ns | +1.967 ns | at least +1.0 ns | `make fanout-tree` |
+| core reset tree | stock repair | 4 levels, recovery +5.401/+6.822 ns, removal +1.386/+0.570 ns (slow/fast) | 4 levels, recovery +5.229/+6.765 ns, removal +1.372/+0.568 ns | planned, met | `make fanout-tree` |
+| worst data pin of its limit | 99.0% (`u_cost0/u_macro/A_DIN[17]`) | 89.5% (`u_backptr/u_macro/A_ADDR[3]`) | 89.9% (`u_frame1/u_macro/A_DIN[29]`) | at most 90% | `make data-slew` |
+| clk insertion, skew, slow | 2.531, 0.564 ns | 2.544, 0.448 ns | 2.604, 0.575 ns (missed) | at most 2.55, 0.45 ns | `scripts/clock_tree.tcl` |
+| port registers, slow / fast | 2.174 to 2.430, 0.960 to 1.036 ns | 2.239 to 2.502, 0.970 to 1.085 ns | 2.144 to 2.570, 0.900 to 1.072 ns (missed; the fast window itself by under 0.5 ps) | 0.1 ns / 0.065 ns inside the windows | same |
+| hold cells | 541 | 527 | 552 | at most 400 (missed) | `make hold-classes` |
+| spare nets above Metal3 | 44 of 312 | 1 of 246 | 2 of 255 | none (missed) | `make check-spares` |
+| clock, block power | 9.43, 23.04 mW | 9.51, 23.13 mW | 9.37, 22.98 mW | at most 9.8, 23.5 mW | sign-off power |
+| setup, hold slack | +0.085, +0.023 ns | +0.181, +0.018 ns | +0.102, +0.046 ns | not negative | sign-off slack |
+| worst functional setup, slow / fast | +0.093 / +1.977 ns | +0.181 / +2.053 ns | +0.102 / +1.984 ns | n/a | sign-off slack |
+| placed cells | 44,661 | 44,559 (1,364 in the two trees) | 44,613 (1,365 in the two trees) | n/a | `make cell-counts` |
 
 ## Release 1.3
 
