@@ -300,4 +300,19 @@ within 11.9 ps of the base at the slow corner), compare-wires-rejects,
 compare-arrivals-rejects, eco1-slew-parse and its rejects, eco1-rejects,
 eco1-masks and eco1-masks-rejects.
 
-@@RELEASE@@
+Then, on the same build folder, each level's ``signoff run ...
+--release`` with its own ``--out`` (``build/signoff-release`` and
+``build/eco1/signoff-release``, ``-j 4`` each, side by side on cores 7 to
+14) ran from about 21:37 and passed at 21:54 and 21:55::
+
+    PASS  drc          3 of 3 items passed, 635 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS order_tracker: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 969 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS order_tracker_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+``.ci/run`` passed on a clean clone of 5b9e22f with an empty HOME, 21:22
+to 21:38 UTC (16 min), pinned to cores 0 to 6 beside the release runs.

@@ -15,7 +15,10 @@ It holds six 512x32 SRAMs and, at `LANES` = 16, 35,483 logic cells and
 The design is **signed off** at commit 5b9e22f: base attempt E of
 `runs/offset_and_clock.rst` (RTL e9f1336, flow 546b2b2) gave SIGNOFF PASS
 at both levels in `make signoff-level THREADS=8`, with the lock compared
-and `signoff/pending` empty. It was built in a build folder that kept the
+and `signoff/pending` empty, and `signoff run ... --release` then passed
+at both levels on the same build. `.ci/run` passed on a clean clone of
+that commit with an empty HOME; later commits change records and
+documents only. It was built in a build folder that kept the
 stages of attempt D whose content keys matched (synthesis to the tree's
 repair) and ran again from global routing, with a HOME of its own, not
 from an empty checkout. Two of the project's own scripts fail at both
@@ -87,7 +90,7 @@ its own wires.
 | ECO 1, metal only | no cell added, removed or moved | n/a | 0 added, 0 removed, 0 resized, 0 moved; 51 nets rewired; every gate within 133.2 um of the register file; Via4 to TopMetal2 unchanged | sign-off `frozen` and goals, `make eco1-compare` |
 | hand-off models | port timing within 30 ps of flat timing | within 1 ps at every port, both corners | within 1 ps | `make check-views` |
 | abstract antenna figures | gate or diffusion area, and partial metal and cut areas by layer, on every signal pin | 222 pins, 0 wrong against the DEF | the same file | `make check-views` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | sign-off |
 
 The release 1.3 figures of each row are in `runs/release_1.3.rst`; its
 clock figures there are on nominal wires.
