@@ -220,9 +220,11 @@ Where requests meet
   integrator is refused.
 * ``SAMPLE_OFFSET`` written below the samples that the ring still holds is
   taken. If sample ``SAMPLE_OFFSET`` - 1 is older than the eight newest
-  samples, ``STATUS.RING_OVERFLOW`` is set three ``clk`` cycles after the
-  register takes the value, before any result that reads the lost samples.
-  Those results are given from what the ring holds.
+  complete samples, or is the oldest of them while the next sample is partly
+  captured, ``STATUS.RING_OVERFLOW`` is set three ``clk`` cycles after the
+  register takes the value, before any result that reads the lost samples. A
+  rewrite of the same value does not set it again. Those results are given
+  from what the ring holds.
 * A ``STATUS`` flag set in the cycle in which software clears it stays set.
 * ``res_ready`` low during a frame's arrival stalls the engine but never the
   writer, so no spectrum beat is lost.

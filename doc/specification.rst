@@ -258,9 +258,12 @@ integrator's current sample, is at sample n <= m-7 (so that tap n-1 <= m-8),
 ``STATUS.RING_OVERFLOW`` is set and that sample's data is lost. Before the
 first speed the integrator's sample follows ``SAMPLE_OFFSET``, so a lower
 value can put tap n-1 behind the ring with no beat at all. The flag is
-therefore also set when the newest complete sample steps to eight or more
-ahead of n, and again whenever n moves to a new ``SAMPLE_OFFSET`` that is as
-far behind. A result read from the lost slots never leaves before the flag.
+therefore also set when tap n-1 becomes older than the eight newest complete
+samples, or the oldest of them while the next sample is partly captured,
+since the first beats of that sample have already overwritten it on their
+channels. It is set again whenever n moves to a new ``SAMPLE_OFFSET`` that
+is as far behind, and not by a rewrite of the same value. A result read
+from the lost slots never leaves before the flag.
 The integrator normally runs two samples behind the newest complete sample, so it may fall
 three more samples (1,800 cycles at the system sample rate) behind before a
 sample is lost. This bounds how long the DSP may hold ``res_ready`` low and

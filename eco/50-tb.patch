@@ -392,7 +392,7 @@
 -The nine runs take 30.1 s of simulation in all under ``signoff`` (its
 +The nine runs of revision 0x01 take 30.1 s of simulation in all under ``signoff`` (its
  figure ``rtl_simulation_s``, from ``make test TEST_JOBS=7`` on a shared
- build machine), of which the offset_back run takes 3.9 s (354,822 cycles)
+ build machine), of which the offset_back run took 3.9 s before its partial-sample part
  and the descent run 4.6 s. A second ``make test`` on the same tree under
 @@ -134,6 +139,10 @@
  after it. With ``LANES`` at 16 a frame is 32,768 cycles and every run with

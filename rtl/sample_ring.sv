@@ -143,16 +143,26 @@ module sample_ring
   // OVERFLOW
   // A beat of sample m overwrites sample m-8, which tap n-1 of a sample n <= m-7 still reads.
   // A lower SAMPLE_OFFSET can also move the needed sample behind the ring with no beat at
-  // all, so the step of the lead to eight or more is flagged as well, and so is every
-  // further move of the offset while the lead stays there.
+  // all. Tap n-1 is gone at a lead of eight, and at a lead of seven once a beat of the next
+  // sample has overwritten part of it, so either step is flagged, and so is every further
+  // move of the offset while the lead stays there.
   logic [15:0] write_lead;
+  logic        sample_partial;
   logic        overwrites_needed;
   logic        tap_lost;
   logic        tap_lost_seen;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_partial <= 1'b0;
+    end else if (capture_valid) begin
+      sample_partial <= (capture_channel != 3'd7);
+    end
+  end
+
   assign write_lead = sample_count - needed_sample;
   assign overwrites_needed = ~write_lead[15] & (write_lead >= 16'd7);
-  assign tap_lost = ~write_lead[15] & (write_lead >= 16'd8);
+  assign tap_lost = ~write_lead[15] & ((write_lead >= 16'd8) | ((write_lead == 16'd7) & sample_partial));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -2017,8 +2017,49 @@ module order_tracker_tb;
     reg_expect(REG_STATUS, 32'd0, $sformatf("STATUS after SAMPLE_OFFSET %0d written again", lead_hundred));
   endtask
 
+  // With channels 0 to 3 of sample 1,200 in, slot 0 holds sample 1,200 on
+  // those channels and 1,192 on channels 4 to 7. SAMPLE_OFFSET 1,194 reads
+  // taps 1,193 to 1,196, all whole, and must leave the flag clear. 1,193 is a
+  // lead of seven whose tap 1,192 is partly overwritten, so it must set the
+  // flag with no further beat.
+  task automatic offset_partial_sample();
+    int lead_six;
+    int lead_seven;
+    lead_six = BEHIND_SAMPLES - 6;
+    lead_seven = BEHIND_SAMPLES - 7;
+    check_outputs = 0;
+    reg_write_word(REG_SAMPLE_OFFSET, 32'(HIGH_OFFSET));
+    reg_write_word(REG_ANGLE_STEP, BEHIND_ANGLE_STEP);
+    capture_channel = 0;
+    send_capture_beats(8 * BEHIND_SAMPLES + 4);
+    wait_cycles(4);
+    reg_expect(REG_STATUS, 32'd0, "STATUS after rst_n and samples 0 to 1,199 with half of sample 1,200");
+
+    // Lead of six
+    reg_write_word(REG_SAMPLE_OFFSET, 32'(lead_six));
+    reg_expect(REG_SAMPLE_OFFSET, 32'(lead_six),
+               "SAMPLE_OFFSET at a lead of six with sample 1,200 partly captured");
+    reg_expect(REG_STATUS, 32'd0, "STATUS at a lead of six with sample 1,200 partly captured");
+
+    // Lead of seven
+    reg_write_word(REG_SAMPLE_OFFSET, 32'(lead_seven));
+    reg_expect(REG_SAMPLE_OFFSET, 32'(lead_seven),
+               "SAMPLE_OFFSET at a lead of seven with sample 1,200 partly captured");
+    reg_expect(REG_STATUS, FLAG_RING_OVERFLOW, "STATUS at a lead of seven with sample 1,200 partly captured");
+
+    // Clear, then the same value again
+    reg_write_word(REG_STATUS, FLAG_RING_OVERFLOW);
+    reg_expect(REG_STATUS, 32'd0, "STATUS after clearing RING_OVERFLOW with sample 1,200 partly captured");
+    reg_write_word(REG_SAMPLE_OFFSET, 32'(lead_seven));
+    reg_expect(REG_STATUS, 32'd0,
+               "STATUS after SAMPLE_OFFSET 1,193 written again with sample 1,200 partly captured");
+  endtask
+
   task automatic test_offset_back();
     offset_behind_ring();
+    pulse_reset(1'b1, 1'b0, 1'b0);
+    wait_cycles(20);
+    offset_partial_sample();
     pulse_reset(1'b1, 1'b0, 1'b0);
     wait_cycles(20);
     offset_at_ring_edge();
