@@ -814,12 +814,20 @@ SIGNOFF_OUT = $(LEVEL_DIR)/signoff
 # A whole run writes its figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
 
+# The ECO level starts from the base's finished database, so once that is
+# built the two levels are checked side by side, each into its own log.
 .PHONY: signoff signoff-level
 signoff:
+	$(MAKE) --no-print-directory LEVEL=base final handoff
 	@status=0; \
 	for level in base eco1; do \
-	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
-	done; exit $$status
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level > build/signoff-$$level.log 2>&1 & \
+	  eval "pid_$$level=$$!"; \
+	done; \
+	wait $$pid_base || status=1; \
+	wait $$pid_eco1 || status=1; \
+	for level in base eco1; do echo "== signoff-level LEVEL=$$level"; cat build/signoff-$$level.log; done; \
+	exit $$status
 
 signoff-level: $(LEVEL_INPUTS) final handoff
 	@status=0; \

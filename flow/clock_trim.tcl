@@ -719,10 +719,44 @@ proc clock_misses {measure} {
   return $misses
 }
 
-# A swap for power is kept when, measured after it, every figure meets its
-# target, or a figure that already missed misses by no more than before.
-# The 2 ps allow for the timer's rounding on a change far from the figure.
+# The specification's limits as shortfalls in the same figures: latest sink
+# and skew at the slow corner, and the port registers inside each corner's
+# window with no margin.
+set ::clock_limits {latest 2.7 skew 0.6}
+
+proc clock_limit_shortfalls {measure} {
+  set shortfalls [dict create \
+    latest [expr {[dict get $measure latest] - [dict get $::clock_limits latest]}] \
+    skew [expr {[dict get $measure latest] - [dict get $measure earliest] - [dict get $::clock_limits skew]}]]
+  foreach corner {slow fast} {
+    lassign [dict get $::port_windows $corner] early late
+    lassign [dict get $measure port_$corner] first last
+    dict set shortfalls port_${corner}_early [expr {$early - $first}]
+    dict set shortfalls port_${corner}_late [expr {$last - $late}]
+  }
+  return $shortfalls
+}
+
+# A swap is kept when, measured after it, every figure meets its target, or
+# a figure that already missed misses by no more than before. A limit comes
+# first: a swap that misses a limit, or misses it by more than before, is
+# taken back, and one that brings a missed limit nearer is kept whatever it
+# costs a target. The 2 ps on a target allow for the timer's rounding on a change far from the figure.
 proc clock_swap_allowed {before after} {
+  set old_limits [clock_limit_shortfalls $before]
+  set mends_limit 0
+  dict for {figure shortfall} [clock_limit_shortfalls $after] {
+    set old [dict get $old_limits $figure]
+    if {$shortfall > 0 && ($old <= 0 || $shortfall > $old + 1e-4)} {
+      return 0
+    }
+    if {$old > 0 && $shortfall < $old - 1e-4} {
+      set mends_limit 1
+    }
+  }
+  if {$mends_limit} {
+    return 1
+  }
   set old [clock_shortfalls $before]
   dict for {figure shortfall} [clock_shortfalls $after] {
     if {$shortfall > 1e-4 && $shortfall > [dict get $old $figure] + 0.002} {

@@ -1,7 +1,8 @@
 # Cases of the clock targets (flow/clock_trim.tcl, clock_misses and
 # clock_swap_allowed): measures {earliest latest port_slow port_fast}, the
 # figures that miss, and whether a swap from the first measure to the
-# second may stay. The last case has no port figures and must stop.
+# second may stay. A swap that brings a missed limit nearer stays whatever
+# it costs a target. The last case has no port figures and must stop.
 source flow/clock_trim.tcl
 
 proc measure {earliest latest slow fast} {
@@ -23,6 +24,12 @@ set swap_cases {
   "skew 0.500, then 0.501"        {2.050 2.550 {2.350 2.450} {1.000 1.080}} {2.050 2.551 {2.350 2.450} {1.000 1.080}} 1
   "skew 0.500, then 0.510"        {2.050 2.550 {2.350 2.450} {1.000 1.080}} {2.050 2.560 {2.350 2.450} {1.000 1.080}} 0
   "fast port met, then 0.960"     {2.100 2.540 {2.350 2.450} {1.000 1.080}} {2.100 2.540 {2.350 2.450} {0.960 1.080}} 0
+  "fast port 0.8996, then 0.960"  {2.030 2.560 {2.350 2.450} {0.8996 1.080}} {2.030 2.600 {2.350 2.450} {0.960 1.080}} 1
+  "fast port 0.8996, then 0.8999" {2.030 2.560 {2.350 2.450} {0.8996 1.080}} {2.030 2.560 {2.350 2.450} {0.8999 1.080}} 1
+  "fast port 0.960, then 0.8999"  {2.100 2.540 {2.350 2.450} {0.960 1.080}} {2.050 2.540 {2.350 2.450} {0.8999 1.080}} 0
+  "fast port 0.8996, slow 2.7008" {2.030 2.560 {2.350 2.450} {0.8996 1.080}} {2.030 2.560 {2.350 2.7008} {0.960 1.080}} 0
+  "skew 0.6005, then 0.6010"      {2.000 2.6005 {2.350 2.450} {1.000 1.080}} {2.000 2.6010 {2.350 2.450} {1.000 1.080}} 0
+  "skew 0.6005, then 0.5990"      {2.000 2.6005 {2.350 2.450} {1.000 1.080}} {2.000 2.5990 {2.350 2.450} {0.970 1.080}} 1
 }
 set failed 0
 set count 0
