@@ -168,3 +168,27 @@ proc unit_of {name} {
   }
   return "(top)"
 }
+
+# ANTENNA REPAIR
+# The router's repair cannot join a diode to a dont_touch net (ODB-0373
+# stops the session), and the planned trees' nets are held that way. They
+# are released for the repair alone, so that a tree net takes its diode in
+# the place that its leaves keep free, and held again before any repair
+# could buffer them. Spare nets stay held.
+proc repair_antennas_on_held_nets {args} {
+  set released {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] && ![string match spare_* [$net getName]]} {
+      $net setDoNotTouch 0
+      lappend released $net
+    }
+  }
+  set failed [catch {repair_antennas {*}$args} message]
+  foreach net $released {
+    $net setDoNotTouch 1
+  }
+  if {$failed} {
+    error $message
+  }
+  return [llength $released]
+}

@@ -21,7 +21,7 @@ detailed_route {*}$route_args
 # and put back before the router mends the nets around the diodes.
 for {set round 0} {$round < 3 && [check_antennas -report_file $report_dir/antennas_$round.rpt]} {incr round} {
   remove_fillers
-  repair_antennas
+  repair_antennas_on_held_nets
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   check_placement -verbose
   global_connect

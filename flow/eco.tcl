@@ -119,7 +119,7 @@ detailed_route {*}$route_args
 
 # ANTENNAS
 for {set round 0} {$round < 3 && [check_antennas -report_file $report_dir/antennas_$round.rpt]} {incr round} {
-  repair_antennas
+  repair_antennas_on_held_nets
   check_placement -verbose
   detailed_route {*}$route_args
 }

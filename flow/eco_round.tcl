@@ -164,7 +164,7 @@ detailed_route {*}$route_args
 
 # ANTENNAS
 for {set pass 0} {$pass < 3 && [check_antennas -report_file $report_dir/antennas_round${round}_$pass.rpt]} {incr pass} {
-  repair_antennas
+  repair_antennas_on_held_nets
   check_placement -verbose
   detailed_route {*}$route_args
 }

@@ -84,7 +84,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 # at sign-off's corner). A new net has no routes until the incremental
 # routing ends, so the first round sizes the new buffer blind and the second
 # mends its slew.
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas_on_held_nets -iterations 5 -ratio_margin 30
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -global_routing
   repair_design -slew_margin 10
@@ -92,7 +92,7 @@ for {set round 1} {$round <= 2} {incr round} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/congestion_antennas_$round.rpt
 }
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas_on_held_nets -iterations 5 -ratio_margin 30
 tee -variable fanout_report -quiet {report_check_types -max_fanout -violators}
 puts "antennas: [regexp -all {VIOLATED} $fanout_report] fanout violations left"
 check_placement -verbose
