@@ -52,6 +52,9 @@ offset C            4321e36/e9f1336       tree, stopped    n/a       n/a    n/a 
 offset D            b4efc11/e9f1336       sign-off, fail   +0.102    0      +0.045     0         fail  1,238,401   44,613
 offset E            5b9e22f/e9f1336       GDS, sign-off    +0.102    0      +0.046     0         pass  1,238,392   44,613
 offset E, ECO 1     5b9e22f/e9f1336       ECO, sign-off    +0.102    0      +0.046     0         pass  1,238,392   44,613
+offset F            cf81154/abce806       global route     n/a       n/a    n/a        n/a       n/a   n/a         n/a
+offset G            03f3e1f, clean        sign-off, part   +0.010    0      +0.043     0         n/a   1,239,830   44,654
+offset G, ECO 1     03f3e1f, clean        sign-off, part   +0.010    0      +0.043     0         n/a   1,239,830   44,654
 ==================  ====================  ===============  ========  =====  =========  ========  ====  ==========  ======
 
 The 1.3 rows are development builds of the base recovery
@@ -76,8 +79,14 @@ each corner's own wires (``offset_and_clock.rst``); their commit column
 gives the flow's commit and then the RTL's. The figures of A to C
 are the flow's own at the stage reached, where they were stopped; those of
 D and E are sign-off's. D's sign-off failed routing, DRC and LVS on the
-port pins' Metal3 pads; E is the signed-off base, and its ECO 1 level the
-signed-off ECO level.
+port pins' Metal3 pads. E was signed off on a build folder that kept D's
+stages. F and G (``partial_sample.rst``) add the ring's mend for a partly
+captured sample and the clock trim's rule of a limit before a target, each
+as a clean ``make signoff``: F stopped in global routing on a diode for a
+tree net (ODB-0373), and G is the first clean build of the mended base.
+G's sign-off stopped with the session during DRC at both levels; its
+figures are from the checks that had ended, and ``frozen`` failed at the
+ECO level.
 
 The synthesis area is the logic alone; the placed area counts every placed
 instance, SRAMs included. The first synthesis ran on the tree of 37c8cc5

@@ -6,40 +6,51 @@ estimates shaft speed with a harmonic sum over 512 candidate fundamentals and
 an eight-frame ridge recursion, integrates the speed to shaft angle, and
 resamples eight 24-bit capture channels at fixed angle steps with a cubic
 Farrow interpolator. The core clock is 122.88 MHz, the register port 40 MHz.
-It holds six 512x32 SRAMs and, at `LANES` = 16, 35,483 logic cells and
-44,613 placed cells, 1,146 of them spare cells and their ties, in a
+It holds six 512x32 SRAMs and, at `LANES` = 16, 35,509 logic cells and
+44,654 placed cells, 1,186 of them spare cells and their ties, in a
 1,767.36 x 1,194.48 um outline.
 
-![Routed layout of the signed-off base (attempt E), cells coloured by unit, SRAMs grey, spare groups black](runs/offset_e_layout.png)
+![Routed layout of attempt G, cells coloured by unit, SRAMs grey, spare groups black](runs/partial_g_layout.png)
 
-The design is **signed off** at commit 5b9e22f: base attempt E of
-`runs/offset_and_clock.rst` (RTL e9f1336, flow 546b2b2) gave SIGNOFF PASS
-at both levels in `make signoff-level THREADS=8`, with the lock compared
-and `signoff/pending` empty, and `signoff run ... --release` then passed
-at both levels on the same build. `.ci/run` passed on a clean clone of
-that commit with an empty HOME; later commits change records and
-documents only. It was built in a build folder that kept the
-stages of attempt D whose content keys matched (synthesis to the tree's
-repair) and ran again from global routing, with a HOME of its own, not
-from an empty checkout. Two of the project's own scripts fail at both
-levels and are open below: `make clock-tree`, where one port register
-arrives at the fast corner less than 0.5 ps before its window, and `make
-check-spares`, with 2 of 255 spare nets on Metal4, a target of release
-1.4.
+The design is **not signed off**. The base now mends a lost tap that the
+ring did not flag (a lower `SAMPLE_OFFSET` at a lead of seven while a
+sample is partly captured, commit abce806), and the clock trim puts a
+limit's miss before a target's (cf81154). Attempt G of
+`runs/partial_sample.rst` is `make signoff THREADS=8` on a clean clone of
+commit 03f3e1f with an empty build folder and HOME.
+Its sign-off stopped with this session while DRC ran at both levels.
+Every check that had ended passed at the base. At the ECO level `frozen`
+failed: ECO 1 routed `u_regs/access` in full after a branch conflict with
+held nets and removed one Via4 of the base's wire (950.4, 73.92 um). Setup
+is +0.010 ns and hold +0.043 ns at both levels. The power, summed from the
+run's own listing as sign-off sums it, misses the goals of 23.5 and 9.8 mW
+(23.595 and 9.948 mW), so `goals` fails at both levels. These misses stand
+in `signoff/pending`.
 
-This base mends two faults of release 1.3. A lower `SAMPLE_OFFSET`
-written before the first speed could move the needed sample behind the
-sample ring, and results read from overwritten slots left without
-`STATUS.RING_OVERFLOW`; the RTL sets the flag (commits 6ae45e5 and
-e9f1336) and the bench run `offset_back` checks it. The clock-tree check
-timed both corners on the nominal extraction, where sign-off scales the
-wire capacitance by 1.12 (slow) and 0.88 (fast); it and the clock ECO now
-measure each corner on its own wires (commit 42372c1), and every clock
-figure below is on those wires. The base is built with the flow of release
-1.4 (planned `scan_en` and core reset trees, a 90% aim on data-pin slews,
-clock windows for the port registers, spare nets lowered to Metal3, ECO
-rounds), without the SRAM launch leaves. Release 1.4 itself, with its
-targets, is deferred; its figures are in section Release 1.4.
+Four of the project's own scripts fail and stand there too:
+`make check-spares` at both levels, with 2 spare nets above Metal3 (a
+target of release 1.4, missed by every attempt since release 1.3), and
+`check-spares-rejects`, which first needs the database itself to pass;
+`data-slew-rejects` at both levels, whose weak-driver case no longer
+fails on this layout; and `eco1-masks` at the ECO level, since ECO 1 on
+this base routed three nets in full and held only TopVia1 to TopMetal2
+before routing, where the ECO level's configuration freezes Via4 and
+Metal5 too. `make clock-tree` passes at both corners again. A `make
+pictures` was started by hand in that run's build folder during its
+checks and re-ran synthesis to the tree stage before it was stopped; every
+file that it and the levels' makes rewrote came out byte for byte as
+before (`runs/partial_sample.rst`, Attempt G). Later commits change
+records, documents and `signoff/pending` only.
+
+This base also carries the mends of attempt E (`runs/offset_and_clock.rst`).
+A lower `SAMPLE_OFFSET` written before the first speed could move the
+needed sample behind the sample ring, and results read from overwritten
+slots left without `STATUS.RING_OVERFLOW`; the bench run `offset_back`
+checks the flag in three parts. The clock-tree check and the clock ECO
+measure each corner on its own wires (1.12 times the nominal wire
+capacitance at slow, 0.88 at fast), and every clock figure below is on
+those wires. The base is built with the flow of release 1.4, without the
+SRAM launch leaves; release 1.4 itself is deferred.
 
 Release 1.3 (commit 815e27b, `runs/release_1.3.rst`) is the previous
 signed-off design: the base of release 1.2 built again with the recovery
@@ -50,109 +61,112 @@ made the first functional change, ECO 1, as a metal-only change on them.
 
 | level | configuration | what it is |
 |---|---|---|
-| `order_tracker` | `signoff/order_tracker.toml` | the base: the RTL of release 1.1 with the sample ring's mend, and 68 groups of spare cells (29 control, 39 datapath) |
+| `order_tracker` | `signoff/order_tracker.toml` | the base: the RTL of release 1.1 with the sample ring's mends, and 70 groups of spare cells (33 control, 37 datapath) |
 | `order_tracker_eco1` | `signoff/order_tracker_eco1.toml` | the base's finished database with ECO 1 wired into its spares, metal only; the chip receives this one |
 
 ## Targets and results
 
-Every figure is from the sign-off of attempt E (commit 5b9e22f, `make
-signoff-level THREADS=8` at each level, `runs/offset_and_clock.rst`,
-Attempt E) unless the row says otherwise. Clock figures are each corner on
-its own wires.
+Every figure is from attempt G (commit 03f3e1f, a clean `make signoff
+THREADS=8`, `runs/partial_sample.rst`, Attempt G) unless the row says
+otherwise. Clock figures are each corner on its own wires. Sign-off
+figures are from the checks that ended before the session stopped; DRC did
+not finish at either level.
 
 | target | specification | base `order_tracker` | ECO 1 `order_tracker_eco1` | where |
 |---|---|---|---|---|
-| core clock, setup, func | 8.138 ns, slack >= 0 at every corner | +0.102 ns at the slow corner (`res_ready` to `u_interp/store_count[0]`) | +0.102 ns, the same path | sign-off |
-| hold, func | slack >= 0 | +0.046 ns at the fast corner (`u_traceback/speed_valid` to `speed_valid`; register to register +0.047 ns, `u_ridge/read_position[6]` to `u_cost0/u_macro`) | +0.046 ns, the same paths | sign-off |
-| scan shift, 25 MHz | setup and hold met | +4.936 ns and +0.046 ns | +4.236 ns and +0.046 ns | sign-off |
-| register clock | 25 ns | met (all 39 slack items passed) | met | sign-off |
-| clock insertion and skew, slow | <= 2.7 ns, <= 0.6 ns | 2.604 ns, 0.575 ns over 6,153 flops and 6 SRAM clock pins | 2.604 ns, 0.575 ns | `scripts/clock_tree.tcl` |
-| clk port registers in the arrival window | 2.1 to 2.7 ns slow, 0.9 to 1.3 ns fast | 2.144 to 2.570 ns slow; **missed at fast**: 0.900 to 1.072 ns, `u_writer/zero_filling` under 0.9 ns by less than 0.5 ps (139 registers) | the same, missed | same |
-| scan | eight chains, 25 MHz shift | 8 chains of 779 flops with the 68 spare flops, one lockup latch, flushed through every chain | the same | `scripts/scan_shift.py` |
+| core clock, setup, func | 8.138 ns, slack >= 0 at every corner | +0.010 ns at the slow corner (sign-off `slack` passed; attempt E +0.102 ns) | +0.010 ns | sign-off |
+| hold, func | slack >= 0 | +0.043 ns at the fast corner | +0.043 ns | sign-off |
+| scan shift, 25 MHz | setup and hold met | +4.827 ns and +0.043 ns | +4.396 ns and +0.043 ns | sign-off |
+| clock insertion and skew, slow | <= 2.7 ns, <= 0.6 ns | 2.623 ns, 0.500 ns over 6,156 flops and 6 SRAM clock pins | 2.623 ns, 0.500 ns, the same | `scripts/clock_tree.tcl` |
+| clk port registers in the arrival window | 2.1 to 2.7 ns slow, 0.9 to 1.3 ns fast | 2.317 to 2.594 ns slow, 0.970 to 1.068 ns fast (139 registers) | the same | same |
+| scan | eight chains, 25 MHz shift | 8 chains of 779 and 780 flops with the 70 spare flops, one lockup latch, flushed through every chain | the same | `scripts/scan_shift.py` |
 | no control output unknown after reset | four-state simulation | passes on the routed netlist | passes, with the ECO's bench | `scripts/four_state.py` |
-| flops behind clock gates | >= 85% | 96.2% (5,994 of 6,232) | 96.2% | `scripts/clock_gating.tcl` |
 | outline (fixed at RTL freeze) | die <= 2,112,000 um2 | 1,767.36 x 1,194.48 um = 2,111,076 um2, core 1,731.84 x 1,156.68 um | the same | goal, `scripts/check_floorplan.tcl` |
-| routing layers, supply pins | signals Metal1 to Metal5, supply on TopMetal1, nothing on TopMetal2 | met | met | same, and sign-off grid and routing |
-| LVS | clean | pass | pass | sign-off |
-| DRC | clean, no waiver | pass (the kit's deck on the GDS, 2,896 s; SRAMs as black boxes, density not checked) | pass (3,376 s) | sign-off |
-| antennas | no violation | none | none | sign-off |
-| static IR drop | <= 3% a rail | 0.058% (0.69 mV, VDD) at 22.98 mW, every TopMetal1 pin a source | the same | sign-off |
-| frame latency | <= PASSES x 1,024 + 1,100 = 33,868 cycles | 33,342 cycles (margin 526) | the same | goal |
-| coverage | 90% lines and branches | 100% and 100% (two exclusions with reasons) | 100% and 100% on the patched copy | sign-off |
-| mutants | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off |
-| equivalence | every register proved or listed with its synthesis step | 6,130 of 6,181 proved against the RTL; window taps and five pass flags listed with their synthesis steps; `equiv` 6,164 of 6,164 against the synthesised netlist | 6,131 of 6,182 against the patched RTL; `equiv` 6,165 of 6,165 against the patched netlist | sign-off `rtl`, `equiv` |
-| idle lanes (DR-4) | no sum past candidate 511 | engine bench at 20 and 48 lanes passes against the model | passes | `make engine-bench` |
-| stalls | bit-exact, no sample lost or repeated | seed 2 passes on the routed netlist (seeds 2, 5, 11, 23 on RTL at release 1.1) | seed 2 passes on the routed netlist | `runs/stalls.rst`, sign-off `gatesim` |
-| ring overflow after a lower `SAMPLE_OFFSET` | `RING_OVERFLOW` set before a result reads a lost tap (`doc/interface.rst`) | bench run `offset_back` passes on the RTL, the synthesised and the routed netlist | passes | sign-off `bench`, `gatesim` |
-| power, typical corner, workload run | clock <= 13.5 mW, block <= 28.0 mW; goals 9.8 and 23.5 mW | 9.37 mW clock, 22.98 mW block (release 1.3: 9.43 and 23.04 mW) | 9.37 mW, 22.98 mW | sign-off power and goals |
-| placed cells | about 33,000 planned | 44,613: 35,483 logic, 634 ties, 1,146 spares and their ties, 1 latch, 2,309 clock (1,832 buffers and delay cells, 152 gates, 325 dummy loads), 1,365 in the `scan_en` and reset trees, 552 hold, 3,123 repair, 20 diodes | the same, 23 spares used | `make cell-counts` |
-| spare cells | control groups at about 80 um, datapath groups on the 150 um grid, flops on the ungated tree and in the chains (`doc/specification.rst`, Spare cells) | 29 control and 39 datapath groups, 913 spares and 233 ties; 68 of 68 flops on the ungated clk tree and in chains; **2 of 255 spare nets above Metal3** (1.4 target missed) | 23 used, 890 free; the same 2 nets, of 272 spare nets at this level | `make check-spares` |
-| ECO 1, metal only | no cell added, removed or moved | n/a | 0 added, 0 removed, 0 resized, 0 moved; 51 nets rewired; every gate within 133.2 um of the register file; Via4 to TopMetal2 unchanged | sign-off `frozen` and goals, `make eco1-compare` |
-| hand-off models | port timing within 30 ps of flat timing | within 1 ps at every port, both corners | within 1 ps | `make check-views` |
-| abstract antenna figures | gate or diffusion area, and partial metal and cut areas by layer, on every signal pin | 222 pins, 0 wrong against the DEF | the same file | `make check-views` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks | sign-off |
+| routing layers, supply pins | signals Metal1 to Metal5, supply on TopMetal1, nothing on TopMetal2 | met (`check-floorplan`) | met | same, and sign-off grid and routing |
+| LVS, DRC, antennas | clean, no waiver | LVS, antennas and routing pass; DRC not finished (attempt E: pass, 2,896 s) | LVS, antennas and routing pass; DRC not finished; **`frozen` fails** on one Via4 of `u_regs/access` | sign-off |
+| static IR drop, power | <= 3% a rail; clock <= 13.5 mW, block <= 28.0 mW, goals 9.8 and 23.5 mW | 0.06% (VDD); 9.948 mW clock, 23.595 mW block, within the limits, **goals missed** (attempt E: 9.37, 22.98 mW) | the same | sign-off |
+| function | bench, coverage 90%, mutants 26 of 30 and 14 of 20, every register proved or listed | `bench`, `coverage`, `mutants`, `equiv`, `rtl`, `gatesim` pass | pass on the patched copy | sign-off |
+| ring overflow after a lower `SAMPLE_OFFSET` | `RING_OVERFLOW` set before a result reads a lost tap (`doc/interface.rst`) | bench run `offset_back` passes on the RTL (`make test`); sign-off `gatesim` passed | passes | sign-off `bench`, `gatesim` |
+| placed cells | about 33,000 planned | 44,654: 35,509 logic, 634 ties, 1,186 spares and their ties, 1 latch, 2,293 clock (1,813 buffers and delay cells, 152 gates, 328 dummy loads), 1,367 in the `scan_en` and reset trees, 544 hold, 3,120 repair, 20 diodes | the same, 23 spares used | `make cell-counts` |
+| spare cells | control groups at about 80 um, datapath groups on the 150 um grid, flops on the ungated tree and in the chains (`doc/specification.rst`, Spare cells) | 33 control and 37 datapath groups, 943 spares and 243 ties; 70 of 70 flops on the ungated clk tree and in chains; **2 of 266 spare nets above Metal3** (1.4 target missed) | 23 used, 920 free; **2 of 282 spare nets above Metal3** | `make check-spares` |
+| ECO 1, metal only | no cell added, removed or moved | n/a | 48 nets rewired, all on the allowed list, every clock sink within 20 ps of the base (`make eco1-compare`); held masks TopVia1 to TopMetal2 only, **`make eco1-masks` fails**; sign-off **`frozen` fails** (one Via4 of `u_regs/access`) | sign-off `frozen` and goals, `make eco1-compare` |
+| hand-off views | port timing of the models within 30 ps of flat timing; antenna figures on every signal pin | passes (`make check-views`) | passes | `make check-views` |
+| sign-off | SIGNOFF PASS | not finished (DRC); `goals` fails | not finished; `frozen` and `goals` fail | sign-off |
 
-The release 1.3 figures of each row are in `runs/release_1.3.rst`; its
-clock figures there are on nominal wires.
+Attempt E's figures of each row are in `runs/offset_and_clock.rst` and
+release 1.3's in `runs/release_1.3.rst`.
 
 ## What is open
 
-The base of attempt E is signed off at both levels with an empty
-`signoff/pending`. Open:
-
-- **Fast port window (own check).** `make clock-tree` fails at both
-  levels at the fast corner: `u_writer/zero_filling`, the only load of
-  `clk_port_6_3` on the port leaf `clk_port_6`, arrives at 0.900 ns as
-  printed, under the window's 0.9 ns by less than 0.5 ps. The ECO stage's
-  clock trim read that leaf 0.256 ns early against its aim at the slow
-  corner, swapped its driver in each round and took the swap back, because
-  the tree after it missed the 1.4 targets (latest sink, skew) by more
-  (`runs/offset_and_clock.rst`, Attempt E). Sign-off's timing of the
-  ports, with the clock as routed, passes at every corner. The window is
-  the specification's limit and is not changed; mending it needs the
-  trim to put a limit's miss before a target's, and a new run from the
-  tree stage.
-- **Spare nets above Metal3 (1.4 target).** 2 of 255 spare nets stay on
-  Metal4 on attempt E (`spare_08_low_1`, `spare_50_flop_scan_loop`), so
-  `make check-spares` and `check-spares-rejects` fail at both levels
-  (release 1.3: 44 of 312). The reroute passes' narrower layer range held
-  no net low and moved the Metal4 port pins' access onto Metal3 pads,
-  which failed attempt D's sign-off; the passes keep the stage's range
-  since 546b2b2. The router refuses a Metal2 to Metal3 range on the
-  routed base (DRT-0415 on a net whose port pin is on Metal4), and a trial
-  with Metal4 obstructions over the two nets left the 170 um scan link
-  `spare_50_flop_scan_loop` on Metal4 (`runs/offset_and_clock.rst`,
-  Attempt D's sign-off).
+- **Not signed off.** Attempt G is the first clean `make signoff` of the
+  mended base. Its sign-off stopped with the session during DRC at both
+  levels, after `frozen` had failed at the ECO level, and its power misses
+  the goals at both levels. Four own scripts fail (section above). Every
+  miss stands in `signoff/pending`.
+- **Clock and block power (goals).** 9.948 and 23.595 mW on attempt G
+  against the goals of 9.8 and 23.5 mW (attempt E: 9.370 and 22.981 mW),
+  within the limits of 13.5 and 28.0 mW. Of the 0.58 mW more of clock,
+  0.27 mW is in the tree's buffers and about 0.2 mW in the engine's gated
+  branches, read from sign-off's own per-instance listing. The cause is not
+  traced yet.
+- **Spare nets above Metal3 (1.4 target).** 2 of 266 spare nets stay on
+  Metal4 on attempt G (`spare_66_flop_scan_loop` first), so `make
+  check-spares` and `check-spares-rejects` fail at both levels and stand
+  in `signoff/pending` (attempt E: 2 of 255; release 1.3: 44 of 312). The
+  router reads its layer range once per session, so the reroute passes
+  cannot hold a net below Metal4; a narrower range moved the Metal4 port
+  pins' access onto Metal3 pads and failed attempt D's sign-off, and a
+  fresh session refuses a Metal2 to Metal3 range on the routed base
+  (DRT-0415) (`runs/offset_and_clock.rst`, Attempt D's sign-off).
+- **Data slew rejects.** The weak-driver case of `make data-slew-rejects`
+  makes the driver of `u_cost0/u_macro/A_DIN[17]` the weakest cell of its
+  family and expects the check to name the pin. On attempt G that driver is
+  a `sg13g2_buf_4` slew buffer on a short net, and as `sg13g2_buf_1` it
+  stays under 90% of the limit, so the check passes and the rejects target
+  fails at both levels. The case must pick a pin that the weak driver
+  really puts over the aim.
+- **ECO 1's held masks.** On attempt G the first ECO session left the
+  branches of `bridge_address[1]`, `bridge_address[4]` and `u_regs/access`
+  with violations against held nets, and the second routed those nets in
+  full, as the ECO does for known branch conflicts. It then held only
+  TopVia1 to TopMetal2 before routing, so `make eco1-masks` fails against
+  the `[frozen]` layers of `signoff/order_tracker_eco1.toml` (Via4 and
+  Metal5 as well). `make eco1-compare` passes: 48 nets rewired, all on the
+  allowed list. Whether Via4 and Metal5 changed is what sign-off's
+  `frozen` check decides, and it fails: one Via4 of `u_regs/access` at
+  950.4, 73.92 um is gone.
+- **Spare ties against the output obstructions.** In attempt G the first
+  detailed routing and one spare reroute pass each spent about 15 passes
+  on a short between a spare's tie net and the Metal2 obstruction over the
+  output of the same `sg13g2_nand2_2` (`spare_19_low_0`,
+  `spare_20_low_0`), and came clean only at their 23rd pass. The router
+  would otherwise go on to its limit of 64 passes. The flow is not changed
+  for it yet (`runs/partial_sample.rst`, Spare ties against the output
+  obstructions).
+- **Clock (1.4 targets).** On attempt G, each corner on its own wires, the
+  slow corner's insertion is 2.623 ns and skew 0.500 ns against the 1.4
+  targets of 2.55 and 0.45 ns (limits 2.7 and 0.6 ns). The port registers
+  sit 0.217 and 0.106 ns inside the slow window and 0.070 and 0.232 ns
+  inside the fast one, which meets the margins of 0.1 and 0.065 ns.
+- **Hold cells (1.4).** 544 on attempt G against the target of 400
+  (attempt E: 552; release 1.3: 541): 210 register to SRAM, 167 input port
+  to flop, 77 register to port, 64 register to scan input, 26 others (`make
+  hold-classes`). The SRAM launch registers clocked later, the third
+  attempt at fewer, set the latest sink 0.2 to 0.5 ns late on the ring
+  mend's placement and were removed (`runs/offset_and_clock.rst`).
+- **Setup margin.** The flow's own timing at finish reads +0.011 ns at the
+  slow corner on attempt G, against +0.103 ns on attempt E.
 - **Release 1.3 misses.** The previous signed-off release keeps its
   misses of the 1.3 targets: skew 0.564 ns against 0.45, port registers
   26 ps (slow) and 5 ps (fast) short of their margins, 541 hold cells
   against 400, an eleven-level `scan_en` tree with +0.085 ns of setup, and
   `u_cost0/u_macro/A_DIN[17]` 6 ps inside its slew limit
-  (`runs/release_1.3.rst`), all on nominal wires. Attempt E, built with
-  the 1.4 flow, mends the tree and slew misses (section Release 1.4).
+  (`runs/release_1.3.rst`), all on nominal wires.
 - **Release 1.4 not made.** The development build of the 1.4 flow
   (`runs/margins.rst`, commit 38ba139) ran only `signoff run --only
-  slack,electrical,power,clocks,ir`. Its detailed-route stage already
-  had the reroute passes' narrower layer range, and its routing was never
-  checked by sign-off. Attempt E is the first base of that flow with a
-  whole sign-off; the 1.4 targets it misses are listed in section
-  Release 1.4.
-- **Hold cells (1.4, third attempt).** 552 on attempt E against the
-  target of 400 (release 1.3: 541; 1.4 development build: 527): 173
-  register to SRAM, 188 input port to flop, 78 register to port, 74
-  register to scan input, 39 others (`make hold-classes`). The SRAM
-  launch registers clocked later took 12 cells from the SRAM class on the
-  development build, but on the placement of the ring mend they set the
-  latest sink 0.2 to 0.5 ns late, and they are removed, so the third
-  attempt is withdrawn. The port classes grew as the port registers moved
-  to the middle of their windows, and the input class is set by the
-  windows' -0.4 ns at the fast corner.
-- **Clock (1.4).** On attempt E, each corner on its own wires, the
-  slow corner's insertion is 2.604 ns and skew 0.575 ns against the 1.4
-  targets of 2.55 and 0.45 ns, and the port registers sit 0.044 ns (slow)
-  and 0 ns (fast) inside their windows against 0.1 and 0.065 ns.
-  Sign-off's own skew figure reads 0.487 ns. The development build met
-  those targets by 2 to 39 ps on nominal wires.
+  slack,electrical,power,clocks,ir`, and its routing was never checked by
+  sign-off. Attempts E and G are bases of that flow with a whole sign-off;
+  the 1.4 targets that they miss are listed in section Release 1.4.
 - The base finds its pin access points while the spare outputs are under
   their obstructions, and the router gives none to a pin without a net,
   so the ECO finds them again in a session of its own
@@ -194,29 +208,29 @@ The base of attempt E is signed off at both levels with an empty
 
 Release 1.4 rebuilds the base from the same RTL, testbench, cases,
 constraints and outline, and ECO 1 on it with its script. Its flow has
-landed and built the signed-off attempt E (with the ring's mend in the
-RTL and without the SRAM launch leaves); the release itself is deferred.
+landed and built attempts E and G (with the ring's mends in the RTL and
+without the SRAM launch leaves); the release itself is deferred.
 The development build is commit 38ba139 (`runs/margins.rst`): the flow's
 own checks at finish and `signoff run --only
 slack,electrical,power,clocks,ir` on the base, with clock figures on
-nominal wires. Attempt E's figures are from its sign-off and own scripts
-(`runs/offset_and_clock.rst`), with clock figures on each corner's own
-wires.
+nominal wires. The figures of attempts E and G are from their sign-off and
+own scripts (`runs/offset_and_clock.rst`, `runs/partial_sample.rst`), with
+clock figures on each corner's own wires.
 
-| figure | release 1.3 base | 1.4 development build | attempt E | 1.4 target | measured by |
-|---|---|---|---|---|---|
-| `scan_en` tree | 11 levels, `buf_1` and `buf_2`, 0.59 ns slew | 5 levels, `buf_4` to `buf_16`, 0.204 ns | 5 levels, 0.188 ns | at most 6 levels, no `buf_1`/`buf_2`, 0.35 ns | `make fanout-tree` |
-| `scan_en` setup, func, slow | +0.085 ns | +2.002 ns | +1.967 ns | at least +1.0 ns | `make fanout-tree` |
-| core reset tree | stock repair | 4 levels, recovery +5.401/+6.822 ns, removal +1.386/+0.570 ns (slow/fast) | 4 levels, recovery +5.229/+6.765 ns, removal +1.372/+0.568 ns | planned, met | `make fanout-tree` |
-| worst data pin of its limit | 99.0% (`u_cost0/u_macro/A_DIN[17]`) | 89.5% (`u_backptr/u_macro/A_ADDR[3]`) | 89.9% (`u_frame1/u_macro/A_DIN[29]`) | at most 90% | `make data-slew` |
-| clk insertion, skew, slow | 2.531, 0.564 ns | 2.544, 0.448 ns | 2.604, 0.575 ns (missed) | at most 2.55, 0.45 ns | `scripts/clock_tree.tcl` |
-| port registers, slow / fast | 2.174 to 2.430, 0.960 to 1.036 ns | 2.239 to 2.502, 0.970 to 1.085 ns | 2.144 to 2.570, 0.900 to 1.072 ns (missed; the fast window itself by under 0.5 ps) | 0.1 ns / 0.065 ns inside the windows | same |
-| hold cells | 541 | 527 | 552 | at most 400 (missed) | `make hold-classes` |
-| spare nets above Metal3 | 44 of 312 | 1 of 246 | 2 of 255 | none (missed) | `make check-spares` |
-| clock, block power | 9.43, 23.04 mW | 9.51, 23.13 mW | 9.37, 22.98 mW | at most 9.8, 23.5 mW | sign-off power |
-| setup, hold slack | +0.085, +0.023 ns | +0.181, +0.018 ns | +0.102, +0.046 ns | not negative | sign-off slack |
-| worst functional setup, slow / fast | +0.093 / +1.977 ns | +0.181 / +2.053 ns | +0.102 / +1.984 ns | n/a | sign-off slack |
-| placed cells | 44,661 | 44,559 (1,364 in the two trees) | 44,613 (1,365 in the two trees) | n/a | `make cell-counts` |
+| figure | release 1.3 base | 1.4 development build | attempt E | attempt G | 1.4 target | measured by |
+|---|---|---|---|---|---|---|
+| `scan_en` tree | 11 levels, `buf_1` and `buf_2`, 0.59 ns slew | 5 levels, `buf_4` to `buf_16`, 0.204 ns | 5 levels, 0.188 ns | 5 levels, 0.302 ns | at most 6 levels, no `buf_1`/`buf_2`, 0.35 ns | `make fanout-tree` |
+| `scan_en` setup, func, slow | +0.085 ns | +2.002 ns | +1.967 ns | +2.046 ns | at least +1.0 ns | `make fanout-tree` |
+| core reset tree | stock repair | 4 levels, recovery +5.401/+6.822 ns, removal +1.386/+0.570 ns (slow/fast) | 4 levels, recovery +5.229/+6.765 ns, removal +1.372/+0.568 ns | 4 levels, recovery +5.248/+6.778 ns, removal +1.384/+0.578 ns | planned, met | `make fanout-tree` |
+| worst data pin of its limit | 99.0% (`u_cost0/u_macro/A_DIN[17]`) | 89.5% (`u_backptr/u_macro/A_ADDR[3]`) | 89.9% (`u_frame1/u_macro/A_DIN[29]`) | 88.7% (`u_interp/place14228/A`) | at most 90% | `make data-slew` |
+| clk insertion, skew, slow | 2.531, 0.564 ns | 2.544, 0.448 ns | 2.604, 0.575 ns (missed) | 2.623, 0.500 ns (missed) | at most 2.55, 0.45 ns | `scripts/clock_tree.tcl` |
+| port registers, slow / fast | 2.174 to 2.430, 0.960 to 1.036 ns | 2.239 to 2.502, 0.970 to 1.085 ns | 2.144 to 2.570, 0.900 to 1.072 ns (missed; the fast window itself by under 0.5 ps) | 2.317 to 2.594, 0.970 to 1.068 ns | 0.1 ns / 0.065 ns inside the windows | same |
+| hold cells | 541 | 527 | 552 | 544 | at most 400 (missed) | `make hold-classes` |
+| spare nets above Metal3 | 44 of 312 | 1 of 246 | 2 of 255 | 2 of 266 | none (missed) | `make check-spares` |
+| clock, block power | 9.43, 23.04 mW | 9.51, 23.13 mW | 9.37, 22.98 mW | 9.948, 23.595 mW (missed) | at most 9.8, 23.5 mW | sign-off power |
+| setup, hold slack | +0.085, +0.023 ns | +0.181, +0.018 ns | +0.102, +0.046 ns | +0.010, +0.043 ns | not negative | sign-off slack |
+| worst functional setup, slow / fast | +0.093 / +1.977 ns | +0.181 / +2.053 ns | +0.102 / +1.984 ns | +0.010 / +2.035 ns | n/a | sign-off slack |
+| placed cells | 44,661 | 44,559 (1,364 in the two trees) | 44,613 (1,365 in the two trees) | 44,654 (1,367 in the two trees) | n/a | `make cell-counts` |
 
 ## Release 1.3
 
@@ -398,7 +412,7 @@ Python 3 with NumPy.
 |---|---|
 | `make ci` | the test command of CI: model tests, case check, `make test`, the flow through detailed placement with `signoff run --early` and the floorplan check, then the bench, scan, four-state, clock-gating and view checks and the ECO's slew-report reader against their bad inputs, the engine bench, `make test-eco1`, and the ECO's own checks against their bad inputs |
 | `make test` | `signoff run signoff/order_tracker.toml --only lock,design,bench,coverage,mutants` |
-| `make signoff` | both levels, each with the flow to GDS, views and its hand-off folder, our own scripts, then `signoff run` of its configuration with `--record` (about four hours); `make signoff-level LEVEL=eco1` runs one level |
+| `make signoff` | the base's flow to GDS, views and hand-off folder, then both levels side by side, each with our own scripts and `signoff run` of its configuration with `--record`, into `build/signoff-base.log` and `build/signoff-eco1.log` (attempt G took 3 h 23 min to the start of the levels' checks); `make signoff-level LEVEL=eco1` runs one level |
 | `make handoff`, `make check-views` | the hand-off folder `build/handoff` with its manifest, and our checks of its views against the block |
 | `make engine-bench` | the engine's unit bench at 20 and 48 lanes against the model |
 | `make interface-timing`, `make cell-counts`, `make hold-classes` | worst slack by interface (flow, sign-off, models), placed cells by class, hold cells by class |
