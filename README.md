@@ -154,8 +154,9 @@ release 1.3's in `runs/release_1.3.rst`.
   hold-classes`). The SRAM launch registers clocked later, the third
   attempt at fewer, set the latest sink 0.2 to 0.5 ns late on the ring
   mend's placement and were removed (`runs/offset_and_clock.rst`).
-- **Setup margin.** The flow's own timing at finish reads +0.011 ns at the
-  slow corner on attempt G, against +0.103 ns on attempt E.
+- **Setup margin.** Sign-off's setup slack at the slow corner is +0.010 ns
+  on attempt G (flow at finish +0.011 ns), against +0.102 ns on attempt E.
+  The path was not read.
 - **Release 1.3 misses.** The previous signed-off release keeps its
   misses of the 1.3 targets: skew 0.564 ns against 0.45, port registers
   26 ps (slow) and 5 ps (fast) short of their margins, 541 hold cells
