@@ -192,7 +192,9 @@ The power misses the goals of 9.8 and 23.5 mW at both levels (the limits
 are 13.5 and 28.0 mW), so ``goals`` would fail at both. Of the 0.58 mW
 more of clock, 0.27 mW is in the tree's buffers and about 0.2 mW in the
 engine's gated branches; the cause is not traced. Setup at the slow corner
-has 10 ps left, where attempt E had 102 ps; the path was not read.
+has 10 ps left, where attempt E had 102 ps. The worst path runs from the
+input ``spec_valid`` to ``u_writer/spec_ready`` and was not analysed
+further.
 
 Of the project's own scripts, these fail, and every other passes at both
 levels:

@@ -156,7 +156,8 @@ release 1.3's in `runs/release_1.3.rst`.
   mend's placement and were removed (`runs/offset_and_clock.rst`).
 - **Setup margin.** Sign-off's setup slack at the slow corner is +0.010 ns
   on attempt G (flow at finish +0.011 ns), against +0.102 ns on attempt E.
-  The path was not read.
+  The worst path runs from the input `spec_valid` to `u_writer/spec_ready`
+  and was not analysed further.
 - **Release 1.3 misses.** The previous signed-off release keeps its
   misses of the 1.3 targets: skew 0.564 ns against 0.45, port registers
   26 ps (slow) and 5 ps (fast) short of their margins, 541 hold cells
