@@ -737,28 +737,79 @@ puts "eco1: [llength $changed] nets changed: [lmap net $changed {$net getName}]"
 # the router left with a violation in an earlier session, or one without a
 # pin that has room for the branch's via. The last test is the router's
 # own, made here so that the masks are known before routing.
+#
+# A named net whose base wire reaches Via4 or above keeps its wire all the
+# same, because routing it in full would change a frozen mask. Its branch
+# starts from the next pin with room instead, one further for each time
+# ECO_WHOLE_NETS names it.
 set whole [regexp -all -inline {\S+} [expr {[info exists ::env(ECO_WHOLE_NETS)] ? $::env(ECO_WHOLE_NETS) : ""}]]
 set eco_branches {}
+set eco_anchors {}
 set eco_nets {}
 set base_shapes {}
 set branch_side [expr {round(1.2 * $dbu)}]
+set via4 [[[ord::get_db] getTech] findLayer Via4]
+set upper_masks [lmap layer [[[ord::get_db] getTech] getLayers] {
+  expr {[$layer getNumber] >= [$via4 getNumber] ? [$layer getName] : [continue]}
+}]
+
+proc ranked_anchors {net terms min_side} {
+  set sum_x 0
+  set sum_y 0
+  foreach term $terms {
+    lassign [$term getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set want_x [expr {$sum_x / [llength $terms]}]
+  set want_y [expr {$sum_y / [llength $terms]}]
+  set ranked {}
+  foreach term [$net getITerms] {
+    if {$term in $terms} continue
+    set room 0
+    foreach rect [pin_rects $term] {
+      lassign $rect layer x1 y1 x2 y2
+      if {$layer eq "Metal1" && max($x2 - $x1, $y2 - $y1) >= $min_side} {
+        set room 1
+      }
+    }
+    if {!$room} continue
+    lassign [$term getAvgXY] found x y
+    lappend ranked [list $term [expr {abs($x - $want_x) + abs($y - $want_y)}]]
+  }
+  return [lmap entry [lsort -integer -stable -index 1 $ranked] {lindex $entry 0}]
+}
+
 foreach net $changed {
+  set name [$net getName]
   set wire [$net getWire]
-  if {$wire ne "NULL" && ![dict exists $lost $net] && [dict exists $gained $net] && [$net getName] ni $whole
-      && [lindex [branch_anchor $net [dict get $gained $net] $branch_side] 0] ne ""} {
-    dict set eco_branches [$net getName] [dict get $gained $net]
-    dict set base_shapes [$net getName] [wire_shapes $wire]
-    continue
+  set tries [llength [lsearch -all -exact $whole $name]]
+  if {$wire ne "NULL" && ![dict exists $lost $net] && [dict exists $gained $net]} {
+    set anchors [ranked_anchors $net [dict get $gained $net] $branch_side]
+    set upper [expr {[llength [lmap layer [shape_layers $block [wire_shapes $wire]] {
+      expr {$layer in $upper_masks ? $layer : [continue]}
+    }]] > 0}]
+    if {$tries && $upper && $tries < [llength $anchors]} {
+      dict set eco_anchors $name [lindex $anchors $tries]
+      puts "eco1: $name reaches Via4 or above and keeps its wire, branch from its pin [expr {$tries + 1}] in order"
+    } elseif {$tries && $upper} {
+      puts "eco1: $name reaches Via4 or above and has no further pin with room, routed in full"
+    }
+    if {[llength $anchors] && (!$tries || [dict exists $eco_anchors $name])} {
+      dict set eco_branches $name [dict get $gained $net]
+      dict set base_shapes $name [wire_shapes $wire]
+      continue
+    }
   }
   if {$wire ne "NULL"} {
     lappend removed {*}[wire_shapes $wire]
     odb::dbWire_destroy $wire
   }
-  lappend eco_nets [$net getName]
+  lappend eco_nets $name
 }
 puts "eco1: [dict size $eco_branches] nets keep their wire: [dict keys $eco_branches]"
 if {[llength $whole]} {
-  puts "eco1: routed in full as ECO_WHOLE_NETS names them: $whole"
+  puts "eco1: named in ECO_WHOLE_NETS: $whole"
 }
 
 # MASKS

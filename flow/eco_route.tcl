@@ -40,7 +40,8 @@ puts "eco_route: [dict size $eco_listed] nets to route"
 # itself is held with the others. The branch's wire is added to the net's
 # wire afterwards, and the two meet on that pin. The pin must have a Metal1
 # side of 1.2 um or more, room for the branch's via beside the one of the
-# kept wire; a net without such a pin is routed in full.
+# kept wire; a net without such a pin is routed in full. The caller may
+# name the pin in eco_anchors, a dict of nets and pins.
 proc move_term {term net} {
   set inst [$term getInst]
   set held [$inst isDoNotTouch]
@@ -73,6 +74,18 @@ dict for {name terms} $eco_branches {
     }
   }
   lassign [branch_anchor $net $terms $branch_pin] anchor anchor_distance
+  if {[info exists eco_anchors] && [dict exists $eco_anchors $name]} {
+    set anchor [dict get $eco_anchors $name]
+    lassign [$anchor getAvgXY] found anchor_x anchor_y
+    set sum_x 0
+    set sum_y 0
+    foreach term $terms {
+      lassign [$term getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set anchor_distance [expr {abs($sum_x / [llength $terms] - $anchor_x) + abs($sum_y / [llength $terms] - $anchor_y)}]
+  }
   if {$anchor eq ""} {
     puts "eco_route: $name has no pin with room for a branch, routed in full"
     odb::dbWire_destroy [$net getWire]
