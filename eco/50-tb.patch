@@ -379,7 +379,7 @@
  malformed           ``+test=malformed``          malformed case, 8 frames, early ``spec_last`` while the engine follows, a frame   DR-6, DR-7
                      ``+reg_ratio=3``             without ``spec_last``, ``FRAME_ERROR`` and ``FRAME_COUNT`` between frames,
                                                   bit-exact
-@@ -120,9 +121,13 @@
+@@ -122,14 +123,22 @@
                                                   seven (flag clear) and eight (flag set), twice, then after a clear a move to a
                                                   lead of 100 that must set the flag and a rewrite of that value that must not
                                                   (see Moving SAMPLE_OFFSET back)
@@ -389,23 +389,26 @@
 +                                                 Refused addresses)
  ==================  ===========================  ================================================================================  ===============
  
--The nine runs take 30.1 s of simulation in all under ``signoff`` (its
-+The nine runs of revision 0x01 take 30.1 s of simulation in all under ``signoff`` (its
- figure ``rtl_simulation_s``, from ``make test TEST_JOBS=7`` on a shared
- build machine), of which the offset_back run took 3.9 s before its partial-sample part
- and the descent run 4.6 s. A second ``make test`` on the same tree under
-@@ -134,6 +139,10 @@
- after it. With ``LANES`` at 16 a frame is 32,768 cycles and every run with
- a speed needs at least eight frames, so the runs cannot be much shorter.
- 
+-The nine runs take about 30 s of simulation in all under ``signoff`` (its
+-figure ``rtl_simulation_s``): 29.8 s and 31.5 s in two runs of ``signoff
+-run signoff/order_tracker.toml --only bench -j 4``, of which offset_back
+-took 4.3 s and 3.1 s. With ``LANES`` at 16 a frame is 32,768 cycles and
+-every run with a speed needs at least eight frames, so the runs cannot be
+-much shorter.
++The nine runs of revision 0x01 take about 30 s of simulation in all under
++``signoff`` (its figure ``rtl_simulation_s``): 29.8 s and 31.5 s in two
++runs of ``signoff run signoff/order_tracker.toml --only bench -j 4``, of
++which offset_back took 4.3 s and 3.1 s. With ``LANES`` at 16 a frame is
++32,768 cycles and every run with a speed needs at least eight frames, so
++the runs cannot be much shorter.
++
 +Revision 0x02 adds the address_refused run, 87,115 ``clk`` cycles of mostly
 +register traffic. In ``make test-eco1 TEST_JOBS=3`` on a shared build
 +machine it took 1.5 s, and the nine runs read 30.4 s.
-+
+ 
  The stall test
  --------------
- 
-@@ -271,6 +280,76 @@
+@@ -276,6 +285,76 @@
  clears, a cycle further each time. At least three beats must fall in the
  last two ``reg_clk`` periods before ``reg_ack``.
  
@@ -482,7 +485,7 @@
  Mutant survivors
  ----------------
  
-@@ -299,6 +378,12 @@
+@@ -304,6 +383,12 @@
    set ``read_odd`` keeps its own clock running, so it toggles to 0 at the
    next edge. Every reset lasts at least 13 ``clk`` cycles.
  
@@ -495,7 +498,7 @@
  Three mutants that survived before are caught now. The registers run
  catches the register file's acknowledge term,
  and the descent run catches bit 7 of lane 2's window maximum and the ridge's
-@@ -486,7 +571,7 @@
+@@ -496,7 +581,7 @@
  and ``scan_out`` are sampled at every edge of either clock from the first
  ``clk`` edge in reset to the end, and any X or Z bit fails the run. Every
  transfer must be acknowledged and released within 64 ``reg_clk`` cycles, the
@@ -504,7 +507,7 @@
  ``spec_ready`` must rise after the release, so that a netlist that does
  nothing cannot pass. Data outputs are not checked, and the count of their
  unknown bits at the end is only printed.
-@@ -514,3 +599,7 @@
+@@ -524,3 +609,7 @@
  ``scan-shift-rejects``     ``tests/cases/scan``, 46 cells                  ``good.v`` PASS, ``broken.v`` rejected on chains 2, 5 and 6  0.4 s
  ``scan-shift``             ``build/flow/final.v``                          not run: the flow does not write ``final.v`` yet
  =========================  ==============================================  ===========================================================  ======
