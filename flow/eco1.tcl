@@ -777,7 +777,7 @@ proc ranked_anchors {net terms min_side} {
     lassign [$term getAvgXY] found x y
     lappend ranked [list $term [expr {abs($x - $want_x) + abs($y - $want_y)}]]
   }
-  return [lmap entry [lsort -integer -stable -index 1 $ranked] {lindex $entry 0}]
+  return [lmap entry [lsort -integer -index 1 $ranked] {lindex $entry 0}]
 }
 
 foreach net $changed {
