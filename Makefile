@@ -105,7 +105,7 @@ $(eval $(call stage_rules,post_cts,$(STAGE_DIR)/cts.odb))
 $(eval $(call stage_rules,global_route,$(STAGE_DIR)/post_cts.odb $(SPARE_ROUTES)))
 $(eval $(call stage_rules,detail_route,$(STAGE_DIR)/global_route.odb $(SPARE_ROUTES)))
 $(eval $(call stage_rules,extract,$(STAGE_DIR)/detail_route.odb))
-$(eval $(call stage_rules,finish,$(STAGE_DIR)/eco.odb))
+$(eval $(call stage_rules,finish,$(STAGE_DIR)/eco.odb $(SPARE_ROUTES) flow/eco_route.tcl))
 
 # The ECO edits on the first extraction (flow/eco.tcl). Each round after it
 # checks a new extraction in one session: data slews over the aim, setup and
