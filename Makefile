@@ -714,9 +714,10 @@ eco1-slew-parse-rejects:
 # DATA SLEW
 # Every data pin of a finished database within 90% of its transition limit
 # on the database's own extraction (scripts/data_slew.tcl). The rejects
-# target weakens the driver of an SRAM data input, which the check must
-# name, and feeds the listing's reader a row without its slack, a pin name
-# split from its row, and a row count other than the one asked for.
+# target weakens the driver of the first data pin that it can take over the
+# aim, and the check must name that pin. It also feeds the listing's reader
+# a row without its slack, a pin name split from its row, and a row count
+# other than the one asked for.
 DATA_SLEW_DB ?= $(STAGE_DIR)/finish.odb
 DATA_SLEW_SPEF ?= $(FLOW_WORK)/reports/finish/finish
 DATA_SLEW_CASES = tests/cases/data_slew
@@ -736,7 +737,8 @@ data-slew-rejects: $(DATA_SLEW_DB)
 	@if $(call DATA_SLEW,$(DATA_SLEW_CASES)/weak_driver.tcl) > $(LAYOUT_CHECKS)/data_slew_weak.log 2>&1; then \
 	  echo "data_slew passed $(DATA_SLEW_DB) with $(DATA_SLEW_CASES)/weak_driver.tcl"; exit 1; fi
 	grep "^weak driver case: " $(LAYOUT_CHECKS)/data_slew_weak.log
-	grep "^FAIL u_cost0/u_macro/A_DIN\[17\] slow " $(LAYOUT_CHECKS)/data_slew_weak.log
+	pin=$$(sed -n 's/^weak driver case: .*, pin //p' $(LAYOUT_CHECKS)/data_slew_weak.log); \
+	  grep "^FAIL $$(sed 's/[][\.*^$$]/\\&/g' <<< "$$pin") " $(LAYOUT_CHECKS)/data_slew_weak.log
 	@if SLEW_LISTING=$(DATA_SLEW_CASES)/unparsed.rpt SLEW_COUNT=8 $(SLEW_LISTING_PARSE) > $(LAYOUT_CHECKS)/slew_unparsed.log 2>&1; then \
 	  echo "slew listing reader passed $(DATA_SLEW_CASES)/unparsed.rpt"; exit 1; fi
 	grep "slew check: unparsed line: u_cost0/u_macro/A_MEN  *0.5952  *0.5733 (MET)" $(LAYOUT_CHECKS)/slew_unparsed.log

@@ -368,9 +368,12 @@ listing of the release 1.3 base at the slow corner, which the listing's
 reader must read. In ``data_slew/unparsed.rpt`` the row of
 ``u_cost0/u_macro/A_MEN`` has lost its slack, and ``data_slew/split.rpt``
 has a pin name on a line of its own, as the listing gives it without
-``-no_line_splits``. ``data_slew/weak_driver.tcl`` makes the driver of
-``u_cost0/u_macro/A_DIN[17]`` the weakest cell of its family, a slew that
-``make data-slew`` must name.
+``-no_line_splits``. ``data_slew/weak_driver.tcl`` takes the data pins
+worst first against their slew aim and makes the driver of each the
+weakest cell of its family. The first driver that takes its pin over the
+aim is kept and the others are put back. The case prints that pin, and
+``make data-slew-rejects`` requires the check to fail on it. When no pin
+goes over, the case stops with an error.
 ``eco1/gates_bad.tcl`` is a gate list of ECO 1 whose upper address decode
 is an ``o21ai`` that reads its inputs the wrong way round.
 ``fanout_tree/faults.tcl`` makes a copy of a finished database in which the

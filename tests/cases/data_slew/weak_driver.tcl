@@ -1,10 +1,35 @@
-# The driver of u_cost0's SRAM data input 17 made the weakest cell of its
-# family, as a bad sizing would leave it.
-set pin [get_pins u_cost0/u_macro/A_DIN[17]]
-set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
-set master [get_property $driver ref_name]
-if {![regexp {^(sg13g2_.*)_[0-9]+$} $master -> family]} {
-  error "weak driver case: $master has no drive strength in its name"
+# Data pins, worst first
+set tried {}
+foreach row [data_slews] {
+  set pin [lindex $row 0]
+  if {![llength [get_pins -quiet $pin]]} continue
+
+  # Driver and its weakest size
+  set net [get_nets -of_objects [get_pins $pin]]
+  set outputs [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $outputs] != 1} continue
+  set cell [get_cells -of_objects $outputs]
+  set driver [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {[dict exists $tried $driver] || ![regexp {^(sg13g2_.*)_[0-9]+$} $master -> family]} continue
+  dict set tried $driver 1
+  set sizes [lmap lib_cell [get_lib_cells ${family}_*] {
+    expr {[regexp "^${family}_(\[0-9\]+)\$" [get_name $lib_cell] -> size] ? $size : [continue]}
+  }]
+  set weakest ${family}_[tcl::mathfunc::min {*}$sizes]
+  if {$weakest eq $master} continue
+
+  # A strong buffer on a short net can stay under the aim even at the
+  # weakest size, so each driver is kept only when its pin goes over.
+  replace_cell $driver $weakest
+  foreach corner $::env(CORNERS) {
+    foreach net_row [net_slew_rows [get_full_name $net] $corner] {
+      if {[lindex $net_row 0] eq $pin && [slew_ratio $net_row] > $::slew_aim} {
+        puts "weak driver case: $driver $master made $weakest, pin $pin"
+        return
+      }
+    }
+  }
+  replace_cell $driver $master
 }
-replace_cell [get_name $driver] ${family}_1
-puts "weak driver case: [get_name $driver] $master made ${family}_1"
+error "weak driver case: no weakened driver takes its pin over the aim"
