@@ -210,6 +210,12 @@ proc route_listed {listed top report_dir} {
   set report [read $file]
   close $file
   set violations [regexp -all -line {^\s*violation type:} $report]
+  set ::eco_violations [regexp -all -inline \
+    {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+    $report]
+  if {[llength $::eco_violations] / 8 != $violations} {
+    error "eco_route: $violations violations in $drc_file, [expr {[llength $::eco_violations] / 8}] read"
+  }
   set blockers {}
   set ::eco_sources {}
   foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
@@ -233,6 +239,7 @@ proc route_listed {listed top report_dir} {
     }
   }
   puts "eco_route: top layer $top, $violations violations, $open nets with unjoined pins"
+  set ::eco_open $open
   return [expr {$violations + $open}]
 }
 
@@ -268,7 +275,39 @@ puts "eco_route: top layers to try: $eco_tops"
 # session: the router keeps its markers between runs and stops on a net
 # that changed (DRT-0053). Such nets are written out, to be routed in full
 # in a new session (ECO_WHOLE_NETS).
+#
+# A violation between a kept wire and its own branch, where the branch's
+# via lands beside the kept one on the shared pin, is no violation once the
+# two are one net: a short merges, and a gap is filled with metal on its
+# layer when the branch is joined. A session left with only such
+# violations is taken.
+proc own_gaps {branches} {
+  set owner {}
+  foreach entry $branches {
+    lassign $entry net branch
+    dict set owner [$branch getName] [$net getName]
+  }
+  set gaps {}
+  foreach {- type sources x1 y1 x2 y2 layer} $::eco_violations {
+    set names [lsort [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] {set name}]]
+    if {[llength $names] != 2 || $type ni {"Metal Spacing" Short}} {
+      return ""
+    }
+    lassign $names first second
+    if {[dict exists $owner $first] && [dict get $owner $first] eq $second} {
+      set net $second
+    } elseif {[dict exists $owner $second] && [dict get $owner $second] eq $first} {
+      set net $first
+    } else {
+      return ""
+    }
+    lappend gaps [list $net $type $layer $x1 $y1 $x2 $y2]
+  }
+  return $gaps
+}
+
 set eco_top ""
+set eco_gaps {}
 foreach top $eco_tops {
   set eco_start [clock seconds]
   set failures [route_listed $eco_listed $top $eco_report_dir]
@@ -276,6 +315,14 @@ foreach top $eco_tops {
   if {!$failures} {
     set eco_top $top
     break
+  }
+  if {!$::eco_open} {
+    set eco_gaps [own_gaps $branches]
+    if {[llength $eco_gaps]} {
+      puts "eco_route: top layer $top, every violation lies between a kept wire and its own branch"
+      set eco_top $top
+      break
+    }
   }
   set conflicts {}
   foreach entry $branches {
@@ -325,6 +372,31 @@ foreach entry $branches {
   dict set eco_listed [$net getName] $net
 }
 
+# GAPS FILLED
+set dbu [$eco_block getDbUnitsPerMicron]
+set tech [[$eco_block getDataBase] getTech]
+foreach gap $eco_gaps {
+  lassign $gap name type layer x1 y1 x2 y2
+  if {$type ne "Metal Spacing"} continue
+  lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  set net [$eco_block findNet $name]
+  set patch [odb::dbNet_create $eco_block eco_gap]
+  set wire [odb::dbWire_create $patch]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath [$tech findLayer $layer] ROUTED
+  set x [expr {($x1 + $x2) / 2}]
+  set y [expr {($y1 + $y2) / 2}]
+  $encoder addPoint $x $y
+  $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
+  $encoder end
+  [$net getWire] append $wire
+  odb::dbWire_destroy $wire
+  odb::dbNet_destroy $patch
+  puts [format "eco_route: %s: gap to its branch filled on %s, (%.3f, %.3f) - (%.3f, %.3f) um" $name $layer \
+    [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+}
+
 # A held wire over a pin that had no net before blocks the new connection
 # on every layer. Such a net must be listed and lose its wire too, or the
 # change must use another spare.
@@ -347,7 +419,8 @@ dict for {name net} $eco_listed {
 if {$antenna_nets} {
   error "eco_route: $antenna_nets listed nets break the antenna rule"
 }
-puts "eco_route: [dict size $eco_listed] nets routed up to $eco_top, [llength $branches] of them on a kept wire, no violation, no antenna violation"
+puts "eco_route: [dict size $eco_listed] nets routed up to $eco_top, [llength $branches] of them on a kept wire,\
+  [llength $eco_gaps] violations only between a kept wire and its branch, no antenna violation"
 if {[llength $eco_whole]} {
   puts "eco_route: routed in full instead of on a branch: [join $eco_whole {, }]"
 }
