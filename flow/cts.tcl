@@ -474,10 +474,7 @@ foreach inst [$block getInsts] {
 # Swaps are judged in batches, because a swap leaves its nets' estimate
 # stale until the whole block is estimated again (2.3 s). A batch that
 # fails is split in halves down to single swaps, within a bound on the
-# number of trials (about 3 s each). With a bound of 120 the last batches
-# of about 330 candidates were judged only whole, and the tree kept a
-# quarter of them at buf_8. 500 trials let nearly every failing batch be
-# split down to its single swaps.
+# number of trials (about 3 s each).
 proc swap_batch {batch port_pins baseline} {
   foreach swap $batch {
     replace_cell [[lindex $swap 0] getName] sg13g2_buf_4
@@ -491,11 +488,7 @@ proc swap_batch {batch port_pins baseline} {
   }
   set after [clock_measure $port_pins "" 1]
   incr ::swap_trials
-  if {$slew > 0.15} {
-    incr ::swap_refusals(slew)
-  } elseif {![clock_swap_allowed $::clock_now $after] || ![clock_swap_allowed $baseline $after]} {
-    incr ::swap_refusals(targets)
-  } else {
+  if {$slew <= 0.15 && [clock_swap_allowed $::clock_now $after] && [clock_swap_allowed $baseline $after]} {
     set ::clock_now $after
     lappend ::swaps_taken $batch
     puts [format "power swaps: %d taken, sinks %.3f to %.3f ns" [llength $batch] [dict get $after earliest] [dict get $after latest]]
@@ -504,7 +497,7 @@ proc swap_batch {batch port_pins baseline} {
   foreach swap $batch {
     replace_cell [[lindex $swap 0] getName] [lindex $swap 1]
   }
-  if {[llength $batch] == 1 || $::swap_trials >= 500} {
+  if {[llength $batch] == 1 || $::swap_trials >= 120} {
     return 0
   }
   set middle [expr {[llength $batch] / 2}]
@@ -513,14 +506,12 @@ proc swap_batch {batch port_pins baseline} {
   return $made
 }
 set ::swap_trials 0
-array set ::swap_refusals {slew 0 targets 0}
 set ::swaps_taken {}
 set made 0
 for {set index 0} {$index < [llength $candidates]} {incr index 24} {
   incr made [swap_batch [lrange $candidates $index [expr {$index + 23}]] $port_pins $baseline]
 }
-puts "power swaps: $made of [llength $candidates] clock buffers made sg13g2_buf_4 in $::swap_trials trials,\
-  refused $::swap_refusals(slew) for slew and $::swap_refusals(targets) for the clock targets"
+puts "power swaps: $made of [llength $candidates] clock buffers made sg13g2_buf_4 in $::swap_trials trials"
 
 # On the first base of this tree the swaps taken, each judged on a fresh
 # estimate, left the latest sink 0.1 ns later than any trial had read. So
