@@ -17,7 +17,6 @@ set plan_file $report_dir/slew_plan_$round.txt
 # its target until the clock trim finds no swap that mends it.
 set last_round $::env(ECO_LAST_ROUND)
 set settled_file $report_dir/clock_settled.txt
-set power_file $report_dir/clock_power.txt
 if {$::env(ECO_STEP) eq "check"} {
   set spef $stage_dir/eco_round$round
   extract_corners $spef $::env(CORNERS)
@@ -62,56 +61,6 @@ if {$::env(ECO_STEP) eq "check"} {
     }
   }
 
-  # CLOCK POWER
-  # Once nothing else is left to mend, and in one round only, clock buffers
-  # go from buf_8 to buf_4 one at a time on this extraction. A swap is kept
-  # while its loads' slew stays within 0.2 ns, the tree keeps 20 ps inside
-  # the specification's latest-sink and skew limits and misses no port
-  # target by more than before, and setup and hold lose nothing below
-  # 0.02 ns. The tree stage judges its swaps against the tighter targets of
-  # release 1.4, and on attempt G that left the clock 0.15 mW over its goal.
-  if {![llength $plan] && ![file exists $power_file] && $round < $last_round} {
-    set port_pins [port_register_pins]
-    protect_clock_paths $port_pins
-    set start_ports [clock_shortfalls $measure]
-    set floor_setup [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], 0.02)}]
-    set floor_hold [expr {min([sta::time_sta_ui [sta::worst_slack_cmd min]], 0.02)}]
-    set trials 0
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] ne "sg13g2_buf_8" || [clock_protected $inst]} continue
-      set net [[$inst findITerm X] getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-      incr trials
-      replace_cell [$inst getName] sg13g2_buf_4
-      set after [clock_measure $port_pins "" 1]
-      set keep [expr {[clock_slew_ok $inst]
-        && [dict get $after latest] <= [dict get $::clock_limits latest] - 0.02
-        && [dict get $after latest] - [dict get $after earliest] <= [dict get $::clock_limits skew] - 0.02}]
-      if {$keep} {
-        dict for {figure shortfall} [clock_shortfalls $after] {
-          if {[string match port_* $figure] && $shortfall > max([dict get $start_ports $figure], 0) + 1e-4} {
-            set keep 0
-          }
-        }
-      }
-      if {$keep && ([sta::time_sta_ui [sta::worst_slack_cmd max]] < $floor_setup
-          || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $floor_hold)} {
-        set keep 0
-      }
-      if {$keep} {
-        lappend plan [list power [$inst getName] sg13g2_buf_4]
-      } else {
-        replace_cell [$inst getName] sg13g2_buf_8
-      }
-    }
-    set out [open $power_file w]
-    puts $out "round $round"
-    close $out
-    set measure [clock_measure $port_pins "round $round after power swaps"]
-    puts [format "eco round %d: %d of %d clock buffers made sg13g2_buf_4, setup %.3f ns, hold %.3f ns" $round \
-      [llength $plan] $trials [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  }
-
   set out [open $plan_file w]
   foreach action $plan {
     puts $out $action
@@ -142,20 +91,12 @@ if {![llength $plan]} {
 }
 set slew_plan {}
 set clock_plan 0
-set power_swaps 0
 foreach action $plan {
   switch [lindex $action 0] {
     timing {}
     clock { set clock_plan 1 }
-    power {
-      replace_cell [lindex $action 1] [lindex $action 2]
-      incr power_swaps
-    }
     default { lappend slew_plan $action }
   }
-}
-if {$power_swaps} {
-  puts "eco round $round: $power_swaps clock buffers made sg13g2_buf_4 for power"
 }
 
 # CLOCK TRIM
