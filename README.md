@@ -12,35 +12,32 @@ It holds six 512x32 SRAMs and, at `LANES` = 16, 35,509 logic cells and
 
 ![Routed layout of attempt G, cells coloured by unit, SRAMs grey, spare groups black](runs/partial_g_layout.png)
 
-The design is **not signed off**. The base now mends a lost tap that the
-ring did not flag (a lower `SAMPLE_OFFSET` at a lead of seven while a
-sample is partly captured, commit abce806), and the clock trim puts a
-limit's miss before a target's (cf81154). Attempt G of
-`runs/partial_sample.rst` is `make signoff THREADS=8` on a clean clone of
-commit 03f3e1f with an empty build folder and HOME.
-Its sign-off stopped with this session while DRC ran at both levels.
-Every check that had ended passed at the base. At the ECO level `frozen`
-failed: ECO 1 routed `u_regs/access` in full after a branch conflict with
-held nets and removed one Via4 of the base's wire (950.4, 73.92 um). Setup
-is +0.010 ns and hold +0.043 ns at both levels. The power, summed from the
-run's own listing as sign-off sums it, misses the goals of 23.5 and 9.8 mW
-(23.595 and 9.948 mW), so `goals` fails at both levels. These misses stand
-in `signoff/pending`.
+The design is **not signed off**. Its last clean `make signoff` is
+attempt G (commit 03f3e1f, `runs/partial_sample.rst`), whose sign-off
+stopped with its session during DRC. There ECO 1 failed `frozen`, the
+power missed its goals of 23.5 and 9.8 mW (23.595 and 9.948 mW), and four
+own scripts failed. The commits since mend the causes in the flow:
 
-Four of the project's own scripts fail and stand there too:
-`make check-spares` at both levels, with 2 spare nets above Metal3 (a
-target of release 1.4, missed by every attempt since release 1.3), and
-`check-spares-rejects`, which first needs the database itself to pass;
-`data-slew-rejects` at both levels, whose weak-driver case no longer
-fails on this layout; and `eco1-masks` at the ECO level, since ECO 1 on
-this base routed three nets in full and held only TopVia1 to TopMetal2
-before routing, where the ECO level's configuration freezes Via4 and
-Metal5 too. `make clock-tree` passes at both corners again. A `make
-pictures` was started by hand in that run's build folder during its
-checks and re-ran synthesis to the tree stage before it was stopped; every
-file that it and the levels' makes rewrote came out byte for byte as
-before (`runs/partial_sample.rst`, Attempt G). Later commits change
-records, documents and `signoff/pending` only.
+- ECO 1 takes a branch whose only violations lie against its own kept
+  wire, and fills each such gap with metal, so no tapped net loses its
+  Via4 or Metal5 (80dd2b1);
+- the finish stage routes the spare nets still above Metal3 again, alone,
+  up to Metal3 (a57467f);
+- the weak-driver case of `make data-slew-rejects` takes the first pin
+  that it can put over the aim and checks that the check names it
+  (287e13a);
+- the tree stage judges its power swaps against a latest sink of 2.60 ns
+  and a skew of 0.50 ns, 0.1 ns inside the limits, in place of the 1.4
+  targets of 2.55 and 0.45 ns (a07f2c6).
+
+The first three ran on copies of G's build folder, which we call attempt
+H (`runs/branch_gaps.rst`). Its ECO level's `make signoff-level` passed
+every own script but `eco1-compare`, whose failure comes from the copy
+(the base's `final.odb` there was G's), and sign-off passed DRC (4,094 s),
+LVS, routing and `frozen` on every layer; `frozen` and `goals` still
+report the pending rows of G. The tree-stage change was judged at global
+routing only, on a copy of G's stages from the tree on. No clean `make
+signoff` of these commits has run.
 
 This base also carries the mends of attempt E (`runs/offset_and_clock.rst`).
 A lower `SAMPLE_OFFSET` written before the first speed could move the
