@@ -45,11 +45,11 @@ spare-net mend below, and ECO 1 routed in one session::
    eco_route: 45 nets routed up to Metal3, 12 of them on a kept wire, 6 violations only between a kept wire and its branch, no antenna violation
    eco1: masks declared held: Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
 
-``make signoff-level LEVEL=eco1`` on that copy (figures in the table
-below) passed ``frozen`` on every layer and every other check that it ran
-but ``drc`` and ``lvs``, whose outcome is in the table. ``frozen`` still
-shows FAIL, because ``signoff/pending`` held the two rows of G's Via4
-miss, under which nothing fails now::
+``make signoff-level LEVEL=eco1`` on that copy passed every check of
+sign-off but ``goals``, which stayed open on the power rows, DRC in 4,094
+s. ``frozen`` found every frozen layer unchanged, and shows FAIL only
+because ``signoff/pending`` held the two rows of G's Via4 miss, under
+which nothing fails now (they are removed)::
 
    fail pending/layer/Via4: nothing fails under the pending row order_tracker_eco1:frozen:layer/Via4: remove the row
 
@@ -156,15 +156,35 @@ they have no setup left for it.
 Figures
 -------
 
-=====================================  ======================  ==========================
-figure                                 attempt G               copies of G (this record)
-=====================================  ======================  ==========================
+Attempt H
+---------
+
+Attempt H is the three mends on copies of G's build folder, with G's
+stages up to the ECO stage. Its base (``build_ver``, worktree at e6a1099,
+whose tree stage wrote G's ``cts.odb`` byte for byte) ran the finish
+stage, the views and the hand-off again, then ``make signoff-level
+LEVEL=base``. Its ECO level (``build_eco1fix``, worktree at 80dd2b1 with
+G's ``flow/cts.tcl``) ran the same finish stage, whose database came out
+byte for byte the base's, then ECO 1 and ``make signoff-level
+LEVEL=eco1``. Both ran with the ``signoff/pending`` of G::
+
+   SIGNOFF OPEN order_tracker (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL order_tracker_eco1 (not signed off): 28 passed; failed: frozen; open: goals; not applicable: rebuilt, levels, faults, record
+
+=====================================  ======================  ==============================
+figure                                 attempt G               attempt H
+=====================================  ======================  ==============================
+own scripts, base                      3 fail                  21 of 21 pass
+own scripts, ECO level                 4 fail                  all but ``eco1-compare`` pass
 spare nets above Metal3, base          2 of 266                0 of 266
 spare nets above Metal3, ECO level     2 of 282                0 of 282
 ECO 1 masks held                       TopVia1 to TopMetal2    Via4, Metal5, TopVia1 to TopMetal2
 sign-off ``frozen``, ECO level         fail (Via4, Metal5)     every layer unchanged
-clock and block power, tree as built   9.948, 23.595 mW        not changed
-=====================================  ======================  ==========================
+DRC, base and ECO level                not finished            pass (4,282 s and 4,094 s)
+setup, hold (func)                     +0.010, +0.043 ns       +0.010, +0.043 ns
+scan shift setup, base and ECO         +4.827, +4.396 ns       +4.827, +4.341 ns
+clock and block power                  9.948, 23.595 mW        9.948, 23.595 mW
+=====================================  ======================  ==============================
 
-What was not run: a clean ``make signoff`` of these commits, and the base
-level's sign-off of the finish stage's rerouting.
+What was not run: a clean ``make signoff`` of these commits, and the tree
+stage of a07f2c6 beyond global routing to sign-off.

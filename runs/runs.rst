@@ -55,6 +55,9 @@ offset E, ECO 1     5b9e22f/e9f1336       ECO, sign-off    +0.102    0      +0.0
 offset F            cf81154/abce806       global route     n/a       n/a    n/a        n/a       n/a   n/a         n/a
 offset G            03f3e1f, clean        sign-off, part   +0.010    0      +0.043     0         n/a   1,239,830   44,654
 offset G, ECO 1     03f3e1f, clean        sign-off, part   +0.010    0      +0.043     0         n/a   1,239,830   44,654
+offset H            a57467f on G          GDS, sign-off    +0.010    0      +0.043     0         pass  1,239,830   44,674
+offset H, ECO 1     80dd2b1 on G          ECO, sign-off    +0.010    0      +0.043     0         pass  1,239,830   44,674
+tree 2.60/0.50      a07f2c6 on G          global route     +0.045    0      +0.050     0         n/a   n/a         n/a
 ==================  ====================  ===============  ========  =====  =========  ========  ====  ==========  ======
 
 The 1.3 rows are development builds of the base recovery
@@ -87,6 +90,14 @@ tree net (ODB-0373), and G is the first clean build of the mended base.
 G's sign-off stopped with the session during DRC at both levels; its
 figures are from the checks that had ended, and ``frozen`` failed at the
 ECO level.
+H (``branch_gaps.rst``) is G's build folder copied, with the finish
+stage's spare routing of a57467f at the base and ECO 1 of 80dd2b1, each
+level's ``make signoff-level`` run to the end: the base's sign-off was OPEN
+on the power goals alone, and the ECO level's failed only ``frozen`` on
+G's two pending rows and left the goals open. Its cell count is
+sign-off's ``placed_cells``. The row "tree 2.60/0.50" is the tree stage of
+a07f2c6 run on a copy of G's stages, with the flow's own timing at global
+routing.
 
 The synthesis area is the logic alone; the placed area counts every placed
 instance, SRAMs included. The first synthesis ran on the tree of 37c8cc5

@@ -31,13 +31,17 @@ own scripts failed. The commits since mend the causes in the flow:
   targets of 2.55 and 0.45 ns (a07f2c6).
 
 The first three ran on copies of G's build folder, which we call attempt
-H (`runs/branch_gaps.rst`). Its ECO level's `make signoff-level` passed
-every own script but `eco1-compare`, whose failure comes from the copy
-(the base's `final.odb` there was G's), and sign-off passed DRC (4,094 s),
-LVS, routing and `frozen` on every layer; `frozen` and `goals` still
-report the pending rows of G. The tree-stage change was judged at global
-routing only, on a copy of G's stages from the tree on. No clean `make
-signoff` of these commits has run.
+H (`runs/branch_gaps.rst`): G's stages up to the ECO, the new finish stage
+and ECO 1 on it. At the base, `make signoff-level` passed all 21 own
+scripts, and sign-off passed every check (DRC in 4,282 s) but `goals`,
+which stays open on the two power rows: SIGNOFF OPEN. At the ECO level it
+passed every own script but `eco1-compare`, whose failure comes from the
+copy (its base `final.odb` was still G's), and sign-off passed DRC
+(4,094 s), LVS, routing and `frozen` on every layer, where `frozen`
+reported G's two pending Via4 rows, now removed, and `goals` stayed open.
+The tree-stage change was judged at global routing, on a copy of G's
+stages from the tree on. No clean `make signoff` of these commits has
+run.
 
 This base also carries the mends of attempt E (`runs/offset_and_clock.rst`).
 A lower `SAMPLE_OFFSET` written before the first speed could move the
@@ -63,75 +67,62 @@ made the first functional change, ECO 1, as a metal-only change on them.
 
 ## Targets and results
 
-Every figure is from attempt G (commit 03f3e1f, a clean `make signoff
-THREADS=8`, `runs/partial_sample.rst`, Attempt G) unless the row says
-otherwise. Clock figures are each corner on its own wires. Sign-off
-figures are from the checks that ended before the session stopped; DRC did
-not finish at either level.
+Every figure is from attempt H (`runs/branch_gaps.rst`): attempt G's
+stages (commit 03f3e1f, a clean `make signoff THREADS=8`,
+`runs/partial_sample.rst`) up to the ECO stage, the finish stage of
+a57467f, and ECO 1 of 80dd2b1, each level's `make signoff-level` run to
+the end on a copy of G's build folder. The placed cells and hold cells are
+G's `make cell-counts`, which the finish stage does not change. Clock
+figures are each corner on its own wires.
 
 | target | specification | base `order_tracker` | ECO 1 `order_tracker_eco1` | where |
 |---|---|---|---|---|
 | core clock, setup, func | 8.138 ns, slack >= 0 at every corner | +0.010 ns at the slow corner (sign-off `slack` passed; attempt E +0.102 ns) | +0.010 ns | sign-off |
+| register clock `reg_clk` | 40 MHz | timed at 25 ns in every mode and corner; every path met (the block's worst setup and hold are on `clk`) | the same | sign-off `slack` |
 | hold, func | slack >= 0 | +0.043 ns at the fast corner | +0.043 ns | sign-off |
-| scan shift, 25 MHz | setup and hold met | +4.827 ns and +0.043 ns | +4.396 ns and +0.043 ns | sign-off |
-| clock insertion and skew, slow | <= 2.7 ns, <= 0.6 ns | 2.623 ns, 0.500 ns over 6,156 flops and 6 SRAM clock pins | 2.623 ns, 0.500 ns, the same | `scripts/clock_tree.tcl` |
+| scan shift, 25 MHz | setup and hold met | +4.827 ns and +0.043 ns | +4.341 ns and +0.043 ns | sign-off |
+| clock insertion and skew, slow | <= 2.7 ns, <= 0.6 ns | 2.623 ns, 0.500 ns over 6,156 flops and 6 SRAM clock pins | 2.623 ns, 0.500 ns | `scripts/clock_tree.tcl` |
 | clk port registers in the arrival window | 2.1 to 2.7 ns slow, 0.9 to 1.3 ns fast | 2.317 to 2.594 ns slow, 0.970 to 1.068 ns fast (139 registers) | the same | same |
+| flops behind clock gates | at least 85% | 96.1% (5,994 of 6,235) | 96.1% | `make clock-gating` |
+| frame latency | at most ceil(512 / `LANES`) x 1,024 + 1,100 = 33,868 cycles | 33,342 cycles (`FIGURE frame_cycles` of the workload run) | 33,342 cycles | sign-off `bench` |
+| stalls | random stalls over two back-to-back frames of a speed ramp leave every output bit-exact, no sample lost or repeated | the `stalls` run passes on the RTL, and `gatesim` on both netlists | the same, with the ECO's bench | sign-off `bench`, `gatesim` |
 | scan | eight chains, 25 MHz shift | 8 chains of 779 and 780 flops with the 70 spare flops, one lockup latch, flushed through every chain | the same | `scripts/scan_shift.py` |
 | no control output unknown after reset | four-state simulation | passes on the routed netlist | passes, with the ECO's bench | `scripts/four_state.py` |
 | outline (fixed at RTL freeze) | die <= 2,112,000 um2 | 1,767.36 x 1,194.48 um = 2,111,076 um2, core 1,731.84 x 1,156.68 um | the same | goal, `scripts/check_floorplan.tcl` |
 | routing layers, supply pins | signals Metal1 to Metal5, supply on TopMetal1, nothing on TopMetal2 | met (`check-floorplan`) | met | same, and sign-off grid and routing |
-| LVS, DRC, antennas | clean, no waiver | LVS, antennas and routing pass; DRC not finished (attempt E: pass, 2,896 s) | LVS, antennas and routing pass; DRC not finished; **`frozen` fails** on one Via4 of `u_regs/access` | sign-off |
-| static IR drop, power | <= 3% a rail; clock <= 13.5 mW, block <= 28.0 mW, goals 9.8 and 23.5 mW | 0.06% (VDD); 9.948 mW clock, 23.595 mW block, within the limits, **goals missed** (attempt E: 9.37, 22.98 mW) | the same | sign-off |
+| LVS, DRC, antennas | clean, no waiver | pass; DRC 4,282 s | pass; DRC 4,094 s | sign-off |
+| static IR drop, power | <= 3% a rail; clock <= 13.5 mW, block <= 28.0 mW, goals 9.8 and 23.5 mW | 0.06% (VDD); 9.948 mW clock, 23.595 mW block, within the limits, **goals missed** | the same, **goals missed** | sign-off |
 | function | bench, coverage 90%, mutants 26 of 30 and 14 of 20, every register proved or listed | `bench`, `coverage`, `mutants`, `equiv`, `rtl`, `gatesim` pass | pass on the patched copy | sign-off |
 | ring overflow after a lower `SAMPLE_OFFSET` | `RING_OVERFLOW` set before a result reads a lost tap (`doc/interface.rst`) | bench run `offset_back` passes on the RTL (`make test`); sign-off `gatesim` passed | passes | sign-off `bench`, `gatesim` |
-| placed cells | about 33,000 planned | 44,654: 35,509 logic, 634 ties, 1,186 spares and their ties, 1 latch, 2,293 clock (1,813 buffers and delay cells, 152 gates, 328 dummy loads), 1,367 in the `scan_en` and reset trees, 544 hold, 3,120 repair, 20 diodes | the same, 23 spares used | `make cell-counts` |
-| spare cells | control groups at about 80 um, datapath groups on the 150 um grid, flops on the ungated tree and in the chains (`doc/specification.rst`, Spare cells) | 33 control and 37 datapath groups, 943 spares and 243 ties; 70 of 70 flops on the ungated clk tree and in chains; **2 of 266 spare nets above Metal3** (1.4 target missed) | 23 used, 920 free; **2 of 282 spare nets above Metal3** | `make check-spares` |
-| ECO 1, metal only | no cell added, removed or moved | n/a | 48 nets rewired, all on the allowed list, every clock sink within 20 ps of the base (`make eco1-compare`); held masks TopVia1 to TopMetal2 only, **`make eco1-masks` fails**; sign-off **`frozen` fails** (one Via4 of `u_regs/access`) | sign-off `frozen` and goals, `make eco1-compare` |
+| placed cells | about 33,000 planned | 44,654: 35,509 logic, 634 ties, 1,186 spares and their ties, 1 latch, 2,293 clock (1,813 buffers and delay cells, 152 gates, 328 dummy loads), 1,367 in the `scan_en` and reset trees, 544 hold, 3,120 repair, 20 diodes | 23 spares used | `make cell-counts` |
+| spare cells | control groups at about 80 um, datapath groups on the 150 um grid, flops on the ungated tree and in the chains, nets on Metal1 to Metal3 (`doc/specification.rst`, Spare cells) | 33 control and 37 datapath groups, 943 spares and 243 ties; 70 of 70 flops on the ungated clk tree and in chains; 0 of 266 spare nets above Metal3 (G: 2) | 23 used, 920 free; 0 of 282 spare nets above Metal3 | `make check-spares` |
+| ECO 1, metal only | no cell added, removed or moved | n/a | 48 nets rewired, three branch gaps filled; held masks Via4, Metal5, TopVia1 to TopMetal2 (`make eco1-masks`); sign-off `frozen` finds every frozen layer unchanged; `make eco1-compare` failed on the copy only, on the two spare nets of the finish stage, as the copy's base `final.odb` was still G's | sign-off `frozen`, `make eco1-masks`, `make eco1-compare` |
 | hand-off views | port timing of the models within 30 ps of flat timing; antenna figures on every signal pin | passes (`make check-views`) | passes | `make check-views` |
-| sign-off | SIGNOFF PASS | not finished (DRC); `goals` fails | not finished; `frozen` and `goals` fail | sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, `goals` open on the power rows | SIGNOFF FAIL: `goals` open, and `frozen` failed only on G's two pending Via4 rows, under which nothing fails (removed since) | sign-off |
 
 Attempt E's figures of each row are in `runs/offset_and_clock.rst` and
 release 1.3's in `runs/release_1.3.rst`.
 
 ## What is open
 
-- **Not signed off.** Attempt G is the first clean `make signoff` of the
-  mended base. Its sign-off stopped with the session during DRC at both
-  levels, after `frozen` had failed at the ECO level, and its power misses
-  the goals at both levels. Four own scripts fail (section above). Every
-  miss stands in `signoff/pending`.
+- **Not signed off.** No clean `make signoff` has run since the mends
+  of attempt H and the tree-stage change. Until one passes at both levels
+  with every own script, the power goals stand in `signoff/pending` with
+  attempt G's figures.
 - **Clock and block power (goals).** 9.948 and 23.595 mW on attempt G
   against the goals of 9.8 and 23.5 mW (attempt E: 9.370 and 22.981 mW),
-  within the limits of 13.5 and 28.0 mW. Of the 0.58 mW more of clock,
-  0.27 mW is in the tree's buffers and about 0.2 mW in the engine's gated
-  branches, read from sign-off's own per-instance listing. The cause is not
-  traced yet.
-- **Spare nets above Metal3 (1.4 target).** 2 of 266 spare nets stay on
-  Metal4 on attempt G (`spare_66_flop_scan_loop` first), so `make
-  check-spares` and `check-spares-rejects` fail at both levels and stand
-  in `signoff/pending` (attempt E: 2 of 255; release 1.3: 44 of 312). The
-  router reads its layer range once per session, so the reroute passes
-  cannot hold a net below Metal4; a narrower range moved the Metal4 port
-  pins' access onto Metal3 pads and failed attempt D's sign-off, and a
-  fresh session refuses a Metal2 to Metal3 range on the routed base
-  (DRT-0415) (`runs/offset_and_clock.rst`, Attempt D's sign-off).
-- **Data slew rejects.** The weak-driver case of `make data-slew-rejects`
-  makes the driver of `u_cost0/u_macro/A_DIN[17]` the weakest cell of its
-  family and expects the check to name the pin. On attempt G that driver is
-  a `sg13g2_buf_4` slew buffer on a short net, and as `sg13g2_buf_1` it
-  stays under 90% of the limit, so the check passes and the rejects target
-  fails at both levels. The case must pick a pin that the weak driver
-  really puts over the aim.
-- **ECO 1's held masks.** On attempt G the first ECO session left the
-  branches of `bridge_address[1]`, `bridge_address[4]` and `u_regs/access`
-  with violations against held nets, and the second routed those nets in
-  full, as the ECO does for known branch conflicts. It then held only
-  TopVia1 to TopMetal2 before routing, so `make eco1-masks` fails against
-  the `[frozen]` layers of `signoff/order_tracker_eco1.toml` (Via4 and
-  Metal5 as well). `make eco1-compare` passes: 48 nets rewired, all on the
-  allowed list. Whether Via4 and Metal5 changed is what sign-off's
-  `frozen` check decides, and it fails: one Via4 of `u_regs/access` at
-  950.4, 73.92 um is gone.
+  within the limits of 13.5 and 28.0 mW. The rise is in the tree stage's
+  power swaps: with the 1.4 targets as their bound, every swap in the
+  engine lanes took their sinks just over the 2.55 ns target, so 71 of 333
+  candidates became `buf_4` (E: 192 of 346), and G's tree has 393 `buf_8`
+  where E's has 287 (`runs/branch_gaps.rst`). Judged against 2.60 and
+  0.50 ns (a07f2c6), the same tree took 219 swaps, and stage power with G's
+  workload activity read 9.413 and 23.280 mW at global routing against G's
+  9.738 and 23.605 mW. That change has not been built to sign-off. A round
+  of power swaps in the ECO stage instead read 9.350 mW but moved the mean
+  clock arrival, from which the port budgets count, 74 ps later than the
+  port registers, and setup at `u_writer/spec_ready` went to -0.064 ns; it
+  was taken out again.
 - **Spare ties against the output obstructions.** In attempt G the first
   detailed routing and one spare reroute pass each spent about 15 passes
   on a short between a spare's tie net and the Metal2 obstruction over the
@@ -144,7 +135,9 @@ release 1.3's in `runs/release_1.3.rst`.
   slow corner's insertion is 2.623 ns and skew 0.500 ns against the 1.4
   targets of 2.55 and 0.45 ns (limits 2.7 and 0.6 ns). The port registers
   sit 0.217 and 0.106 ns inside the slow window and 0.070 and 0.232 ns
-  inside the fast one, which meets the margins of 0.1 and 0.065 ns.
+  inside the fast one, which meets the margins of 0.1 and 0.065 ns. The
+  tree stage's power swaps now spend up to 0.05 ns of each 1.4 target for
+  the power goals, which sign-off checks.
 - **Hold cells (1.4).** 544 on attempt G against the target of 400
   (attempt E: 552; release 1.3: 541): 210 register to SRAM, 167 input port
   to flop, 77 register to port, 64 register to scan input, 26 others (`make
@@ -153,8 +146,10 @@ release 1.3's in `runs/release_1.3.rst`.
   mend's placement and were removed (`runs/offset_and_clock.rst`).
 - **Setup margin.** Sign-off's setup slack at the slow corner is +0.010 ns
   on attempt G (flow at finish +0.011 ns), against +0.102 ns on attempt E.
-  The worst path runs from the input `spec_valid` to `u_writer/spec_ready`
-  and was not analysed further.
+  The worst path runs from the input `spec_valid` to `u_writer/spec_ready`.
+  The input's budget counts from the register nearest the mean clock
+  arrival, so any change that delays most sinks and not the port registers
+  takes setup from this path one for one (`runs/branch_gaps.rst`).
 - **Release 1.3 misses.** The previous signed-off release keeps its
   misses of the 1.3 targets: skew 0.564 ns against 0.45, port registers
   26 ps (slow) and 5 ps (fast) short of their margins, 541 hold cells
