@@ -458,16 +458,7 @@ clock_measure $port_pins "port leaves"
 # above, still meets its targets or misses none by more than before it and
 # before the first swap (clock_swap_allowed). The cells above the port
 # registers keep their size.
-#
-# For these swaps alone the latest sink may reach 2.60 ns and the skew
-# 0.50 ns, 0.1 ns inside the specification's limits, in place of the 2.55
-# and 0.45 ns targets of release 1.4. With those targets a tree whose lane
-# sinks sat 45 ps under the latest refused every swap there, and the clock
-# missed its power goal (runs/branch_gaps.rst).
 protect_clock_paths $port_pins
-set release_targets [list $::clock_latest_target $::clock_skew_target]
-set ::clock_latest_target 2.60
-set ::clock_skew_target 0.50
 set ::clock_now [clock_measure $port_pins "before power swaps"]
 set baseline $::clock_now
 set candidates {}
@@ -541,7 +532,6 @@ while {![clock_swap_allowed $baseline $::clock_now] && [llength $::swaps_taken]}
     [dict get $::clock_now latest]]
 }
 puts "power swaps: $made clock buffers kept as sg13g2_buf_4"
-lassign $release_targets ::clock_latest_target ::clock_skew_target
 set ::clock_now [clock_measure $port_pins "after power swaps"]
 puts "clock targets at the tree stage: misses [expr {[llength [clock_misses $::clock_now]] ? [join [clock_misses $::clock_now] {, }] : "none"}]"
 
