@@ -153,8 +153,26 @@ margin (2.594 against 2.6 ns), so they cannot follow. The paths from the
 ``spec_*`` inputs carry the hold cells that keep the early window, and
 they have no setup left for it.
 
-Figures
--------
+Last we let the tree stage's power swaps alone reach a latest sink of
+2.60 ns and a skew of 0.50 ns, 0.1 ns inside the limits, in place of the
+1.4 targets (commit a07f2c6), on a copy of G's stages from the tree on
+(``build_diag``). The tree took 219 swaps (sinks 2.079 to 2.576 ns, skew
+0.497 ns, port registers as before), and at global routing the flow's
+setup read +0.045 ns (G: +0.041 ns) and stage power 9.413 mW of clock and
+23.280 mW of block (G: 9.738 and 23.605 mW). After detailed routing the
+ECO stage read the tree over both limits, and its trim left the latest
+sink there, since the root delay step would have put a port register
+under its window's margin::
+
+   clock measure eco before: sinks 2.027 to 2.722 ns ..., skew 0.695 ns; port registers 2.319 to 2.583 ns slow, 0.970 to 1.064 ns fast
+   clock eco: root delay swap to sg13g2_buf_2 undone, earliest port register 2.155 ns slow, under 2.200 ns
+   clock eco: misses after the trim latest 0.172, skew 0.100
+
+On G the same step read 2.024 to 2.631 ns and 0.607 ns at the ECO's start
+against 2.079 to 2.506 ns and 0.427 ns at the tree stage, so the routed
+tree grows about 0.13 to 0.15 ns in latency and 0.2 ns in skew here, more
+than the 0.1 ns that the bound left. The tree stage went back to the 1.4
+targets (commit 73afd38).
 
 Attempt H
 ---------
@@ -187,4 +205,4 @@ clock and block power                  9.948, 23.595 mW        9.948, 23.595 mW
 =====================================  ======================  ==============================
 
 What was not run: a clean ``make signoff`` of these commits, and the tree
-stage of a07f2c6 beyond global routing to sign-off.
+stage of a07f2c6 beyond the ECO stage's first session.

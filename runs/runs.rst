@@ -57,7 +57,7 @@ offset G            03f3e1f, clean        sign-off, part   +0.010    0      +0.0
 offset G, ECO 1     03f3e1f, clean        sign-off, part   +0.010    0      +0.043     0         n/a   1,239,830   44,654
 offset H            a57467f on G          GDS, sign-off    +0.010    0      +0.043     0         pass  1,239,830   44,674
 offset H, ECO 1     80dd2b1 on G          ECO, sign-off    +0.010    0      +0.043     0         pass  1,239,830   44,674
-tree 2.60/0.50      a07f2c6 on G          global route     +0.045    0      +0.050     0         n/a   n/a         n/a
+tree 2.60/0.50      a07f2c6 on G          ECO, stopped     -0.216    -1.8   +0.006     0         n/a   n/a         n/a
 ==================  ====================  ===============  ========  =====  =========  ========  ====  ==========  ======
 
 The 1.3 rows are development builds of the base recovery
@@ -96,8 +96,9 @@ level's ``make signoff-level`` run to the end: the base's sign-off was OPEN
 on the power goals alone, and the ECO level's failed only ``frozen`` on
 G's two pending rows and left the goals open. Its cell count is
 sign-off's ``placed_cells``. The row "tree 2.60/0.50" is the tree stage of
-a07f2c6 run on a copy of G's stages, with the flow's own timing at global
-routing.
+a07f2c6 run on a copy of G's stages, with the flow's own timing at the
+ECO stage's start (+0.045 ns at global routing); its routed tree came out
+over the clock limits, and the change was taken back.
 
 The synthesis area is the logic alone; the placed area counts every placed
 instance, SRAMs included. The first synthesis ran on the tree of 37c8cc5

@@ -25,10 +25,7 @@ own scripts failed. The commits since mend the causes in the flow:
   up to Metal3 (a57467f);
 - the weak-driver case of `make data-slew-rejects` takes the first pin
   that it can put over the aim and checks that the check names it
-  (287e13a);
-- the tree stage judges its power swaps against a latest sink of 2.60 ns
-  and a skew of 0.50 ns, 0.1 ns inside the limits, in place of the 1.4
-  targets of 2.55 and 0.45 ns (a07f2c6).
+  (287e13a).
 
 The first three ran on copies of G's build folder, which we call attempt
 H (`runs/branch_gaps.rst`): G's stages up to the ECO, the new finish stage
@@ -39,9 +36,9 @@ passed every own script but `eco1-compare`, whose failure comes from the
 copy (its base `final.odb` was still G's), and sign-off passed DRC
 (4,094 s), LVS, routing and `frozen` on every layer, where `frozen`
 reported G's two pending Via4 rows, now removed, and `goals` stayed open.
-The tree-stage change was judged at global routing, on a copy of G's
-stages from the tree on. No clean `make signoff` of these commits has
-run.
+No clean `make signoff` of these commits has run. The power goals stay
+missed: the cause is traced to the tree stage's power swaps, but neither
+change tried for it held the clock limits and setup (What is open).
 
 This base also carries the mends of attempt E (`runs/offset_and_clock.rst`).
 A lower `SAMPLE_OFFSET` written before the first speed could move the
@@ -106,23 +103,23 @@ release 1.3's in `runs/release_1.3.rst`.
 ## What is open
 
 - **Not signed off.** No clean `make signoff` has run since the mends
-  of attempt H and the tree-stage change. Until one passes at both levels
-  with every own script, the power goals stand in `signoff/pending` with
-  attempt G's figures.
+  of attempt H, and the power goals are missed. They stand in
+  `signoff/pending` with attempt G's figures, which attempt H repeats.
 - **Clock and block power (goals).** 9.948 and 23.595 mW on attempt G
   against the goals of 9.8 and 23.5 mW (attempt E: 9.370 and 22.981 mW),
   within the limits of 13.5 and 28.0 mW. The rise is in the tree stage's
   power swaps: with the 1.4 targets as their bound, every swap in the
   engine lanes took their sinks just over the 2.55 ns target, so 71 of 333
   candidates became `buf_4` (E: 192 of 346), and G's tree has 393 `buf_8`
-  where E's has 287 (`runs/branch_gaps.rst`). Judged against 2.60 and
-  0.50 ns (a07f2c6), the same tree took 219 swaps, and stage power with G's
-  workload activity read 9.413 and 23.280 mW at global routing against G's
-  9.738 and 23.605 mW. That change has not been built to sign-off. A round
-  of power swaps in the ECO stage instead read 9.350 mW but moved the mean
-  clock arrival, from which the port budgets count, 74 ps later than the
-  port registers, and setup at `u_writer/spec_ready` went to -0.064 ns; it
-  was taken out again.
+  where E's has 287 (`runs/branch_gaps.rst`). Two changes were tried on
+  copies of G's stages and taken out again. Judged against 2.60 and
+  0.50 ns, the same tree took 219 swaps and read 9.413 and 23.280 mW at
+  global routing (G: 9.738 and 23.605 mW, stage power with G's workload
+  activity), but after routing its latest sink came to 2.722 ns, over the
+  2.7 ns limit, and the ECO's trim could not pull it back. A round of power
+  swaps in the ECO stage read 9.350 mW but moved the mean clock arrival,
+  from which the port budgets count, 74 ps later than the port registers,
+  and setup at `u_writer/spec_ready` went to -0.064 ns.
 - **Spare ties against the output obstructions.** In attempt G the first
   detailed routing and one spare reroute pass each spent about 15 passes
   on a short between a spare's tie net and the Metal2 obstruction over the
@@ -135,9 +132,7 @@ release 1.3's in `runs/release_1.3.rst`.
   slow corner's insertion is 2.623 ns and skew 0.500 ns against the 1.4
   targets of 2.55 and 0.45 ns (limits 2.7 and 0.6 ns). The port registers
   sit 0.217 and 0.106 ns inside the slow window and 0.070 and 0.232 ns
-  inside the fast one, which meets the margins of 0.1 and 0.065 ns. The
-  tree stage's power swaps now spend up to 0.05 ns of each 1.4 target for
-  the power goals, which sign-off checks.
+  inside the fast one, which meets the margins of 0.1 and 0.065 ns.
 - **Hold cells (1.4).** 544 on attempt G against the target of 400
   (attempt E: 552; release 1.3: 541): 210 register to SRAM, 167 input port
   to flop, 77 register to port, 64 register to scan input, 26 others (`make
