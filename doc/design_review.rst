@@ -292,12 +292,17 @@ ECO script were written.
      - medium
      - Before routing, the ECO lists the masks that the removed base wires
        and the new wires touch (``masks.rpt``); a tapped net keeps its base
-       wire and is routed on a branch where the router allows it, and a net
-       whose branch meets a violation is routed in full.
+       wire and is routed on a branch where the router allows it. A
+       violation between a branch and its own kept wire is mended by
+       filling the gap once the two are joined; a branch that meets another
+       net is routed in full, or from its next pin with room where its wire
+       reaches Via4.
      - ``frozen`` at ``order_tracker_eco1``, whose layers follow the ECO's
        mask report (``runs/eco1.rst``, Release 1.3 base); in the release run
        every tapped net kept its base wire and Via4 to TopMetal2 were held
-       (``make eco1-compare``, ``runs/release_1.3.rst``)
+       (``make eco1-compare``, ``runs/release_1.3.rst``); on attempt H three
+       branch gaps were filled and ``frozen`` passed on every layer
+       (``runs/branch_gaps.rst``)
 
 Review of the release 1.4 plan
 ------------------------------
