@@ -146,10 +146,12 @@ $(BASE_STAGE_DIR)/finish.odb: base-finish
 
 # The spare outputs' access points are found again on a copy of the base
 # (flow/eco_access.tcl), which the ECO then reads. A tapped net keeps its
-# wire and is routed on a branch to its new pins (flow/eco_route.tcl). When
-# the router leaves a branch with a violation, the session stops and names
-# its net, and the next session, up to the third, routes the named nets in
-# full. Each repair round plans in one session, on the extraction
+# wire and is routed on a branch to its new pins (flow/eco_route.tcl). A
+# violation between a branch and its own kept wire is mended by a filled
+# gap. When the router leaves a branch with any other violation, the
+# session stops and names its net, and the next session, up to the third,
+# routes the named nets in full, or from their next pin where their wire
+# reaches Via4. Each repair round plans in one session, on the extraction
 # (flow/eco1_repair.tcl). A plan of inverter pairs for nets over 90% of
 # their slew limit sends the round back to a new ECO session with those
 # nets named; a plan of hold and antenna repairs is applied and routed in
