@@ -111,9 +111,10 @@ $(eval $(call stage_rules,finish,$(STAGE_DIR)/eco.odb $(SPARE_ROUTES) flow/eco_r
 # checks a new extraction in one session: data slews over the aim, setup and
 # hold, and the clock targets. Where one misses, the next session sizes or
 # buffers, trims the clock, repairs hold and routes (flow/eco_round.tcl).
-# The first database whose check is clean is the stage's. The stage fails
-# when three rounds of repair leave a slew or a timing miss; a clock figure
-# that the trim cannot mend is left to the record.
+# The first database whose check is clean is the stage's, after one round
+# of clock power swaps once nothing else is left. The stage fails when four
+# rounds of repair leave a slew or a timing miss; a clock figure that the
+# trim cannot mend is left to the record.
 ECO_STAGE_INPUTS = $(STAGE_DIR)/extract.odb flow/eco.tcl flow/eco_round.tcl flow/clock_trim.tcl flow/routed_slew.tcl \
   flow/slew_check.tcl flow/slew_fix.tcl $(SPARE_ROUTES) $(COMMON)
 ECO_REPORTS = $(FLOW_WORK)/reports/eco
@@ -122,19 +123,20 @@ $(STAGE_DIR)/eco.key: $(ECO_STAGE_INPUTS) FORCE
 
 $(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.key
 	@mkdir -p $(LOG_DIR)
-	rm -f $(STAGE_DIR)/eco_round*.odb $(STAGE_DIR)/eco_round*.spef $(ECO_REPORTS)/slew_plan_*.txt $(ECO_REPORTS)/clock_settled.txt
+	rm -f $(STAGE_DIR)/eco_round*.odb $(STAGE_DIR)/eco_round*.spef $(ECO_REPORTS)/slew_plan_*.txt $(ECO_REPORTS)/clock_settled.txt \
+	  $(ECO_REPORTS)/clock_power.txt
 	REPORT_DIR=$(ECO_REPORTS) $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
-	@db=$(STAGE_DIR)/eco_round0.odb; for round in 1 2 3 4; do \
-	  ECO_STEP=check ECO_ROUND=$$round ECO_LAST_ROUND=4 ECO_IN_DB=$$db REPORT_DIR=$(ECO_REPORTS) \
+	@db=$(STAGE_DIR)/eco_round0.odb; for round in 1 2 3 4 5; do \
+	  ECO_STEP=check ECO_ROUND=$$round ECO_LAST_ROUND=5 ECO_IN_DB=$$db REPORT_DIR=$(ECO_REPORTS) \
 	    $(OPENROAD_RUN) flow/eco_round.tcl 2>&1 | tee $(LOG_DIR)/eco_check_$$round.log; \
 	  if grep -q "^eco round $$round: nothing to mend" $(LOG_DIR)/eco_check_$$round.log; then \
 	    cp $$db $@; echo "eco: $$db taken, clean at round $$round"; exit 0; \
 	  fi; \
-	  test $$round -lt 4 || break; \
-	  ECO_STEP=fix ECO_ROUND=$$round ECO_LAST_ROUND=4 ECO_IN_DB=$$db ECO_OUT_DB=$(STAGE_DIR)/eco_round$$round.odb REPORT_DIR=$(ECO_REPORTS) \
+	  test $$round -lt 5 || break; \
+	  ECO_STEP=fix ECO_ROUND=$$round ECO_LAST_ROUND=5 ECO_IN_DB=$$db ECO_OUT_DB=$(STAGE_DIR)/eco_round$$round.odb REPORT_DIR=$(ECO_REPORTS) \
 	    $(OPENROAD_RUN) flow/eco_round.tcl 2>&1 | tee $(LOG_DIR)/eco_fix_$$round.log; \
 	  db=$(STAGE_DIR)/eco_round$$round.odb; \
-	done; echo "eco: slew or timing misses left after 3 rounds of repair"; exit 1
+	done; echo "eco: slew or timing misses left after 4 rounds of repair"; exit 1
 else
 # ECO 1 on the base's finished database, which a make of the base level
 # brings up to date first.
