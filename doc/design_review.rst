@@ -351,7 +351,7 @@ same way before the flow changes were written.
      - The ECO stage's rounds measure the clock on a new extraction after
        every rerouting and trim again while any figure misses (latest
        sink, skew over flops and SRAM pins at 0.45 ns, port margins at both
-       corners), for at most three rounds.
+       corners), for at most four rounds of repair.
      - the ECO stage's round logs (``eco_check_*.log``);
        ``scripts/clock_tree.tcl``
    * - DR-32

@@ -5,14 +5,13 @@ The order tracker is delivered as a hard macro, ``order_tracker``, built
 flat in IHP SG13G2 with six ``RM_IHPSG13_1P_512x32_c2_bm_bist`` SRAMs
 inside. These notes give what the chip needs to place it, feed it, clock it
 and time it. The ports and their protocols are in ``doc/interface.rst``, the
-design in ``doc/specification.rst``. The clock figures come from attempt G
-(commit 03f3e1f, ``runs/partial_sample.rst``), a clean ``make signoff`` of
-the base with the sample ring's mends, at the ECO level,
-``order_tracker_eco1``. That design is not yet signed off. The other layout
-and timing figures come from the release run of release 1.3 (commit
-815e27b, ``runs/release_1.3.rst``) at the ECO level unless noted; outline,
-pins and supplies are the same in attempt G, and the port timing figures
-were not measured again on it.
+design in ``doc/specification.rst``. The clock figures come from attempt I
+(commit 743bef6, ``runs/power_swaps.rst``), the base with the sample ring's
+mends and the ECO stage's clock power round, at the ECO level,
+``order_tracker_eco1``. The other layout and timing figures come from the
+release run of release 1.3 (commit 815e27b, ``runs/release_1.3.rst``) at
+the ECO level unless noted; outline, pins and supplies are the same in
+attempt I, and the port timing figures were not measured again on it.
 
 Outline and pins
 ----------------
@@ -84,7 +83,7 @@ Clocks
 
 ``clk`` (122.88 MHz, 8.138 ns) enters at the south edge. The flow puts a
 delay cell at the root until our registers' mean arrival lies near the
-middle of the agreed arrival window; in attempt G an
+middle of the agreed arrival window; in attempt I an
 ``sg13g2_dlygate4sd1_1`` (``clk_root_delay_0``) takes the pin (none in
 release 1.3, ``sg13g2_dlygate4sd2_1`` in release 1.2). The FFT and the capture buffer
 must meet the same window at their port registers, since data crosses
@@ -93,16 +92,16 @@ between us unretimed:
 ======  ===============  =================================================
 corner  window (ns)      our port registers (ns)
 ======  ===============  =================================================
-slow    2.1 to 2.7       2.317 to 2.594
-fast    0.9 to 1.3       0.970 to 1.068
+slow    2.1 to 2.7       2.318 to 2.590
+fast    0.9 to 1.3       0.970 to 1.066
 ======  ===============  =================================================
 
-Insertion delay over every flop and SRAM clock pin is 2.623 ns at the
-slow corner, and skew 0.500 ns (1.082 ns and 0.192 ns fast), each corner
+Insertion delay over every flop and SRAM clock pin is 2.659 ns at the
+slow corner, and skew 0.537 ns (1.095 ns and 0.205 ns fast), each corner
 timed on its own wires as sign-off times them (the nominal extraction's
 wire capacitance x 1.12 slow, x 0.88 fast); the earliest sink is
-``u_engine/root0_word[14]`` at 2.123 ns. ``reg_clk`` (40 MHz),
-0.818 ns and 0.086 ns slow, has a small tree of its own in the south gap
+``u_engine/root0_word[14]`` at 2.122 ns. ``reg_clk`` (40 MHz),
+0.879 ns and 0.095 ns slow, has a small tree of its own in the south gap
 and crosses to ``clk`` only through synchronizers. The two clocks are
 asynchronous to each other. Release 1.3's figures (2.531 ns, 0.564 ns;
 port registers 2.174 to 2.430 and 0.960 to 1.036 ns) were timed on the

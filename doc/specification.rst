@@ -531,7 +531,18 @@ The tree is built as follows (``runs/clock_power.rst``):
   in a session of their own and measure the clock there with the data
   slews and timing. A round whose clock misses a target trims it again,
   repairs hold and reroutes in the next session, until no figure misses,
-  the trim finds no swap that mends it, or three rounds have run.
+  the trim finds no swap that mends it, or four rounds of repair have run.
+* Once a round finds nothing else to mend, one round of power swaps
+  follows on its extraction. Clock buffers below no gate (``clk`` and
+  ``reg_clk``) or below an engine lane's gate, the branches that the
+  workload keeps clocking, go from ``sg13g2_buf_8`` to ``sg13g2_buf_4``
+  one at a time. A swap is kept while its loads see at most 0.2 ns of slew
+  at the slow corner, the tree stays 20 ps inside the limits of 2.7 and
+  0.6 ns, no port target is missed by more than before, setup stays at
+  or above the lower of 0.02 ns and its value before the round, and hold
+  stays met. The next session reads the port budgets after the swaps,
+  from the register nearest the new mean arrival, repairs setup under
+  0.02 ns, and reroutes.
 
 For release 1.3 the targets are tighter than the limits: insertion at most
 2.55 ns and skew at most 0.45 ns at the slow corner, and every port

@@ -7,16 +7,18 @@ an eight-frame ridge recursion, integrates the speed to shaft angle, and
 resamples eight 24-bit capture channels at fixed angle steps with a cubic
 Farrow interpolator. The core clock is 122.88 MHz, the register port 40 MHz.
 It holds six 512x32 SRAMs and, at `LANES` = 16, 35,509 logic cells and
-44,654 placed cells, 1,186 of them spare cells and their ties, in a
+44,655 placed cells, 1,186 of them spare cells and their ties, in a
 1,767.36 x 1,194.48 um outline.
 
-![Routed layout of attempt G, cells coloured by unit, SRAMs grey, spare groups black](runs/partial_g_layout.png)
+![Routed layout of attempt I, cells coloured by unit, SRAMs grey, spare groups black](runs/power_swaps_layout.png)
 
-The design is **not signed off**. Its last clean `make signoff` is
-attempt G (commit 03f3e1f, `runs/partial_sample.rst`), whose sign-off
-stopped with its session during DRC. There ECO 1 failed `frozen`, the
-power missed its goals of 23.5 and 9.8 mW (23.595 and 9.948 mW), and four
-own scripts failed. The commits since mend the causes in the flow:
+The design is **not signed off** until a clean `make signoff` of these
+commits passes at both levels (see the sign-off row below). The last clean
+`make signoff` is attempt G (commit 03f3e1f, `runs/partial_sample.rst`),
+whose sign-off stopped with its session during DRC. There ECO 1 failed
+`frozen`, the power missed its goals of 23.5 and 9.8 mW (23.595 and 9.948
+mW), and four own scripts failed. The commits since mend the causes in the
+flow:
 
 - ECO 1 takes a branch whose only violations lie against its own kept
   wire, and fills each such gap with metal, so no tapped net loses its
@@ -25,20 +27,20 @@ own scripts failed. The commits since mend the causes in the flow:
   up to Metal3 (a57467f);
 - the weak-driver case of `make data-slew-rejects` takes the first pin
   that it can put over the aim and checks that the check names it
-  (287e13a).
+  (287e13a);
+- the ECO stage, once nothing else is left to mend, makes clock buffers of
+  the branches that the workload keeps clocking `buf_4` where the tree
+  keeps 20 ps inside its limits, and reads the port budgets after the
+  swaps (743bef6, `runs/power_swaps.rst`).
 
-The first three ran on copies of G's build folder, which we call attempt
-H (`runs/branch_gaps.rst`): G's stages up to the ECO, the new finish stage
-and ECO 1 on it. At the base, `make signoff-level` passed all 21 own
-scripts, and sign-off passed every check (DRC in 4,282 s) but `goals`,
-which stays open on the two power rows: SIGNOFF OPEN. At the ECO level it
-passed every own script but `eco1-compare`, whose failure comes from the
-copy (its base `final.odb` was still G's), and sign-off passed DRC
-(4,094 s), LVS, routing and `frozen` on every layer, where `frozen`
-reported G's two pending Via4 rows, now removed, and `goals` stayed open.
-No clean `make signoff` of these commits has run. The power goals stay
-missed: the cause is traced to the tree stage's power swaps, but neither
-change tried for it held the clock limits and setup (What is open).
+The first three ran on copies of G's build folder, attempt H
+(`runs/branch_gaps.rst`), and all four on attempt I
+(`runs/power_swaps.rst`): a copy of H's base from its second ECO round,
+with the ECO stage's last rounds, the finish stage, the hand-off and ECO 1
+run again by the commands of 743bef6, then `make signoff-level` at each
+level. G's stages up to that point are those of a clean make: the clean
+make of 743bef6 wrote the tree stage's and the next stage's databases
+byte for byte G's.
 
 This base also carries the mends of attempt E (`runs/offset_and_clock.rst`).
 A lower `SAMPLE_OFFSET` written before the first speed could move the
@@ -64,22 +66,20 @@ made the first functional change, ECO 1, as a metal-only change on them.
 
 ## Targets and results
 
-Every figure is from attempt H (`runs/branch_gaps.rst`): attempt G's
-stages (commit 03f3e1f, a clean `make signoff THREADS=8`,
-`runs/partial_sample.rst`) up to the ECO stage, the finish stage of
-a57467f, and ECO 1 of 80dd2b1, each level's `make signoff-level` run to
-the end on a copy of G's build folder. The placed cells and hold cells are
-G's `make cell-counts`, which the finish stage does not change. Clock
-figures are each corner on its own wires.
+Every figure is from attempt I (`runs/power_swaps.rst`): attempt H's base
+with the ECO stage's rounds 3 and 4 of 743bef6, the finish stage, the
+hand-off and ECO 1, and each level's `make signoff-level THREADS=8` run to
+the end, on a copy of H's build folder. Clock figures are each corner on
+its own wires.
 
 | target | specification | base `order_tracker` | ECO 1 `order_tracker_eco1` | where |
 |---|---|---|---|---|
-| core clock, setup, func | 8.138 ns, slack >= 0 at every corner | +0.010 ns at the slow corner (sign-off `slack` passed; attempt E +0.102 ns) | +0.010 ns | sign-off |
+| core clock, setup, func | 8.138 ns, slack >= 0 at every corner | +0.020 ns at the slow corner, in `u_ridge` (sign-off `slack` passed; attempt G +0.010 ns) | +0.020 ns | sign-off |
 | register clock `reg_clk` | 40 MHz | timed at 25 ns in every mode and corner; every path met (the block's worst setup and hold are on `clk`) | the same | sign-off `slack` |
-| hold, func | slack >= 0 | +0.043 ns at the fast corner | +0.043 ns | sign-off |
-| scan shift, 25 MHz | setup and hold met | +4.827 ns and +0.043 ns | +4.341 ns and +0.043 ns | sign-off |
-| clock insertion and skew, slow | <= 2.7 ns, <= 0.6 ns | 2.623 ns, 0.500 ns over 6,156 flops and 6 SRAM clock pins | 2.623 ns, 0.500 ns | `scripts/clock_tree.tcl` |
-| clk port registers in the arrival window | 2.1 to 2.7 ns slow, 0.9 to 1.3 ns fast | 2.317 to 2.594 ns slow, 0.970 to 1.068 ns fast (139 registers) | the same | same |
+| hold, func | slack >= 0 | +0.003 ns at the fast corner, register to SRAM (`u_frame1`) | +0.003 ns | sign-off |
+| scan shift, 25 MHz | setup and hold met | +4.826 ns and +0.003 ns | +4.339 ns and +0.003 ns | sign-off |
+| clock insertion and skew, slow | <= 2.7 ns, <= 0.6 ns | 2.659 ns, 0.537 ns over 6,156 flops and 6 SRAM clock pins | 2.659 ns, 0.537 ns | `scripts/clock_tree.tcl` |
+| clk port registers in the arrival window | 2.1 to 2.7 ns slow, 0.9 to 1.3 ns fast | 2.318 to 2.590 ns slow, 0.970 to 1.066 ns fast (139 registers) | the same | same |
 | flops behind clock gates | at least 85% | 96.1% (5,994 of 6,235) | 96.1% | `make clock-gating` |
 | frame latency | at most ceil(512 / `LANES`) x 1,024 + 1,100 = 33,868 cycles | 33,342 cycles (`FIGURE frame_cycles` of the workload run) | 33,342 cycles | sign-off `bench` |
 | stalls | random stalls over two back-to-back frames of a speed ramp leave every output bit-exact, no sample lost or repeated | the `stalls` run passes on the RTL, and `gatesim` on both netlists | the same, with the ECO's bench | sign-off `bench`, `gatesim` |
@@ -87,39 +87,47 @@ figures are each corner on its own wires.
 | no control output unknown after reset | four-state simulation | passes on the routed netlist | passes, with the ECO's bench | `scripts/four_state.py` |
 | outline (fixed at RTL freeze) | die <= 2,112,000 um2 | 1,767.36 x 1,194.48 um = 2,111,076 um2, core 1,731.84 x 1,156.68 um | the same | goal, `scripts/check_floorplan.tcl` |
 | routing layers, supply pins | signals Metal1 to Metal5, supply on TopMetal1, nothing on TopMetal2 | met (`check-floorplan`) | met | same, and sign-off grid and routing |
-| LVS, DRC, antennas | clean, no waiver | pass; DRC 4,282 s | pass; DRC 4,094 s | sign-off |
-| static IR drop, power | <= 3% a rail; clock <= 13.5 mW, block <= 28.0 mW, goals 9.8 and 23.5 mW | 0.06% (VDD); 9.948 mW clock, 23.595 mW block, within the limits, **goals missed** | the same, **goals missed** | sign-off |
+| LVS, DRC, antennas | clean, no waiver | pass; DRC 6,190 s | pass; DRC 6,070 s | sign-off |
+| static IR drop, power | <= 3% a rail; clock <= 13.5 mW, block <= 28.0 mW, goals 9.8 and 23.5 mW | 0.06% (VDD); 9.332 mW clock, 22.977 mW block, goals met | 0.06%; 9.332 mW clock, 22.977 mW block, goals met | sign-off |
 | function | bench, coverage 90%, mutants 26 of 30 and 14 of 20, every register proved or listed | `bench`, `coverage`, `mutants`, `equiv`, `rtl`, `gatesim` pass | pass on the patched copy | sign-off |
 | ring overflow after a lower `SAMPLE_OFFSET` | `RING_OVERFLOW` set before a result reads a lost tap (`doc/interface.rst`) | bench run `offset_back` passes on the RTL (`make test`); sign-off `gatesim` passed | passes | sign-off `bench`, `gatesim` |
-| placed cells | about 33,000 planned | 44,654: 35,509 logic, 634 ties, 1,186 spares and their ties, 1 latch, 2,293 clock (1,813 buffers and delay cells, 152 gates, 328 dummy loads), 1,367 in the `scan_en` and reset trees, 544 hold, 3,120 repair, 20 diodes | 23 spares used | `make cell-counts` |
-| spare cells | control groups at about 80 um, datapath groups on the 150 um grid, flops on the ungated tree and in the chains, nets on Metal1 to Metal3 (`doc/specification.rst`, Spare cells) | 33 control and 37 datapath groups, 943 spares and 243 ties; 70 of 70 flops on the ungated clk tree and in chains; 0 of 266 spare nets above Metal3 (G: 2) | 23 used, 920 free; 0 of 282 spare nets above Metal3 | `make check-spares` |
-| ECO 1, metal only | no cell added, removed or moved | n/a | 48 nets rewired, three branch gaps filled; held masks Via4, Metal5, TopVia1 to TopMetal2 (`make eco1-masks`); sign-off `frozen` finds every frozen layer unchanged; `make eco1-compare` failed on the copy only, on the two spare nets of the finish stage, as the copy's base `final.odb` was still G's | sign-off `frozen`, `make eco1-masks`, `make eco1-compare` |
+| placed cells | about 33,000 planned | 44,655: 35,509 logic, 634 ties, 1,186 spares and their ties, 1 latch, 2,293 clock (1,813 buffers and delay cells, 152 gates, 328 dummy loads), 1,367 in the `scan_en` and reset trees, 545 hold, 3,120 repair, 20 diodes | 23 spares used | `make cell-counts` |
+| spare cells | control groups at about 80 um, datapath groups on the 150 um grid, flops on the ungated tree and in the chains, nets on Metal1 to Metal3 (`doc/specification.rst`, Spare cells) | 33 control and 37 datapath groups, 943 spares and 243 ties; 70 of 70 flops on the ungated clk tree and in chains; 0 of 266 spare nets above Metal3 | 23 used, 920 free; 0 of 282 routed spare nets above Metal3 | `make check-spares` |
+| ECO 1, metal only | no cell added, removed or moved | n/a | 45 nets changed in one session, five branch gaps on three nets filled; held masks Via4, Metal5, TopVia1 to TopMetal2 (`make eco1-masks`); sign-off `frozen` finds every frozen layer unchanged; `make eco1-compare` passes | sign-off `frozen`, `make eco1-masks`, `make eco1-compare` |
 | hand-off views | port timing of the models within 30 ps of flat timing; antenna figures on every signal pin | passes (`make check-views`) | passes | `make check-views` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, `goals` open on the power rows | SIGNOFF FAIL: `goals` open, and `frozen` failed only on G's two pending Via4 rows, under which nothing fails (removed since) | sign-off |
+| own scripts | every one passes | 21 of 21 | 32 of 32 | `make signoff-level` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (attempt I, a copy; not a clean make) | SIGNOFF PASS: 30 checks pass (attempt I, a copy; not a clean make) | sign-off |
 
 Attempt E's figures of each row are in `runs/offset_and_clock.rst` and
 release 1.3's in `runs/release_1.3.rst`.
 
 ## What is open
 
-- **Not signed off.** No clean `make signoff` has run since the mends
-  of attempt H, and the power goals are missed. They stand in
-  `signoff/pending` with attempt G's figures, which attempt H repeats.
-- **Clock and block power (goals).** 9.948 and 23.595 mW on attempt G
-  against the goals of 9.8 and 23.5 mW (attempt E: 9.370 and 22.981 mW),
-  within the limits of 13.5 and 28.0 mW. The rise is in the tree stage's
-  power swaps: with the 1.4 targets as their bound, every swap in the
-  engine lanes took their sinks just over the 2.55 ns target, so 71 of 333
-  candidates became `buf_4` (E: 192 of 346), and G's tree has 393 `buf_8`
-  where E's has 287 (`runs/branch_gaps.rst`). Two changes were tried on
-  copies of G's stages and taken out again. Judged against 2.60 and
-  0.50 ns, the same tree took 219 swaps and read 9.413 and 23.280 mW at
-  global routing (G: 9.738 and 23.605 mW, stage power with G's workload
-  activity), but after routing its latest sink came to 2.722 ns, over the
-  2.7 ns limit, and the ECO's trim could not pull it back. A round of power
-  swaps in the ECO stage read 9.350 mW but moved the mean clock arrival,
-  from which the port budgets count, 74 ps later than the port registers,
-  and setup at `u_writer/spec_ready` went to -0.064 ns.
+- **Not signed off.** Attempt I passed sign-off at both levels with
+  every own script passing, but on a copy of H's build folder. A clean
+  `make signoff THREADS=8` of 743bef6 ran beside it and had not finished
+  when these records were written; its tree, detailed-route and
+  extraction databases came out byte for byte H's. Until a clean make
+  passes, the design is not signed off, and `signoff/pending` is empty
+  because attempt I misses nothing.
+- **Clock and block power.** Met on attempt I: 9.332 and 22.977 mW
+  against the goals of 9.8 and 23.5 mW (attempt G: 9.948 and 23.595 mW).
+  The tree stage still keeps the `buf_8` that the 1.4 targets bind (71
+  of 333 candidates made `buf_4`); the ECO stage's power round makes 128
+  of 145 buffers in the ungated clocks and the engine lanes `buf_4` on the
+  routed tree (`runs/power_swaps.rst`). It is judged on the ECO's own
+  extraction only: the latest sink moved from 2.623 to 2.659 ns and the
+  skew from 0.500 to 0.537 ns, 41 and 63 ps inside the limits.
+- **Hold and setup margins.** Sign-off's hold slack is +0.003 ns at the
+  fast corner, on register to SRAM paths into `u_frame1` (attempt G:
+  +0.043 ns). The power round keeps a swap while hold stays met, its fix
+  round's hold repair (margin 0.01 ns) read these paths above the margin
+  before routing, and a check round plans repair only for a negative
+  slack, so the +0.003 ns of round 4's extraction stood.
+  Setup is +0.020 ns at the slow corner in `u_ridge`. The power round
+  moved the register nearest the mean clock arrival 44 ps later, and the
+  input `spec_valid` to `u_writer/spec_ready` went to -0.033 ns on the
+  budgets after the swaps until one resize mended it.
 - **Spare ties against the output obstructions.** In attempt G the first
   detailed routing and one spare reroute pass each spent about 15 passes
   on a short between a spare's tie net and the Metal2 obstruction over the
@@ -128,23 +136,17 @@ release 1.3's in `runs/release_1.3.rst`.
   would otherwise go on to its limit of 64 passes. The flow is not changed
   for it yet (`runs/partial_sample.rst`, Spare ties against the output
   obstructions).
-- **Clock (1.4 targets).** On attempt G, each corner on its own wires, the
-  slow corner's insertion is 2.623 ns and skew 0.500 ns against the 1.4
+- **Clock (1.4 targets).** On attempt I, each corner on its own wires, the
+  slow corner's insertion is 2.659 ns and skew 0.537 ns against the 1.4
   targets of 2.55 and 0.45 ns (limits 2.7 and 0.6 ns). The port registers
-  sit 0.217 and 0.106 ns inside the slow window and 0.070 and 0.232 ns
+  sit 0.218 and 0.110 ns inside the slow window and 0.070 and 0.234 ns
   inside the fast one, which meets the margins of 0.1 and 0.065 ns.
-- **Hold cells (1.4).** 544 on attempt G against the target of 400
-  (attempt E: 552; release 1.3: 541): 210 register to SRAM, 167 input port
+- **Hold cells (1.4).** 545 on attempt I against the target of 400
+  (attempt G: 544; release 1.3: 541): 211 register to SRAM, 167 input port
   to flop, 77 register to port, 64 register to scan input, 26 others (`make
   hold-classes`). The SRAM launch registers clocked later, the third
   attempt at fewer, set the latest sink 0.2 to 0.5 ns late on the ring
   mend's placement and were removed (`runs/offset_and_clock.rst`).
-- **Setup margin.** Sign-off's setup slack at the slow corner is +0.010 ns
-  on attempt G (flow at finish +0.011 ns), against +0.102 ns on attempt E.
-  The worst path runs from the input `spec_valid` to `u_writer/spec_ready`.
-  The input's budget counts from the register nearest the mean clock
-  arrival, so any change that delays most sinks and not the port registers
-  takes setup from this path one for one (`runs/branch_gaps.rst`).
 - **Release 1.3 misses.** The previous signed-off release keeps its
   misses of the 1.3 targets: skew 0.564 ns against 0.45, port registers
   26 ps (slow) and 5 ps (fast) short of their margins, 541 hold cells
