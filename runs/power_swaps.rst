@@ -116,5 +116,6 @@ as G. ``power_swaps_layout.png`` is ``make pictures`` on that base.
 
 What was not run: a clean ``make signoff`` of 743bef6 to the end. One
 began beside attempt I on a clean clone with an empty HOME, and its
-``cts.odb``, ``post_cts.odb``, ``detail_route.odb`` and ``extract.odb``
-came out byte for byte H's.
+``cts.odb``, ``post_cts.odb``, ``detail_route.odb``, ``extract.odb`` and
+ECO rounds 0 to 2 came out byte for byte H's, so attempt I started where
+a clean make of 743bef6 starts its power round.

@@ -38,9 +38,9 @@ The first three ran on copies of G's build folder, attempt H
 (`runs/power_swaps.rst`): a copy of H's base from its second ECO round,
 with the ECO stage's last rounds, the finish stage, the hand-off and ECO 1
 run again by the commands of 743bef6, then `make signoff-level` at each
-level. G's stages up to that point are those of a clean make: the clean
-make of 743bef6 wrote the tree stage's and the next stage's databases
-byte for byte G's.
+level. Its starting point is that of a clean make: the clean make of
+743bef6 wrote the tree, detailed-route and extraction databases and the
+ECO stage's databases up to round 2 byte for byte H's.
 
 This base also carries the mends of attempt E (`runs/offset_and_clock.rst`).
 A lower `SAMPLE_OFFSET` written before the first speed could move the
@@ -106,8 +106,8 @@ release 1.3's in `runs/release_1.3.rst`.
 - **Not signed off.** Attempt I passed sign-off at both levels with
   every own script passing, but on a copy of H's build folder. A clean
   `make signoff THREADS=8` of 743bef6 ran beside it and had not finished
-  when these records were written; its tree, detailed-route and
-  extraction databases came out byte for byte H's. Until a clean make
+  when these records were written; its databases up to the ECO stage's
+  round 2 came out byte for byte H's. Until a clean make
   passes, the design is not signed off, and `signoff/pending` is empty
   because attempt I misses nothing.
 - **Clock and block power.** Met on attempt I: 9.332 and 22.977 mW
