@@ -114,8 +114,21 @@ attempt H on ``bridge_address[4]``, ``bridge_address[1]`` and
 44,654): 545 hold cells (G: 544) and 1,813 clock buffers and delay cells,
 as G. ``power_swaps_layout.png`` is ``make pictures`` on that base.
 
-What was not run: a clean ``make signoff`` of 743bef6 to the end. One
-began beside attempt I on a clean clone with an empty HOME, and its
-``cts.odb``, ``post_cts.odb``, ``detail_route.odb``, ``extract.odb`` and
-ECO rounds 0 to 2 came out byte for byte H's, so attempt I started where
-a clean make of 743bef6 starts its power round.
+Clean make
+----------
+
+``make signoff THREADS=8`` of 743bef6 ran on a clean clone with an empty
+HOME (``build_rel5``), beside attempt I, in 4 h 38 min. Its ``cts.odb``,
+``post_cts.odb``, ``detail_route.odb``, ``extract.odb`` and ECO rounds 0
+to 2 came out byte for byte H's, its round 3 planned the same 128 swaps,
+and its ``eco.odb`` and ``final.odb`` came out byte for byte attempt I's.
+Every own script passed at both levels (21 and 32), and::
+
+   SIGNOFF PASS order_tracker: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS order_tracker_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+``lock`` was not applicable because the clone had no lock beside it;
+attempt I, on the same commit, passed it. DRC took 2,870 s and 2,937 s.
+Every figure of ``report.json`` above came out the same at both levels,
+and ``signoff.csv`` is the figures that this run recorded.
+``signoff run --release`` was not run.

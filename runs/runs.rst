@@ -60,6 +60,8 @@ offset H, ECO 1     80dd2b1 on G          ECO, sign-off    +0.010    0      +0.0
 tree 2.60/0.50      a07f2c6 on G          ECO, stopped     -0.216    -1.8   +0.006     0         n/a   n/a         n/a
 offset I            743bef6 on H          GDS, sign-off    +0.020    0      +0.003     0         pass  1,238,687   44,675
 offset I, ECO 1     743bef6 on H          ECO, sign-off    +0.020    0      +0.003     0         pass  1,238,687   44,675
+power swaps base    743bef6, clean        GDS, sign-off    +0.020    0      +0.003     0         pass  1,238,687   44,675
+power swaps ECO 1   743bef6, clean        ECO, sign-off    +0.020    0      +0.003     0         pass  1,238,687   44,675
 ==================  ====================  ===============  ========  =====  =========  ========  ====  ==========  ======
 
 The 1.3 rows are development builds of the base recovery
@@ -105,7 +107,10 @@ I (``power_swaps.rst``) is H's base copied from its second ECO round,
 with the ECO stage's power round of 743bef6, the finish stage, ECO 1 and
 each level's ``make signoff-level`` run to the end: SIGNOFF PASS at both
 levels with every own script passing, on a copy, not a clean make. Its
-cell count is sign-off's ``placed_cells``.
+cell count is sign-off's ``placed_cells``. The "power swaps" rows are the
+clean ``make signoff THREADS=8`` of 743bef6, whose databases came out
+byte for byte those of H and I, and which passed sign-off at both levels
+with every own script.
 
 The synthesis area is the logic alone; the placed area counts every placed
 instance, SRAMs included. The first synthesis ran on the tree of 37c8cc5

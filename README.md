@@ -12,10 +12,11 @@ It holds six 512x32 SRAMs and, at `LANES` = 16, 35,509 logic cells and
 
 ![Routed layout of attempt I, cells coloured by unit, SRAMs grey, spare groups black](runs/power_swaps_layout.png)
 
-The design is **not signed off** until a clean `make signoff` of these
-commits passes at both levels (see the sign-off row below). The last clean
-`make signoff` is attempt G (commit 03f3e1f, `runs/partial_sample.rst`),
-whose sign-off stopped with its session during DRC. There ECO 1 failed
+The design is **signed off**: a clean `make signoff THREADS=8` of commit
+743bef6, on a clean clone with an empty HOME, gave SIGNOFF PASS at both
+levels with every own script passing (4 h 38 min, `runs/power_swaps.rst`,
+Clean make). The clean `make signoff` before it is attempt G (commit
+03f3e1f, `runs/partial_sample.rst`), whose sign-off stopped with its session during DRC. There ECO 1 failed
 `frozen`, the power missed its goals of 23.5 and 9.8 mW (23.595 and 9.948
 mW), and four own scripts failed. The commits since mend the causes in the
 flow:
@@ -38,9 +39,9 @@ The first three ran on copies of G's build folder, attempt H
 (`runs/power_swaps.rst`): a copy of H's base from its second ECO round,
 with the ECO stage's last rounds, the finish stage, the hand-off and ECO 1
 run again by the commands of 743bef6, then `make signoff-level` at each
-level. Its starting point is that of a clean make: the clean make of
-743bef6 wrote the tree, detailed-route and extraction databases and the
-ECO stage's databases up to round 2 byte for byte H's.
+level. The clean make of 743bef6 then wrote its tree, detailed-route,
+extraction, ECO and final databases byte for byte as attempts H and I,
+and its sign-off gave the same figures.
 
 This base also carries the mends of attempt E (`runs/offset_and_clock.rst`).
 A lower `SAMPLE_OFFSET` written before the first speed could move the
@@ -66,11 +67,12 @@ made the first functional change, ECO 1, as a metal-only change on them.
 
 ## Targets and results
 
-Every figure is from attempt I (`runs/power_swaps.rst`): attempt H's base
-with the ECO stage's rounds 3 and 4 of 743bef6, the finish stage, the
-hand-off and ECO 1, and each level's `make signoff-level THREADS=8` run to
-the end, on a copy of H's build folder. Clock figures are each corner on
-its own wires.
+Every figure is from the clean `make signoff THREADS=8` of 743bef6
+(`runs/power_swaps.rst`, Clean make), whose databases and sign-off figures
+equal those of attempt I, its trial on a copy of H's build folder. Cell
+counts, hold classes and the picture are `make cell-counts`,
+`make hold-classes` and `make pictures` on attempt I's base. Clock figures
+are each corner on its own wires.
 
 | target | specification | base `order_tracker` | ECO 1 `order_tracker_eco1` | where |
 |---|---|---|---|---|
@@ -87,7 +89,7 @@ its own wires.
 | no control output unknown after reset | four-state simulation | passes on the routed netlist | passes, with the ECO's bench | `scripts/four_state.py` |
 | outline (fixed at RTL freeze) | die <= 2,112,000 um2 | 1,767.36 x 1,194.48 um = 2,111,076 um2, core 1,731.84 x 1,156.68 um | the same | goal, `scripts/check_floorplan.tcl` |
 | routing layers, supply pins | signals Metal1 to Metal5, supply on TopMetal1, nothing on TopMetal2 | met (`check-floorplan`) | met | same, and sign-off grid and routing |
-| LVS, DRC, antennas | clean, no waiver | pass; DRC 6,190 s | pass; DRC 6,070 s | sign-off |
+| LVS, DRC, antennas | clean, no waiver | pass; DRC 2,870 s | pass; DRC 2,937 s | sign-off |
 | static IR drop, power | <= 3% a rail; clock <= 13.5 mW, block <= 28.0 mW, goals 9.8 and 23.5 mW | 0.06% (VDD); 9.332 mW clock, 22.977 mW block, goals met | 0.06%; 9.332 mW clock, 22.977 mW block, goals met | sign-off |
 | function | bench, coverage 90%, mutants 26 of 30 and 14 of 20, every register proved or listed | `bench`, `coverage`, `mutants`, `equiv`, `rtl`, `gatesim` pass | pass on the patched copy | sign-off |
 | ring overflow after a lower `SAMPLE_OFFSET` | `RING_OVERFLOW` set before a result reads a lost tap (`doc/interface.rst`) | bench run `offset_back` passes on the RTL (`make test`); sign-off `gatesim` passed | passes | sign-off `bench`, `gatesim` |
@@ -96,21 +98,17 @@ its own wires.
 | ECO 1, metal only | no cell added, removed or moved | n/a | 45 nets changed in one session, five branch gaps on three nets filled; held masks Via4, Metal5, TopVia1 to TopMetal2 (`make eco1-masks`); sign-off `frozen` finds every frozen layer unchanged; `make eco1-compare` passes | sign-off `frozen`, `make eco1-masks`, `make eco1-compare` |
 | hand-off views | port timing of the models within 30 ps of flat timing; antenna figures on every signal pin | passes (`make check-views`) | passes | `make check-views` |
 | own scripts | every one passes | 21 of 21 | 32 of 32 | `make signoff-level` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (attempt I, a copy; not a clean make) | SIGNOFF PASS: 30 checks pass (attempt I, a copy; not a clean make) | sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; `lock` not applicable, as the clean clone had no lock beside it (attempt I, on the same commit, passed it: 29) | SIGNOFF PASS: 29 checks pass, `lock` as at the base (attempt I: 30) | sign-off |
 
 Attempt E's figures of each row are in `runs/offset_and_clock.rst` and
 release 1.3's in `runs/release_1.3.rst`.
 
 ## What is open
 
-- **Not signed off.** Attempt I passed sign-off at both levels with
-  every own script passing, but on a copy of H's build folder. A clean
-  `make signoff THREADS=8` of 743bef6 ran beside it and had not finished
-  when these records were written; its databases up to the ECO stage's
-  round 2 came out byte for byte H's. Until a clean make
-  passes, the design is not signed off, and `signoff/pending` is empty
-  because attempt I misses nothing.
-- **Clock and block power.** Met on attempt I: 9.332 and 22.977 mW
+- **Release not cut.** The signed-off run has not been followed by
+  `signoff run --release` at either level, and no release number is
+  given to it.
+- **Clock and block power.** Met: 9.332 and 22.977 mW
   against the goals of 9.8 and 23.5 mW (attempt G: 9.948 and 23.595 mW).
   The tree stage still keeps the `buf_8` that the 1.4 targets bind (71
   of 333 candidates made `buf_4`); the ECO stage's power round makes 128
