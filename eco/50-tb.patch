@@ -47,7 +47,7 @@
      reg_write_word(REG_STATUS, 32'hFFFF_FFF7);
      reg_expect(REG_STATUS, 32'd0, "STATUS after clearing FRAME_ERROR");
  
-@@ -2024,6 +2029,294 @@
+@@ -2072,6 +2077,294 @@
      offset_at_ring_edge();
    endtask
  
@@ -342,9 +342,9 @@
    // MAIN
    string test_name = "workload";
    int seed = 1;
-@@ -2070,6 +2363,7 @@
-       "top_candidates": test_top_candidates();
+@@ -2119,6 +2412,7 @@
        "descent":        test_descent();
+       "steep_descent":  test_steep_descent();
        "offset_back":    test_offset_back();
 +      "address_refused": test_address_refused();
        default:          fail({"unknown test ", test_name});
@@ -379,36 +379,38 @@
  malformed           ``+test=malformed``          malformed case, 8 frames, early ``spec_last`` while the engine follows, a frame   DR-6, DR-7
                      ``+reg_ratio=3``             without ``spec_last``, ``FRAME_ERROR`` and ``FRAME_COUNT`` between frames,
                                                   bit-exact
-@@ -122,14 +123,22 @@
-                                                  seven (flag clear) and eight (flag set), twice, then after a clear a move to a
-                                                  lead of 100 that must set the flag and a rewrite of that value that must not
-                                                  (see Moving SAMPLE_OFFSET back)
+@@ -125,15 +126,23 @@
+ steep_descent       ``+test=steep_descent``      steep_descent case, 8 frames, the shaft falling by 4 candidates a frame, so that
+                     ``+reg_ratio=3``             the path to speed 0 takes backpointers of 8 (d = +4, the only backpointer with
+                                                  bit 3 set), bit-exact
 +address_refused     ``+test=address_refused``    ``ADDRESS_REFUSED`` from every address, alone and with nothing else changed,      revision 0x02
 +                                                 its write-one-to-clear, each reset at every ``reg_clk`` cycle of a refused write
 +                                                 and of a ``STATUS`` read, ``rst_n`` and ``reg_rst_n`` in mid-traffic (see
 +                                                 Refused addresses)
  ==================  ===========================  ================================================================================  ===============
  
--The nine runs take about 30 s of simulation in all under ``signoff`` (its
--figure ``rtl_simulation_s``): 29.8 s and 31.5 s in two runs of ``signoff
--run signoff/order_tracker.toml --only bench -j 4``, of which offset_back
--took 4.3 s and 3.1 s. With ``LANES`` at 16 a frame is 32,768 cycles and
--every run with a speed needs at least eight frames, so the runs cannot be
--much shorter.
-+The nine runs of revision 0x01 take about 30 s of simulation in all under
-+``signoff`` (its figure ``rtl_simulation_s``): 29.8 s and 31.5 s in two
-+runs of ``signoff run signoff/order_tracker.toml --only bench -j 4``, of
-+which offset_back took 4.3 s and 3.1 s. With ``LANES`` at 16 a frame is
-+32,768 cycles and every run with a speed needs at least eight frames, so
-+the runs cannot be much shorter.
+-The ten runs take about 30 s of simulation in all under ``signoff`` (its
+-figure ``rtl_simulation_s``): 27.4 s in ``make test TEST_JOBS=3`` and
+-30.1 s in ``signoff run signoff/order_tracker.toml --only bench -j 3``, and
+-Verilator's walltime in the run logs was 2.2 s and 3.0 s for steep_descent
+-and 3.0 s both times for offset_back. With ``LANES`` at 16 a frame is
+-32,768 cycles and every run with a speed needs at least eight frames, so
+-the runs cannot be much shorter.
++The ten runs of revision 0x01 take about 30 s of simulation in all under
++``signoff`` (its figure ``rtl_simulation_s``): 27.4 s in ``make test
++TEST_JOBS=3`` and 30.1 s in ``signoff run signoff/order_tracker.toml
++--only bench -j 3``, and Verilator's walltime in the run logs was 2.2 s
++and 3.0 s for steep_descent and 3.0 s both times for offset_back. With
++``LANES`` at 16 a frame is 32,768 cycles and every run with a speed needs
++at least eight frames, so the runs cannot be much shorter.
 +
 +Revision 0x02 adds the address_refused run, 87,115 ``clk`` cycles of mostly
-+register traffic. In ``make test-eco1 TEST_JOBS=3`` on a shared build
-+machine it took 1.5 s, and the nine runs read 30.4 s.
++register traffic. In ``make test-eco1 TEST_JOBS=3`` its walltime was 0.9 s,
++and ``rtl_simulation_s`` of the eleven runs read 26.6 s.
  
  The stall test
  --------------
-@@ -276,6 +285,76 @@
+@@ -280,6 +289,76 @@
  clears, a cycle further each time. At least three beats must fall in the
  last two ``reg_clk`` periods before ``reg_ack``.
  
@@ -485,7 +487,7 @@
  Mutant survivors
  ----------------
  
-@@ -304,6 +383,12 @@
+@@ -308,6 +387,12 @@
    set ``read_odd`` keeps its own clock running, so it toggles to 0 at the
    next edge. Every reset lasts at least 13 ``clk`` cycles.
  
@@ -498,7 +500,7 @@
  Three mutants that survived before are caught now. The registers run
  catches the register file's acknowledge term,
  and the descent run catches bit 7 of lane 2's window maximum and the ridge's
-@@ -496,7 +581,7 @@
+@@ -508,7 +593,7 @@
  and ``scan_out`` are sampled at every edge of either clock from the first
  ``clk`` edge in reset to the end, and any X or Z bit fails the run. Every
  transfer must be acknowledged and released within 64 ``reg_clk`` cycles, the
@@ -507,7 +509,7 @@
  ``spec_ready`` must rise after the release, so that a netlist that does
  nothing cannot pass. Data outputs are not checked, and the count of their
  unknown bits at the end is only printed.
-@@ -524,3 +609,7 @@
+@@ -536,3 +621,7 @@
  ``scan-shift-rejects``     ``tests/cases/scan``, 46 cells                  ``good.v`` PASS, ``broken.v`` rejected on chains 2, 5 and 6  0.4 s
  ``scan-shift``             ``build/flow/final.v``                          not run: the flow does not write ``final.v`` yet
  =========================  ==============================================  ===========================================================  ======

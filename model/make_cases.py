@@ -261,7 +261,29 @@ def descent():
     return case
 
 
-CASES = [ramp, base_change, malformed, band_edges, top_candidates, descent]
+def traceback_low_bits(ridges, t):
+    """The traceback of frame t with each backpointer read as its low three
+    bits alone, so that a backpointer of 8 (d = +4) is taken as 0 (d = -4)."""
+    f = ridges[t].base + ridges[t].best
+    for k in range(t, t - model.TRACEBACK_FRAMES, -1):
+        c = f - ridges[k].base
+        if 0 <= c < model.CANDIDATES:
+            f += (ridges[k].backpointers[c] & 0x7) - model.MAX_SHIFT
+    return f
+
+
+def steep_descent():
+    case = Case("steep_descent", 808)
+    for t in range(8):
+        case.add_spectrum(1500 - 4 * t, noise=127)
+    detail = case.finish()
+    assert len(detail.speeds) == 1
+    assert 4 in traced_shifts(detail)
+    assert model.speed_of(traceback_low_bits(detail.ridges, model.TRACEBACK_FRAMES)) != detail.speeds[0]
+    return case
+
+
+CASES = [ramp, base_change, malformed, band_edges, top_candidates, descent, steep_descent]
 
 
 # HARMONIC ENGINE CASE
@@ -318,7 +340,8 @@ regenerate them from the repository root with::
 
 The generator uses fixed seeds, so a second run gives byte-identical files.
 It also checks that each case shows what it was made for and stops with an
-error if not.
+error if not. The ``steep_descent`` case must give another speed when the
+traceback reads only the low three bits of each backpointer.
 
 Files
 -----
@@ -409,6 +432,7 @@ CASE_NOTES = {
     "band_edges": "``F0_BASE`` 192 and then 64,961 from frame 9, ``PENALTY`` 0 in frames 0-2 and 10-12, two refused writes",
     "top_candidates": "``HARMONICS`` 3, ``PENALTY`` 1,000, ``ANGLE_STEP`` 0x01000000, best candidate 480 or above",
     "descent": "``F0_BASE`` 1,022, shaft at 1,425 with flat-topped harmonics for four frames, then 1,430 falling by 2 and 3 in turn",
+    "steep_descent": "reset configuration, shaft falling from 1,500 by 4 a frame, so that the path takes backpointers of 8 (d = +4)",
 }
 
 

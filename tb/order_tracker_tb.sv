@@ -1921,6 +1921,13 @@ module order_tracker_tb;
     reg_expect(REG_STATUS, case_status(13), "STATUS after clearing SPEED_OVERFLOW");
   endtask
 
+  // The shaft falls by 4 candidates a frame, so the path to speed 0 steps
+  // through backpointers of 8 (d = +4), the only value with bit 3 set.
+  task automatic test_steep_descent();
+    start_frames(8);
+    end_frames(8);
+  endtask
+
   // SAMPLE_OFFSET MOVED BACK
   // Until the first speed the integrator's sample follows SAMPLE_OFFSET, so a
   // lower value written after many samples can leave its taps behind the ring
@@ -2078,7 +2085,7 @@ module order_tracker_tb;
     clear_knobs();
     clear_progress();
     if (test_name == "malformed" || test_name == "band_edges" || test_name == "top_candidates"
-        || test_name == "descent")
+        || test_name == "descent" || test_name == "steep_descent")
       case_name = test_name;
     else if (test_name == "resets")
       case_name = "base_change";
@@ -2110,6 +2117,7 @@ module order_tracker_tb;
       "band_edges":     test_band_edges();
       "top_candidates": test_top_candidates();
       "descent":        test_descent();
+      "steep_descent":  test_steep_descent();
       "offset_back":    test_offset_back();
       default:          fail({"unknown test ", test_name});
     endcase

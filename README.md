@@ -317,7 +317,7 @@ Release 1.2 is commit 7ae3109. It holds:
   | `eco/60-design.patch` | `design.json`: the `address_refused` run |
 
   The testbench patch was written from the interface note, not from the
-  RTL patch. `make test-eco1` passes lock, design, bench (nine runs),
+  RTL patch. `make test-eco1` passes lock, design, bench (eleven runs),
   coverage (100% lines and branches) and mutants (28 of 30, 19 of 20) on
   the copy, and CI runs it. The generated cases do not change.
 - **The ECO on the layout.** `flow/eco1.tcl` wires the gate-level change
