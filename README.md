@@ -43,6 +43,13 @@ level. The clean make of 743bef6 then wrote its tree, detailed-route,
 extraction, ECO and final databases byte for byte as attempts H and I,
 and its sign-off gave the same figures.
 
+The bench run `steep_descent` (e4b56b4, `runs/steep_descent.rst`) came
+after that sign-off and changes no RTL: a shaft falling by four candidates
+a frame, the only case whose traced path takes a backpointer of 8, so a
+traceback that reads three bits of a backpointer fails it. It passes
+`make test` and `make test-eco1`; sign-off's `bench` and `gatesim` have not
+yet run it on the layout.
+
 This base also carries the mends of attempt E (`runs/offset_and_clock.rst`).
 A lower `SAMPLE_OFFSET` written before the first speed could move the
 needed sample behind the sample ring, and results read from overwritten
