@@ -62,6 +62,8 @@ offset I            743bef6 on H          GDS, sign-off    +0.020    0      +0.0
 offset I, ECO 1     743bef6 on H          ECO, sign-off    +0.020    0      +0.003     0         pass  1,238,687   44,675
 power swaps base    743bef6, clean        GDS, sign-off    +0.020    0      +0.003     0         pass  1,238,687   44,675
 power swaps ECO 1   743bef6, clean        ECO, sign-off    +0.020    0      +0.003     0         pass  1,238,687   44,675
+steep_descent base  cedda23, clean        GDS, sign-off    +0.020    0      +0.003     0         pass  1,238,687   44,675
+steep_descent ECO   cedda23, clean        ECO, sign-off    +0.020    0      +0.003     0         pass  1,238,687   44,675
 ==================  ====================  ===============  ========  =====  =========  ========  ====  ==========  ======
 
 The 1.3 rows are development builds of the base recovery
@@ -110,7 +112,11 @@ levels with every own script passing, on a copy, not a clean make. Its
 cell count is sign-off's ``placed_cells``. The "power swaps" rows are the
 clean ``make signoff THREADS=8`` of 743bef6, whose databases came out
 byte for byte those of H and I, and which passed sign-off at both levels
-with every own script.
+with every own script. The "steep_descent" rows are the clean ``make
+signoff THREADS=8`` with the bench run of that name
+(``steep_descent.rst``, Sign-off): the clone moved from b739ae8 to
+cedda23 during its clock-tree stage, with no change to what a layout stage
+reads, and its sign-off figures equal the power swaps rows'.
 
 The synthesis area is the logic alone; the placed area counts every placed
 instance, SRAMs included. The first synthesis ran on the tree of 37c8cc5

@@ -57,5 +57,32 @@ unchanged RTL, at e4b56b4:
   the same checks, mutants 28 of 30 and 19 of 20, ``rtl_simulation_s``
   26.6 s.
 
-The gate-level runs of sign-off (``gatesim``) take the same run list; see
-the README for the sign-off of this commit's layout.
+Sign-off
+--------
+
+``make signoff THREADS=8`` ran on a clean clone with an empty HOME
+(``build_rel6``) in 4 h 23 min. The clone started at b739ae8 and was
+moved to e4b56b4 and then cedda23 during the clock-tree stage. The commits
+between change the bench, the cases, the ECO's testbench and design
+patches and the records; the stage keys hash the RTL, flow and
+constraints, which they leave unchanged, so every layout stage ran on the
+same inputs, and both sign-off levels ran on cedda23 with the ten and
+eleven bench runs. Every own script passed at both levels (21 and 32),
+and::
+
+   PASS  bench        14 of 14 items passed, 34 s
+   PASS  gatesim      20 of 20 items passed, 570 s
+   PASS  drc          3 of 3 items passed, 4009 s
+   SIGNOFF PASS order_tracker: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+   PASS  bench        15 of 15 items passed, 117 s
+   PASS  gatesim      22 of 22 items passed, 452 s
+   PASS  drc          3 of 3 items passed, 3866 s
+   SIGNOFF PASS order_tracker_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+``lock`` was not applicable because the clone had no lock beside it. The
+figures that it wrote to ``runs/signoff.csv`` are those of the clean make
+of 743bef6 (``power_swaps.rst``, Clean make), line for line: setup
++0.020 ns, hold +0.003 ns, 22.977 mW and 9.332 mW, 44,675 placed cells.
+The machine of that run was replaced, so its databases could not be
+compared byte for byte with these. ``signoff run --release`` was not run.

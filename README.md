@@ -13,9 +13,14 @@ It holds six 512x32 SRAMs and, at `LANES` = 16, 35,509 logic cells and
 ![Routed layout of attempt I, cells coloured by unit, SRAMs grey, spare groups black](runs/power_swaps_layout.png)
 
 The design is **signed off**: a clean `make signoff THREADS=8` of commit
-743bef6, on a clean clone with an empty HOME, gave SIGNOFF PASS at both
-levels with every own script passing (4 h 38 min, `runs/power_swaps.rst`,
-Clean make). The clean `make signoff` before it is attempt G (commit
+cedda23, on a clean clone with an empty HOME, gave SIGNOFF PASS at both
+levels with every own script passing (4 h 23 min, `runs/steep_descent.rst`,
+Sign-off). The clone started at b739ae8 and moved to cedda23 during the
+clock-tree stage; the commits between change only the bench, its cases
+and their generator, `design.json`'s run list, the ECO's testbench and
+design patches and records, none of which a layout stage's key hashes. Its
+sign-off figures equal those of the clean make of 743bef6 (4 h 38 min,
+`runs/power_swaps.rst`, Clean make). The clean `make signoff` before that is attempt G (commit
 03f3e1f, `runs/partial_sample.rst`), whose sign-off stopped with its session during DRC. There ECO 1 failed
 `frozen`, the power missed its goals of 23.5 and 9.8 mW (23.595 and 9.948
 mW), and four own scripts failed. The commits since mend the causes in the
@@ -43,12 +48,11 @@ level. The clean make of 743bef6 then wrote its tree, detailed-route,
 extraction, ECO and final databases byte for byte as attempts H and I,
 and its sign-off gave the same figures.
 
-The bench run `steep_descent` (e4b56b4, `runs/steep_descent.rst`) came
-after that sign-off and changes no RTL: a shaft falling by four candidates
-a frame, the only case whose traced path takes a backpointer of 8, so a
-traceback that reads three bits of a backpointer fails it. It passes
-`make test` and `make test-eco1`; sign-off's `bench` and `gatesim` have not
-yet run it on the layout.
+The bench run `steep_descent` (e4b56b4, `runs/steep_descent.rst`) changes
+no RTL: a shaft falling by four candidates a frame, the only case whose
+traced path takes a backpointer of 8, so a traceback that reads three bits
+of a backpointer fails it. Sign-off's `bench` and `gatesim` ran it at both
+levels in the clean make of cedda23.
 
 This base also carries the mends of attempt E (`runs/offset_and_clock.rst`).
 A lower `SAMPLE_OFFSET` written before the first speed could move the
@@ -74,9 +78,11 @@ made the first functional change, ECO 1, as a metal-only change on them.
 
 ## Targets and results
 
-Every figure is from the clean `make signoff THREADS=8` of 743bef6
-(`runs/power_swaps.rst`, Clean make), whose databases and sign-off figures
-equal those of attempt I, its trial on a copy of H's build folder. Cell
+Every figure is from the clean `make signoff THREADS=8` of cedda23
+(`runs/steep_descent.rst`, Sign-off), whose sign-off figures equal those of
+the clean make of 743bef6 (`runs/power_swaps.rst`, Clean make); that
+make's databases equal those of attempt I, its trial on a copy of H's
+build folder. Cell
 counts, hold classes and the picture are `make cell-counts`,
 `make hold-classes` and `make pictures` on attempt I's base. Clock figures
 are each corner on its own wires.
@@ -96,7 +102,7 @@ are each corner on its own wires.
 | no control output unknown after reset | four-state simulation | passes on the routed netlist | passes, with the ECO's bench | `scripts/four_state.py` |
 | outline (fixed at RTL freeze) | die <= 2,112,000 um2 | 1,767.36 x 1,194.48 um = 2,111,076 um2, core 1,731.84 x 1,156.68 um | the same | goal, `scripts/check_floorplan.tcl` |
 | routing layers, supply pins | signals Metal1 to Metal5, supply on TopMetal1, nothing on TopMetal2 | met (`check-floorplan`) | met | same, and sign-off grid and routing |
-| LVS, DRC, antennas | clean, no waiver | pass; DRC 2,870 s | pass; DRC 2,937 s | sign-off |
+| LVS, DRC, antennas | clean, no waiver | pass; DRC 4,009 s | pass; DRC 3,866 s | sign-off |
 | static IR drop, power | <= 3% a rail; clock <= 13.5 mW, block <= 28.0 mW, goals 9.8 and 23.5 mW | 0.06% (VDD); 9.332 mW clock, 22.977 mW block, goals met | 0.06%; 9.332 mW clock, 22.977 mW block, goals met | sign-off |
 | function | bench, coverage 90%, mutants 26 of 30 and 14 of 20, every register proved or listed | `bench`, `coverage`, `mutants`, `equiv`, `rtl`, `gatesim` pass | pass on the patched copy | sign-off |
 | ring overflow after a lower `SAMPLE_OFFSET` | `RING_OVERFLOW` set before a result reads a lost tap (`doc/interface.rst`) | bench run `offset_back` passes on the RTL (`make test`); sign-off `gatesim` passed | passes | sign-off `bench`, `gatesim` |
